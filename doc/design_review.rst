@@ -1,0 +1,162 @@
+Huancayo-CLID design review
+===========================
+
+The plan was reviewed before design work by readers who had no part in it and
+who had only the requirements and the plan. Each finding below was shown with
+a concrete failing case. The table gives the case, its severity, the fix that
+the specification adopted, and the testbench run (``+test=NAME``) or flow run
+that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The last group of a burst (36 RE-vectors) is decided long before its
+       first result can leave behind the 72 results of the group before it,
+       so a port measurement reads 54 cycles against the bound of 32.
+     - Serious
+     - The latency figure counts only groups whose predecessor's results have
+       all left, and measures the last group of each burst through
+       ``m_mask_valid`` less the mask depth.
+     - ``sustained`` (figure ``weight_latency_cycles``, with an assertion that
+       the last group of every burst was measured)
+   * - 2
+     - Synchronous resets behind closed clock gates never act: ``hresetn``
+       with the AHB idle leaves the thresholds unchanged, and the IQ input
+       register keeps its valid bit after a burst, so the accumulators add the
+       last RE-vector in every cycle.
+     - Serious
+     - The domain's reset is ORed into every gate enable, and valid and
+       control bits are clocked on the previous valid, their own valid or the
+       reset.
+     - ``resets``, the end-of-burst checks of every run, the four-state
+       simulation after reset, gate-level simulation from random starts
+   * - 3
+     - With every branch gate closed, the first RE-vector of a burst from idle
+       arrives with no backpressure and a branch opened from the registered
+       valid misses it.
+     - Serious
+     - The port input registers sit on leaf gates off the trunk enabled by the
+       port valid; the branch gates open from the registered valid.
+     - ``gaps`` (burst from long idle), placed timing of every gate enable
+   * - 4
+     - A two-flop synchronizer on ``hresetn`` keeps the slave in reset for two
+       cycles after the bus releases it, so a write in the first cycle is
+       dropped with an OKAY response.
+     - Serious
+     - ``hresetn`` is the fabric's synchronous reset, used directly and timed
+       at the AHB budget.
+     - ``resets`` (write and read in the first cycle after ``hresetn``)
+   * - 5
+     - The IQ never stalls, so in a slot with no LLR beats, or with
+       ``m_harq_tready`` or ``m_mask_ready`` low, weights and masks overflow
+       their FIFOs.
+     - Serious
+     - Weights leave the FIFO when a later beat reaches the head or when a
+       newer weight needs the place; late beats get weight 0 and are counted;
+       the specification states the lossless stalls and what is dropped
+       beyond them.
+     - ``noLLR``, ``stalls``
+   * - 6
+     - The IQ half was filled to 81% before scan and repair and the LLR half
+       to 23%; a 2 by 2 block of hold-buffer macros forced a 70 um strip.
+     - Serious
+     - The LLR strip is sized by area, about 45 um, with the four hold-buffer
+       macros in one row and the HARQ pins spread beyond the strip.
+     - First placement run (utilization by region, congestion map)
+   * - 7
+     - The threshold products need the baseline trace before the baseline
+       was read.
+     - Moderate
+     - The baseline entry is read at the group's first RE-vector.
+     - ``sustained`` (latency figure), ``gaps`` (consecutive bursts of one
+       carrier)
+   * - 8
+     - A single output register behind a registered ready loads the next beat
+       over the one offered when ready falls.
+     - Moderate
+     - A two-entry skid buffer at every registered valid and ready pair.
+     - ``stalls`` (random ``m_harq_tready`` and ``m_mask_ready``, varied
+       ``s_harq_tvalid``)
+   * - 9
+     - The early SRAM clock was paid from the wrong paths.
+     - Moderate
+     - About 35 ps of early arrival at FF on the macro clock pins, paid from
+       the write registers' input setup.
+     - Hold at FF and the hold-buffer count of the first clock-tree run
+   * - 10
+     - The hold-buffer row draws 12 mW in about 1,100 um2, several times the
+       logic's density.
+     - Moderate
+     - A denser M8 and M9 strap pitch over the row.
+     - Static IR drop of the full sign-off run
+   * - 11
+     - The locked cell ceiling is twice the planned size.
+     - Moderate
+     - None. The ceiling only stops a runaway synthesis; ``NUM_CMUL`` brings
+       the design near 50,000 cells, and every synthesis reports its count.
+     - Synthesis records in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A burst starts just as the last group of the previous burst is decided,
+       so the new group's baseline read and the old group's write-back meet
+       on the single-port baseline macros.
+     - Serious
+     - The read goes first and the write-back follows in the next cycle,
+       which is always free.
+     - ``gaps`` (every gap from 0 to 40 cycles)
+   * - 13
+     - A first group with a rank-1 interferer (I = 64 on all antennas) is
+       learned as the baseline. Every later clean group is then flagged
+       (distance 84.77 M against 255.5/256 of the squared trace), and
+       flagged groups never update the baseline.
+     - Serious
+     - ``LEARN.RELEARN`` marks a carrier, and its next burst relearns every
+       entry.
+     - ``relearn``
+   * - 14
+     - After a core reset alone, the HARQ controller still offers old LLRs of
+       beats that the block lost, and without a tag the block pairs them with
+       the wrong new LLRs.
+     - Serious
+     - ``s_harq_tuser`` carries the tag; after the reset the block discards
+       LLR beats up to the next group start and old-LLR beats up to the
+       matching tag.
+     - ``harqsync``
+   * - 15
+     - ``rst_n`` falls just before a clock edge and the internal reset, which
+       drives synchronous resets and clock-gate enables, changes at an
+       arbitrary time.
+     - Serious
+     - The synchronizer is followed by a stage without reset on the free
+       clock, so the internal reset changes only after an edge.
+     - ``resets``, ``crossings``, timing of the reset distribution
+   * - 16
+     - Stalls within the limit, repeated in one burst at peak LLR rate, add up
+       until the hold buffer overflows.
+     - Serious
+     - The limit counts blocked cycles less idle LLR cycles since the hold
+       buffer was last empty; beyond it ``s_llr_tready`` falls and nothing is
+       lost.
+     - ``stalls`` (several separate stalls in one burst)

@@ -1,0 +1,419 @@
+Huancayo-CLID specification
+===========================
+
+Huancayo-CLID detects cross-link interference in the uplink of one sector of
+a dynamic-TDD gNB and weights the demapper's LLRs by it. For every group of
+one symbol by six PRBs (72 resource elements) on one carrier, it measures the
+4x4 sample covariance of the four receive antennas, compares it with a learned
+baseline, keeps a hysteresis counter for the group's carrier, symbol position
+and subband, and scales the group's LLRs by a weight from 0 to 8 before they
+are added to the HARQ buffer. A 64-bit mask of suspect subbands goes to the
+scheduler after every symbol.
+
+The block is one flat level, ``clid``, hardened on ASAP7 for 1.125 GHz at the
+SS corner (0.63 V, 100 C). The baseband SoC carries four copies, one for each
+sector of four 100 MHz carriers with four antennas. Ports and registers are
+listed in the Huancayo-CLID interface specification. The reference model in
+``model/`` is bit-exact with this page, and the RTL is checked against it.
+
+Normal operation
+----------------
+
+You bring the block up as follows:
+
+1. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``hresetn`` low for
+   at least 2 ``hclk`` cycles, with both clocks running.
+2. Release both resets. The core clears its baseline and state memories in
+   256 cycles. ``s_iq_tready`` and ``s_llr_tready`` rise when the clear is
+   done, at most 270 ``clk`` cycles after ``rst_n`` rises. ``STATUS.CORE_READY``
+   shows the same state to software.
+3. Program ``SHIFT``, ``DIST_THRESHOLD``, ``ENERGY_THRESHOLD``,
+   ``WEIGHT_TABLE`` and ``LEARN`` over AHB, then write ``CTRL.COMMIT``. The
+   reset values are usable without programming.
+4. Send bursts. A burst is one symbol of one carrier: 273 PRBs in subcarrier
+   order, 3,276 RE-vectors, that is 45 groups of 72 and a last group of 36,
+   with ``s_iq_tlast`` on the last RE-vector.
+
+The first group of each baseline entry after the memory clear is learned, not
+judged. Software should start traffic, or write ``LEARN.RELEARN``, when the
+carrier is known to be free of interference, because a baseline learned from
+an interfered group would flag later clean groups (see Relearning).
+
+Data path
+---------
+
+Input quantizer
+~~~~~~~~~~~~~~~
+
+Each RE-vector carries four antennas, with I of antenna *a* in
+``s_iq_tdata[32a+15:32a]`` and Q in ``s_iq_tdata[32a+31:32a+16]``, each a
+16-bit two's complement number *x*. With *s* the shift of the group's carrier
+(``SHIFT``, 0 to 15), the quantized value is
+
+* *q* = sat8(*x*) for *s* = 0,
+* *q* = sat8((*x* + 2^(s-1)) >> *s*) for *s* > 0,
+
+where >> is an arithmetic shift (floor) on a 17-bit sum and sat8 clamps to
+-128 to 127. This rounds halves up, toward plus infinity.
+
+With ``NUM_CMUL`` of 10 the block takes one RE-vector in every cycle. With a
+value from 5 to 9 it takes one in every second cycle, and ``s_iq_tready`` is
+low in the cycle after each accepted RE-vector. The source must not send
+faster than one RE-vector every ``ceil(10/NUM_CMUL)`` cycles, and otherwise
+never waits: ``s_iq_tready`` is low only in reset and in the memory clear.
+
+Group framing
+~~~~~~~~~~~~~
+
+``s_iq_tuser`` is {carrier[1:0], symbol[3:0], subband[5:0]}, called the tag.
+A group is a run of RE-vectors with one tag.
+
+* A group starts with the first RE-vector after the memory clear, after an
+  RE-vector with ``s_iq_tlast``, after a group that has closed, or with an
+  RE-vector whose tag differs from that of the open group.
+* A group closes with its 72nd RE-vector, with an RE-vector that carries
+  ``s_iq_tlast``, or when an RE-vector with another tag arrives. In the last
+  case the group closes before that RE-vector, which starts the next group.
+* A group is well formed when it closes with 72 RE-vectors, or with exactly 36
+  at ``s_iq_tlast``, and its symbol is 13 or less and its subband 45 or less.
+  Every other group is malformed.
+
+A malformed group is counted in ``COUNT_FRAMING`` and given weight 0. Its
+mask bit is set. It changes neither the baseline nor the counter memory.
+
+A group that stops without closing, because the source pauses in mid-group,
+stays open until its next RE-vector or until a reset.
+
+A burst starts with the first RE-vector after the memory clear or after an
+RE-vector with ``s_iq_tlast``.
+
+Covariance
+~~~~~~~~~~
+
+With *x_a* = I_a + jQ_a the quantized sample of antenna *a*, the unit sums
+over the group's RE-vectors
+
+* R_aa = sum (I_a^2 + Q_a^2) for the four diagonal elements,
+* R_ab = sum x_a conj(x_b) for the six pairs *a* < *b*, so that
+  Re R_ab = sum (I_a I_b + Q_a Q_b) and Im R_ab = sum (Q_a I_b - I_a Q_b).
+
+The 16 real elements are numbered e0 to e15: e0 to e3 are R_00, R_11, R_22,
+R_33; e4 to e9 are Re R_01, R_02, R_03, R_12, R_13, R_23; e10 to e15 are the
+imaginary parts in the same order. Each sum is exact in a 24-bit signed
+accumulator, since 72 products of at most 32,768 stay below 2^22.
+
+Detector
+~~~~~~~~
+
+The detector scales the sums by 2^-7, S_k = e_k >> 7 (floor), which fits
+16 bits signed. With B_k the stored baseline of the group's entry
+(``carrier * 46 + subband``):
+
+* distance D = sum over k < 4 of (S_k - B_k)^2 + 2 * sum over k >= 4 of
+  (S_k - B_k)^2 (the off-diagonal terms count twice, for R_ab and R_ba),
+* trace T = S_0 + S_1 + S_2 + S_3, baseline trace TB = B_0 + B_1 + B_2 + B_3.
+
+D fits 36 bits and T and TB 17 bits. With the group's carrier thresholds
+*d* (``DIST_THRESHOLD``, in 1/256) and *e* (``ENERGY_THRESHOLD``, in 1/16),
+a well-formed group is flagged when
+
+* 256 * D >= d * TB^2, or
+* 16 * T >= e * TB.
+
+A baseline entry whose trace TB is 0 is unlearned. A group of an unlearned
+entry, or a relearning group, is clean and writes S as its baseline. Any
+other clean group updates the baseline as B_k + ((S_k - B_k) >> L), with L
+the learning shift (``LEARN.SHIFT``, 0 to 7) and >> a floor. A flagged group
+leaves the baseline as it is.
+
+Relearning
+~~~~~~~~~~
+
+Writing a carrier's bit in ``LEARN.RELEARN`` and committing marks that carrier
+for relearning. The next burst of that carrier that starts after the
+configuration arrives is a relearning burst: each of its groups is treated
+as unlearned and writes its scaled covariance as the baseline. The mark is
+cleared when that burst starts. This recovers an entry learned from an
+interfered group, which would otherwise flag every clean group until the
+next core reset.
+
+Link controller
+~~~~~~~~~~~~~~~
+
+The controller keeps a 3-bit counter *c* for each carrier, symbol (0 to 13)
+and subband (0 to 45), one byte each in the counter memory, so that 2,576
+bytes fill 322 words of eight. The word of a counter is
+``(carrier * 14 + symbol) * 8 + subband / 8`` and its byte ``subband % 8``;
+bits 7 to 3 of the byte are written as 0. After the memory clear every
+counter is 0.
+
+For each well-formed group:
+
+* a flagged group sets *c* to min(7, *c* + 2),
+* a clean group sets *c* to max(0, *c* - 1),
+* the group's weight is entry *c* (the new value) of the weight table.
+
+``WEIGHT_TABLE`` holds eight 4-bit entries. A value written above 8 is stored
+as 8. Its reset value gives 8, 8, 6, 4, 3, 2, 1, 0 for counters 0 to 7, so
+one flag weights a group down to 6, and the weight comes back to 8 after one
+clean group.
+
+Subband mask
+~~~~~~~~~~~~
+
+The controller ORs a bit for every decided group into a 64-bit mask: bit
+*subband* is set when the group's weight is below 8 (malformed groups
+included, whose weight is 0). When the group that closed at ``s_iq_tlast``
+is decided, the mask is sent with that group's carrier and symbol, and a new
+mask starts at 0. Groups of other carriers or symbols that are decided before
+it, in a burst that breaks the framing, are merged into the same mask.
+
+LLR weighting
+~~~~~~~~~~~~~
+
+Each 256-bit beat on ``s_llr`` holds 32 int8 LLRs, lane *k* in
+``tdata[8k+7:8k]``, and the tag of its group in ``s_llr_tuser``. With *w* the
+group's weight, *y* the LLR and *h* the old LLR from ``s_harq`` (same lane),
+the result lane is
+
+* *z* = sat8((*y* *w* + 4) >> 3), then
+* *r* = sat8(*h* + *z*),
+
+with >> a floor and sat8 as above. With *w* = 8 the LLR passes unchanged.
+Each result carries the tag of its beat in ``m_harq_tuser``, and
+``m_harq_tlast`` repeats the ``s_llr_tlast`` of its beat, which marks the last
+LLR beat of a group. Each old-LLR beat on ``s_harq`` carries the tag of the
+LLR beat that it belongs to in ``s_harq_tuser``.
+
+Release rule
+~~~~~~~~~~~~
+
+LLR beats wait in a 128-entry hold buffer in arrival order. Decided weights
+wait in an 8-entry weight FIFO with their tags, in decision order. The
+oldest held beat, with tag *H*, is released as follows:
+
+1. If a FIFO entry has tag *H*, every older entry is removed, and the beat is
+   released with that entry's weight. The entry stays for the group's
+   further beats.
+2. Else, if a group with tag *H* has started at the IQ input and is not yet
+   decided, the beat waits.
+3. Else the beat is released with weight 0 and counted in ``COUNT_LATE``. This
+   covers a beat whose weight has been removed and a beat whose tag matches no
+   group.
+
+A release also needs an old-LLR beat. An ``s_harq`` beat whose tag differs
+from *H* is taken and discarded, and counted in ``COUNT_HARQ_DISCARD``; the
+release then waits for the next one. A release needs room in the
+``m_harq`` output buffer.
+
+When a weight arrives and the FIFO is full, the oldest entry is removed and
+counted in ``COUNT_WEIGHT_DROP``. In a slot with no LLR beats this is normal.
+
+LLR beats of a group arrive in the same group order as the IQ, from the
+group's first RE-vector on, and at most three groups after their own. A group
+has at most 72 LLR beats and may have none.
+
+Stall limits
+~~~~~~~~~~~~
+
+A release is blocked in any cycle in which a beat could leave but
+``m_harq_tready`` or ``s_harq_tvalid`` holds it. Blocked cycles add up over a
+burst, and over back-to-back bursts, because at full rate one beat arrives
+for each beat that leaves. They are paid back only by cycles in which no LLR
+beat arrives.
+
+* ``s_llr_tready`` never falls while the blocked cycles, less the cycles
+  without an arriving LLR beat, counted from the last time the hold buffer was
+  empty, stay at or below 32. At full LLR rate the hold buffer then stays at or
+  below 90 + 32 + 6 entries.
+* Beyond that, ``s_llr_tready`` falls while the hold buffer is full and the
+  demapper waits. Nothing is lost.
+* A beat is released with weight 0 only when its weight has been removed from
+  the FIFO, which takes eight later decisions. At full IQ rate that is a
+  continuous block of about 8 x 72 - 90 = 486 cycles.
+
+The mask output buffer holds two masks. A mask is complete at most once per
+burst, which lasts at least 3,276 cycles, so a stall of ``m_mask_ready`` of up
+to 3,276 cycles loses nothing. When a mask is complete and the buffer is full,
+the new mask is dropped and counted in ``COUNT_MASK_DROP``.
+
+Latency
+~~~~~~~
+
+A group's weight is ready at most 32 cycles after its last RE-vector is taken
+at the port, because the hold buffer covers no longer wait. The planned
+pipeline takes 18:
+
+==============================================  ==========================
+Step                                            Cycles after the last RE
+==============================================  ==========================
+input register, quantizer, broadcast register,  1 to 5
+multiply, accumulate
+hand-over to the detector, subtract baseline    6 to 7
+16 squares on four squarers, sum                8 to 13
+compare with the threshold products             14
+counter read, update, table look-up, weight     15 to 18
+into the weight FIFO
+==============================================  ==========================
+
+The threshold products d * TB^2 and e * TB are formed from the baseline read
+at the group's first RE-vector, while the group streams in.
+
+Two depths fix how the latency is seen at the ports. The release depth is 3:
+a beat of a group whose weight enters the FIFO in cycle *t* leaves with
+``m_harq_tvalid`` high in cycle *t* + 3, when it is the oldest held beat, its
+old LLR waits and ``m_harq_tready`` is high. The mask depth is 1: a mask
+completed by a weight that enters the FIFO in cycle *t* shows
+``m_mask_valid`` in cycle *t* + 1, when the mask buffer is empty.
+
+The testbench measures the latency figure at the ports. For each group whose
+predecessor's results have all left, it subtracts the release depth from the
+cycle in which the group's first result leaves; for the last group of each
+burst it also subtracts the mask depth from the cycle in which
+``m_mask_valid`` rises. The figure is the largest difference to the cycle in
+which the group's last RE-vector was taken.
+
+Memories
+--------
+
+==================  ====================  =====  ===========================
+Memory              Macro                 Count  Organization
+==================  ====================  =====  ===========================
+Baseline            fakeram_256x128       2      184 entries of e0 to e15,
+                                                 16 bits each; macro 0 holds
+                                                 e0 to e7, macro 1 e8 to e15
+Counters            fakeram_256x64        2      448 words of eight bytes;
+                                                 word bit 8 selects the macro
+LLR hold buffer     fakeregfile_128x64    4      128 beats; macro *k* holds
+                                                 lanes 8k to 8k+7
+==================  ====================  =====  ===========================
+
+Element e_k of a baseline word sits at bits 16(k mod 8)+15 to 16(k mod 8).
+No memory has a reset. After ``rst_n`` the core writes zeros to all 256 words
+of each single-port macro.
+
+Access order:
+
+* A group reads its baseline entry in the cycle after its first RE-vector is
+  taken, and writes it back when it is decided. If a read and a write-back
+  fall in one cycle, as when a burst starts just as the last group of the
+  previous burst is decided, the read goes first and the write follows in the
+  next cycle, which is always free because reads are at least 36 cycles
+  apart.
+* One entry recurs only after a whole burst, so a read never sees an entry
+  whose update is still in flight. A source that repeats a tag within one
+  burst breaks this: the later group then reads the entry as it was before
+  the earlier group's write-back, and both write back in decision order.
+* The link controller reads a group's counter word after the group is
+  decided and writes it two cycles later. Consecutive subbands share a word;
+  the previous group's write has landed by then because groups are at least
+  36 cycles apart.
+* The hold buffer is written and read in every cycle, each at its own
+  pointer. An entry is read only after the cycle in which it was written.
+
+Configuration and counters
+--------------------------
+
+Software writes the configuration registers in the fabric domain and then
+``CTRL.COMMIT``. The commit carries all of them to the core by a four-phase
+request and acknowledge handshake. ``STATUS.COMMIT_BUSY`` is high until the
+handshake is complete. A write to a configuration register while
+``COMMIT_BUSY`` is high waits, with ``ahb_hreadyout`` low, until it is clear.
+A commit written while one is in flight runs after it.
+
+The core holds the configuration that arrived last. Each group takes all of
+it, as it stands, in the cycle of the group's first RE-vector: the shift of
+its carrier, its thresholds, the learning shift and the weight table. A
+commit therefore takes effect at the first group that starts after the
+configuration arrives, and never changes a group in progress. The
+configuration arrives at most 4 ``hclk`` and 6 ``clk`` cycles after the
+``CTRL.COMMIT`` write's data phase.
+
+The fabric starts a commit on its own after ``hresetn`` ends, and when it
+sees the core leave reset, so that the core always works with the
+configuration that software reads back. That commit arrives well within the
+memory clear.
+
+The status counters live in the core, are 16 bits wide, stop at 65,535 and
+are cleared only by ``rst_n``. ``CTRL.SNAPSHOT`` copies all eight of them to
+the counter registers by a second handshake. ``STATUS.SNAPSHOT_BUSY`` is high
+until the copy is complete; until then the counter registers hold the previous
+snapshot.
+
+Resets
+------
+
+``rst_n`` resets the core. It is asserted asynchronously and released through
+a two-stage synchronizer, followed by one stage without reset on the free
+``clk``, so that the internal reset changes only after a clock edge. Every
+functional flip-flop of the core takes this reset synchronously, and every
+clock gate of the core is forced open while it is asserted. ``rst_n`` must
+stay low for at least 8 ``clk`` cycles, which covers the synchronizer, the
+distribution stage, the clock gates and the handshake.
+
+A reset of the core alone:
+
+* empties the pipeline, the hold buffer, the weight FIFO and the mask buffer;
+  held beats are lost,
+* sets every port handshake output low (``s_iq_tready``, ``s_llr_tready``,
+  ``s_harq_tready``, ``m_harq_tvalid``, ``m_mask_valid``) until the memory
+  clear is done,
+* returns the core's configuration to the reset values until the fabric's
+  automatic commit arrives,
+* clears the status counters,
+* after the clear, discards LLR beats that carry the tag of the first beat
+  seen, up to the first beat with another tag, and counts them in
+  ``COUNT_LLR_DISCARD``. The group in progress at the reset is lost at the
+  IQ input too. Old-LLR beats of the lost groups are then discarded by the
+  release rule, because their tags differ from that of the next group.
+
+AHB accesses during a core reset complete as usual. ``STATUS.CORE_READY`` is
+0, a commit waits until the core leaves reset, and a snapshot waits until
+the memory clear is done.
+
+``hresetn`` resets the fabric. It is synchronous to ``hclk``, as AHB-Lite
+defines it, and is used directly as the fabric's synchronous reset, so that
+a transfer in the first cycle after it ends is served. It must stay low for
+at least 2 ``hclk`` cycles. A reset of the fabric alone returns the registers
+to their reset values, ends a handshake in flight, and then commits the reset
+values to the core. The core keeps running.
+
+Clocks, gating and idle power
+-----------------------------
+
+``clk`` runs the core at 1.125 GHz and ``hclk`` the fabric at 400 MHz,
+asynchronous to each other. Both enter on the south edge. In scan shift both
+run at 200 MHz.
+
+Clock gating has two levels. A branch gate near the root stops each of four
+units when its pipeline is empty: quantizer and covariance, detector and link
+controller, LLR path, and the register file. Leaf gates, instantiated or
+inferred by synthesis, sit below them. The port input registers sit on leaf
+gates directly off the trunk, enabled by the port's valid, so that the first
+beat after idle is never lost. Each branch gate opens from the registered
+valid of the stage before it; the LLR branch also opens when a weight enters
+the weight FIFO. The domain's reset is ORed into every gate enable, because
+the functional flip-flops reset synchronously. The valid and control bits of
+a stage are clocked when the previous stage's valid, their own valid or the
+reset is set, so that a pipeline drains and then stops.
+
+Every gate is an ICG whose test enable is ``scan_en``. In the idle run only
+the trunk up to the branch gates, the synchronizers and the wake-up logic
+toggle. At least 90% of the flip-flops sit behind gates.
+
+The SRAM clock pins (``clk`` of the single-port macros, ``rclk`` and ``wclk``
+of the two-port ones) hang on the register tree with a planned early arrival
+of about 35 ps at FF, which helps the macros' 50 ps input hold and their read
+paths, and is paid from the input setup of the write registers.
+
+Scan
+----
+
+Scan flip-flops replace every functional flip-flop after the floorplan,
+since the kit's scan flip-flops have no asynchronous reset. Only the core
+reset synchronizer keeps its asynchronous reset; with ``test_mode`` high it
+passes ``rst_n`` through, and it stays out of the chains. The 16 chains are
+balanced in length, never mix ``clk`` and ``hclk`` flip-flops, and never end
+on a synchronizer's first stage. They are stitched by location after the first
+global placement. The scan ports stand in the RTL, with ``scan_out`` tied low
+until the chains are stitched.
