@@ -1,0 +1,1 @@
+# CLID reference model package
