@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module clid_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Use the kit clock gate cell
+  ICGx1_ASAP7_75t_L gate (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
