@@ -1,0 +1,43 @@
+# clid build flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BUILD ?= build
+DESIGN_DIR ?= $(BUILD)/clid
+SYNTH_DIR ?= $(DESIGN_DIR)/synth
+RTL_FILES ?= $(wildcard rtl/*.sv)
+
+# Top parameter overrides, empty for the RTL's own values
+NUM_CMUL ?=
+TOP_PARAMETERS = $(if $(NUM_CMUL),NUM_CMUL=$(NUM_CMUL))
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+# Write the checksum of files (1) and words (2) into the target, touching it only when the sum changes
+content_sum = mkdir -p $(@D) && { sha256sum $(1); printf '%s\n' '$(2)'; } >$@.new \
+	&& if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# Steps that make check runs; each include adds its own
+CHECK_TARGETS = bench
+
+.PHONY: synth floorplan place eqcheck eqcheck-placed bench check clean force
+
+include $(sort $(wildcard tools/*.mk))
+
+floorplan: layout-floorplan
+place: layout-place
+
+# Bench of the RTL against the model
+bench:
+	signoff run signoff/clid.toml --only lock,design,bench
+
+check: $(CHECK_TARGETS)
+
+clean:
+	rm -rf $(DESIGN_DIR)
+
+force:
