@@ -1,0 +1,240 @@
+# Scan chain stitching of clid
+
+source flow/setup.tcl
+load_design 3_place
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the driving pin or port of a net
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    return ""
+}
+
+# Trace a clock pin back to its port through buffers, inverters and clock gates
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set source [driver $net]
+        if {$source eq ""} { return "" }
+        if {[string match *dbBTerm* $source]} { return [$source getName] }
+        set inst [$source getInst]
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} { lappend inputs $pin }
+        }
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[llength $inputs] == 1} {
+            set iterm [lindex $inputs 0]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Collect the scan flops by clock root
+set flops {}
+set clock_of {}
+foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root ni $::env(SCAN_CLOCK_PORTS)} {
+        error "cannot trace the clock of [$inst getName] to a clock port (found '$root')"
+    }
+    dict lappend flops $root $inst
+    dict set clock_of $inst $root
+}
+set total [tcl::mathop::+ {*}[lmap {root list} $flops { llength $list }]]
+dict for {root list} $flops {
+    puts "[llength $list] scan flops on $root"
+}
+
+# Mark flops fed from another clock within a few gates, which no chain may end on
+proc crosses_clocks {inst} {
+    set frontier [list [$inst findITerm D]]
+    for {set level 0} {$level < 4} {incr level} {
+        set next {}
+        foreach pin $frontier {
+            set net [$pin getNet]
+            if {$net eq "NULL"} continue
+            set source [driver $net]
+            if {$source eq "" || [string match *dbBTerm* $source]} continue
+            set cell [$source getInst]
+            if {[dict exists $::clock_of $cell]} {
+                if {[dict get $::clock_of $cell] ne [dict get $::clock_of $inst]} { return 1 }
+                continue
+            }
+            if {[regexp {^(DFF|SDF|ICG)} [[$cell getMaster] getName]] || [[$cell getMaster] isBlock]} continue
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal]} { lappend next $input }
+            }
+        }
+        set frontier $next
+    }
+    return 0
+}
+set first_stages {}
+foreach inst [dict keys $clock_of] {
+    if {[crosses_clocks $inst]} { dict set first_stages $inst 1 }
+}
+puts "[dict size $first_stages] flops take data from the other clock"
+
+# Share the chains between the clocks in proportion, at least one each
+set chain_count $::env(SCAN_CHAINS)
+set shares {}
+set given 0
+dict for {root list} $flops {
+    set exact [expr {double([llength $list]) * $chain_count / $total}]
+    set count [expr {max(1, int($exact))}]
+    dict set shares $root $count
+    dict set remainders $root [expr {$exact - $count}]
+    incr given $count
+}
+while {$given < $chain_count} {
+    set best [lindex [lsort -real -decreasing -stride 2 -index 1 $remainders] 0]
+    dict incr shares $best
+    dict set remainders $best -1.0
+    incr given
+}
+if {$given > $chain_count} {
+    error "$given chains needed for [dict size $flops] clocks, more than $chain_count"
+}
+
+# Order flops along a serpentine over bands of the core, then cut into chains
+set band [expr {round(5.4 * [$block getDefUnits])}]
+set chains {}
+dict for {root list} $flops {
+    set keyed {}
+    foreach inst $list {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    set count [dict get $shares $root]
+    set start 0
+    for {set index 0} {$index < $count} {incr index} {
+        set length [expr {[llength $ordered] / $count + ($index < [llength $ordered] % $count)}]
+        lappend chains [list $root [lrange $ordered $start [expr {$start + $length - 1}]]]
+        incr start $length
+    }
+}
+
+# Number chains by clock in the order of the clock ports, then from west to east
+# The scan ports stand in index order along the south edge, so each chain gets a port near it,
+# and the chains of the last clock take the highest indexes.
+proc centroid_x {chain} {
+    set sum 0
+    foreach inst [lindex $chain 1] { incr sum [lindex [$inst getLocation] 0] }
+    expr {$sum / [llength [lindex $chain 1]]}
+}
+set keyed [lmap chain $chains {
+    list [lsearch $::env(SCAN_CLOCK_PORTS) [lindex $chain 0]] [centroid_x $chain] $chain
+}]
+set chains [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+
+# Start each chain at the flop nearer its input, and end it on a flop fed from its own clock
+proc distance {inst name} {
+    lassign [$inst getLocation] x y
+    lassign [[$::block findBTerm $name] getFirstPinLocation] found px py
+    expr {abs($x - $px) + abs($y - $py)}
+}
+# Connect a pin, also on the column registers that are kept from sizing
+proc connect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+proc output_net {inst} {
+    set pin [$inst findITerm QN]
+    if {[$pin getNet] eq "NULL"} {
+        connect $pin [odb::dbNet_create $::block "[$inst getName]_scan"]
+    }
+    $pin getNet
+}
+set buffer_master [$db findMaster $::env(HOLD_BUF_CELL)]
+set records {}
+set index 0
+foreach chain $chains {
+    lassign $chain root members
+    set input "scan_in\[$index\]"
+    set output "scan_out\[$index\]"
+    if {[distance [lindex $members end] $input] < [distance [lindex $members 0] $input]} {
+        set members [lreverse $members]
+    }
+    for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+        if {![dict exists $first_stages [lindex $members $last]]} break
+    }
+    if {$last < 0} {
+        error "chain $index holds only flops fed from the other clock"
+    }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+    # Join the scan input port to the first flop
+    set bterm [$block findBTerm $input]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $input]
+        $bterm connect $net
+    }
+    connect [[lindex $members 0] findITerm SI] $net
+
+    # Join each flop to the next
+    for {set position 1} {$position < [llength $members]} {incr position} {
+        connect [[lindex $members $position] findITerm SI] [output_net [lindex $members $position-1]]
+    }
+
+    # Drive the scan output port from the last flop, in place of its tie cell
+    set out_net [[$block findBTerm $output] getNet]
+    foreach iterm [$out_net getITerms] {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        set loads 0
+        foreach other [$tie getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { incr loads }
+        }
+        if {!$loads} { odb::dbInst_destroy $tie }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect [output_net [lindex $members end]]
+    [$buffer findITerm Y] connect $out_net
+    lassign [[lindex $members end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    set position 0
+    foreach inst $members {
+        lappend records [list $index $root $position [$inst getName] [expr {$position % 2 ? "inverted" : "true"}]]
+        incr position
+    }
+    puts [format "chain %2d on %-4s %5d flops from %s to %s" $index $root [llength $members] $input $output]
+    incr index
+}
+global_connect
+
+# Write the chains, each flop with the polarity of scan_in that it holds
+# Each SDFH stage passes on QN, so every second flop holds the inverse.
+set file [open $::env(LAYOUT_DIR)/chains.tsv w]
+puts $file "chain\tclock\tposition\tinstance\tpolarity"
+foreach record $records {
+    puts $file [join $record \t]
+}
+close $file
+
+check_constraints
+check_supplies
+save_stage 4_stitch
