@@ -1,0 +1,13 @@
+Runs
+====
+
+Each row is a run that decided something. Its record is the file named in the
+first column. Slack figures are at the SS corner in ps; area is standard-cell
+area without the macros.
+
+======================================  ===========  =====  =====  ====  ========  ===  ==========
+Run                                     Stage        WNS    TNS    Hold  Overflow  DRC  Area um2
+======================================  ===========  =====  =====  ====  ========  ===  ==========
+synth-01-first-count (NUM_CMUL 10)      synthesis    +77    0      n/a   n/a       n/a  5,920
+synth-01-first-count (NUM_CMUL 5)       synthesis    +31    0      n/a   n/a       n/a  5,520
+======================================  ===========  =====  =====  ====  ========  ===  ==========
