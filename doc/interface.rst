@@ -26,13 +26,16 @@ Port                 Dir    Width  Meaning
                                    subband[5:0]}
 ``s_iq_tlast``       in     1      last RE-vector of a burst
 ``s_llr_tvalid``     in     1      LLR beat valid
-``s_llr_tready``     out    1      low in reset, memory clear and while the
-                                   hold buffer is full
+``s_llr_tready``     out    1      low in reset, memory clear, while the
+                                   hold buffer is full, and while the held
+                                   beats belong to seven groups
 ``s_llr_tdata``      in     256    32 int8 LLRs, lane *k* at [8k+7:8k]
 ``s_llr_tuser``      in     12     tag of the beat's group
 ``s_llr_tlast``      in     1      last LLR beat of the group
 ``s_harq_tvalid``    in     1      old-LLR beat valid
-``s_harq_tready``    out    1      low in reset and memory clear
+``s_harq_tready``    out    1      low in reset and memory clear, and
+                                   while two old-LLR beats wait for their
+                                   release
 ``s_harq_tdata``     in     256    32 int8 old LLRs, lanes as ``s_llr``
 ``s_harq_tuser``     in     12     tag of the LLR beat that it belongs to
 ``m_harq_tvalid``    out    1      result beat valid
@@ -110,40 +113,32 @@ Only word accesses are served. A transfer with another size, or to an address
 that the table does not list, gets a two-cycle ERROR response and changes
 nothing. Reserved bits read 0 and ignore writes.
 
-=======  ==================  ====  ===========  =============================
-Offset   Name                Type  Reset        Fields
-=======  ==================  ====  ===========  =============================
-0x000    ``ID``              RO    0x434C4944   block identifier
-0x004    ``VERSION``         RO    see fields   [15:8] ``NUM_CMUL``, [7:0]
-                                                revision 1
-0x008    ``CTRL``            WO    0            [0] ``COMMIT``, [1]
-                                                ``SNAPSHOT``; reads 0
-0x00C    ``STATUS``          RO    see fields   [0] ``COMMIT_BUSY``, [1]
-                                                ``SNAPSHOT_BUSY``, [2]
-                                                ``CORE_READY``
-0x010    ``SHIFT``           RW    0x00008888   [4c+3:4c] shift of carrier
-                                                *c*, 0 to 15
-0x014    ``DIST_THRESHOLD``  RW    0x40404040   [8c+7:8c] distance threshold
-                                                of carrier *c*, in 1/256
-0x018    ``ENERGY_THRESHOLD``RW    0x30303030   [8c+7:8c] energy threshold
-                                                of carrier *c*, in 1/16
-0x01C    ``WEIGHT_TABLE``    RW    0x01234688   [4n+3:4n] weight for counter
-                                                *n*; above 8 stored as 8
-0x020    ``LEARN``           RW    0x00000003   [2:0] ``SHIFT``, learning
-                                                shift; [11:8] ``RELEARN``,
-                                                one bit per carrier
-0x040    ``COUNT_GROUPS``    RO    0            [15:0] groups decided,
-                                                [31:16] groups flagged
-0x044    ``COUNT_FRAMING``   RO    0            [15:0] malformed groups,
-                                                [31:16] ``COUNT_LATE``, beats
-                                                released with weight 0
-0x048    ``COUNT_DROPS``     RO    0            [15:0] ``COUNT_MASK_DROP``,
-                                                [31:16]
+======  ====================  ====  ==========  ============================================
+Offset  Name                  Type  Reset       Fields
+======  ====================  ====  ==========  ============================================
+0x000   ``ID``                RO    0x434C4944  block identifier
+0x004   ``VERSION``           RO    see fields  [15:8] ``NUM_CMUL``, [7:0] revision 1
+0x008   ``CTRL``              WO    0           [0] ``COMMIT``, [1] ``SNAPSHOT``; reads 0
+0x00C   ``STATUS``            RO    see fields  [0] ``COMMIT_BUSY``, [1] ``SNAPSHOT_BUSY``,
+                                                [2] ``CORE_READY``
+0x010   ``SHIFT``             RW    0x00008888  [4c+3:4c] shift of carrier *c*, 0 to 15
+0x014   ``DIST_THRESHOLD``    RW    0x40404040  [8c+7:8c] distance threshold of carrier *c*,
+                                                in 1/256
+0x018   ``ENERGY_THRESHOLD``  RW    0x30303030  [8c+7:8c] energy threshold of carrier *c*,
+                                                in 1/16
+0x01C   ``WEIGHT_TABLE``      RW    0x01234688  [4n+3:4n] weight for counter *n*; above 8
+                                                stored as 8
+0x020   ``LEARN``             RW    0x00000003  [2:0] ``SHIFT``, learning shift; [11:8]
+                                                ``RELEARN``, one bit per carrier
+0x040   ``COUNT_GROUPS``      RO    0           [15:0] groups decided, [31:16] groups
+                                                flagged
+0x044   ``COUNT_FRAMING``     RO    0           [15:0] malformed groups, [31:16]
+                                                ``COUNT_LATE``, beats released with weight 0
+0x048   ``COUNT_DROPS``       RO    0           [15:0] ``COUNT_MASK_DROP``, [31:16]
                                                 ``COUNT_WEIGHT_DROP``
-0x04C    ``COUNT_DISCARDS``  RO    0            [15:0] ``COUNT_LLR_DISCARD``,
-                                                [31:16]
+0x04C   ``COUNT_DISCARDS``    RO    0           [15:0] ``COUNT_LLR_DISCARD``, [31:16]
                                                 ``COUNT_HARQ_DISCARD``
-=======  ==================  ====  ===========  =============================
+======  ====================  ====  ==========  ============================================
 
 ``LEARN.RELEARN`` reads back the bits that wait for the next commit. They are
 cleared when that commit starts, and the core marks those carriers for
@@ -182,7 +177,7 @@ AHB access while the core is in reset      completes; commit and snapshot
 Weight FIFO full, new weight               oldest entry removed, counted
 Weight FIFO empty, oldest beat decided     beat released with weight 0,
                                            counted
-Hold buffer full                           ``s_llr_tready`` low
+Hold buffer full, or seven groups held     ``s_llr_tready`` low
 Mask buffer full, new mask                 new mask dropped, counted
 ``m_harq`` buffer full                     release waits
 ``s_harq`` beat with another tag           discarded, counted

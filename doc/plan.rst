@@ -228,6 +228,13 @@ beat arrives.
   below 90 + 32 + 6 entries.
 * Beyond that, ``s_llr_tready`` falls while the hold buffer is full and the
   demapper waits. Nothing is lost.
+* The hold buffer keeps the tags of its beats as runs of one tag, one run
+  for each group, in a list of eight. ``s_llr_tready`` also falls while the
+  held beats belong to seven groups, which within the limits above never
+  happens, because a group's beats leave within one group time of its
+  decision.
+* ``s_harq_tready`` falls while two old-LLR beats wait for their release, so
+  the HARQ controller is paced by the releases.
 * A beat is released with weight 0 only when its weight has been removed from
   the FIFO, which takes eight later decisions. At full IQ rate that is a
   continuous block of about 8 x 72 - 90 = 486 cycles.
