@@ -24,16 +24,26 @@ content_sum = mkdir -p $(@D) && { sha256sum $(1); printf '%s\n' '$(2)'; } >$@.ne
 # Steps that make check runs; each include adds its own
 CHECK_TARGETS = bench
 
-.PHONY: synth floorplan place eqcheck eqcheck-placed bench check clean force
+.PHONY: synth floorplan place eqcheck eqcheck-placed bench model-test early check clean force
 
 include $(sort $(wildcard tools/*.mk))
 
 floorplan: layout-floorplan
 place: layout-place
 
-# Bench of the RTL against the model
+# Model self-test
+CHECK_TARGETS += model-test
+model-test:
+	python3 model/test_clid_model.py
+
+# Bench of the RTL against the model, with mutants
 bench:
-	signoff run signoff/clid.toml --only lock,design,bench
+	signoff run signoff/clid.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# Constraints and taps of the placed design
+CHECK_TARGETS += eqcheck-placed early
+early: $(DESIGN_DIR)/layout/5_placed.def
+	signoff run signoff/clid.toml --early $(DESIGN_DIR)/layout/5_placed.def
 
 check: $(CHECK_TARGETS)
 
@@ -41,3 +51,9 @@ clean:
 	rm -rf $(DESIGN_DIR)
 
 force:
+
+# Rebuild the layout from synthesis to GDS and run the full sign-off
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff: layout-gds layout-routed-picture
+	signoff run signoff/clid.toml -j $(SIGNOFF_JOBS)
