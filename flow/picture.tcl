@@ -8,6 +8,7 @@ set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "5
 read_def $::env(LAYOUT_DIR)/$stage.def
 
 # Hide the power grid so that cells and macros show
-save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(LAYOUT_DIR)/clid_placed.png
-puts "wrote $::env(LAYOUT_DIR)/clid_placed.png"
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
+set picture [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$::env(LAYOUT_DIR)/clid_placed.png"}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+puts "wrote $picture"

@@ -11,9 +11,9 @@ ROW ROW_2 asap7sc7p5t 1080 1620 N DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 1000 BY 1 STEP 54 0 ;
 COMPONENTS 4 ;
     - u_llr.u_macro fakeregfile_128x64 + FIXED ( 20000 10000 ) E ;
-    - u_llr.lane_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 10000 1080 ) N ;
-    - u_llr.buffer BUFx2_ASAP7_75t_R + PLACED ( 19000 10260 ) N ;
-    - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 1080 1080 ) N ;
+    - u_llr.lane_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 10000 1080 ) N ;
+    - u_llr.buffer BUFx2_ASAP7_75t_L + PLACED ( 19000 10260 ) N ;
+    - TAP_0 TAPCELL_ASAP7_75t_L + FIXED ( 1080 1080 ) N ;
 END COMPONENTS
 PINS 5 ;
     - s_iq_tdata[0] + NET s_iq_tdata[0] + DIRECTION INPUT + USE SIGNAL
