@@ -160,8 +160,17 @@ module clid_link (
     else
       level = counter == 3'd0 ? 3'd0 : counter - 3'd1;
     weight = lookup_table[4 * counter +: 4];
-    updated_word = read_word;
-    updated_word[8 * byte_index +: 8] = {5'd0, level};
+
+    // Replace the counter byte
+    // Select each byte at a constant offset. A part-select written at a
+    // variable offset synthesizes to a shift by a negative amount, which one
+    // simulator applies as no shift, so the counter lands in byte 0.
+    for (int index = 0; index < 8; index++) begin
+      if (byte_index == 3'(index))
+        updated_word[8 * index +: 8] = {5'd0, level};
+      else
+        updated_word[8 * index +: 8] = read_word[8 * index +: 8];
+    end
   end
 
   // Register the weight and the counts
