@@ -10,4 +10,6 @@ Run                                     Stage        WNS    TNS    Hold  Overflo
 ======================================  ===========  =====  =====  ====  ========  ===  ==========
 synth-01-first-count (NUM_CMUL 10)      synthesis    +77    0      n/a   n/a       n/a  5,920
 synth-01-first-count (NUM_CMUL 5)       synthesis    +31    0      n/a   n/a       n/a  5,520
+place-01-vt (RVT read, edf0397)         placement    -27    -147   -8    n/a       n/a  6,808
+place-01-vt (LVT and SLVT, f548bc7)     placement    +11    0      n/a   n/a       n/a  6,808
 ======================================  ===========  =====  =====  ====  ========  ===  ==========
