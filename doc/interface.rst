@@ -109,9 +109,11 @@ every port in scan shift            both     20% of the 5 ns shift period
 Registers
 ---------
 
-Only word accesses are served. A transfer with another size, or to an address
-that the table does not list, gets a two-cycle ERROR response and changes
-nothing. Reserved bits read 0 and ignore writes.
+Only aligned word accesses are served. A transfer with another size, to an
+address that is not a multiple of 4, or to an address that the table does not
+list, gets a two-cycle ERROR response and changes nothing. A write to a
+read-only register completes with OKAY and changes nothing. Reserved bits read
+0 and ignore writes. ``ahb_hrdata`` is 0 outside the data phase of a read.
 
 ======  ====================  ====  ==========  ============================================
 Offset  Name                  Type  Reset       Fields
@@ -140,9 +142,10 @@ Offset  Name                  Type  Reset       Fields
                                                 ``COUNT_HARQ_DISCARD``
 ======  ====================  ====  ==========  ============================================
 
-``LEARN.RELEARN`` reads back the bits that wait for the next commit. They are
-cleared when that commit starts, and the core marks those carriers for
-relearning when it arrives.
+``LEARN.RELEARN`` reads back the bits that wait for the next commit. A write
+to ``LEARN`` replaces them like any other field. They are cleared when that
+commit starts, and the core marks those carriers for relearning when it
+arrives.
 
 ``STATUS.CORE_READY`` is high when the core is out of reset and its memory
 clear is done. It follows the core with a delay of two or three ``hclk``
@@ -164,7 +167,9 @@ Counter word of consecutive subbands       previous write lands before the
 Hold buffer read and write at one entry    never: an entry is read only after
                                            the cycle of its write
 Configuration write while a commit is in   waits with ``ahb_hreadyout`` low
-flight                                     until ``COMMIT_BUSY`` clears
+flight and the core is out of reset        until ``COMMIT_BUSY`` clears
+Configuration write during a core reset    completes at once; the automatic
+                                           commit carries it
 ``CTRL.COMMIT`` while a commit is in       runs after the one in flight
 flight
 ``CTRL.COMMIT`` and ``CTRL.SNAPSHOT`` in   both run, on their own handshakes
