@@ -52,6 +52,7 @@ module clid_tb;
   localparam int MODE_MASK_DROPS = 7;
   localparam int MODE_PHASE_STATS = 8;
   localparam int MODE_LATENCY = 9;
+  localparam int MODE_IDLE_NOISE = 10;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -369,6 +370,10 @@ module clid_tb;
   logic next_mask_ready = 1'b1;
   logic [31:0] random_state = 32'h2545F491;
 
+  // Idle inputs
+  bit idle_noise = 1'b0;
+  logic [31:0] noise_state = 32'h6C8E9CF5;
+
   // Scoreboards
   int expected_queue [$];
   bit either_mode = 1'b0;
@@ -473,6 +478,18 @@ module clid_tb;
     return random_state[15:8];
   endfunction
 
+  // Draw the contents of an input bus while its valid is low
+  function automatic logic [268:0] noise_word();
+    logic [268:0] word;
+    for (int part = 0; part < 9; part++) begin
+      noise_state ^= noise_state << 13;
+      noise_state ^= noise_state >> 17;
+      noise_state ^= noise_state << 5;
+      word[32 * part +: 32] = noise_state;
+    end
+    return word;
+  endfunction
+
   // Check outputs held low in reset
   task automatic check_outputs_low(input string where);
     if (s_iq_tready !== 1'b0) fail({"s_iq_tready not low ", where});
@@ -558,14 +575,15 @@ module clid_tb;
       fail($sformatf("s_iq_tready %b, expected %b (NUM_CMUL %0d, beat taken in the cycle before: %b)",
                      s_iq_tready, expected_ready, num_cmul, iq_taken_previous_edge));
 
-    // Beats taken and not yet returned bound the hold buffer from above
+    // Beats taken and not yet returned bound the hold buffer and its
+    // groups from above
     if (s_llr_tready !== 1'b1) begin
       llr_fell_in_phase = 1'b1;
       if (llr_never_falls)
         fail("s_llr_tready fell although no stall exceeds the limit");
       else if (previous_llr_ready === 1'b1
                && expected_queue.size() < HOLD_ENTRIES - HOLD_MARGIN
-               && held_runs() < HOLD_RUNS - 1)
+               && held_runs() < HOLD_RUNS)
         fail($sformatf("s_llr_tready fell with %0d LLR beats of %0d groups in the block, so neither the hold buffer of %0d nor the %0d groups are full",
                        expected_queue.size(), held_runs(), HOLD_ENTRIES, HOLD_RUNS));
     end
@@ -903,19 +921,34 @@ module clid_tb;
     logic [159:0] iq_word;
     logic [295:0] llr_word;
     logic [271:0] harq_word;
+    logic [268:0] noise;
     iq_word = iq_offering ? iq_mem[iq_next + 1] : '0;
+    llr_word = llr_offering ? llr_mem[llr_next + 1] : '0;
+    harq_word = harq_offering ? harq_mem[harq_offer + 1] : '0;
+
+    // Fill the idle buses with noise, which the block must ignore
+    if (idle_noise) begin
+      if (!iq_offering) begin
+        noise = noise_word();
+        iq_word[140:0] = noise[140:0];
+      end
+      if (!llr_offering) llr_word[268:0] = noise_word();
+      if (!harq_offering) begin
+        noise = noise_word();
+        harq_word[267:0] = noise[267:0];
+      end
+    end
+
     s_iq_tvalid = iq_offering;
     s_iq_tdata = iq_word[127:0];
     s_iq_tuser = iq_word[139:128];
-    s_iq_tlast = iq_offering && iq_word[140];
+    s_iq_tlast = iq_word[140];
 
-    llr_word = llr_offering ? llr_mem[llr_next + 1] : '0;
     s_llr_tvalid = llr_offering;
     s_llr_tdata = llr_word[255:0];
     s_llr_tuser = llr_word[267:256];
-    s_llr_tlast = llr_offering && llr_word[268];
+    s_llr_tlast = llr_word[268];
 
-    harq_word = harq_offering ? harq_mem[harq_offer + 1] : '0;
     s_harq_tvalid = harq_offering;
     s_harq_tdata = harq_word[255:0];
     s_harq_tuser = harq_word[267:256];
@@ -1299,6 +1332,7 @@ module clid_tb;
         harq_discards_in_phase = 0;
       end
       MODE_LATENCY: measure_latency = value[0];
+      MODE_IDLE_NOISE: idle_noise = value[0];
       default: fail($sformatf("unknown mode %0d", selector));
     endcase
   endtask

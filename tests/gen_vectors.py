@@ -73,6 +73,7 @@ MODE_LLR_NEVER_FALLS = 6
 MODE_MASK_DROPS = 7
 MODE_PHASE_STATS = 8
 MODE_LATENCY = 9
+MODE_IDLE_NOISE = 10
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -363,8 +364,12 @@ class Run:
 
     def group(self, carrier, symbol, subband, length=GROUP_LENGTH, last=False,
               llr=8, gap=0, measure=False, interferer=None, sigma=None,
-              extreme=None, hook=None, data=None):
-        """Send one group, with LLR beats in step with its first REs."""
+              extreme=None, hook=None, data=None, pauses=None):
+        """Send one group, with LLR beats in step with its first REs.
+
+        pauses maps positions in the group to idle cycles before them.
+        """
+        pauses = pauses or {}
         tag = tag_of(carrier, symbol, subband)
         assert tag not in self.foreign_tags
         self.iq_tags.add(tag)
@@ -377,7 +382,8 @@ class Run:
             else:
                 word = self.vector(carrier, interferer, sigma, extreme)
             group = self.re(tag, word, last and position == length - 1,
-                            gap if position == 0 else 0, measure)
+                            gap if position == 0 else pauses.get(position, 0),
+                            measure)
             if position < llr:
                 beat = self.beat(tag, len(self.iq) - 1, group)
                 beat.last = position == llr - 1
@@ -385,8 +391,9 @@ class Run:
 
     def burst(self, carrier, symbol, subbands, llr=8, gap=0, measure=False,
               interfered=(), interferer=(BIG, 0), hooks=None, extremes=None,
-              sigmas=None):
+              sigmas=None, pauses=None):
         hooks = hooks or {}
+        pauses = pauses or {}
         extremes = extremes or {}
         sigmas = sigmas or {}
         for position, subband in enumerate(subbands):
@@ -398,7 +405,8 @@ class Run:
                        interferer if subband in interfered else None,
                        sigma=sigmas.get(subband),
                        extreme=extremes.get(subband),
-                       hook=hooks.get(subband))
+                       hook=hooks.get(subband),
+                       pauses=pauses.get(subband))
 
     # Control of the IQ source
     def pause(self):
@@ -907,6 +915,7 @@ def config():
 def stalls():
     run = Run("stalls", 6)
     run.either_mode = True
+    run.mode(MODE_IDLE_NOISE, 1)
     run.begin(note="learning")
     run.mode(MODE_SCOREBOARD, 1)
     run.burst(0, 0, list(range(16)), llr=8)
@@ -1063,6 +1072,7 @@ def no_llr():
 def gaps():
     sigma = (6 * 256, 16 * 256, 7 * 256, 18 * 256)
     run = Run("gaps", 8, sigma)
+    run.mode(MODE_IDLE_NOISE, 1)
     run.begin({"DIST_THRESHOLD": 0x10101010}, note="learning after the clear")
     for carrier in range(4):
         run.burst(carrier, 0, [0, 1, 2, 3, 4], llr=4)
@@ -1086,6 +1096,13 @@ def gaps():
     run.phase(3, "a burst after 2000 idle cycles")
     run.resume()
     run.burst(0, 13, [23, 24], llr=4, gap=2000)
+
+    # Pause inside groups, on entries and counters that earlier phases set
+    run.phase(4, "pauses of 1 to 7 cycles in mid-group")
+    run.burst(1, 12, [13, 17, 21], llr=4,
+              pauses={13: {1: 1, 2: 1, 35: 3, 71: 2},
+                       17: {4: 1, 36: 5, 70: 7},
+                       21: {1: 2, 18: 1, 35: 4}})
     run.finish()
     return run
 
@@ -1147,6 +1164,7 @@ def harqsync():
 
 def framing():
     run = Run("framing", 11)
+    run.mode(MODE_IDLE_NOISE, 1)
     run.begin(note="malformed groups in one burst")
     run.group(0, 2, 0)
     run.nomatch(3, tag_of(3, 12, 40))
@@ -1175,6 +1193,14 @@ def framing():
     run.phase(2, "traffic on the limits after the malformed groups")
     run.burst(0, 13, [0, 3, 7, 45])
     run.burst(2, 13, [6, 44, 45], interfered=(6,))
+
+    # Start a group while two groups ahead of it are not decided yet, so
+    # that its beats reach the head of the hold buffer and must wait
+    run.phase(3, "a third group started before two are decided")
+    run.group(3, 0, 10)
+    run.group(3, 0, 11, 6)
+    run.group(3, 0, 12)
+    run.group(3, 0, 13, LAST_LENGTH, last=True)
     run.finish()
     return run
 
