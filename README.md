@@ -26,7 +26,7 @@ routing, the GDS and the full sign-off run are open.
 | Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s | bench `+test=sustained`, 49df36f |
 | Weight latency | at most 32 cycles | 18 cycles | bench `+test=sustained`, 49df36f |
 | Function against the model | every run passes | 12 of 12 runs pass on the RTL | `make bench`, 49df36f |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control | `make bench`, 49df36f |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | `make bench`, 89f526d |
 | Cells | near 50,000 (ceiling 150,000) | 40,467 at NUM_CMUL 10, before scan | synthesis, 1b3c8a7 |
 | Setup at SS, placed | within 5% of 888.8 ps (-44 ps) | +10.5 ps with ideal clocks | layout to detailed placement, f548bc7 |
 | SLVT share of cells | at most 28% | 12.6% after placement | layout to detailed placement, f548bc7 |
@@ -47,9 +47,9 @@ the flow through detailed placement with scan stitched into 16 chains.
 
 Open:
 
-- Four mutants survive the bench (one in the quantizer's port gate enable,
-  one on a hold-buffer read enable, two in the LLR path's segment and
-  in-flight lists). They need better tests.
+- One mutant survives the bench: a hold-buffer read enable stuck at 1, which
+  only reloads the macro's read register and changes no port, so only power
+  shows it.
 - The locked limits give the scan ports no budget in mode `func`; the SDC
   times them at a fifth of the core period. This stays in `signoff/pending`
   until the limits cover it.
