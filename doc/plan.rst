@@ -424,3 +424,52 @@ balanced in length, never mix ``clk`` and ``hclk`` flip-flops, and never end
 on a synchronizer's first stage. They are stitched by location after the first
 global placement. The scan ports stand in the RTL, with ``scan_out`` tied low
 until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is a rectangle whose height is 1.4 times its width, sized for 52%
+utilization of standard cells and macros after synthesis. The first
+synthesis (commit 1b3c8a7) gave 5,920 um2 of cells, and the eight macros take
+5,337 um2 (two 16.72 x 84.0 um, two 16.72 x 42.0 um and four 8.36 x 33.6 um).
+The core is therefore (5,920 + 5,337) / 0.52 = 21,650 um2, that is
+124.3 um by 174.1 um. Rounded to the rows and tracks, it is 124.4 um by
+175.0 um, and the die, with a margin of 1.08 um, is 126.6 um by 177.1 um
+(22,420 um2).
+
+A strip along the south edge carries the LLR path from the west pins to the
+east pins. The four hold-buffer macros stand in one row in its middle, in
+pairs back to back with their pin edges facing outward, and the LLR lane
+registers stand in bit-ordered columns along those edges. The strip is sized
+by area so that it and the region above start at the same utilization. That
+gives 36.4 um, but the macros and their keep-outs need 33.6 + 2 x 1.08 um and
+whole rows, so the strip is 38.3 um high. The HARQ pins spread over the lower
+part of the east edge, 0.24 um apart, which is the smallest track multiple at
+or above 0.2 um.
+
+The region above carries the IQ path. The quantizer sits at the west pins,
+the multiplier array east of it, and the covariance accumulators in
+bit-ordered columns along the pin edges of the two baseline macros in the
+middle. The link controller and the two counter macros sit at the north edge
+beside the mask pins, and the register file below the AHB pins. Every macro
+has its pins on M4 along one edge, and stays in orientation N or MY with that
+edge facing the logic that uses it. Keep-outs of 2.16 um beside and 1.08 um
+above and below each macro leave room for the hold buffers of its inputs.
+
+Signals route on M1 to M7. The power grid is M1 and M2 rails, M8 horizontal
+and M9 vertical straps at 8.64 um with via stacks between them, and M5 and M6
+straps over each macro to its M4 supply pins. The hold-buffer row draws 12 mW
+(four macros at 3 mW) in about 1,100 um2, several times the density of the
+logic, so the M8 straps over it are at half the pitch. The grid is fed at the
+block's M9 pins.
+
+Clock budget
+------------
+
+At 888.8 ps, a register-to-register path at SS keeps 27 ps for uncertainty,
+about 40 ps for the 5% late derate on its cells and wires, and about 75 ps for
+the launching flip-flop's clock-to-output and the capturing one's setup. That
+leaves about 745 ps of logic, which sets the pipeline of every unit: an 8 by
+8 multiply and an add, a 24-bit add, or half of a 17 by 17 multiply per stage.
+The weight is ready 18 cycles after a group's last RE-vector, against the
+bound of 32, so 14 cycles stay in reserve.
