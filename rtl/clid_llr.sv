@@ -710,10 +710,20 @@ module clid_llr (
     always_ff @(posedge gclk) begin
         if (output_free & output_skid_valid) begin
             m_harq_tdata <= output_skid_data;
+        end else if (output_free & scale_move) begin
+            m_harq_tdata <= sum_result;
+        end
+    end
+
+    // Reset the control fields, so that no control output is unknown
+    always_ff @(posedge gclk) begin
+        if (rst) begin
+            m_harq_tuser <= '0;
+            m_harq_tlast <= 1'b0;
+        end else if (output_free & output_skid_valid) begin
             m_harq_tuser <= output_skid_tag;
             m_harq_tlast <= output_skid_last;
         end else if (output_free & scale_move) begin
-            m_harq_tdata <= sum_result;
             m_harq_tuser <= scale_tag;
             m_harq_tlast <= scale_last;
         end
