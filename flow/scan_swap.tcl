@@ -36,6 +36,30 @@ foreach inst [$block getInsts] {
 }
 puts "swapped $swapped flops for scan flops"
 
+# Open every clock gate in shift
+# Synthesis ties the test enable of the gates that it infers low, so their
+# flops would get no clock while the chains shift.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICGx} [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set old_net [$test_pin getNet]
+    if {$old_net eq $scan_enable} continue
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr opened
+
+    # Remove a tie cell that no longer drives anything
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+        set driver [lindex [$old_net getITerms] 0]
+        if {[$driver isOutputSignal] && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old_net
+        }
+    }
+}
+puts "connected the test enable of $opened clock gates to $::env(SCAN_ENABLE_PORT)"
+
 # Check that only the reset synchronizer keeps plain flops
 set kept 0
 foreach inst [$block getInsts] {
