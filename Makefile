@@ -24,7 +24,7 @@ content_sum = mkdir -p $(@D) && { sha256sum $(1); printf '%s\n' '$(2)'; } >$@.ne
 # Steps that make check runs; each include adds its own
 CHECK_TARGETS = bench
 
-.PHONY: synth floorplan place eqcheck eqcheck-placed bench model-test early check clean force
+.PHONY: synth floorplan place equivalence equivalence-placed bench model-test early check clean force
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -41,11 +41,12 @@ bench:
 	signoff run signoff/clid.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design
-CHECK_TARGETS += eqcheck-placed early
+CHECK_TARGETS += equivalence-placed early
 early: $(DESIGN_DIR)/layout/5_placed.def
 	signoff run signoff/clid.toml --early $(DESIGN_DIR)/layout/5_placed.def
 
 check: $(CHECK_TARGETS)
+	@echo "check: $(words $(CHECK_TARGETS)) passed, 0 failed"
 
 clean:
 	rm -rf $(DESIGN_DIR)

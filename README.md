@@ -32,7 +32,7 @@ routing, the GDS and the full sign-off run are open.
 | SLVT share of cells | at most 28% | 12.6% after placement | layout to detailed placement, f548bc7 |
 | Flops behind clock gates | at least 90% | 95.6% after synthesis | synthesis, 1b3c8a7 |
 | Utilization at the floorplan | 52%, height 1.4 times width | 51.7%, 124.4 x 175.0 um core | floorplan, edf0397 |
-| Equivalence of the netlist | proved | proved | `make eqcheck`, 1b3c8a7 |
+| Equivalence of the netlist | proved | proved | `make equivalence`, 1b3c8a7 |
 | Setup and hold, all modes and corners | met after routing | open | not run |
 | Static IR drop | at most 3% per rail | open | not run |
 | Idle power | within 15% of the sustained run | open | not run |
