@@ -5,10 +5,10 @@ PLACED_NETLIST ?= $(DESIGN_DIR)/layout/5_placed.v
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQCHECK_OPTIONS = $(addprefix --parameter ,$(TOP_PARAMETERS))
 
-CHECK_TARGETS += eqcheck
+CHECK_TARGETS += equivalence
 
-eqcheck: $(EQCHECK_DIR)/synth/passed
-eqcheck-placed: $(EQCHECK_DIR)/placed/passed
+equivalence: $(EQCHECK_DIR)/synth/passed
+equivalence-placed: $(EQCHECK_DIR)/placed/passed
 
 # Prove the synthesized netlist against the RTL
 $(EQCHECK_DIR)/synth/inputs.sum: $(SYNTH_DIR)/clid.v force
