@@ -238,7 +238,7 @@ module clid_xcheck_tb;
     repeat (CLEAR_WAIT_CYCLES) @(posedge clk);
     ahb_transfer(1'b0, REG_STATUS, 32'h0, data);
 
-    // The old-LLR source stays valid until the bench ends, so the one leftover beat is taken
+    // Keep the old-LLR source valid through the drain, so that every held beat finds its old LLR
     send_group();
     repeat (DRAIN_CYCLES) @(posedge clk);
     s_harq_tvalid = 1'b0;
