@@ -36,9 +36,9 @@ CHECK_TARGETS += model-test
 model-test:
 	python3 model/test_clid_model.py
 
-# Bench of the RTL against the model, with mutants
+# Bench of the RTL against the model, with coverage and mutants
 bench:
-	signoff run signoff/clid.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/clid.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design
 CHECK_TARGETS += equivalence-placed early
