@@ -107,11 +107,20 @@ if {$clid_mode eq "func"} {
     set_output_delay {*}$fabric_arrival -min 0 $ahb_outputs
 
     # Scan ports, which have no functional budget, at a fifth of the period as in shift
+    # The stitching puts the fabric's flops on the last chain, so its ports
+    # count from hclk and the others from clk.
     set scan_budget [expr {0.2 * $core_period}]
-    set_input_delay {*}$core_arrival -max $scan_budget [get_ports scan_in*]
-    set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
-    set_output_delay {*}$core_arrival -max $scan_budget [get_ports scan_out*]
-    set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
+    set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+    set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+    set_input_delay {*}$core_arrival -max $scan_budget $core_scan_in
+    set_input_delay {*}$core_arrival -min 0 $core_scan_in
+    set_output_delay {*}$core_arrival -max $scan_budget $core_scan_out
+    set_output_delay {*}$core_arrival -min 0 $core_scan_out
+    set fabric_scan_budget [expr {0.2 * $fabric_period}]
+    set_input_delay {*}$fabric_arrival -max $fabric_scan_budget [get_ports {scan_in[15]}]
+    set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[15]}]
+    set_output_delay {*}$fabric_arrival -max $fabric_scan_budget [get_ports {scan_out[15]}]
+    set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[15]}]
 
     # Core reset, asserted at any time and released through its synchronizer
     set_input_delay {*}$core_arrival 0 [get_ports rst_n]
