@@ -429,13 +429,13 @@ Floorplan
 ---------
 
 The outline is a rectangle whose height is 1.4 times its width, sized for 52%
-utilization of standard cells and macros after synthesis. The first
-synthesis (commit 1b3c8a7) gave 5,920 um2 of cells, and the eight macros take
-5,337 um2 (two 16.72 x 84.0 um, two 16.72 x 42.0 um and four 8.36 x 33.6 um).
-The core is therefore (5,920 + 5,337) / 0.52 = 21,650 um2, that is
-124.3 um by 174.1 um. Rounded to the rows and tracks, it is 124.4 um by
-175.0 um, and the die, with a margin of 1.08 um, is 126.6 um by 177.1 um
-(22,420 um2).
+utilization of standard cells and macros after synthesis. The synthesis of
+the frozen RTL (commit fa101ed) gives 5,867 um2 of cells, and the eight macros
+take 5,337 um2 (two 16.72 x 84.0 um, two 16.72 x 42.0 um and four
+8.36 x 33.6 um). The core is therefore (5,867 + 5,337) / 0.52 = 21,546 um2,
+that is 124.1 um by 173.7 um. Rounded to the rows and tracks, it is
+123.984 um by 174.420 um (21,625 um2), and the die, with a margin of
+1.08 um, is 126.144 um by 176.580 um, that is 22,275 um2.
 
 A strip along the south edge carries the LLR path from the west pins to the
 east pins. The four hold-buffer macros stand in one row in its middle, in
@@ -473,3 +473,12 @@ leaves about 745 ps of logic, which sets the pipeline of every unit: an 8 by
 8 multiply and an add, a 24-bit add, or half of a 17 by 17 multiply per stage.
 The weight is ready 18 cycles after a group's last RE-vector, against the
 bound of 32, so 14 cycles stay in reserve.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fa101ed. From then on an RTL change needs a
+reason from a report, a review or a failing test. The die outline of the
+frozen netlist is 126.144 um by 176.580 um (22,275 um2), with a core of
+123.984 um by 174.420 um, and it joins the locked limits as the goal on
+``die_area_um2``.

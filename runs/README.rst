@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is a run that decided something. Its record is the file named in the
-first column. Slack figures are at the SS corner in ps; area is standard-cell
-area without the macros.
+first column. Setup figures are at the SS corner in ps, hold at the worst
+corner; area is standard-cell area without the macros. DRC counts the
+router's violations.
 
 ======================================  ===========  =====  =====  ====  ========  ===  ==========
 Run                                     Stage        WNS    TNS    Hold  Overflow  DRC  Area um2
@@ -12,4 +13,5 @@ synth-01-first-count (NUM_CMUL 10)      synthesis    +77    0      n/a   n/a    
 synth-01-first-count (NUM_CMUL 5)       synthesis    +31    0      n/a   n/a       n/a  5,520
 place-01-vt (RVT read, edf0397)         placement    -27    -147   -8    n/a       n/a  6,808
 place-01-vt (LVT and SLVT, f548bc7)     placement    +11    0      n/a   n/a       n/a  6,808
+signoff-01-first-pass (49df36f)         sign-off     +34    0      +5    0         0    7,291
 ======================================  ===========  =====  =====  ====  ========  ===  ==========
