@@ -56,5 +56,10 @@ force:
 # Rebuild the layout from synthesis to GDS and run the full sign-off
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff
+# Run the own checks even when the sign-off fails, and fail if either does
 signoff: layout-gds layout-routed-picture
-	signoff run signoff/clid.toml -j $(SIGNOFF_JOBS)
+	rm -f $(BUILD)/signoff/clid.failed
+	signoff run signoff/clid.toml -D build=$(BUILD) --out $(BUILD)/signoff/clid -j $(SIGNOFF_JOBS) \
+		|| touch $(BUILD)/signoff/clid.failed
+	$(MAKE) own-checks BUILD=$(BUILD)
+	test ! -e $(BUILD)/signoff/clid.failed

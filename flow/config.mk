@@ -59,3 +59,44 @@ export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export NUM_CORES = 4
+
+# Corners and cells of the stages from the clock tree on, which time both modes together
+export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL \
+	DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL ICG*DC_ASAP7_75t_L
+export ROUTE_CORES = 8
+
+# Port buffers and clock tree
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+	BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SLEW = 50
+export MEMORY_CLOCK_PINS = clk rclk wclk
+export MEMORY_CLOCK_LEAD = 35
+export MEMORY_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Timing repair
+# Hold is repaired to 5 ps, and the ECO mends any end under 3 ps, since sign-off's extraction
+# has read hold up to 2.2 ps below the flow's.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTE_SEED = 0
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Fill
+export FILL_CELLS = $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ECO on the routed database
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 3
+
+# Final checks and GDS merge
+export SLVT_SHARE_LIMIT = 28
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = fake(ram|regfile)_.*

@@ -66,10 +66,24 @@ puts [format "LLR strip %.2f um high" $strip_height]
 proc place_pair {insts center_x bottom_y} {
     lassign $insts west east
     set width [um [[$west getMaster] getWidth]]
+    set west_x [snap [expr {$center_x - $width}] 0.054]
     place_macro -macro_name [$west getName] -orientation R0 \
-        -location [list [snap [expr {$center_x - $width}] 0.054] $bottom_y]
+        -location [list [expr {$west_x + [track_shift $west_x 1]}] $bottom_y]
     set west_edge [um [[$west getBBox] xMax]]
-    place_macro -macro_name [$east getName] -orientation MY -location [list [expr {$west_edge + 0.1}] $bottom_y]
+    set east_x [expr {$west_edge + 0.1}]
+    place_macro -macro_name [$east getName] -orientation MY \
+        -location [list [expr {$east_x + [track_shift [expr {$east_x + $width}] -1]}] $bottom_y]
+}
+
+# Find the shift, under one pitch, that puts an M5 track 14 nm inside a pin edge at x, inward 1 or -1
+# The pins lie on M4 at the macro edge and are reached from M5. With a track nearer the edge, the
+# router patches the via's M4 against the macro's own M4 rails.
+proc track_shift {x inward} {
+    set tracks [[$::block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    set wanted [expr {round($x * $::dbu) + $inward * 14}]
+    expr {(($origin - $wanted) % $pitch) / double($::dbu)}
 }
 
 # Place hold buffer macros in the middle of the strip

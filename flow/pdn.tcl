@@ -15,26 +15,33 @@ add_pdn_stripe -grid mesh -layer M8 -nets VSS -width 0.06 -pitch 8.64 -offset 5.
 add_pdn_stripe -grid mesh -layer M9 -width 1.2 -spacing 3.12 -pitch 8.64 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
-# Strap memories on M5 and M6 down to their M4 supply pins
+# Strap memories on M5 to M8, down to their M4 supply pins and up to the M9 straps beside them
+# M6 reaches M9 through M7 and M8 straps, because a direct M6 to M9 stack leaves M7 pads of
+# 1.2 um, over M7's width limit of 0.64 um, and joins only where an M6 strap ends under M9.
+# The grids reach 2 um to each side, so that their M8 straps cross the M9 straps at the edges.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
-    -halo {0.5 0.5 0.5 0.5}
+    -halo {2.0 0.5 2.0 0.5}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid memories -layer M8 -width 0.5 -spacing 0.58 -pitch 2.16 -offset 0.5 -extend_to_boundary
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M6 M9} -cut_pitch {0.34 0.114}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid memories -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch 0.114
 
-# Give the hold buffer row M8 straps at half the pitch, since it draws 12 mW in 1,100 um2
-# These run between the M6 straps, clear of the M6 to M9 via stacks.
+# Give the hold buffer row M5 and M6 straps at half the pitch, since it draws 12 mW in 1,100 um2
 define_pdn_grid -name hold_buffers -voltage_domains CORE -macro -cells {fakeregfile_128x64} \
-    -halo {0.5 0.5 0.5 0.5}
+    -halo {2.0 0.5 2.0 0.5}
 add_pdn_stripe -grid hold_buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid hold_buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid hold_buffers -layer M8 -nets VDD -width 0.8 -pitch 4.32 -offset 1.42
-add_pdn_stripe -grid hold_buffers -layer M8 -nets VSS -width 0.8 -pitch 4.32 -offset 3.58
+add_pdn_stripe -grid hold_buffers -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid hold_buffers -layer M8 -width 0.5 -spacing 0.58 -pitch 2.16 -offset 0.5 -extend_to_boundary
 add_pdn_connect -grid hold_buffers -layers {M4 M5}
 add_pdn_connect -grid hold_buffers -layers {M5 M6}
-add_pdn_connect -grid hold_buffers -layers {M6 M9} -cut_pitch {0.34 0.114}
+add_pdn_connect -grid hold_buffers -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid hold_buffers -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid hold_buffers -layers {M8 M9} -cut_pitch 0.114
 pdngen
 

@@ -3,10 +3,14 @@
 include = "signoff/clid.limits.toml"
 design = "design.json"
 
+# Build folder, which make passes with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/clid/synth/clid.v"
-def = "build/clid/layout/final.def"
-gds = "build/clid/layout/final.gds"
+synth = "$build/clid/synth/clid.v"
+def = "$build/clid/layout/final.def"
+gds = "$build/clid/layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,166 @@
+# Clock tree of clid
+
+source flow/stage.tcl
+load_stage 5_placed
+check_columns
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Buffer every switching port, and keep the buffers through the repairs
+# The column registers leave dont_touch meanwhile, or the ports that feed them get no buffer.
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+foreach entry [column_registers] { [lindex $entry 0] setDoNotTouch 0 }
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+foreach entry [column_registers] { [lindex $entry 0] setDoNotTouch 1 }
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend port_buffers [$inst getName] }
+}
+set_dont_touch [get_cells $port_buffers]
+detailed_placement
+puts "buffered [llength $port_buffers] ports"
+
+# Take the memory clock pins off their branches until the tree stands
+# The tree builder would balance the memories on a tree of their own, apart from their registers.
+set memories {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $::env(MEMORY_CLOCK_PINS) || [$iterm getNet] eq "NULL"} continue
+        dict lappend memories [$inst getName] [list [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "took [dict size $memories] memories off their clock branches"
+
+# Build the trees
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    {*}$::env(CTS_ARGS)
+file mkdir $::env(LAYOUT_DIR)/reports
+report_cts -out_file $::env(LAYOUT_DIR)/reports/6_cts_tree.rpt
+
+# Count port budgets from the tree
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# Collect the nets of a branch, from the gate down through the tree's buffers
+proc branch_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend found {*}[branch_nets $output] }
+    }
+    return $found
+}
+
+# Find the output pin that drives a net
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+# Hang each memory on a buffer of its own, fed from the branch net, at the place and of the size
+# that bring its clock nearest the planned lead over the mean register arrival at the fast corner
+set target [expr {[mean_clock_arrival clk func_fast] - $::env(MEMORY_CLOCK_LEAD)}]
+puts [format "memory clock target %.1f ps at func_fast" $target]
+set halo [expr {round(($::env(MACRO_ROWS_HALO_X) + 1.0) * $dbu)}]
+set index 0
+dict for {name pins} $memories {
+    set macro [$block findInst $name]
+    set branch [$block findNet [lindex $pins 0 1]]
+    set buffer_name memory_clock_buffer_$index
+    set net_name memory_clock_$index
+    incr index
+
+    # Find the place outside the halo beside the clock pin
+    set pin_box [[$macro findITerm [lindex $pins 0 0]] getBBox]
+    set macro_box [$macro getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x ? [$macro_box xMin] - $halo : [$macro_box xMax] + $halo}]
+    set beside_pin [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+
+    make_instance $buffer_name [lindex $::env(MEMORY_CLOCK_BUFFERS) 0]
+    make_net $net_name
+    connect_pin $net_name $buffer_name/Y
+    foreach pin $pins {
+        connect_pin $net_name $name/[lindex $pin 0]
+    }
+    [$block findNet $net_name] setSigType CLOCK
+
+    # Rank the branch nets by the arrival that they foretell from their distance
+    # At FF a buffer takes about 20 ps, and the wire to the memory about 0.35 ps a micron.
+    set ranked {}
+    foreach net [branch_nets $branch] {
+        set driver [driver_pin $net]
+        set box [[$block findInst [file dirname $driver]] getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $pin_y)) / double($dbu)}]
+        set foretold [expr {[clock_arrival $driver func_fast] + 20 + 0.35 * $distance}]
+        set beside_driver [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+        lappend ranked [list [expr {abs($foretold - $target)}] [$net getName] $beside_driver]
+    }
+
+    # Try the best ten, the buffer at either end and in each size, and keep the nearest to the target
+    set best ""
+    set input ""
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
+        lassign $entry score net beside_driver
+        if {$input ne ""} { disconnect_pin $input $buffer_name/A }
+        connect_pin $net $buffer_name/A
+        set input $net
+        foreach location [list $beside_pin $beside_driver] {
+            place_inst -name $buffer_name -location $location
+            foreach cell $::env(MEMORY_CLOCK_BUFFERS) {
+                replace_cell $buffer_name $cell
+                estimate_parasitics -placement
+                set arrival [clock_arrival $name/[lindex $pins 0 0] func_fast]
+                if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+                    set best [list $net $arrival $location $cell]
+                }
+            }
+        }
+    }
+    lassign $best net arrival location cell
+    disconnect_pin $input $buffer_name/A
+    connect_pin $net $buffer_name/A
+    place_inst -name $buffer_name -location $location
+    replace_cell $buffer_name $cell
+    set_dont_touch [get_cells $buffer_name]
+    puts [format "%s: clock from %s by %s, %.1f ps at func_fast, %.1f ps ahead of the mean" \
+        $name $net $cell $arrival [expr {$target + $::env(MEMORY_CLOCK_LEAD) - $arrival}]]
+}
+
+# Legalize the new buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Repair slew and load, then setup and hold in both modes at both corners
+repair_design
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalize and check
+detailed_placement
+check_placement -verbose
+check_columns
+global_connect
+check_supplies
+
+# Report
+estimate_parasitics -placement
+report_scenes 6_cts
+report_memory_clocks 6_cts
+report_clock_skew
+report_clock_latency -scenes func_fast
+report_design_area
+check_constraints [unloaded_inputs]
+save_stage 6_cts

@@ -1,0 +1,40 @@
+# Global route of clid
+
+source flow/stage.tcl
+load_stage 6_cts
+
+# Route on the gcell grid, keeping room for the detailed router
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -congestion_report_file $::env(LAYOUT_DIR)/reports/7_groute_congestion.rpt -verbose
+
+# Time the global routes before repair
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slew and load, legalize and route the moved nets again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Repair setup and hold on the global routes
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Check
+check_placement -verbose
+check_columns
+global_connect
+check_supplies
+
+# Report
+estimate_parasitics -global_routing
+report_scenes 7_groute
+report_design_area
+check_constraints [unloaded_inputs]
+save_stage 7_groute
