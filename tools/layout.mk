@@ -86,3 +86,87 @@ layout-check: $(LAYOUT_DIR)/5_placed.odb
 			|| { echo "layout-check: the bad case passed the $$name check"; exit 1; }; \
 	done; \
 	echo "layout-check: the bad case fails every check, as it should"
+
+# Layout of clid from the clock tree to GDS
+
+LAYOUT_SHIFT_SDC ?= $(dir $(LAYOUT_SDC))clid_shift.sdc
+export LAYOUT_SHIFT_SDC
+
+# Options of the layout tool's own: the tree's skew is bounded, or the tool spends it on timing
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+
+# Inputs and settings of the later stages, which run on more threads, pinned all the same
+ROUTE_COMMON = $(LAYOUT_COMMON) flow/stage.tcl
+ROUTE_SETTINGS = $(LAYOUT_SETTINGS) $(foreach name,LAYOUT_SHIFT_SDC FAST_LIB_FILES DONT_USE_CELLS ROUTE_CORES \
+	CTS_BUFFERS CTS_ROOT_BUFFER CTS_ARGS MEMORY_CLOCK_PINS MEMORY_CLOCK_LEAD MEMORY_CLOCK_BUFFERS \
+	PORT_BUFFER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT ROUTE_SEED RCX_RULES FILL_CELLS \
+	ECO_SETUP_MARGIN ECO_HOLD_MARGIN SLVT_SHARE_LIMIT,$(name)=$($(name)))
+ROUTE_RUN = mkdir -p $(LAYOUT_DIR)/logs && $(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit \
+	-log $(LAYOUT_DIR)/logs/$(basename $(@F)).log
+
+.PHONY: layout-cts layout-groute layout-route layout-antenna layout-fill layout-eco layout-final \
+	layout-gds layout-routed-picture
+
+layout-cts: $(LAYOUT_DIR)/6_cts.odb
+layout-groute: $(LAYOUT_DIR)/7_groute.odb
+layout-route: $(LAYOUT_DIR)/8_route.odb
+layout-antenna: $(LAYOUT_DIR)/9_antenna.odb
+layout-fill: $(LAYOUT_DIR)/10_fill.odb
+layout-eco: $(LAYOUT_DIR)/11_eco.odb
+layout-final: $(LAYOUT_DIR)/final.odb
+layout-gds: $(LAYOUT_DIR)/final.gds
+layout-routed-picture: $(LAYOUT_DIR)/clid_routed.png
+
+# Clock tree, memory clocks and repair against the tree
+$(LAYOUT_DIR)/6_cts.sum: $(LAYOUT_DIR)/5_placed.odb force
+	@$(call content_sum,$(LAYOUT_DIR)/5_placed.def $(LAYOUT_DIR)/columns.tsv $(ROUTE_COMMON) flow/cts.tcl,$(ROUTE_SETTINGS))
+$(LAYOUT_DIR)/6_cts.odb $(LAYOUT_DIR)/6_cts.def &: $(LAYOUT_DIR)/6_cts.sum
+	$(ROUTE_RUN) flow/cts.tcl
+
+# Global route and repair on its wires
+$(LAYOUT_DIR)/7_groute.sum: $(LAYOUT_DIR)/6_cts.odb force
+	@$(call content_sum,$(LAYOUT_DIR)/6_cts.def $(ROUTE_COMMON) flow/groute.tcl,$(ROUTE_SETTINGS))
+$(LAYOUT_DIR)/7_groute.odb $(LAYOUT_DIR)/7_groute.def &: $(LAYOUT_DIR)/7_groute.sum
+	$(ROUTE_RUN) flow/groute.tcl
+
+# Detailed route
+$(LAYOUT_DIR)/8_route.sum: $(LAYOUT_DIR)/7_groute.odb force
+	@$(call content_sum,$(LAYOUT_DIR)/7_groute.def $(ROUTE_COMMON) flow/route.tcl,$(ROUTE_SETTINGS))
+$(LAYOUT_DIR)/8_route.odb $(LAYOUT_DIR)/8_route.def &: $(LAYOUT_DIR)/8_route.sum
+	$(ROUTE_RUN) flow/route.tcl
+
+# Antenna check and repair
+$(LAYOUT_DIR)/9_antenna.sum: $(LAYOUT_DIR)/8_route.odb force
+	@$(call content_sum,$(LAYOUT_DIR)/8_route.def $(ROUTE_COMMON) flow/antenna.tcl,$(ROUTE_SETTINGS))
+$(LAYOUT_DIR)/9_antenna.odb $(LAYOUT_DIR)/9_antenna.def &: $(LAYOUT_DIR)/9_antenna.sum
+	$(ROUTE_RUN) flow/antenna.tcl
+
+# Filler cells, and the extracted wires for the ECO
+$(LAYOUT_DIR)/10_fill.sum: $(LAYOUT_DIR)/9_antenna.odb force
+	@$(call content_sum,$(LAYOUT_DIR)/9_antenna.def $(ROUTE_COMMON) flow/fill.tcl,$(ROUTE_SETTINGS))
+$(LAYOUT_DIR)/10_fill.odb $(LAYOUT_DIR)/10_fill.def $(LAYOUT_DIR)/10_fill.spef &: $(LAYOUT_DIR)/10_fill.sum
+	$(ROUTE_RUN) flow/fill.tcl
+
+# ECO of the last violations on the routed database
+$(LAYOUT_DIR)/11_eco.sum: $(LAYOUT_DIR)/10_fill.odb force
+	@$(call content_sum,$(LAYOUT_DIR)/10_fill.def $(LAYOUT_DIR)/10_fill.spef $(ROUTE_COMMON) flow/eco.tcl,$(ROUTE_SETTINGS))
+$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/11_eco.def &: $(LAYOUT_DIR)/11_eco.sum
+	$(ROUTE_RUN) flow/eco.tcl
+
+# Final database, DEF, netlist and parasitics
+$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/11_eco.odb force
+	@$(call content_sum,$(LAYOUT_DIR)/11_eco.def $(ROUTE_COMMON) flow/final.tcl,$(ROUTE_SETTINGS))
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/final.sum
+	$(ROUTE_RUN) flow/final.tcl
+
+# GDS of the final layout merged with the cells' own by KLayout
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
+	TOP=clid DEF=$< GDS=$@ python3 flow/merge_gds.py >$(LAYOUT_DIR)/logs/final_gds.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/logs/final_gds.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/logs/final_gds.log
+
+# Picture of the routed layout
+$(LAYOUT_DIR)/clid_routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	PICTURE_STAGE=final PICTURE_WIDTH=600 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD_EXE) -threads $(ROUTE_CORES) -no_splash -exit flow/picture.tcl \
+		>$(LAYOUT_DIR)/logs/routed_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/routed_picture.log; exit 1; }
