@@ -42,8 +42,8 @@ bench:
 
 # Constraints and taps of the placed design
 CHECK_TARGETS += equivalence-placed early
-early: $(DESIGN_DIR)/layout/5_placed.def
-	signoff run signoff/clid.toml --early $(DESIGN_DIR)/layout/5_placed.def
+early: $(LAYOUT_DIR)/5_placed.def
+	signoff run signoff/clid.toml --early $(LAYOUT_DIR)/5_placed.def
 
 check: $(CHECK_TARGETS)
 	@echo "check: $(words $(CHECK_TARGETS)) passed, 0 failed"
