@@ -106,7 +106,7 @@ if {$clid_mode eq "func"} {
     set_output_delay {*}$fabric_arrival -max 1000 $ahb_outputs
     set_output_delay {*}$fabric_arrival -min 0 $ahb_outputs
 
-    # Scan ports, which have no functional budget, at a fifth of the period as in shift
+    # Scan ports, at a fifth of the period of their chain's clock
     # The stitching puts the fabric's flops on the last chain, so its ports
     # count from hclk and the others from clk.
     set scan_budget [expr {0.2 * $core_period}]

@@ -315,8 +315,18 @@ Access order:
   decided and writes it two cycles later. Consecutive subbands share a word;
   the previous group's write has landed by then because groups are at least
   36 cycles apart.
-* The hold buffer is written and read in every cycle, each at its own
-  pointer. An entry is read only after the cycle in which it was written.
+* The hold buffer is written and read at its own two pointers, and in one
+  cycle it can be both written and read. It is written in each cycle in
+  which a beat moves from the two-entry input skid buffer into it.
+* The hold buffer is read only when a read can deliver a beat. Its read
+  enable is high in a cycle exactly when it holds an entry that has not been
+  read and the two-entry prefetch register, counting a read still in flight,
+  has room for the data. An entry is read only after the cycle in which it
+  was written, and only once. This is the power intent of the LLR path: with
+  no LLR beat arriving, the four hold-buffer macros see no read once the
+  held beats have moved to the prefetch register, and over a run that
+  drains the buffer the macros are read exactly as often as they are
+  written.
 
 Configuration and counters
 --------------------------

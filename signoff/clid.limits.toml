@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 50,000 cells
-cells = 100000
+# ceiling at twice the estimate, corrected from 50,000 to the 40,000 cells that
+# the first synthesis counted at the largest NUM_CMUL
+cells = 80000
 
 [limits]
 ir_drop_pct = 3
@@ -81,6 +82,13 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# scan ports in functional mode, where the chains sit still: a fifth of the period of the chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
 # every port in scan shift: a fifth of the shift period
 [[timing.port]]
 name = ["*"]
@@ -103,3 +111,15 @@ min = 367
 [[goal]]
 figure = "bench_weight_latency_cycles"
 max = 32
+
+# outline of the frozen netlist at 52% starting utilization: 126.144 x 176.580 um
+[[goal]]
+figure = "die_area_um2"
+max = 22275
+
+# height 1.4 times width
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.39
+max = 1.41
