@@ -21,10 +21,31 @@ module fakeregfile_128x64 (
         end
     end
 
+    // Mark the entries written since power-up
+    logic [127:0] written;
+
+    initial begin
+        written = '0;
+    end
+
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            written[waddr_in] <= 1'b1;
+        end
+    end
+
     // Register read word
     always_ff @(posedge rclk) begin
         if (ren_in) begin
             rdata_out <= memory[raddr_in];
+        end
+    end
+
+    // Flag a read of an entry that was never written
+    // Such a read returns unknown data in the macro, and the design never makes one.
+    always @(posedge rclk) begin
+        if (ren_in === 1'b1 && written[raddr_in] !== 1'b1) begin
+            $error("%m: read of entry %0d, which was never written", raddr_in);
         end
     end
 
