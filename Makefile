@@ -54,12 +54,15 @@ clean:
 force:
 
 # Rebuild the layout from synthesis to GDS and run the full sign-off
+# SIGNOFF_ARGS passes options to the sign-off run: --record writes runs/signoff.csv, --release
+# applies the release bars.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 # Run the own checks even when the sign-off fails, and fail if either does
-signoff: layout-gds layout-routed-picture
+signoff: layout-gds layout-routed-picture layout-floorplan-picture layout-hold-report layout-worst-paths
 	rm -f $(BUILD)/signoff/clid.failed
-	signoff run signoff/clid.toml -D build=$(BUILD) --out $(BUILD)/signoff/clid -j $(SIGNOFF_JOBS) \
+	signoff run signoff/clid.toml -D build=$(BUILD) --out $(BUILD)/signoff/clid -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 		|| touch $(BUILD)/signoff/clid.failed
 	$(MAKE) own-checks BUILD=$(BUILD)
 	test ! -e $(BUILD)/signoff/clid.failed

@@ -48,7 +48,11 @@ if {$clid_mode eq "func"} {
 }
 
 # Neighbouring drivers and loads, in fF
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A reader that sets clid_skip_driving_cell to 1 gets ideal inputs, as the block's timing views need,
+# because the timing model would count the clock port's driver into every arc.
+if {![info exists ::clid_skip_driving_cell] || !$::clid_skip_driving_cell} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

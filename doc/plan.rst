@@ -430,9 +430,14 @@ Scan flip-flops replace every functional flip-flop after the floorplan,
 since the kit's scan flip-flops have no asynchronous reset. Only the core
 reset synchronizer keeps its asynchronous reset; with ``test_mode`` high it
 passes ``rst_n`` through, and it stays out of the chains. The 16 chains are
-balanced in length, never mix ``clk`` and ``hclk`` flip-flops, and never end
-on a synchronizer's first stage. They are stitched by location after the first
-global placement. The scan ports stand in the RTL, with ``scan_out`` tied low
+shared between the clocks in proportion to their flip-flops (15 chains of
+583 on ``clk`` and one of 273 on ``hclk``), never mix ``clk`` and ``hclk``
+flip-flops, and never end on a synchronizer's first stage. They are stitched
+after the first global placement. Within a chain, the flip-flops of one leaf
+clock gate follow each other, leaf gates follow each other by unit gate, and
+both follow a serpentine over the core. A link between two gated branches of
+the tree needs hold buffers, because the branches arrive up to 40 ps apart at
+FF, while neighbours on one leaf gate share its clock net. The scan ports stand in the RTL, with ``scan_out`` tied low
 until the chains are stitched.
 
 Floorplan
@@ -452,10 +457,10 @@ east pins. The four hold-buffer macros stand in one row in its middle, in
 pairs back to back with their pin edges facing outward, and the LLR lane
 registers stand in bit-ordered columns along those edges. The strip is sized
 by area so that it and the region above start at the same utilization. That
-gives 36.4 um, but the macros and their keep-outs need 33.6 + 2 x 1.08 um and
-whole rows, so the strip is 38.3 um high. The HARQ pins spread over the lower
-part of the east edge, 0.24 um apart, which is the smallest track multiple at
-or above 0.2 um.
+gives 36.4 um, but the macros need 33.6 um and two keep-outs of 1.08 um on
+each side, and the strip takes whole rows, so it is 38.34 um high. The HARQ
+pins spread up the east edge from its south end, 0.24 um apart, which is the
+smallest track multiple at or above 0.2 um.
 
 The region above carries the IQ path. The quantizer sits at the west pins,
 the multiplier array east of it, and the covariance accumulators in
@@ -466,12 +471,13 @@ has its pins on M4 along one edge, and stays in orientation N or MY with that
 edge facing the logic that uses it. Keep-outs of 2.16 um beside and 1.08 um
 above and below each macro leave room for the hold buffers of its inputs.
 
-Signals route on M1 to M7. The power grid is M1 and M2 rails, M8 horizontal
-and M9 vertical straps at 8.64 um with via stacks between them, and M5 and M6
-straps over each macro to its M4 supply pins. The hold-buffer row draws 12 mW
-(four macros at 3 mW) in about 1,100 um2, several times the density of the
-logic, so the M8 straps over it are at half the pitch. The grid is fed at the
-block's M9 pins.
+Signals route on M2 to M7. The power grid is M1 and M2 rails, M8 horizontal
+and M9 vertical straps at 8.64 um with via stacks between them, and M5 to M8
+straps over each macro down to its M4 supply pins. The hold-buffer row draws
+about 36 mW in about 1,100 um2 (four macros at their Liberty power of about
+6 mW plus the 3 mW that the grid analysis adds to each SRAM), several times
+the density of the logic, so its M5 straps are at half the pitch of the other
+macros'. The grid is fed at the block's M9 pins.
 
 Clock budget
 ------------

@@ -47,6 +47,8 @@ export SCAN_CHAINS = 16
 export SCAN_CLOCK_PORTS = clk hclk
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_EXCLUDE = ^reset_sync[./]release_stage
+# Links longer than this, in um, get a buffer at the driving flop
+export SCAN_LINK_BUFFER_LENGTH = 20
 
 # Columns of registers beside the macros, lane columns nearest the pin edge first:
 # write, read, input and output lane registers
@@ -78,8 +80,6 @@ export MEMORY_CLOCK_LEAD = 35
 export MEMORY_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Timing repair
-# Hold is repaired to 5 ps, and the ECO mends any end under 3 ps, since sign-off's extraction
-# has read hold up to 2.2 ps below the flow's.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
 
@@ -92,8 +92,9 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export FILL_CELLS = $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # ECO on the routed database
+# The ECO repairs hold to 5 ps, since sign-off's extraction has read hold up to 4.6 ps below the flow's.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_MARGIN = 5
 
 # Final checks and GDS merge
 export SLVT_SHARE_LIMIT = 28

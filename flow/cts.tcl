@@ -146,7 +146,8 @@ estimate_parasitics -placement
 
 # Repair slew and load, then setup and hold in both modes at both corners
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    {*}$::env(HOLD_REPAIR_ARGS)
 
 # Legalize and check
 detailed_placement

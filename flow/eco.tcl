@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
 
 # Repair the limits, then setup and hold, on the extracted wires
 repair_design
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+    {*}$::env(HOLD_REPAIR_ARGS)
 
 # Legalize the new and resized cells alone, holding the others where they stand
 set held {}

@@ -19,9 +19,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Repair setup and hold on the global routes
+# Repair setup on the global routes, only where it misses the margin
+# The repair also mends every end that misses hold on this estimate, which reads hold up to
+# 14 ps below sign-off on some ends, so hold is left to the ECO on the extracted wires.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+set worst [worst_slack -max]
+puts [format "7_groute: worst setup slack %.2f ps on the global routes" $worst]
+if {$worst < $::env(SETUP_SLACK_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

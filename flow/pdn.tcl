@@ -31,7 +31,7 @@ add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid memories -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch 0.114
 
-# Give the hold buffer row M5 and M6 straps at half the pitch, since it draws 12 mW in 1,100 um2
+# Give the hold buffer row M5 straps at half the pitch, since it draws about 36 mW in 1,100 um2
 define_pdn_grid -name hold_buffers -voltage_domains CORE -macro -cells {fakeregfile_128x64} \
     -halo {2.0 0.5 2.0 0.5}
 add_pdn_stripe -grid hold_buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3

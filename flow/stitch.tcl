@@ -42,12 +42,38 @@ proc clock_root {iterm} {
     return ""
 }
 
-# Collect the scan flops by clock root
+# List the clock gates between a clock pin and its port, the nearest first
+proc clock_gates {iterm} {
+    set gates {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set source [driver $net]
+        if {$source eq "" || [string match *dbBTerm* $source]} break
+        set inst [$source getInst]
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            lappend gates [$inst getName]
+            set iterm [$inst findITerm CLK]
+        } else {
+            set inputs {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal]} { lappend inputs $pin }
+            }
+            if {[llength $inputs] != 1} break
+            set iterm [lindex $inputs 0]
+        }
+    }
+    return $gates
+}
+
+# Collect the scan flops by clock root, with the gates that their clock passes
 set flops {}
 set clock_of {}
+set gates_of {}
 foreach inst [$block getInsts] {
     if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
     set root [clock_root [$inst findITerm CLK]]
+    dict set gates_of $inst [clock_gates [$inst findITerm CLK]]
     if {$root ni $::env(SCAN_CLOCK_PORTS)} {
         error "cannot trace the clock of [$inst getName] to a clock port (found '$root')"
     }
@@ -110,18 +136,88 @@ if {$given > $chain_count} {
     error "$given chains needed for [dict size $flops] clocks, more than $chain_count"
 }
 
-# Order flops along a serpentine over bands of the core, then cut into chains
+# Order flops so that neighbours in a chain share a clock gate, then cut into chains
+# Gated branches of the tree arrive up to 40 ps apart at the fast corner, and a link between
+# them needs hold buffers, so the flops of one leaf gate follow each other. Unit gates follow a
+# serpentine over the core, and within a unit the chain goes on to the nearest leaf gate, and
+# within a leaf gate to the nearest flop, because a long link loads a functional output.
 set band [expr {round(5.4 * [$block getDefUnits])}]
-set chains {}
-dict for {root list} $flops {
-    set keyed {}
-    foreach inst $list {
+proc serpentine {x y} {
+    set row [expr {int($y) / $::band}]
+    list $row [expr {$row % 2 ? -int($x) : int($x)}]
+}
+proc centroid {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
         lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $inst]
+        incr sum_x $x
+        incr sum_y $y
     }
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+proc nearest {insts x y} {
+    set best ""
+    foreach inst $insts {
+        lassign [$inst getLocation] at_x at_y
+        set distance [expr {abs($at_x - $x) + abs($at_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+    lindex $best 1
+}
+
+# Walk the flops of one leaf gate from a point, each time to the nearest one left
+proc walk_group {members x y} {
+    set order {}
+    while {[llength $members]} {
+        set next [nearest $members $x $y]
+        lappend order $next
+        set members [lsearch -all -inline -not -exact $members $next]
+        lassign [$next getLocation] x y
+    }
+    return $order
+}
+
+set chains {}
+set group_count 0
+dict for {root list} $flops {
+    set leaves {}
+    foreach inst $list {
+        set gates [dict get $gates_of $inst]
+        dict lappend leaves [list [lindex $gates end] [lindex $gates 0]] $inst
+    }
+    set units {}
+    dict for {key members} $leaves {
+        dict lappend units [lindex $key 0] $members
+    }
+    incr group_count [dict size $leaves]
+    set unit_keyed {}
+    dict for {unit groups} $units {
+        lappend unit_keyed [list {*}[serpentine {*}[centroid [concat {*}$groups]]] $groups]
+    }
+    set ordered {}
+    set x 0
+    set y 0
+    foreach groups [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $unit_keyed]] { lindex $entry 2 }] {
+        set centres [lmap members $groups { centroid $members }]
+        while {[llength $groups]} {
+            set best 0
+            set best_distance ""
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $centres $index] centre_x centre_y
+                set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            set walked [walk_group [lindex $groups $best] $x $y]
+            lappend ordered {*}$walked
+            lassign [[lindex $walked end] getLocation] x y
+            set groups [lreplace $groups $best $best]
+            set centres [lreplace $centres $best $best]
+        }
+    }
     set count [dict get $shares $root]
     set start 0
     for {set index 0} {$index < $count} {incr index} {
@@ -130,6 +226,7 @@ dict for {root list} $flops {
         incr start $length
     }
 }
+puts "$group_count groups of flops that share a leaf clock gate"
 
 # Number chains by clock in the order of the clock ports, then from west to east
 # The scan ports stand in index order along the south edge, so each chain gets a port near it,
@@ -169,6 +266,7 @@ proc output_net {inst} {
 set buffer_master [$db findMaster $::env(HOLD_BUF_CELL)]
 set records {}
 set index 0
+set link_buffers 0
 foreach chain $chains {
     lassign $chain root members
     set input "scan_in\[$index\]"
@@ -193,9 +291,27 @@ foreach chain $chains {
     }
     connect [[lindex $members 0] findITerm SI] $net
 
-    # Join each flop to the next
+    # Join each flop to the next, through a buffer at the driver where the link is long
+    # A long link would load the output of a functional path with its wire.
     for {set position 1} {$position < [llength $members]} {incr position} {
-        connect [[lindex $members $position] findITerm SI] [output_net [lindex $members $position-1]]
+        set driver [lindex $members $position-1]
+        set load [lindex $members $position]
+        lassign [$driver getLocation] x y
+        lassign [$load getLocation] load_x load_y
+        set length [expr {(abs($x - $load_x) + abs($y - $load_y)) / double([$block getDefUnits])}]
+        if {$length <= $::env(SCAN_LINK_BUFFER_LENGTH)} {
+            connect [$load findITerm SI] [output_net $driver]
+            continue
+        }
+        set name scan_link_buffer_$link_buffers
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        [$buffer findITerm A] connect [output_net $driver]
+        set net [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm Y] connect $net
+        connect [$load findITerm SI] $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr link_buffers
     }
 
     # Drive the scan output port from the last flop, in place of its tie cell
@@ -225,6 +341,7 @@ foreach chain $chains {
     incr index
 }
 global_connect
+puts "$link_buffers links longer than $::env(SCAN_LINK_BUFFER_LENGTH) um buffered"
 
 # Write the chains, each flop with the polarity of scan_in that it holds
 # Each SDFH stage passes on QN, so every second flop holds the inverse.
