@@ -17,7 +17,7 @@ LAYOUT_SETTINGS = $(foreach name,LAYOUT_NETLIST LAYOUT_SDC PLATFORM_DIR LIB_FILE
 	CORE_ASPECT_RATIO CORE_MARGIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y HOLD_BUFFERS_PER_INPUT \
 	HOLD_BUF_CELL LLR_INSTANCES BASELINE_MACROS COUNTER_MACROS IO_PLACER_H IO_PLACER_V HARQ_PIN_PITCH \
 	TAP_CELL_NAME TAPCELL_DISTANCE PDN_TCL PDN_PIN_LAYER SCAN_CHAINS SCAN_CLOCK_PORTS SCAN_ENABLE_PORT \
-	SCAN_EXCLUDE COVARIANCE_REGISTERS LANE_REGISTERS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	SCAN_EXCLUDE SCAN_LINK_BUFFER_LENGTH COVARIANCE_REGISTERS LANE_REGISTERS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	NUM_CORES,$(name)=$($(name))) $(shell $(LAYOUT_TOOL) -version)
 
 # The thread count is pinned, because runs repeat exactly only at a fixed count
@@ -94,18 +94,20 @@ export LAYOUT_SHIFT_SDC
 
 # Options of the layout tool's own: the tree's skew is bounded, or the tool spends it on timing
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+# Hold repair pads only the ends that miss the margin, since by default it also pads ends that meet it narrowly
+export HOLD_REPAIR_ARGS = -hold_missed_only
 
 # Inputs and settings of the later stages, which run on more threads, pinned all the same
 ROUTE_COMMON = $(LAYOUT_COMMON) flow/stage.tcl
 ROUTE_SETTINGS = $(LAYOUT_SETTINGS) $(foreach name,LAYOUT_SHIFT_SDC FAST_LIB_FILES DONT_USE_CELLS ROUTE_CORES \
-	CTS_BUFFERS CTS_ROOT_BUFFER CTS_ARGS MEMORY_CLOCK_PINS MEMORY_CLOCK_LEAD MEMORY_CLOCK_BUFFERS \
+	CTS_BUFFERS CTS_ROOT_BUFFER CTS_ARGS HOLD_REPAIR_ARGS MEMORY_CLOCK_PINS MEMORY_CLOCK_LEAD MEMORY_CLOCK_BUFFERS \
 	PORT_BUFFER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT ROUTE_SEED RCX_RULES FILL_CELLS \
 	ECO_SETUP_MARGIN ECO_HOLD_MARGIN SLVT_SHARE_LIMIT,$(name)=$($(name)))
 ROUTE_RUN = mkdir -p $(LAYOUT_DIR)/logs && $(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit \
 	-log $(LAYOUT_DIR)/logs/$(basename $(@F)).log
 
 .PHONY: layout-cts layout-groute layout-route layout-antenna layout-fill layout-eco layout-final \
-	layout-gds layout-routed-picture
+	layout-gds layout-routed-picture layout-floorplan-picture
 
 layout-cts: $(LAYOUT_DIR)/6_cts.odb
 layout-groute: $(LAYOUT_DIR)/7_groute.odb
@@ -170,3 +172,28 @@ $(LAYOUT_DIR)/clid_routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	PICTURE_STAGE=final PICTURE_WIDTH=600 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD_EXE) -threads $(ROUTE_CORES) -no_splash -exit flow/picture.tcl \
 		>$(LAYOUT_DIR)/logs/routed_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/routed_picture.log; exit 1; }
+
+# Picture of the floorplan, cells coloured by unit
+layout-floorplan-picture: $(LAYOUT_DIR)/clid_floorplan.png
+$(LAYOUT_DIR)/clid_floorplan.png: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/columns.tsv flow/floorplan_picture.tcl
+	PICTURE_STAGE=final PICTURE_WIDTH=640 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD_EXE) -gui -threads $(NUM_CORES) -no_splash -exit flow/floorplan_picture.tcl \
+		>$(LAYOUT_DIR)/logs/floorplan_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/floorplan_picture.log; exit 1; }
+
+# Worst setup and hold paths of the final layout, with what limits each
+.PHONY: layout-worst-paths
+layout-worst-paths: $(LAYOUT_DIR)/reports/final_worst_paths.txt
+$(LAYOUT_DIR)/reports/final_worst_paths.txt: export WORST_PATHS_STAGE = final
+$(LAYOUT_DIR)/reports/final_worst_paths.txt: $(LAYOUT_DIR)/final.odb flow/worst_paths.tcl
+	$(ROUTE_RUN) flow/worst_paths.tcl
+	grep -A8 '^scene ' $(LAYOUT_DIR)/logs/final_worst_paths.log >$@
+	cat $@
+
+# Hold buffers of the final layout by path class, with the stage that added each
+.PHONY: layout-hold-report
+layout-hold-report: $(LAYOUT_DIR)/reports/final_hold_buffers.txt
+$(LAYOUT_DIR)/reports/final_hold_buffers.tsv: export HOLD_REPORT_STAGE = final
+$(LAYOUT_DIR)/reports/final_hold_buffers.tsv: $(LAYOUT_DIR)/final.odb flow/hold_report.tcl
+	$(ROUTE_RUN) flow/hold_report.tcl
+$(LAYOUT_DIR)/reports/final_hold_buffers.txt: $(LAYOUT_DIR)/reports/final_hold_buffers.tsv scripts/hold_breakdown.py
+	python3 scripts/hold_breakdown.py $< $(foreach stage,6_cts 7_groute 11_eco,$(LAYOUT_DIR)/$(stage).def) | tee $@
