@@ -42,9 +42,17 @@ module fakeregfile_128x64 (
     end
 
     // Flag a read of an entry that was never written
-    // Such a read returns unknown data in the macro, and the design never makes one.
+    // Such a read returns unknown data in the macro, and the design never makes one in functional
+    // operation. Scan tests shift arbitrary states through the enables, so they pass
+    // +unwritten_reads_allowed.
+    logic check_reads;
+
+    initial begin
+        check_reads = !$test$plusargs("unwritten_reads_allowed");
+    end
+
     always @(posedge rclk) begin
-        if (ren_in === 1'b1 && written[raddr_in] !== 1'b1) begin
+        if (check_reads && ren_in === 1'b1 && written[raddr_in] !== 1'b1) begin
             $error("%m: read of entry %0d, which was never written", raddr_in);
         end
     end
