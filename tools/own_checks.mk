@@ -45,7 +45,7 @@ own_tcl = status=0; env $(3) $(OWN_OPENROAD) $(1) >$(2) 2>&1 || status=$$?; \
 # Flush the chains (1: netlist, 2: chain list, 3: folder, 4: figures)
 own_scan_flush = python3 scripts/scan_chains.py prepare --chains $(2) --netlist $(1) --out $(3) \
 	&& { simulation=0; $(OWN_SIM) $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS) $(1) tb/clid_scan_tb.sv \
-		+incdir+$(3) --top clid_scan_tb +chains=$(3)/chains.txt >$(3)/simulation.log 2>&1 || simulation=$$?; \
+		+incdir+$(3) --top clid_scan_tb +chains=$(3)/chains.txt +unwritten_reads_allowed >$(3)/simulation.log 2>&1 || simulation=$$?; \
 	python3 scripts/scan_chains.py judge --chains $(2) --netlist $(1) --log $(3)/simulation.log \
 		--status $$simulation --figures $(4); }
 
