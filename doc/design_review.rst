@@ -160,3 +160,46 @@ Second review
        buffer was last empty; beyond it ``s_llr_tready`` falls and nothing is
        lost.
      - ``stalls`` (several separate stalls in one burst)
+
+Findings after layout
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The routed layout of signoff-02 carries 5,207 hold buffers, a tenth of
+       its placed cells, and still meets hold at FF by only 5.4 ps. Repair
+       padded ends that already met its margin, once on the placement after
+       the clock tree and again on the global-route estimate, which reads hold
+       up to 14 ps below the extracted wires on some ends. Scan chains linked
+       flip-flops of differently gated branches, which arrive up to 40 ps
+       apart at FF.
+     - Moderate
+     - Chains are ordered by leaf clock gate, with a buffer on each link over
+       20 um. Repair pads only the ends that miss its margin, and hold on the
+       global routes is left to the ECO on the extracted wires, whose margin
+       of 5 ps covers the 4.6 ps by which sign-off's extraction has read hold
+       below the flow's.
+     - signoff-03 (hold report by class, before and after)
+   * - 18
+     - A hold-buffer read enable stuck at 1 survives the mutants check,
+       because the extra reads change no port and cost only power.
+     - Minor
+     - The specification states when the hold buffer is read. The model of
+       its macro flags a read of an entry that was never written, which the
+       design never makes.
+     - ``idle`` (mutants 30 of 30)
+   * - 19
+     - The locked limits gave ``scan_in`` and ``scan_out`` no budget in mode
+       ``func``, so the constraint check stayed open on them.
+     - Minor
+     - The limits now give a fifth of the period of the chain's clock, which
+       the constraints already applied.
+     - ``sdc`` in signoff-03 and in the early check of every CI run

@@ -490,6 +490,20 @@ leaves about 745 ps of logic, which sets the pipeline of every unit: an 8 by
 The weight is ready 18 cycles after a group's last RE-vector, against the
 bound of 32, so 14 cycles stay in reserve.
 
+Hold margin
+~~~~~~~~~~~
+
+Hold is met at every corner in both modes with a margin of 5 ps in the
+flow's own timing. On the routed layout of signoff-02 (``make
+hold-estimates``), the hold slack that sign-off's extraction gave at FF was
+at most 4.6 ps below the flow's, over the 12,183 ends within 30 ps of
+failing (median 0.5 ps), so 5 ps in the flow keeps sign-off's hold at or
+above 0. The estimates before routing are no base for that margin: against
+the same extraction, the placement estimate read hold from 9 ps below to
+20 ps above it, and the global-route estimate from 14 ps below to 17 ps
+above. Hold is therefore repaired after the clock tree only where it misses
+the margin, and finished on the extracted wires after routing.
+
 RTL freeze
 ----------
 
