@@ -197,3 +197,19 @@ $(LAYOUT_DIR)/reports/final_hold_buffers.tsv: $(LAYOUT_DIR)/final.odb flow/hold_
 	$(ROUTE_RUN) flow/hold_report.tcl
 $(LAYOUT_DIR)/reports/final_hold_buffers.txt: $(LAYOUT_DIR)/reports/final_hold_buffers.tsv scripts/hold_breakdown.py
 	python3 scripts/hold_breakdown.py $< $(foreach stage,6_cts 7_groute 11_eco,$(LAYOUT_DIR)/$(stage).def) | tee $@
+
+# Hold slack of the near ends at FF by parasitics source, against sign-off's extraction
+# Run it after a sign-off run, whose parasitics it reads.
+HOLD_SIGNOFF_SPEF ?= $(BUILD)/signoff/clid/parasitics/FF.spef
+.PHONY: hold-estimates
+hold-estimates: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/7_groute.odb
+	test -e $(HOLD_SIGNOFF_SPEF) || { echo "hold-estimates: no sign-off parasitics $(HOLD_SIGNOFF_SPEF)"; exit 1; }
+	for source in signoff placement global_route flow; do \
+		HOLD_SLACKS_SOURCE=$$source HOLD_SLACKS_SPEF=$(HOLD_SIGNOFF_SPEF) $(LAYOUT_TOOL) -threads $(ROUTE_CORES) \
+			-no_splash -exit -log $(LAYOUT_DIR)/logs/hold_slacks_$$source.log flow/hold_slacks.tcl >/dev/null \
+			|| { tail -5 $(LAYOUT_DIR)/logs/hold_slacks_$$source.log; exit 1; }; \
+		grep '^hold_slacks:' $(LAYOUT_DIR)/logs/hold_slacks_$$source.log; \
+	done
+	python3 scripts/compare_hold.py $(LAYOUT_DIR)/reports/hold_slacks_signoff.tsv \
+		$(foreach source,placement global_route flow,$(LAYOUT_DIR)/reports/hold_slacks_$(source).tsv) \
+		| tee $(LAYOUT_DIR)/reports/hold_estimates.txt
