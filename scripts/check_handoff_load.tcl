@@ -139,9 +139,12 @@ proc handoff_net_loads {name} {
     set pins [get_pins -quiet $name]
     if {[llength $pins]} {
         set net [get_nets -quiet -of_objects $pins]
-        return [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] - 1 : 0}]
+        if {![llength $net] || $net eq "NULL"} {
+            return 0
+        }
+        return [expr {max(0, [llength [get_pins -quiet -of_objects $net]] - 1)}]
     }
-    return [expr {[llength [get_fanout -from [get_ports $name] -pin_levels 1 -flat]] - 1}]
+    return [expr {max(0, [llength [get_fanout -from [get_ports $name] -pin_levels 1 -flat]] - 1)}]
 }
 
 # Shorten a list of port names to one entry for each bus
