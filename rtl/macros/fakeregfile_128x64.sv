@@ -45,14 +45,20 @@ module fakeregfile_128x64 (
     // Such a read returns unknown data in the macro, and the design never makes one in functional
     // operation. Scan tests shift arbitrary states through the enables, so they pass
     // +unwritten_reads_allowed.
+    // Reads are judged from the ninth edge of the read clock on, because the hold buffer's
+    // pointers are arbitrary until the core reset reaches them, within three core clock edges.
     logic check_reads;
+    int unsigned read_edges;
 
     initial begin
         check_reads = !$test$plusargs("unwritten_reads_allowed");
+        read_edges = 0;
     end
 
     always @(posedge rclk) begin
-        if (check_reads && ren_in === 1'b1 && written[raddr_in] !== 1'b1) begin
+        if (read_edges < 8) begin
+            read_edges <= read_edges + 1;
+        end else if (check_reads && ren_in === 1'b1 && written[raddr_in] !== 1'b1) begin
             $error("%m: read of entry %0d, which was never written", raddr_in);
         end
     end
