@@ -213,3 +213,14 @@ hold-estimates: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/7_groute.odb
 	python3 scripts/compare_hold.py $(LAYOUT_DIR)/reports/hold_slacks_signoff.tsv \
 		$(foreach source,placement global_route flow,$(LAYOUT_DIR)/reports/hold_slacks_$(source).tsv) \
 		| tee $(LAYOUT_DIR)/reports/hold_estimates.txt
+
+# Worst paths on sign-off's extraction, after a sign-off run
+SIGNOFF_SPEF ?= $(BUILD)/signoff/clid/parasitics/SS.spef
+.PHONY: signoff-worst-paths
+signoff-worst-paths: export WORST_PATHS_STAGE = final
+signoff-worst-paths: export WORST_PATHS_SPEF = $(SIGNOFF_SPEF)
+signoff-worst-paths: $(LAYOUT_DIR)/final.odb
+	test -e $(SIGNOFF_SPEF) || { echo "signoff-worst-paths: no sign-off parasitics $(SIGNOFF_SPEF)"; exit 1; }
+	$(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit -log $(LAYOUT_DIR)/logs/signoff_worst_paths.log \
+		flow/worst_paths.tcl >/dev/null
+	grep -A8 '^scene ' $(LAYOUT_DIR)/logs/signoff_worst_paths.log | tee $(LAYOUT_DIR)/reports/signoff_worst_paths.txt
