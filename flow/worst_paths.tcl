@@ -3,7 +3,9 @@
 source flow/stage.tcl
 set stage $::env(WORST_PATHS_STAGE)
 load_stage $stage
-read_spef $::env(LAYOUT_DIR)/$stage.spef
+set spef [expr {[info exists ::env(WORST_PATHS_SPEF)] && $::env(WORST_PATHS_SPEF) ne "" ? $::env(WORST_PATHS_SPEF) : "$::env(LAYOUT_DIR)/$stage.spef"}]
+read_spef $spef
+puts "worst paths of $stage on $spef"
 set block [ord::get_db_block]
 
 # Split a path into the start's clock-to-output, logic and wire delay
