@@ -90,17 +90,17 @@ at FF in each mode, as the flow's timer reads them on sign-off's extraction
 Depth counts cells, and the times are in ps, the start's clock-to-output
 apart from the logic, with the clock skew between capture and launch.
 
-=====  ========  ================================  ================================  =====  ======  =====  ====  =====
-Check  Slack     Start                             End                               Depth  Clk-Q   Logic  Wire  Skew
-=====  ========  ================================  ================================  =====  ======  =====  ====  =====
-setup  44.5      ``cov.g_power[2].in_a[0]``        ``cov.power[2][15]``              20     104.1   703.0  1.7   0.5
-setup  46.9      ``cov.g_power[0].in_a[0]``        ``cov.power[0][15]``              20     102.2   701.3  1.6   -1.3
-setup  48.5      ``cov.g_pair[3].in_b[2]``         ``cov.pair_imag[3][13]``          19     82.7    708.1  2.9   -1.5
-setup  51.4      ``detect.scaled[0][0]``           ``detect.write_data[14]``         24     72.7    692.8  3.1   -18.1
-setup  51.8      ``cov.g_pair[3].in_b[2]``         ``cov.pair_imag[3][10]``          20     82.7    705.1  2.7   -1.6
-hold   2.7 func  ``llr.llr_port_data[69]``         ``llr.llr_skid_data1[69]``        1      17.4    17.1   0.4   13.1
-hold   2.7 shift ``llr.llr_port_data[69]``         ``llr.llr_skid_data1[69]``        1      17.4    17.1   0.4   13.1
-=====  ========  ================================  ================================  =====  ======  =====  ====  =====
+=====  =========  ================================  ================================  =====  ======  =====  ====  =====
+Check  Slack      Start                             End                               Depth  Clk-Q   Logic  Wire  Skew
+=====  =========  ================================  ================================  =====  ======  =====  ====  =====
+setup  44.5       ``cov.g_power[2].in_a[0]``        ``cov.power[2][15]``              20     104.1   703.0  1.7   0.5
+setup  46.9       ``cov.g_power[0].in_a[0]``        ``cov.power[0][15]``              20     102.2   701.3  1.6   -1.3
+setup  48.5       ``cov.g_pair[3].in_b[2]``         ``cov.pair_imag[3][13]``          19     82.7    708.1  2.9   -1.5
+setup  51.4       ``detect.scaled[0][0]``           ``detect.write_data[14]``         24     72.7    692.8  3.1   -18.1
+setup  51.8       ``cov.g_pair[3].in_b[2]``         ``cov.pair_imag[3][10]``          20     82.7    705.1  2.7   -1.6
+hold   2.7 func   ``llr.llr_port_data[69]``         ``llr.llr_skid_data1[69]``        1      17.4    17.1   0.4   13.1
+hold   2.7 shift  ``llr.llr_port_data[69]``         ``llr.llr_skid_data1[69]``        1      17.4    17.1   0.4   13.1
+=====  =========  ================================  ================================  =====  ======  =====  ====  =====
 
 Every setup path is limited by logic: the 8 by 8 products and sums of the
 covariance unit and the 17 by 17 multiply of the detector, about 700 ps of

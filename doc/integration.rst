@@ -1,0 +1,340 @@
+Huancayo-CLID integration guide
+===============================
+
+``clid`` is a hard block of 126.144 um by 176.580 um on ASAP7 that detects
+cross-link interference in the uplink of one sector and weights its LLRs.
+The baseband SoC carries four instances, one for each sector, and each
+instance has its own clock and reset pins, streams, AHB select and scan
+chains. The function, ports and registers are in the Huancayo-CLID
+specification and the Huancayo-CLID interface specification.
+
+Each figure from a run names that run. signoff-04 is the sign-off run of
+release 1.0 (commit 6c7065a), and the hand-off views are written from its
+layout.
+
+.. figure:: clid_floorplan.png
+   :width: 640
+
+   Final layout of signoff-04, drawn by ``flow/floorplan_picture.tcl``
+   without wires. Standard cells are coloured by the unit that they belong
+   to: ``llr`` green, ``quant`` yellow, ``cov`` cyan, ``detect`` magenta,
+   ``link`` blue, ``regs`` dark green and ``cdc`` dark magenta. The column
+   registers beside the macro pin edges are red, and the macros are pale
+   green: the LLR hold buffers in the strip along the south edge, the
+   baseline memories in the middle and the counter memories at the north
+   edge. Only registers carry their unit in their names, and the script
+   gives every other cell the unit of most of its neighbours.
+
+Outline and placement
+---------------------
+
+======================  ========================================
+Item                    Value
+======================  ========================================
+Die                     126.144 um x 176.580 um (22,275 um2)
+Core                    123.984 um x 174.420 um, 1.08 um inside
+                        the die on every side
+Standard-cell rows      646 rows of 0.27 um, sites of 0.054 um
+Macros                  8 SRAMs inside the block, 5,337 um2
+Utilization             57.0% after routing (signoff-04)
+======================  ========================================
+
+The die is a whole number of sites, rows and M4 and M5 tracks. Place each
+instance in orientation R0 with its origin on a multiple of 0.048 um in x
+and y. Its pins then sit on the M4 and M5 tracks of the top, which the
+platform starts 0.012 um from the origin. A mirrored instance keeps its pins
+on track only with its origin shifted off that grid, by 0.024 um in x for MY
+and 0.036 um in y for MX. Never turn the block by 90 degrees, because its M4
+pins would then lie on edges along which M4 runs, and its M9 straps would
+cross those of the top.
+
+Every metal layer from M1 to M9 is used inside the outline, by signal wires
+(M2 to M7) and by the power grid (M1, M2 and M5 to M9), so top-level wires
+must not cross the block. Keep top-level standard cells 2.16 um away from
+the west and east edges and 1.08 um away from the north and south edges.
+These are the keep-outs that the block uses around its own macros, and they
+leave room for the buffers that the top adds at the pins.
+
+Pins
+----
+
+Signal pins are 0.084 um deep and 0.024 um wide, at the die edge, on M4 on
+the west and east edges and on M5 on the north and south edges. Each group
+is spread in name and bit order, bit 0 first, from south to north or from
+west to east. Positions are measured from the die's lower left corner in
+the DEF of signoff-04.
+
+=====  ===========================================  =====  =====  ==================  ==========
+Edge   Ports                                        Pins   Layer  Span (um)           Pitch (um)
+=====  ===========================================  =====  =====  ==================  ==========
+West   ``s_llr_*``                                  271    M4     1.116 to 52.956     0.192
+West   ``s_iq_*``                                   143    M4     57.324 to 111.852   0.384
+East   ``s_harq_*`` and ``m_harq_*``, alternating   541    M4     1.116 to 130.716    0.240
+       bit by bit
+North  ``ahb_*``                                    86     M5     7.308 to 56.268     0.576
+North  ``m_mask_*``                                 72     M5     81.948 to 109.212   0.384
+South  ``scan_in``, ``clk``, ``rst_n``,             38     M5     44.076 to 79.596    0.960
+       ``test_mode``, ``hclk``, ``hresetn``,
+       ``scan_en``, ``scan_out``
+=====  ===========================================  =====  =====  ==================  ==========
+
+That makes 1,151 signal pins and two supply ports. The clock pins lie in
+the middle of the south edge, ``clk`` at x = 59.436 um and ``hclk`` at
+x = 62.316 um.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Both are pins
+on M9, each a set of vertical straps 1.2 um wide that run the full height
+of the die and end at the north and south edges.
+
+=====  ======  =====================================================
+Net    Straps  Strap centres (x, um)
+=====  ======  =====================================================
+VDD    14      6.40 to 118.72, every 8.64 um
+VSS    15      2.08 to 123.04, every 8.64 um
+=====  ======  =====================================================
+
+Below M9 the block carries M8 straps at the same pitch, denser M5 to M8
+straps over each memory, and M1 and M2 rails. The static drop was measured
+with every M9 strap held at the supply over its whole length. Your grid
+must therefore reach every strap of both nets, for example with straps on
+the layer above M9 that cross them with vias at each crossing. Any drop in
+your grid adds to the figures below.
+
+==========================  ===============================  ==========
+Figure                      Value                            Run
+==========================  ===============================  ==========
+Power at TT, sustained run  76.8 mW, about 110 mA at 0.70 V  signoff-04
+Of it in the macros         51.4 mW (27.4 mW from Liberty,   signoff-04
+                            24 mW assumed)
+Static drop, VDD            1.57% (11.0 mV), at a cell at    signoff-04
+                            (94.6, 35.4) um
+Static drop, VSS            1.03% (7.2 mV)                   signoff-04
+Limit of the block          3% of the supply on each net     locked
+==========================  ===============================  ==========
+
+The SRAMs are fakes with typical Liberty only. For the grid, sign-off adds
+3 mW to each of the eight SRAMs on top of its Liberty power, so that the
+memories count 24 mW more than their views state. Dynamic drop and current
+density were not analysed.
+
+Clocks
+------
+
+``clk`` runs the core and ``hclk`` the AHB fabric. The two are asynchronous
+to each other, and you may take them from unrelated sources. Every signal
+that crosses between them passes a two-stage synchronizer or is held still
+under a four-phase handshake. The block's constraints bound each crossing to
+one period of the receiving clock and drop hold on it. Declare the two
+clocks asynchronous at the top as well.
+
+======  =========  ========  ===============  ==============  ===============================
+Clock   Function   Period    Scan shift       Uncertainty,    Mean arrival at the registers,
+                                              setup and hold  SS, TT and FF (signoff-04)
+======  =========  ========  ===============  ==============  ===============================
+clk     1.125 GHz  888.8 ps  200 MHz (5 ns)   27 ps, 8 ps     287, 217 and 177 ps
+hclk    400 MHz    2.5 ns    200 MHz (5 ns)   75 ps, 8 ps     207, 157 and 129 ps
+======  =========  ========  ===============  ==============  ===============================
+
+The tree of ``clk`` reaches its registers between 198 and 331 ps after the
+pin at SS (signoff-04). The port budgets below count from the mean arrival,
+so balance your clock tree against it. The Liberty views include the
+arrival in their arcs. Inside the block, setup slack is +48.6 ps at SS and
+hold slack +2.6 ps at FF (signoff-04), which leaves little for flat timing
+at the top to take away. Time the four instances flat with their parasitics
+before you sign off the top, because the clock arrival and the wires around
+the block there change its hold.
+
+Resets
+------
+
+You bring an instance up as follows, with both clocks running:
+
+1. Hold ``rst_n`` and ``hresetn`` low, each for at least its minimum length
+   below.
+2. Release both. The order does not matter.
+3. Wait for ``s_iq_tready`` and ``s_llr_tready`` to rise, which takes at
+   most 270 ``clk`` cycles after ``rst_n`` rises while the core clears its
+   memories. Software sees the same state in ``STATUS.CORE_READY``.
+
+===========  ======================  ===================================  =================
+Reset        Assertion               Release                              Minimum low
+===========  ======================  ===================================  =================
+``rst_n``    asynchronous, any time  through a two-stage synchronizer     8 ``clk`` cycles
+                                     and one more stage on ``clk``
+``hresetn``  synchronous to          synchronous to ``hclk``, timed as    2 ``hclk`` cycles
+             ``hclk``                an AHB input
+===========  ======================  ===================================  =================
+
+Either reset can be asserted alone. A core reset loses the groups and LLR
+beats in flight, and a fabric reset returns the registers to their reset
+values and commits them to the core. With ``test_mode`` high, ``rst_n``
+passes straight to the core, and the synchronizer is bypassed.
+
+Port budgets
+------------
+
+Every port is registered next to its pins. A budget is the delay outside
+the block: for an input, from the clock edge at the mean arrival of the
+block's registers to the pin, and for an output, from the pin to the
+capturing edge. The minimum delay outside is 0 on every port. The block was
+closed with a BUFx2_ASAP7_75t_L driving every input and 4 fF on every
+output. Note that the input hold paths rely on that driver: with ideal
+inputs, hold at the block's pins misses by up to 6.9 ps at FF and 4.5 ps at
+SS (signoff-04), and the hold arcs of the Liberty views show it. Drive every
+input through a cell of at least that delay, or add the delay at the top.
+
+===============================  ======  ===================  ============================
+Interface                        Clock   Ports                Budget outside the block
+===============================  ======  ===================  ============================
+IQ stream from the FFT           clk     ``s_iq_*``           320 ps
+LLR stream from the demapper     clk     ``s_llr_*``          355 ps
+HARQ buffer controller           clk     ``s_harq_*``,        445 ps
+                                         ``m_harq_*``
+Subband mask to the scheduler    clk     ``m_mask_*``         400 ps
+AHB-Lite and its reset           hclk    ``ahb_*``,           1.0 ns
+                                         ``hresetn``
+Scan, chains 0 to 14, function   clk     ``scan_in[14:0]``,   177.8 ps, a fifth of the
+                                         ``scan_out[14:0]``   period
+Scan, chain 15, function         hclk    ``scan_in[15]``,     500 ps, a fifth of the period
+                                         ``scan_out[15]``
+Core reset                       clk     ``rst_n``            asynchronous, with the path
+                                                              inside held to one period
+Every port in scan shift         both    all                  1.0 ns, a fifth of 5 ns
+===============================  ======  ===================  ============================
+
+Scan and test
+-------------
+
+Every functional flip-flop but the two stages of the core reset
+synchronizer sits on one of 16 scan chains. A chain holds flip-flops of one
+clock only, so you can shift both clocks from one tester clock.
+
+=========  ======  ================  ============
+Chains     Clock   Length, each      Run
+=========  ======  ================  ============
+0 to 14    clk     583 flip-flops    signoff-04
+15         hclk    273 flip-flops    signoff-04
+=========  ======  ================  ============
+
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan
+flip-flops pass on their inverted output, so every ``scan_out`` shows the
+complement of what entered its ``scan_in`` one chain length earlier, as the
+project's scan check measured on the final netlist of signoff-04. The order
+of every chain is in ``chains.tsv`` of the layout folder. A full load at
+200 MHz takes 583 cycles, 2.9 us.
+
+To shift, drive ``scan_en`` and ``test_mode`` high and both clocks at
+200 MHz. ``scan_en`` is also the test enable of every clock gate (976 in the
+final netlist of signoff-04), so with it high every clock gate is open and
+every chain shifts. ``test_mode`` passes ``rst_n`` to the core past its
+synchronizer, so that the tester controls the core reset. In functional
+mode hold both low, because a high ``scan_en`` turns every flip-flop into a
+shift stage and opens every clock gate. Note that only shift is
+timed. A capture cycle with ``test_mode`` high is covered by neither mode of
+the constraints.
+
+Registers
+---------
+
+Each instance is an AHB-Lite slave with its own ``ahb_hsel`` and a 12-bit
+byte address, and takes a 4 KiB window in your map. The registers are
+listed in the Huancayo-CLID interface specification, section Registers.
+Only aligned word transfers are served, and an unlisted address gets an
+ERROR response. The four instances read the same ``ID`` and ``VERSION``
+values, and software tells them apart by their base addresses alone.
+
+Estimates
+---------
+
+The eight SRAMs are the kit's fake memories, whose Liberty views are
+typical only and stand for every corner. The constraints widen the derate
+on them to 0.90 early and 1.10 late. Every timing path into or out of a
+macro, at SS and at FF, is therefore an estimate, and so is every arc of the
+block's Liberty views that passes a macro. The macro power is an estimate
+too (Liberty's typical figure plus the assumed 3 mW each), and with it the
+total power and the static drop. Glitch power is left out, because the
+activity comes from a simulation without cell delays.
+
+Hand-off views
+--------------
+
+``make signoff`` builds the routed layout, and ``make handoff`` then writes
+its views into ``build/clid/handoff/`` and reads each one back. Every view
+comes from the routed database of the same build, never from a committed
+file.
+
+===================  ========================================  ============================================
+View                 Files                                     Content
+===================  ========================================  ============================================
+Layout               ``clid.gds``                              the merged and filled layout that sign-off
+                                                               read, with no layout inside the eight
+                                                               SRAMs, whose layout you merge at the top
+Abstract             ``clid.lef``                              CLASS BLOCK of the die's size, every signal
+                                                               pin on its layer and edge, ``VDD`` and
+                                                               ``VSS`` on the M9 straps, obstructions over
+                                                               M1 to M9
+Timing               ``clid_ss.lib``, ``clid_ff.lib``          mode ``func`` at SS (0.63 V, 100 C, max RC)
+                                                               and FF (0.77 V, 0 C, min RC), each written
+                                                               in a run of its own and without input
+                                                               drivers
+Netlist              ``clid.v``                                without taps and fill, for timing and
+                                                               simulation
+Netlist, physical    ``clid_physical.v``                       with taps and fill, for LVS at the top
+Parasitics           ``clid_max.spef``, ``clid_min.spef``      max and min RC, extracted as sign-off
+                                                               extracts them; the two are equal, because
+                                                               the kit's extraction rules hold one model
+Constraints          ``clid_func.sdc``, ``clid_shift.sdc``     each mode as the timer holds it, reading
+                                                               alone
+===================  ========================================  ============================================
+
+The constraints time every port budget from the clock pin of one register
+near the mean arrival (``-reference_pin``), so the budgets follow the
+block's own tree at every corner. The timing views leave out the input
+drivers, because a timing model would count the clock port's driver into
+every arc, and their setup and hold values hold the block's 5% derates. Apply
+your own derates to the instance's delays alone. The core reset ``rst_n`` has
+a setup arc only, since its bound inside the block is an exception that a
+timing model can't hold.
+
+Each view is read back in the tool that takes it, and ``make handoff`` also
+shows that each check fails on a view with a fault put in (a pin, a port or
+a net taken out, an SDC that sources another file, clock-to-output halved):
+
+* The abstract is read in OpenROAD, and every pin must match the final DEF
+  in direction, layer, shape and edge.
+* Each timing view is read in OpenSTA, and must hold every port with its
+  bus and direction, setup and hold at the inputs and clock-to-output at the
+  outputs against ``clk`` or ``hclk``.
+* Both netlists are linked with the kit's and the macros' Liberty, and must
+  hold every port.
+* Each SDC is read alone on the netlist, and ``check_setup`` must be clean
+  with every port constrained.
+* The parasitics are read with the netlist, and every loaded net must have
+  them.
+* At each corner the times of the timing view at its ports are compared with
+  flat timing of the netlist, parasitics and SDC. The check fails if the
+  view is more than 1 ps optimistic or more than 30 ps pessimistic.
+
+Figures of the release run.
+
+=================  ==============================================  ==========
+View               Figure                                          signoff-04
+=================  ==============================================  ==========
+Abstract           signal pins that match the final DEF            1,151 of
+                                                                   1,151
+Timing, SS         largest difference to flat timing (view minus   -20.2 ps
+                   flat, earliest output, ``ahb_hrdata[0]``)
+Timing, FF         largest difference to flat timing               -9.7 ps
+Timing, SS and FF  most that the view is optimistic                under 1 ps
+Netlist            cells, taps and fill left out                   45,964
+Netlist, physical  cells                                           330,277
+Constraints        ports constrained in ``func`` and ``shift``     1,151 of
+                                                                   1,151
+=================  ==============================================  ==========
+
+No data port has a combinational path to or from a macro pin, so no arc of
+the timing views passes a macro. The GDS is only copied from the layout that
+sign-off's DRC and LVS read, and is not read back on its own.
