@@ -511,4 +511,8 @@ The RTL is frozen at commit fa101ed. From then on an RTL change needs a
 reason from a report, a review or a failing test. The die outline of the
 frozen netlist is 126.144 um by 176.580 um (22,275 um2), with a core of
 123.984 um by 174.420 um, and it joins the locked limits as the goal on
-``die_area_um2``.
+``die_area_um2``, with the height held to 1.39 to 1.41 times the width.
+
+The cell estimate is 40,000, as the first synthesis counted 40,467 cells at
+``NUM_CMUL`` of 10 (run synth-01-first-count), in place of the 50,000 that
+was planned. The locked ceiling is twice the estimate, 80,000 cells.
