@@ -10,71 +10,73 @@ subbands goes to the scheduler after every symbol. The block is one flat
 level, `clid`, hardened on ASAP7 for 1.125 GHz at the SS corner with eight
 SRAM macros.
 
-<img src="doc/clid_routed.png" width="350" alt="Routed layout of clid">
+<img src="doc/clid_floorplan.png" width="360" alt="Floorplan of clid">
 
-The picture shows the routed layout of the second full sign-off run (commit
-c134204 with the stages of 9562525, drawn by `flow/picture.tcl`): the
-hold-buffer row along the south edge, the two baseline macros in the middle
-and the two counter macros at the north edge.
+The picture shows the floorplan of release 1.0 without wires, drawn by
+`flow/floorplan_picture.tcl` from the final layout of signoff-04: the LLR strip
+along the south edge with the four hold-buffer macros and the lane registers
+in columns (red) beside them, the two baseline macros in the middle with the
+covariance accumulators in columns along their pin edges, the two counter
+macros at the north edge, and the standard cells coloured by unit. The routed
+layout is in `doc/clid_routed.png`.
 
-**Status: not signed off.** The RTL is frozen (commit fa101ed). The last full
-run of `make signoff` gave SIGNOFF FAIL on the `record` check alone, with the
-scan-port budgets of mode `func` open, and every own check passing.
+**Release 1.0, signed off.** `make signoff` from a clean checkout of commit
+6c7065a with an empty build folder gave SIGNOFF PASS under the release bars
+(`signoff run signoff/clid.toml --release`), and every own check passed
+(`runs/signoff-04-release.rst`). `signoff/pending` is empty. The contents of
+the release, its estimates and what stays open are in `doc/release.rst`, and
+the guide for chip integration is `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from the second full sign-off run (`runs/signoff-02-clean-pass.rst`)
-unless the row says otherwise.
+Every figure comes from the release run signoff-04 (commit 6c7065a), by the
+sign-off command unless the row names an own check.
 
-| Target | Required | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s | bench `+test=sustained`, c134204 |
-| Weight latency | at most 32 cycles | 18 cycles | bench `+test=sustained`, c134204 |
-| Function against the model | every run passes | 12 of 12 on RTL; gate-level from four starts on both netlists | signoff-02, c134204 |
-| Coverage | 90% lines and branches | 99.4% lines, 97.4% branches | signoff-02, c134204 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff-02, c134204 |
-| Cells | near 50,000 (ceiling 150,000 synthesized) | 39,990 synthesized, 48,643 placed | signoff-02, c134204 |
-| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +36.7 ps SS, +210 ps FF; shift +3.1 ns | signoff-02, c134204 |
-| Hold | at least 0 | +5.4 ps at FF | signoff-02, c134204 |
-| Clock-pin slew at TT | at most 60 ps | 33 ps | signoff-02, c134204 |
-| Port registers against the mean arrival | within 5% or 30 ps | 12.6 ps | signoff-02, c134204 |
-| Static IR drop | at most 3% per rail | 1.68% (11.7 mV) | signoff-02, c134204 |
-| DRC, LVS, routing | clean | clean, 0 router violations | signoff-02, c134204 |
-| SLVT share of cells | at most 28% | 10.1% | own check `vt`, signoff-02 |
-| Flops behind clock gates | at least 90% | 95.6% | own check `gating`, signoff-02 |
-| Idle standard-cell power | within 15% of the sustained run at TT | 4.26% (1.15 of 27.07 mW) | own check `power`, signoff-02 |
-| Scan shift through 16 chains | every chain passes | 16 chains, 9,018 flops | own check `scan`, signoff-02 |
-| Control outputs after reset | never unknown | none unknown on RTL and both netlists | own check `xcheck`, signoff-02 |
-| Column registers on their sites | within 1 um | 0.000 um | own check `columns`, signoff-02 |
-| Outline | 52%, height 1.4 times width | 51.8%, die 126.144 x 176.580 um | floorplan, signoff-02 |
-| Utilization after routing | reported | 58.6% | signoff-02, c134204 |
-| Clock skew and insertion (clk, SS) | reported | 77 ps skew, 208 to 316 ps | own check `layout`, signoff-02 |
+| Target | Required | Measured |
+| --- | --- | --- |
+| Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) |
+| Weight latency | at most 32 cycles | 18 cycles (bench `+test=sustained`) |
+| Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on the final netlist from two start states |
+| Coverage | 90% lines and branches | 99.4% lines, 97.4% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (four proved equivalent) |
+| Cells | at most 80,000 | 39,990 synthesized, 45,956 placed |
+| Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 |
+| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +48.6 ps SS, +209 ps FF; shift +3.1 ns |
+| Hold, modes func and shift | at least 0 at SS and FF | +2.6 ps FF, +5.9 ps SS |
+| Clock-pin slew at TT | at most 60 ps | 34 ps |
+| Port registers against the mean clock arrival | within 5% or 30 ps | 14.9 ps |
+| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.57% VDD (11.0 mV), 1.03% VSS |
+| DRC, LVS, routing | clean | clean, 0 router violations; DRC on 47 of 234 windows |
+| SLVT share of cells | at most 28% | 11.7% (own check `vt`) |
+| Flops behind clock gates | at least 90% | 95.6% (own check `gating`) |
+| Idle standard-cell power | within 15% of the sustained run at TT | 4.15%, 1.09 of 26.36 mW (own check `power`) |
+| Scan shift through 16 chains | every chain passes | 16 chains, 9,018 flops (own check `scan`) |
+| Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) |
+| Column registers on their sites | within 1 um | 0.000 um, 1,392 registers (own check `columns`) |
+| Hold buffers | reported | 2,432, against 5,207 before the hold repair (`runs/signoff-03-hold-repair.rst`) |
+| Power at TT, sustained run | reported | 76.8 mW, 51.4 mW of it in the macros (estimate) |
+| Clock skew and insertion (clk, SS) | reported | 34 ps skew; 198 to 331 ps insertion (own check `layout`) |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review (`doc/design_review.rst`), the reference model, the frozen RTL, the
 testbench with twelve runs, the constraints for modes `func` and `shift`,
-the layout flow from floorplan to GDS with scan in 16 chains, `make signoff`,
-and the project's own checks of the targets that sign-off does not measure.
+the layout flow from floorplan to GDS with scan in 16 chains, the hold repair
+at its causes, `make signoff` with its recorded figures (`runs/signoff.csv`),
+the hand-off views with their read-back (`make handoff`), and the integration
+notes.
 
-Open:
+Open, each with its reason in `doc/release.rst`:
 
-- `record`: `runs/signoff.csv` has no figures yet; a whole sign-off run with
-  `--record` writes them. Listed in `signoff/pending`.
-- The locked limits give `scan_in` and `scan_out` no budget in mode `func`;
-  the SDC times them at a fifth of their clock's period, as in shift. Listed
-  in `signoff/pending` until the limits cover them.
-- The locked limits do not yet hold the die outline as a goal on
-  `die_area_um2`; the specification states it (section RTL freeze).
-- Hold margin is thin (+5.4 ps at FF), repair adds about 5,200 hold buffers,
-  and DRC ran on 47 of the die's 234 windows (the sign-off default).
-- One mutant survives: a hold-buffer read enable stuck at 1, which only
-  reloads the macro's read register, so no port shows it.
-- The Liberty views of the macros are typical only, so paths through them
-  and their power are estimates.
-- The hand-off views (LEF, Liberty for SS and FF, SPEF, SDC) are not yet
-  written by make; the GDS and the final netlist are.
+- Hold at FF is +2.6 ps inside the block; flat timing at the top must confirm
+  it. About 1,900 of the hold buffers serve input ports, whose minimum delay
+  of 0 is taken from the mean clock arrival.
+- DRC ran on 47 of the die's 234 windows, the sign-off default.
+- The macros' Liberty views are typical only, so paths through them, the
+  macro power and the static drop are estimates.
+- The hold-buffer model check catches reads of never-written entries only.
+- The detector and the link controller each keep a 256-cycle clear counter.
 
 ## Running it
 
@@ -87,27 +89,29 @@ tools are listed in `tools/README.rst`, which also says which runs each step.
 | Command | What it does |
 | --- | --- |
 | `make check` | the tests: model self-test, bench with coverage and mutants, synthesis, equivalence, placement, the floorplan check and the early sign-off check; CI runs it |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/clid.toml` and the own checks (about 50 minutes); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make handoff` | after `make signoff`: writes the hand-off views into `build/clid/handoff/` and reads each back (about 5 minutes) |
 | `make synth` | synthesis into `build/clid/synth/clid.v` |
 | `make layout` | floorplan, scan, placement and stitching into `build/clid/layout/` |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/clid.toml` and the own checks (about 50 minutes) |
 | `make own-checks` | the project's own checks on the last stage (see `scripts/README.rst`) |
 | `make bench` | `signoff run signoff/clid.toml --only lock,design,bench,coverage,mutants` |
 | `python3 tests/gen_vectors.py` | regenerates the testbench vectors from the model |
 
-`build/` is best a link to a folder outside the checkout. Every stage reruns
-only when the content of its inputs changes.
+Release 1.0 is rebuilt with `make signoff SIGNOFF_ARGS=--release` and then
+`make handoff`. `build/` is best a link to a folder outside the checkout.
+Every stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, release notes, pictures |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` the SRAM models |
 | `model/` | bit-exact Python reference model and its tests |
-| `tb/`, `tests/` | testbench, vector generator and vectors |
+| `tb/`, `tests/` | testbench, vector generator, vectors and bad cases of the own checks |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and GDS scripts, settings |
-| `scripts/` | the project's own checks |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS, report and hand-off scripts, settings |
+| `scripts/` | the project's own checks and the read-back of the hand-off views |
 | `tools/` | make includes and scripts of the team's tools |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `runs/` | table of runs and their records |
+| `runs/` | table of runs, their records, excerpts and the recorded figures |
