@@ -502,7 +502,10 @@ above 0. The estimates before routing are no base for that margin: against
 the same extraction, the placement estimate read hold from 9 ps below to
 20 ps above it, and the global-route estimate from 14 ps below to 17 ps
 above. Hold is therefore repaired after the clock tree only where it misses
-the margin, and finished on the extracted wires after routing.
+the margin, and finished on the extracted wires after routing. On the
+release layout (signoff-04) the same comparison found a gap of up to 5.1 ps,
+so the margin no longer covers it in full and is to rise to 6 ps at the next
+layout run.
 
 RTL freeze
 ----------

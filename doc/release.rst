@@ -78,6 +78,10 @@ Open items
   feeding its skid register. The hold margin of the flow (specification,
   section Hold margin) keeps sign-off's hold at or above 0, but leaves
   nothing for the top. Time the instances flat at the top.
+* The ECO's hold margin of 5 ps was derived from a gap of up to 4.6 ps
+  between the flow's extraction and sign-off's on signoff-02. On the release
+  layout the gap reached 5.1 ps, so the margin is to rise to 6 ps at the
+  next layout run.
 * 1,910 of the 2,432 hold buffers serve input ports. The port registers sit
   behind two levels of clock gates, and the minimum input delay of 0 is
   taken from the mean clock arrival, so each input needs about 30 ps of

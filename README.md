@@ -72,6 +72,9 @@ Open, each with its reason in `doc/release.rst`:
 - Hold at FF is +2.6 ps inside the block; flat timing at the top must confirm
   it. About 1,900 of the hold buffers serve input ports, whose minimum delay
   of 0 is taken from the mean clock arrival.
+- The ECO's hold margin of 5 ps covers the gap between the flow's extraction
+  and sign-off's as measured on signoff-02 (4.6 ps), but not the 5.1 ps
+  measured on the release layout; the next layout run takes 6 ps.
 - DRC ran on 47 of the die's 234 windows, the sign-off default.
 - The macros' Liberty views are typical only, so paths through them, the
   macro power and the static drop are estimates.
