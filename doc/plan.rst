@@ -493,19 +493,18 @@ bound of 32, so 14 cycles stay in reserve.
 Hold margin
 ~~~~~~~~~~~
 
-Hold is met at every corner in both modes with a margin of 5 ps in the
-flow's own timing. On the routed layout of signoff-02 (``make
-hold-estimates``), the hold slack that sign-off's extraction gave at FF was
-at most 4.6 ps below the flow's, over the 12,183 ends within 30 ps of
-failing (median 0.5 ps), so 5 ps in the flow keeps sign-off's hold at or
-above 0. The estimates before routing are no base for that margin: against
-the same extraction, the placement estimate read hold from 9 ps below to
-20 ps above it, and the global-route estimate from 14 ps below to 17 ps
-above. Hold is therefore repaired after the clock tree only where it misses
-the margin, and finished on the extracted wires after routing. On the
-release layout (signoff-04) the same comparison found a gap of up to 5.1 ps,
-so the margin no longer covers it in full and is to rise to 6 ps at the next
-layout run.
+Hold is met at every corner in both modes with a margin of 6 ps in the
+flow's own timing after routing. Over the ends within 30 ps of failing, the
+hold slack that sign-off's extraction gave at FF was at most 4.6 ps below
+the flow's on the routed layout of signoff-02 (12,183 ends) and at most
+5.1 ps below it on that of signoff-04 (12,725 ends), with a median of
+0.5 ps (``make hold-estimates``). The margin is the next whole picosecond
+above the larger gap, so that sign-off's hold stays at or above 0. The
+estimates before routing are no base for that margin: against the same
+extraction, the placement estimate read hold from 15 ps below to 20 ps above
+it, and the global-route estimate from 27 ps below to 24 ps above. Hold is
+therefore repaired after the clock tree to 5 ps only where it misses, and
+finished on the extracted wires after routing.
 
 RTL freeze
 ----------

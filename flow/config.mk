@@ -92,9 +92,9 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export FILL_CELLS = $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # ECO on the routed database
-# The ECO repairs hold to 5 ps, since sign-off's extraction has read hold up to 4.6 ps below the flow's.
+# The ECO repairs hold to 6 ps, since sign-off's extraction has read hold up to 5.1 ps below the flow's.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 6
 
 # Final checks and GDS merge
 export SLVT_SHARE_LIMIT = 28
