@@ -185,9 +185,9 @@ Findings after layout
      - Chains are ordered by leaf clock gate, with a buffer on each link over
        20 um. Repair pads only the ends that miss its margin, and hold on the
        global routes is left to the ECO on the extracted wires, whose margin
-       of 5 ps covers the 4.6 ps by which sign-off's extraction has read hold
+       of 6 ps covers the 5.1 ps by which sign-off's extraction has read hold
        below the flow's.
-     - signoff-03 (hold report by class, before and after)
+     - signoff-03 (hold report by class, before and after), signoff-05
    * - 18
      - A hold-buffer read enable stuck at 1 survives the mutants check,
        because the extra reads change no port and cost only power.

@@ -1,8 +1,8 @@
 Huancayo-CLID release 1.0
 =========================
 
-Release 1.0 of ``clid`` is the block as signed off by run signoff-04 on
-commit 6c7065a: the frozen RTL of commit fa101ed, laid out on ASAP7 for
+Release 1.0 of ``clid`` is the block as signed off by run signoff-05 on
+commit 6bf80df: the frozen RTL of commit fa101ed, laid out on ASAP7 for
 1.125 GHz at SS, with its hand-off views. Chip integration places it four
 times, one instance per sector, as the integration notes describe.
 
@@ -10,7 +10,7 @@ times, one instance per sector, as the integration notes describe.
 with an empty build folder, rebuilt the block from RTL to GDS and gave
 SIGNOFF PASS under the release bars, with nothing open. Every own check
 passed on the final layout. ``make handoff`` then wrote and read back every
-view. The record of the run is ``runs/signoff-04-release.rst``.
+view. The record of the run is ``runs/signoff-05-release.rst``.
 
 Contents
 --------
@@ -42,19 +42,19 @@ Targets and figures
 -------------------
 
 ==========================================  ===========================  ====================================
-Target                                      Required                     signoff-04
+Target                                      Required                     signoff-05
 ==========================================  ===========================  ====================================
 Sustained IQ rate                           at least 367 M RE-vectors/s  1,125 M RE-vectors/s
 Weight latency                              at most 32 cycles            18 cycles
-Setup, ``func`` and ``shift``, SS and FF    at least 0, 5% OCV           +48.6 ps at SS, +209 ps at FF
-Hold, ``func`` and ``shift``, SS and FF     at least 0                   +2.6 ps at FF, +5.9 ps at SS
-Static IR drop, each SRAM at 3 mW           at most 3% per rail          1.57% on VDD, 1.03% on VSS
+Setup, ``func`` and ``shift``, SS and FF    at least 0, 5% OCV           +48.6 ps at SS, +211 ps at FF
+Hold, ``func`` and ``shift``, SS and FF     at least 0                   +3.8 ps at FF, +5.8 ps at SS
+Static IR drop, each SRAM at 3 mW           at most 3% per rail          1.59% on VDD, 1.04% on VSS
 SLVT share                                  at most 28% of cells         11.7%
 Flops behind clock gates                    at least 90%                 95.6%
 Idle standard-cell power                    within 15% of sustained      4.15%
 Column registers on their sites             within 1 um                  0.000 um
 Outline                                     22,275 um2, aspect 1.4       126.144 x 176.580 um
-Cells                                       at most 80,000               39,990 synthesized, 45,956 placed
+Cells                                       at most 80,000               39,990 synthesized, 46,011 placed
 DRC, LVS, routing                           clean                        clean
 Scan                                        16 chains shift              16 chains, 9,018 flops
 ==========================================  ===========================  ====================================
@@ -74,21 +74,17 @@ simulation without cell delays.
 Open items
 ----------
 
-* Hold at FF is +2.6 ps inside the block, on a lane register of the LLR port
+* Hold at FF is +3.8 ps inside the block, on a lane register of the LLR port
   feeding its skid register. The hold margin of the flow (specification,
   section Hold margin) keeps sign-off's hold at or above 0, but leaves
-  nothing for the top. Time the instances flat at the top.
-* The ECO's hold margin of 5 ps was derived from a gap of up to 4.6 ps
-  between the flow's extraction and sign-off's on signoff-02. On the release
-  layout the gap reached 5.1 ps, so the margin is to rise to 6 ps at the
-  next layout run.
-* 1,910 of the 2,432 hold buffers serve input ports. The port registers sit
+  little for the top. Time the instances flat at the top.
+* 1,922 of the 2,487 hold buffers serve input ports. The port registers sit
   behind two levels of clock gates, and the minimum input delay of 0 is
   taken from the mean clock arrival, so each input needs about 30 ps of
   delay at FF.
 * The block's input hold relies on the BUFx2_ASAP7_75t_L driver that the
   locked limits assume. With ideal inputs, hold at the pins misses by up to
-  6.9 ps at FF.
+  5.2 ps at FF.
 * DRC ran on 47 of the die's 234 windows, the sign-off default. A run with
   another ``--seed`` draws other windows.
 * The hold-buffer read rule is checked in the model of its macro, which

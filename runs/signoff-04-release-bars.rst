@@ -1,5 +1,5 @@
-Release run
-===========
+First run under the release bars
+================================
 
 ``make signoff SIGNOFF_ARGS=--release`` rebuilt commit 6c7065a from a clean
 checkout with an empty build folder, to a routed, filled and merged GDS, and
@@ -9,8 +9,8 @@ no committed views, no hardened macro, no listed fault), and nothing
 pending. ``record`` held the run's 23 figures within 2% of
 ``runs/signoff.csv``. Every own check passed on the final stage, and
 ``make handoff`` then wrote and read back every view. The verdict lines and
-own checks are in ``runs/excerpts/signoff-04-verdicts.txt``, the hand-off
-lines in ``runs/excerpts/signoff-04-handoff.txt``. The flow took about 7
+own checks are in ``runs/excerpts/signoff-04-release-bars-verdicts.txt``, the hand-off
+lines in ``runs/excerpts/signoff-04-release-bars-handoff.txt``. The flow took about 7
 minutes, the sign-off 45, the own checks 12 and the hand-off 5.
 
 The layout is byte for byte that of signoff-03 (the final DEF is equal), since
@@ -59,8 +59,8 @@ Flow's extraction      -4.0      +0.5     +5.1
 The flow's extraction read hold up to 5.1 ps above sign-off here, against
 4.6 ps on signoff-02, from which the ECO margin of 5 ps was derived. The
 worst end is not among those at the margin, so sign-off still reads +2.6 ps,
-but the margin no longer covers the measured gap in full. The next layout
-run should take 6 ps.
+but the margin no longer covers the measured gap in full. The margin was
+raised to 6 ps for the next run, signoff-05, which is the release.
 
 Not checked
 -----------

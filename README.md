@@ -13,7 +13,7 @@ SRAM macros.
 <img src="doc/clid_floorplan.png" width="360" alt="Floorplan of clid">
 
 The picture shows the floorplan of release 1.0 without wires, drawn by
-`flow/floorplan_picture.tcl` from the final layout of signoff-04: the LLR strip
+`flow/floorplan_picture.tcl` from the final layout of signoff-05: the LLR strip
 along the south edge with the four hold-buffer macros and the lane registers
 in columns (red) beside them, the two baseline macros in the middle with the
 covariance accumulators in columns along their pin edges, the two counter
@@ -21,15 +21,15 @@ macros at the north edge, and the standard cells coloured by unit. The routed
 layout is in `doc/clid_routed.png`.
 
 **Release 1.0, signed off.** `make signoff` from a clean checkout of commit
-6c7065a with an empty build folder gave SIGNOFF PASS under the release bars
+6bf80df with an empty build folder gave SIGNOFF PASS under the release bars
 (`signoff run signoff/clid.toml --release`), and every own check passed
-(`runs/signoff-04-release.rst`). `signoff/pending` is empty. The contents of
+(`runs/signoff-05-release.rst`). `signoff/pending` is empty. The contents of
 the release, its estimates and what stays open are in `doc/release.rst`, and
 the guide for chip integration is `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure comes from the release run signoff-04 (commit 6c7065a), by the
+Every figure comes from the release run signoff-05 (commit 6bf80df), by the
 sign-off command unless the row names an own check.
 
 | Target | Required | Measured |
@@ -39,21 +39,21 @@ sign-off command unless the row names an own check.
 | Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on the final netlist from two start states |
 | Coverage | 90% lines and branches | 99.4% lines, 97.4% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (four proved equivalent) |
-| Cells | at most 80,000 | 39,990 synthesized, 45,956 placed |
+| Cells | at most 80,000 | 39,990 synthesized, 46,011 placed |
 | Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 |
-| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +48.6 ps SS, +209 ps FF; shift +3.1 ns |
-| Hold, modes func and shift | at least 0 at SS and FF | +2.6 ps FF, +5.9 ps SS |
+| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +48.6 ps SS, +211 ps FF; shift +3.1 ns |
+| Hold, modes func and shift | at least 0 at SS and FF | +3.8 ps FF, +5.8 ps SS |
 | Clock-pin slew at TT | at most 60 ps | 34 ps |
 | Port registers against the mean clock arrival | within 5% or 30 ps | 14.9 ps |
-| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.57% VDD (11.0 mV), 1.03% VSS |
+| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.59% VDD (11.1 mV), 1.04% VSS |
 | DRC, LVS, routing | clean | clean, 0 router violations; DRC on 47 of 234 windows |
 | SLVT share of cells | at most 28% | 11.7% (own check `vt`) |
 | Flops behind clock gates | at least 90% | 95.6% (own check `gating`) |
-| Idle standard-cell power | within 15% of the sustained run at TT | 4.15%, 1.09 of 26.36 mW (own check `power`) |
+| Idle standard-cell power | within 15% of the sustained run at TT | 4.15%, 1.09 of 26.38 mW (own check `power`) |
 | Scan shift through 16 chains | every chain passes | 16 chains, 9,018 flops (own check `scan`) |
 | Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) |
 | Column registers on their sites | within 1 um | 0.000 um, 1,392 registers (own check `columns`) |
-| Hold buffers | reported | 2,432, against 5,207 before the hold repair (`runs/signoff-03-hold-repair.rst`) |
+| Hold buffers | reported | 2,487, against 5,207 before the hold repair (`runs/signoff-03-hold-repair.rst`) |
 | Power at TT, sustained run | reported | 76.8 mW, 51.4 mW of it in the macros (estimate) |
 | Clock skew and insertion (clk, SS) | reported | 34 ps skew; 198 to 331 ps insertion (own check `layout`) |
 
@@ -69,12 +69,9 @@ notes.
 
 Open, each with its reason in `doc/release.rst`:
 
-- Hold at FF is +2.6 ps inside the block; flat timing at the top must confirm
+- Hold at FF is +3.8 ps inside the block; flat timing at the top must confirm
   it. About 1,900 of the hold buffers serve input ports, whose minimum delay
   of 0 is taken from the mean clock arrival.
-- The ECO's hold margin of 5 ps covers the gap between the flow's extraction
-  and sign-off's as measured on signoff-02 (4.6 ps), but not the 5.1 ps
-  measured on the release layout; the next layout run takes 6 ps.
 - DRC ran on 47 of the die's 234 windows, the sign-off default.
 - The macros' Liberty views are typical only, so paths through them, the
   macro power and the static drop are estimates.
