@@ -161,10 +161,5 @@ foreach layer $layers {
     }
 }
 
-foreach failure [lrange $failures 0 19] {
-    puts "$check: $failure"
-}
-if {[llength $failures]} {
-    handoff_fail $check "[llength $failures] differences between $lef and the design"
-}
+handoff_fail_on $check $failures "differences between $lef and the design"
 puts "$check: PASS $lef has the design's [dict size $ports] ports, supplies, outline and obstructions"

@@ -133,10 +133,5 @@ if {[llength $without_hold]} {
     puts "$check: inputs with setup but no hold: [handoff_bus_names $without_hold]"
 }
 
-foreach failure [lrange $failures 0 19] {
-    puts "$check: $failure"
-}
-if {[llength $failures]} {
-    handoff_fail $check "[llength $failures] differences between $library and the design"
-}
+handoff_fail_on $check $failures "differences between $library and the design"
 puts "$check: PASS $library has the design's [dict size $design_ports] ports with their checks and delays"

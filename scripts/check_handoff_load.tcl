@@ -15,6 +15,16 @@ proc handoff_fail {check message} {
     exit 1
 }
 
+# Print the first failures of a check, and stop with their count if there are any
+proc handoff_fail_on {check failures summary} {
+    foreach failure [lrange $failures 0 19] {
+        puts "$check: $failure"
+    }
+    if {[llength $failures]} {
+        handoff_fail $check "[llength $failures] $summary"
+    }
+}
+
 # Name a file that must exist
 proc handoff_input {check path} {
     if {![file exists $path]} {

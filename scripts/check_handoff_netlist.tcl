@@ -44,10 +44,5 @@ if {[dict get $counts physical] != $wanted_physical} {
     lappend failures "[dict get $counts physical] physical-only cells, the design $wanted_physical"
 }
 
-foreach failure [lrange $failures 0 19] {
-    puts "$check: $failure"
-}
-if {[llength $failures]} {
-    handoff_fail $check "[llength $failures] differences between $netlist and the design"
-}
+handoff_fail_on $check $failures "differences between $netlist and the design"
 puts "$check: PASS $netlist links with the design's [dict size $design_ports] ports and $cells cells"

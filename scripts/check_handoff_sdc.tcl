@@ -63,10 +63,5 @@ dict for {name commands} $constrained {
 }
 puts "$check: [join [lmap {command count} $counts { list $count $command }] {, }] over [dict size $design_ports] ports"
 
-foreach failure [lrange $failures 0 19] {
-    puts "$check: $failure"
-}
-if {[llength $failures]} {
-    handoff_fail $check "[llength $failures] problems with $sdc on the netlist"
-}
+handoff_fail_on $check $failures "problems with $sdc on the netlist"
 puts "$check: PASS $sdc reads alone, check_setup is clean and every port is constrained"
