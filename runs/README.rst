@@ -15,6 +15,7 @@ place-01-vt (RVT read, edf0397)         placement    -27    -147   -8    n/a    
 place-01-vt (LVT and SLVT, f548bc7)     placement    +11    0      n/a   n/a       n/a  6,808
 signoff-01-first-pass (49df36f)         sign-off     +34    0      +5    0         0    7,291
 signoff-02-clean-pass (c134204)         sign-off     +37    0      +5    0         0    7,221
+route-01-hold-trials (trial 7)          route        +40    0      +5    0         0    6,994
 signoff-03-hold-repair (e0432fd)        sign-off     +49    0      +3    0         0    6,994
 signoff-04-release-bars (6c7065a)       sign-off     +49    0      +3    0         0    6,994
 signoff-05-release (6bf80df)            sign-off     +49    0      +4    0         0    6,999
