@@ -297,7 +297,10 @@ LLR hold buffer     fakeregfile_128x64    4      128 beats; macro *k* holds
 
 Element e_k of a baseline word sits at bits 16(k mod 8)+15 to 16(k mod 8).
 No memory has a reset. After ``rst_n`` the core writes zeros to all 256 words
-of each single-port macro.
+of each single-port macro. One clear counter in the detector steps through the
+addresses, and the link controller takes its address and its active bit, so
+the baseline and counter macros are written in the same 256 cycles. The core
+is ready in the cycle after the last of these writes.
 
 Access order:
 
@@ -410,9 +413,10 @@ gates directly off the trunk, enabled by the port's valid, so that the first
 beat after idle is never lost. Each branch gate opens from the registered
 valid of the stage before it; the LLR branch also opens when a weight enters
 the weight FIFO. The domain's reset is ORed into every gate enable, because
-the functional flip-flops reset synchronously. The valid and control bits of
-a stage are clocked when the previous stage's valid, their own valid or the
-reset is set, so that a pipeline drains and then stops.
+the functional flip-flops reset synchronously. The gate of the detector and
+the link controller also stays open while the memory clear runs. The valid
+and control bits of a stage are clocked when the previous stage's valid, their
+own valid or the reset is set, so that a pipeline drains and then stops.
 
 Every gate is an ICG whose test enable is ``scan_en``. In the idle run only
 the trunk up to the branch gates, the synchronizers and the wake-up logic

@@ -105,12 +105,13 @@ module clid #(
   logic         decision_wellformed;
   logic         decision_tlast;
   logic [31:0]  decision_weights;
-  logic         detect_clear_done;
+  logic         clear_active;
+  logic [7:0]   clear_address;
+  logic         clear_done;
 
   logic         weight_valid;
   logic [11:0]  weight_tag;
   logic [3:0]   weight_value;
-  logic         link_clear_done;
 
   logic         count_groups;
   logic         count_flagged;
@@ -174,8 +175,8 @@ module clid #(
     .gated_clk   (regs_clk)
   );
 
-  // Combine core readiness
-  assign core_ready = detect_clear_done & link_clear_done & ~rst;
+  // Report readiness once the memories are clear
+  assign core_ready = clear_done & ~rst;
 
   // Quantize
   clid_quant #(
@@ -268,7 +269,9 @@ module clid #(
     .decision_wellformed  (decision_wellformed),
     .decision_tlast       (decision_tlast),
     .decision_weights     (decision_weights),
-    .clear_done           (detect_clear_done),
+    .clear_active         (clear_active),
+    .clear_address        (clear_address),
+    .clear_done           (clear_done),
     .wake                 (detect_wake)
   );
 
@@ -278,6 +281,8 @@ module clid #(
     .gclk                (decide_clk),
     .rst                 (rst),
     .scan_en             (scan_en),
+    .clear_active        (clear_active),
+    .clear_address       (clear_address),
     .decision_valid      (decision_valid),
     .decision_tag        (decision_tag),
     .decision_flagged    (decision_flagged),
@@ -296,7 +301,6 @@ module clid #(
     .count_flagged       (count_flagged),
     .count_framing       (count_framing),
     .count_mask_drop     (count_mask_drop),
-    .clear_done          (link_clear_done),
     .wake                (link_wake)
   );
 

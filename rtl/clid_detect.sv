@@ -28,6 +28,8 @@ module clid_detect (
   output logic         decision_tlast,
   output logic [31:0]  decision_weights,
 
+  output logic         clear_active,
+  output logic [7:0]   clear_address,
   output logic         clear_done,
   output logic         wake
 );
@@ -36,9 +38,8 @@ module clid_detect (
   localparam int DELAY = 9;
 
   // Clear the memories after reset
-  logic       clear_active;
-  logic [7:0] clear_address;
-
+  // The link controller clears its counter macros from this counter too,
+  // so the four macros take their last zero word in the same cycle.
   always_ff @(posedge gclk) begin
     if (rst) begin
       clear_active <= 1'b1;

@@ -6,6 +6,9 @@ module clid_link (
   input  logic        rst,
   input  logic        scan_en,
 
+  input  logic        clear_active,
+  input  logic [7:0]  clear_address,
+
   input  logic        decision_valid,
   input  logic [11:0] decision_tag,
   input  logic        decision_flagged,
@@ -28,27 +31,8 @@ module clid_link (
   output logic        count_framing,
   output logic        count_mask_drop,
 
-  output logic        clear_done,
   output logic        wake
 );
-
-  // Clear the memories after reset
-  logic       clear_active;
-  logic [7:0] clear_address;
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      clear_active <= 1'b1;
-      clear_address <= '0;
-      clear_done <= 1'b0;
-    end else if (clear_active) begin
-      clear_address <= clear_address + 8'd1;
-      if (clear_address == 8'd255) begin
-        clear_active <= 1'b0;
-        clear_done <= 1'b1;
-      end
-    end
-  end
 
   // Locate the counter word
   logic [8:0] decision_word;
@@ -70,8 +54,9 @@ module clid_link (
   logic [63:0] memory_read_data [2];
 
   // Reads and write-backs never meet, because well-formed decisions
-  // are at least 36 cycles apart. Idle address registers hold zero, so
-  // the port address is a plain OR.
+  // are at least 36 cycles apart. Idle address registers hold zero, and
+  // the detector's clear address wraps to zero as the clear ends, so the
+  // port address is a plain OR.
   assign memory_write = clear_active | write_valid;
   assign memory_address = clear_address | write_address
                         | (read ? decision_word[7:0] : 8'd0);
