@@ -41,8 +41,6 @@ if {$clid_mode eq "func"} {
     # The core reset runs through its synchronizer in functional mode
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # Every chain shifts and every clock gate is open in shift mode
-    set_case_analysis 1 [get_ports scan_en]
     # The tester drives the core reset through the synchronizer bypass in shift mode
     set_case_analysis 1 [get_ports test_mode]
 }
@@ -160,6 +158,14 @@ if {$clid_mode eq "func"} {
     set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
     set_output_delay {*}$fabric_arrival -max $shift_budget -add_delay [get_ports scan_out*]
     set_output_delay {*}$fabric_arrival -min 0 -add_delay [get_ports scan_out*]
+
+    # Scan enable against both clocks, since it reaches the flops and clock gates of each
+    # It is left free in this mode, so that the shift cycles, the capture cycles between
+    # them and the enable's own paths to every SE pin are all timed at the shift period.
+    set_input_delay {*}$core_arrival -max $shift_budget [get_ports scan_en]
+    set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+    set_input_delay {*}$fabric_arrival -max $shift_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$fabric_arrival -min 0 -add_delay [get_ports scan_en]
 }
 
 # Core and fabric crossings

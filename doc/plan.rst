@@ -444,6 +444,48 @@ the tree needs hold buffers, because the branches arrive up to 40 ps apart at
 FF, while neighbours on one leaf gate share its clock net. The scan ports stand in the RTL, with ``scan_out`` tied low
 until the chains are stitched.
 
+``scan_en`` drives the SE pin of every scan flip-flop and the test enable of
+every clock gate, 9,994 pins in all. After stitching, the buffers that
+placement put on the net are taken out and a balanced tree is built in their
+place. Each buffer drives at most 16 pins and stands at their centroid,
+which gives four levels below the port. The later repairs may add a buffer
+on a few of its nets for slew. The tree must meet hold at FF without hold
+buffers. Its minimum input delay of 0 counts from the mean clock
+arrival, while the latest registers are clocked about 40 ps after the mean at
+FF, so the tree's own delay has to cover that skew and the hold margin.
+
+Timing modes
+------------
+
+The constraints time the block in two modes, each at SS and FF. Both modes
+read one common file and differ in their periods, port budgets and test
+controls.
+
+=========  ==========  ==========  ============  ==============  ===============================
+Mode       ``clk``     ``hclk``    ``scan_en``   ``test_mode``   Port budgets outside the block
+=========  ==========  ==========  ============  ==============  ===============================
+``func``   888.8 ps    2.5 ns      held at 0     held at 0       by interface, in the interface
+                                                                 specification
+``shift``  5 ns        5 ns        timed         held at 1       a fifth of 5 ns, minimum 0, on
+                                                                 every port
+=========  ==========  ==========  ============  ==============  ===============================
+
+Mode ``func`` holds both test controls low and times the functional paths.
+Mode ``shift`` holds only ``test_mode`` high and leaves ``scan_en`` free, so
+that one mode covers every cycle of a scan test at the shift period:
+
+* the shift cycles, along every chain and from and to the scan ports,
+* the capture cycles between them, on the functional paths with the core
+  reset passing the synchronizer bypass,
+* ``scan_en`` itself, from the port to the SE pin of every flip-flop and
+  clock gate.
+
+Since no clock gate has its test enable held high, the timer passes the clock
+through every gate, and the registers behind gates are timed in ``shift`` as
+in ``func``. Every budget in ``shift`` counts from the mean clock arrival at
+the registers. ``scan_en``, ``scan_in`` and ``scan_out`` reach registers of
+both clocks, so their budgets are set against ``clk`` and ``hclk`` alike.
+
 Floorplan
 ---------
 

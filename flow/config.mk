@@ -49,6 +49,9 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_EXCLUDE = ^reset_sync[./]release_stage
 # Links longer than this, in um, get a buffer at the driving flop
 export SCAN_LINK_BUFFER_LENGTH = 20
+# Scan enable tree: most pins a buffer drives, and the buffer of each level from the SE pins up
+export SCAN_ENABLE_FANOUT = 32
+export SCAN_ENABLE_BUFFERS = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Columns of registers beside the macros, lane columns nearest the pin edge first:
 # write, read, input and output lane registers

@@ -10,6 +10,9 @@ set block [ord::get_db_block]
 proc path_class {path} {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
+    if {[get_property $start is_port] && [get_name $start] eq $::env(SCAN_ENABLE_PORT)} {
+        return "scan enable"
+    }
     if {[get_property $start is_port] && [get_property $start direction] eq "input"} {
         return "input port"
     }
