@@ -17,7 +17,7 @@ LAYOUT_SETTINGS = $(foreach name,LAYOUT_NETLIST LAYOUT_SDC PLATFORM_DIR LIB_FILE
 	CORE_ASPECT_RATIO CORE_MARGIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y HOLD_BUFFERS_PER_INPUT \
 	HOLD_BUF_CELL LLR_INSTANCES BASELINE_MACROS COUNTER_MACROS IO_PLACER_H IO_PLACER_V HARQ_PIN_PITCH \
 	TAP_CELL_NAME TAPCELL_DISTANCE PDN_TCL PDN_PIN_LAYER SCAN_CHAINS SCAN_CLOCK_PORTS SCAN_ENABLE_PORT \
-	SCAN_EXCLUDE SCAN_LINK_BUFFER_LENGTH COVARIANCE_REGISTERS LANE_REGISTERS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	SCAN_EXCLUDE SCAN_LINK_BUFFER_LENGTH SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFERS COVARIANCE_REGISTERS LANE_REGISTERS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	NUM_CORES,$(name)=$($(name))) $(shell $(LAYOUT_TOOL) -version)
 
 # The thread count is pinned, because runs repeat exactly only at a fixed count
@@ -197,6 +197,13 @@ $(LAYOUT_DIR)/reports/final_hold_buffers.tsv: $(LAYOUT_DIR)/final.odb flow/hold_
 	$(ROUTE_RUN) flow/hold_report.tcl
 $(LAYOUT_DIR)/reports/final_hold_buffers.txt: $(LAYOUT_DIR)/reports/final_hold_buffers.tsv scripts/hold_breakdown.py
 	python3 scripts/hold_breakdown.py $< $(foreach stage,6_cts 7_groute 11_eco,$(LAYOUT_DIR)/$(stage).def) | tee $@
+
+# Shift mode timing of the final layout by path class, with the scan enable tree
+.PHONY: layout-shift-report
+layout-shift-report: $(LAYOUT_DIR)/reports/final_shift.txt
+$(LAYOUT_DIR)/reports/final_shift.txt: export SHIFT_REPORT_STAGE = final
+$(LAYOUT_DIR)/reports/final_shift.txt: $(LAYOUT_DIR)/final.odb flow/shift_report.tcl
+	$(ROUTE_RUN) flow/shift_report.tcl
 
 # Hold slack of the near ends at FF by parasitics source, against sign-off's extraction
 # Run it after a sign-off run, whose parasitics it reads.
