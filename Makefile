@@ -60,7 +60,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 # Run the own checks even when the sign-off fails, and fail if either does
-signoff: layout-gds layout-routed-picture layout-floorplan-picture layout-hold-report layout-worst-paths
+signoff: layout-gds layout-spares layout-routed-picture layout-floorplan-picture layout-hold-report \
+	layout-shift-report layout-worst-paths
 	rm -f $(BUILD)/signoff/clid.failed
 	signoff run signoff/clid.toml -D build=$(BUILD) --out $(BUILD)/signoff/clid -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 		|| touch $(BUILD)/signoff/clid.failed

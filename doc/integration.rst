@@ -232,9 +232,66 @@ final netlist of signoff-05), so with it high every clock gate is open and
 every chain shifts. ``test_mode`` passes ``rst_n`` to the core past its
 synchronizer, so that the tester controls the core reset. In functional
 mode hold both low, because a high ``scan_en`` turns every flip-flop into a
-shift stage and opens every clock gate. Note that only shift is
-timed. A capture cycle with ``test_mode`` high is covered by neither mode of
-the constraints.
+shift stage and opens every clock gate. Mode ``shift`` of the constraints
+times the shift cycles, the capture cycles between them with ``test_mode``
+high, and ``scan_en`` to every SE pin, all at 5 ns. ``scan_en`` has the
+budget of every port in shift, against either clock.
+
+Spare cells
+-----------
+
+The block carries 480 spare cells for changes in metal alone, in 48 groups
+of ten. The groups stand on a grid of 20.66 um by 19.38 um, six columns by
+nine rows over the core, and the six grid points that fall on a macro get
+no group. Each group is placed around its grid point, off the macros and
+their keep-outs, the register columns and the supply via stacks through M3
+and M4, and its cells are fixed from global placement on. In the final
+layout every register is within 14.4 um of the centre of a group.
+
+==========  ===========================  =========  ========
+Kind        Cell                         Per group  In block
+==========  ===========================  =========  ========
+Inverter    ``INVx1_ASAP7_75t_L``        2          96
+Buffer      ``BUFx2_ASAP7_75t_L``        1          48
+NAND2       ``NAND2x1_ASAP7_75t_L``      2          96
+NOR2        ``NOR2x1_ASAP7_75t_L``       2          96
+XOR2        ``XOR2x1_ASAP7_75t_L``       1          48
+Mux         ``AO22x1_ASAP7_75t_L``       1          48
+Flip-flop   ``DFFASRHQNx1_ASAP7_75t_L``  1          48
+Tie         ``TIELOx1_ASAP7_75t_L``,     1 each     96
+            ``TIEHIx1_ASAP7_75t_L``
+==========  ===========================  =========  ========
+
+The library has no 2-input multiplexer, so the AO22 serves as one, with a
+spare inverter on its select. The flip-flop has an active-low asynchronous
+set (``SETN``) and reset (``RESETN``) and an inverted output (``QN``).
+
+Every input of a group is tied to the group's TIELO cell, except ``SETN``
+and ``RESETN``, which are tied to its TIEHI cell, and every output is left
+open. The flip-flops' clock pins are therefore low and on no clock net, so
+the clock tree does not reach them and no scan chain holds them. To use a
+spare, you take its inputs off the tie net and connect them in metal. A
+spare flip-flop that you put into use needs a branch of the clock tree, and
+its clock arrival must be checked against the register that it serves.
+
+Instances are named ``spare_GG_KIND_N``, with the group ``GG``, the cell in
+lower case and a count within the group (``spare_07_nand2x1_2``). The tie
+cells of a group are ``spare_GG_tielo`` and ``spare_GG_tiehi``, on the nets
+``spare_GG_low`` and ``spare_GG_high``. The spare and tie cells are left out
+of no view, so the hand-off netlists and the placed-cell count hold them:
+the final layout has 46,318 placed cells, 45,742 of them without the spare
+and tie cells.
+
+``make layout-spares`` finds the spares in the final database as the cells
+named so whose inputs are all on a tie cell's net and whose outputs are all
+open. It compares each with its planned site in
+``build/clid/layout/spares.tsv``, and writes the master, group and place of
+every spare and tie cell into ``build/clid/layout/reports/spares.tsv``. It
+fails if a spare is gone, resized, moved or no longer fixed, if an input has
+lost its tie or an output drives a net, or if a register is more than 15 um
+from every group. A broken copy of the database, with one spare moved, one
+removed, one output connected and one input untied, must fail the same
+check.
 
 Registers
 ---------

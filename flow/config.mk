@@ -59,6 +59,15 @@ export COVARIANCE_REGISTERS = ^cov[./]accumulator\[
 export LANE_REGISTERS = ^llr[./]llr_skid_data0\[ ^llr[./]prefetch_data0\[ \
 	^llr[./]llr_port_data\[ ^llr[./]m_harq_tdata\[
 
+# Spare cells, one group of these cells and two tie cells at each point of a grid of this pitch in um
+# The library has no 2-input mux, so AO22x1 stands in for one, with a spare inverter for its select.
+export SPARE_GROUP_PITCH = 20
+export SPARE_CELLS = INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+	NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L \
+	DFFASRHQNx1_ASAP7_75t_L
+export SPARE_TIE_CELLS = TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
+export SPARE_TIED_HIGH = RESETN SETN
+
 # Placement
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2

@@ -7,6 +7,9 @@ read_constraints
 # Fix register columns first, so that the rest is placed around them
 source flow/columns.tcl
 
+# Fix the spare cells, so that the placer spreads the rest around them
+source flow/spares.tcl
+
 # Spread the rest, weighting nets by timing
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

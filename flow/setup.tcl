@@ -38,7 +38,8 @@ proc read_constraints {} {
 }
 
 # Fail on unconstrained endpoints and unclocked registers
-# Before the chains are stitched, the open scan inputs of the flops may be excused.
+# Before the chains are stitched, the open scan inputs of the flops may be excused. The spare
+# flops are always excused, because their clock pins are tied low.
 proc check_constraints {{excused {}}} {
     with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock }
     set untimed 0
@@ -49,6 +50,7 @@ proc check_constraints {{excused {}}} {
             set listed 1
         } elseif {$listed && [regexp {^  (\S.*)$} $line -> pin]} {
             if {$excused ne {} && [regexp $excused $pin]} continue
+            if {[regexp {^spare_[0-9]+_[^/]+/CLK$} $pin]} continue
             if {$untimed < 10} { puts "untimed $pin" }
             incr untimed
         }
