@@ -47,10 +47,13 @@ $(LAYOUT_DIR)/2_scan.sum: $(LAYOUT_DIR)/1_floorplan.odb force
 $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_DIR)/2_scan.def &: $(LAYOUT_DIR)/2_scan.sum
 	$(LAYOUT_RUN) flow/scan_swap.tcl
 
-# Register columns and global placement
+# Register columns, spare cells and global placement
+SPARE_SETTINGS = $(foreach name,SPARE_GROUP_PITCH SPARE_CELLS SPARE_TIE_CELLS SPARE_TIED_HIGH,$(name)=$($(name)))
 $(LAYOUT_DIR)/3_place.sum: $(LAYOUT_DIR)/2_scan.odb force
-	@$(call content_sum,$(LAYOUT_DIR)/2_scan.def $(LAYOUT_COMMON) flow/columns.tcl flow/place.tcl,$(LAYOUT_SETTINGS))
-$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/columns.tsv &: $(LAYOUT_DIR)/3_place.sum
+	@$(call content_sum,$(LAYOUT_DIR)/2_scan.def $(LAYOUT_COMMON) flow/columns.tcl flow/spares.tcl flow/place.tcl,\
+		$(LAYOUT_SETTINGS) $(SPARE_SETTINGS))
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/columns.tsv $(LAYOUT_DIR)/spares.tsv &: \
+		$(LAYOUT_DIR)/3_place.sum
 	$(LAYOUT_RUN) flow/place.tcl
 
 # Scan chains by location
@@ -106,8 +109,8 @@ ROUTE_SETTINGS = $(LAYOUT_SETTINGS) $(foreach name,LAYOUT_SHIFT_SDC FAST_LIB_FIL
 ROUTE_RUN = mkdir -p $(LAYOUT_DIR)/logs && $(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit \
 	-log $(LAYOUT_DIR)/logs/$(basename $(@F)).log
 
-.PHONY: layout-cts layout-groute layout-route layout-antenna layout-fill layout-eco layout-final \
-	layout-gds layout-routed-picture layout-floorplan-picture
+.PHONY: layout-cts layout-groute layout-route layout-antenna layout-fill layout-eco layout-vt layout-final \
+	layout-gds layout-routed-picture layout-floorplan-picture layout-spares
 
 layout-cts: $(LAYOUT_DIR)/6_cts.odb
 layout-groute: $(LAYOUT_DIR)/7_groute.odb
@@ -231,3 +234,26 @@ signoff-worst-paths: $(LAYOUT_DIR)/final.odb
 	$(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit -log $(LAYOUT_DIR)/logs/signoff_worst_paths.log \
 		flow/worst_paths.tcl >/dev/null
 	grep -A8 '^scene ' $(LAYOUT_DIR)/logs/signoff_worst_paths.log | tee $(LAYOUT_DIR)/reports/signoff_worst_paths.txt
+
+# Spare cells of the final layout, checked against their plan, and a broken copy that must fail
+# Every register must have a spare group within SPARE_REACH um of it.
+SPARE_REACH ?= 15
+SPARES_BAD = $(LAYOUT_DIR)/spares_bad
+layout-spares: $(LAYOUT_DIR)/reports/spares.tsv $(SPARES_BAD)/failed
+export SPARE_REACH
+export SPARES_PLAN = $(LAYOUT_DIR)/spares.tsv
+$(LAYOUT_DIR)/reports/spares.tsv: export SPARES_DB = $(LAYOUT_DIR)/final.odb
+$(LAYOUT_DIR)/reports/spares.tsv: export SPARES_OUT = $(LAYOUT_DIR)/reports/spares.tsv
+$(LAYOUT_DIR)/reports/spares.tsv: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/spares.tsv flow/spares_report.tcl
+	$(ROUTE_RUN) flow/spares_report.tcl | grep '^spares: ' || { tail -5 $(LAYOUT_DIR)/logs/spares.log; exit 1; }
+$(SPARES_BAD)/failed: $(LAYOUT_DIR)/reports/spares.tsv tests/cases/spares_bad/mutate.tcl tests/cases/spares_bad/expected
+	rm -rf $(@D) && mkdir -p $(@D)
+	SPARES_DB=$(LAYOUT_DIR)/final.odb SPARES_BAD_DB=$(@D)/final.odb $(LAYOUT_TOOL) -threads 1 -no_splash -exit tests/cases/spares_bad/mutate.tcl >$(@D)/mutate.log 2>&1 \
+		|| { tail -5 $(@D)/mutate.log; exit 1; }
+	@status=0; SPARES_DB=$(@D)/final.odb SPARES_OUT=$(@D)/spares.tsv $(LAYOUT_TOOL) -threads 1 -no_splash -exit flow/spares_report.tcl >$(@D)/check.log 2>&1 || status=$$?; \
+	grep '^spares: ' $(@D)/check.log || true; \
+	if [ $$status -eq 0 ]; then echo "layout-spares: FAIL the broken copy passed"; exit 1; fi; \
+	while IFS= read -r line; do \
+		grep -qF -- "$$line" $(@D)/check.log || { echo "layout-spares: FAIL the broken copy never printed '$$line'"; exit 1; }; \
+	done <tests/cases/spares_bad/expected; \
+	echo "layout-spares: the broken copy fails as it should" | tee $@
