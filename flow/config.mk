@@ -92,8 +92,10 @@ export MEMORY_CLOCK_LEAD = 35
 export MEMORY_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Timing repair
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 5
+# Delay cells for hold repair alone
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
@@ -113,3 +115,7 @@ export SLVT_SHARE_LIMIT = 28
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_FILES = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY = fake(ram|regfile)_.*
+
+# Port register gates, clocked ahead of the mean by the lead after the colon, in ps at FF
+export PORT_CLOCK_GATES = ^llr[./]u_llr_port_gate:22 ^llr[./]u_harq_port_gate:22 ^quant[./]u_port_gate:22 \
+	^quant[./]u_port_data_gate:22

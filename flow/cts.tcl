@@ -67,44 +67,41 @@ proc driver_pin {net} {
     error "clock net [$net getName] has no driver"
 }
 
-# Hang each memory on a buffer of its own, fed from the branch net, at the place and of the size
-# that bring its clock nearest the planned lead over the mean register arrival at the fast corner
-set target [expr {[mean_clock_arrival clk func_fast] - $::env(MEMORY_CLOCK_LEAD)}]
-puts [format "memory clock target %.1f ps at func_fast" $target]
-set halo [expr {round(($::env(MACRO_ROWS_HALO_X) + 1.0) * $dbu)}]
-set index 0
-dict for {name pins} $memories {
-    set macro [$block findInst $name]
-    set branch [$block findNet [lindex $pins 0 1]]
-    set buffer_name memory_clock_buffer_$index
-    set net_name memory_clock_$index
-    incr index
+# Find the top net of the buffered branch that drives a net, at its clock gate or port
+proc branch_top {net} {
+    while 1 {
+        if {[catch {driver_pin $net} driver]} { return $net }
+        set inst [[ord::get_db_block] findInst [file dirname $driver]]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} { return $net }
+        set net [[$inst findITerm A] getNet]
+    }
+}
 
-    # Find the place outside the halo beside the clock pin
-    set pin_box [[$macro findITerm [lindex $pins 0 0]] getBBox]
-    set macro_box [$macro getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set x [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x ? [$macro_box xMin] - $halo : [$macro_box xMax] + $halo}]
-    set beside_pin [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-
+# Hang clock pins on a buffer of their own, fed from a net of a branch, at the place and of the size
+# that bring the first pin's clock nearest the target arrival at the fast corner
+# At FF a buffer takes about 20 ps, and the wire to the pins about 0.35 ps a micron.
+proc hang_clock_pins {pins branch target beside_pin buffer_name net_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    lassign $beside_pin x y
     make_instance $buffer_name [lindex $::env(MEMORY_CLOCK_BUFFERS) 0]
     make_net $net_name
     connect_pin $net_name $buffer_name/Y
     foreach pin $pins {
-        connect_pin $net_name $name/[lindex $pin 0]
+        set iterm [$block findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        connect_pin $net_name $pin
     }
     [$block findNet $net_name] setSigType CLOCK
 
     # Rank the branch nets by the arrival that they foretell from their distance
-    # At FF a buffer takes about 20 ps, and the wire to the memory about 0.35 ps a micron.
     set ranked {}
     foreach net [branch_nets $branch] {
-        set driver [driver_pin $net]
+        if {[catch {driver_pin $net} driver]} continue
         set box [[$block findInst [file dirname $driver]] getBBox]
         set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $pin_y)) / double($dbu)}]
+        set distance [expr {(abs($driver_x - $x * $dbu) + abs($driver_y - $y * $dbu)) / double($dbu)}]
         set foretold [expr {[clock_arrival $driver func_fast] + 20 + 0.35 * $distance}]
         set beside_driver [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
         lappend ranked [list [expr {abs($foretold - $target)}] [$net getName] $beside_driver]
@@ -123,7 +120,7 @@ dict for {name pins} $memories {
             foreach cell $::env(MEMORY_CLOCK_BUFFERS) {
                 replace_cell $buffer_name $cell
                 estimate_parasitics -placement
-                set arrival [clock_arrival $name/[lindex $pins 0 0] func_fast]
+                set arrival [clock_arrival [lindex $pins 0] func_fast]
                 if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
                     set best [list $net $arrival $location $cell]
                 }
@@ -136,8 +133,82 @@ dict for {name pins} $memories {
     place_inst -name $buffer_name -location $location
     replace_cell $buffer_name $cell
     set_dont_touch [get_cells $buffer_name]
+    return [list $net $arrival $cell]
+}
+
+# Find the register clock pins below a clock net, through buffers and clock gates
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUF} $master]} {
+            lappend found {*}[registers_below [[$inst findITerm Y] getNet]]
+        } elseif {[regexp {^ICG} $master]} {
+            lappend found {*}[registers_below [[$inst findITerm GCLK] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found [$inst getName]/CLK
+        }
+    }
+    return $found
+}
+
+# Mean arrival of the registers below a clock gate at the fast corner
+proc mean_below {gate} {
+    set net [[[ord::get_db_block] findInst $gate] findITerm GCLK]
+    set pins [registers_below [$net getNet]]
+    if {![llength $pins]} { error "no register below $gate" }
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [clock_arrival $pin func_fast]}] }
+    expr {$total / [llength $pins]}
+}
+
+# Hang each memory on a buffer of its own, fed from the branch net, with the planned lead over the
+# mean register arrival at the fast corner
+set mean [mean_clock_arrival clk func_fast]
+set target [expr {$mean - $::env(MEMORY_CLOCK_LEAD)}]
+puts [format "memory clock target %.1f ps at func_fast" $target]
+set halo [expr {round(($::env(MACRO_ROWS_HALO_X) + 1.0) * $dbu)}]
+set index 0
+dict for {name pins} $memories {
+    set macro [$block findInst $name]
+
+    # Find the place outside the halo beside the clock pin
+    set pin_box [[$macro findITerm [lindex $pins 0 0]] getBBox]
+    set macro_box [$macro getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x ? [$macro_box xMin] - $halo : [$macro_box xMax] + $halo}]
+    set beside_pin [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+
+    set clock_pins [lmap pin $pins { string cat $name / [lindex $pin 0] }]
+    lassign [hang_clock_pins $clock_pins [$block findNet [lindex $pins 0 1]] $target $beside_pin \
+        memory_clock_buffer_$index memory_clock_$index] net arrival cell
+    incr index
     puts [format "%s: clock from %s by %s, %.1f ps at func_fast, %.1f ps ahead of the mean" \
-        $name $net $cell $arrival [expr {$target + $::env(MEMORY_CLOCK_LEAD) - $arrival}]]
+        $name $net $cell $arrival [expr {$mean - $arrival}]]
+}
+
+# Clock the port registers ahead of the mean, so that input hold is met from the mean arrival with
+# fewer hold buffers. Each port gate moves, with the tree below it, to a buffer of its own.
+set index 0
+foreach entry [regexp -all -inline {\S+} $::env(PORT_CLOCK_GATES)] {
+    regexp {^(.*):([0-9.]+)$} $entry -> pattern lead
+    foreach inst [$block getInsts] {
+        if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+        set gate [$inst getName]
+        set shift [expr {[mean_below $gate] - ($mean - $lead)}]
+        set target [expr {[clock_arrival $gate/CLK func_fast] - $shift}]
+        set box [$inst getBBox]
+        set beside_pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        lassign [hang_clock_pins [list $gate/CLK] [branch_top [[$inst findITerm CLK] getNet]] $target \
+            $beside_pin port_clock_buffer_$index port_clock_$index] net arrival cell
+        incr index
+        puts [format "%s: clock from %s by %s, registers %.1f ps ahead of the mean at func_fast" \
+            $gate $net $cell [expr {$mean - [mean_below $gate]}]]
+    }
 }
 
 # Legalize the new buffers
@@ -146,8 +217,12 @@ estimate_parasitics -placement
 
 # Repair slew and load, then setup and hold in both modes at both corners
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# Repair hold with delay cells, which the cell bars keep out of every other repair for their weak drive
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # Legalize and check
 detailed_placement

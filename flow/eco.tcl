@@ -39,8 +39,12 @@ foreach inst [$block getInsts] {
 
 # Repair the limits, then setup and hold, on the extracted wires
 repair_design
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-    {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# Repair hold with delay cells, which the cell bars keep out of every other repair for their weak drive
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # Legalize the new and resized cells alone, holding the others where they stand
 set held {}
