@@ -552,6 +552,25 @@ it, and the global-route estimate from 27 ps below to 24 ps above. Hold is
 therefore repaired after the clock tree to 5 ps only where it misses, and
 finished on the extracted wires after routing.
 
+Vt recovery
+~~~~~~~~~~~
+
+After the ECO, SLVT cells with setup slack to spare are swapped to their LVT
+twin. A swap is kept only while the worst setup at SS stays at 30 ps or more
+in the flow's own timing, and hold stays at the 6 ps of the ECO. The 30 ps
+equal the setup target at sign-off. Sign-off's extraction read the worst
+setup 8.4 ps above the flow's on the layout of signoff-05 (48.6 against
+40.2 ps), but that gap was measured on the worst path alone, so it is not
+counted as margin. Cells on a clock net keep their threshold, because a
+change there moves the skew, and so do cells on nets that case analysis
+holds constant, whose slew the flow's timer does not check while sign-off
+does. Only twins of the same size, pins and routing obstructions are used,
+so that no wire moves. At most 6% of the cells may stay SLVT.
+
+A further step from LVT to RVT was tried (``runs/vt-01-recovery.rst``) and
+left out. It swapped 56% of the cells and took 22 minutes of the flow, but
+saved 0.03 mW of leakage at TT, where the power target is measured.
+
 RTL freeze
 ----------
 

@@ -76,6 +76,7 @@ export NUM_CORES = 4
 
 # Corners and cells of the stages from the clock tree on, which time both modes together
 export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
+export TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL \
 	DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL ICG*DC_ASAP7_75t_L
 export ROUTE_CORES = 8
@@ -110,8 +111,12 @@ export FILL_CELLS = $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 6
 
+# Vt recovery after the ECO, SLVT to LVT where setup keeps its margin in the flow's extraction
+export VT_SWAPS = SL:L
+export VT_SETUP_MARGIN = 30
+
 # Final checks and GDS merge
-export SLVT_SHARE_LIMIT = 28
+export SLVT_SHARE_LIMIT = 6
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_FILES = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY = fake(ram|regfile)_.*

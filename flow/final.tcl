@@ -1,7 +1,7 @@
 # Final database of clid
 
 source flow/stage.tcl
-load_stage 11_eco
+load_stage 12_vt
 set block [ord::get_db_block]
 
 # Check placement, columns and supplies
@@ -16,15 +16,8 @@ save_stage final
 write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $::env(LAYOUT_DIR)/final.v
 
 # Count the logic cells by threshold voltage
-set counts {}
-set logic 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getName] in [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)]} continue
-    regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour
-    dict incr counts $flavour
-    incr logic
-}
+set counts [count_flavours]
+set logic [tcl::mathop::+ {*}[dict values $counts]]
 dict for {flavour count} $counts {
     puts [format "final: %6d %s cells, %.1f%%" $count $flavour [expr {100.0 * $count / $logic}]]
 }

@@ -55,6 +55,18 @@ proc unloaded_inputs {} {
     return "^([join $names |])\$"
 }
 
+# Count the logic cells by threshold voltage, taps, fillers and macros aside
+proc count_flavours {} {
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] in [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)]} continue
+        regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour
+        dict incr counts $flavour
+    }
+    return $counts
+}
+
 # Route in detail, signals on the layers that the global routes keep to
 proc route_in_detail {stage} {
     detailed_route -output_drc $::env(LAYOUT_DIR)/reports/${stage}_drc.rpt \

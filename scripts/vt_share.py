@@ -7,7 +7,6 @@ import pathlib
 import re
 import sys
 
-LIMIT_PCT = 28.0
 CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL))\s+(\\\S+|\w+)\s*\(", re.MULTILINE)
 LEFT_OUT = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -16,13 +15,15 @@ def main():
     parser = argparse.ArgumentParser(description="Count SLVT cells in a netlist against the limit")
     parser.add_argument("netlist")
     parser.add_argument("--figures", required=True)
+    parser.add_argument("--limit", type=float, required=True, help="highest SLVT share in percent")
     options = parser.parse_args()
+    limit = options.limit
 
     netlist = pathlib.Path(options.netlist)
     if not netlist.is_file():
         print(f"vt: FAIL no netlist {netlist}")
         return 1
-    print(f"vt: SLVT (_ASAP7_75t_SL) share of the standard cells in {netlist}, limit {LIMIT_PCT:.0f}%")
+    print(f"vt: SLVT (_ASAP7_75t_SL) share of the standard cells in {netlist}, limit {limit:.0f}%")
     text = netlist.read_text()
     if not re.search(r"^module\s+clid\b", text, re.MULTILINE):
         print(f"vt: FAIL no module clid in {netlist}")
@@ -57,11 +58,11 @@ def main():
             out.write(f"{name}_cells\t{counted[flavor]}\n")
         out.write(f"left_out_cells\t{sum(left_out.values())}\n")
         out.write(f"slvt_pct\t{share:.2f}\n")
-        out.write(f"limit_pct\t{LIMIT_PCT:.0f}\n")
-        out.write(f"result\t{'PASS' if share <= LIMIT_PCT else 'FAIL'}\n")
+        out.write(f"limit_pct\t{limit:.0f}\n")
+        out.write(f"result\t{'PASS' if share <= limit else 'FAIL'}\n")
 
-    if share > LIMIT_PCT:
-        print(f"vt: FAIL {share:.1f}% of cells are SLVT, above {LIMIT_PCT:.0f}%")
+    if share > limit:
+        print(f"vt: FAIL {share:.1f}% of cells are SLVT, above {limit:.0f}%")
         return 1
     print(f"vt: PASS {share:.1f}% of cells are SLVT")
     return 0

@@ -110,7 +110,7 @@ Every stage reruns only when the content of its inputs changes.
 | `model/` | bit-exact Python reference model and its tests |
 | `tb/`, `tests/` | testbench, vector generator, vectors and bad cases of the own checks |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS, report and hand-off scripts, settings |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, Vt recovery, GDS, report and hand-off scripts, settings |
 | `scripts/` | the project's own checks and the read-back of the hand-off views |
 | `tools/` | make includes and scripts of the team's tools |
 | `signoff/` | sign-off configuration, locked limits, pending list |
