@@ -118,6 +118,7 @@ layout-route: $(LAYOUT_DIR)/8_route.odb
 layout-antenna: $(LAYOUT_DIR)/9_antenna.odb
 layout-fill: $(LAYOUT_DIR)/10_fill.odb
 layout-eco: $(LAYOUT_DIR)/11_eco.odb
+layout-vt: $(LAYOUT_DIR)/12_vt.odb $(LAYOUT_DIR)/reports/12_vt_leakage.txt
 layout-final: $(LAYOUT_DIR)/final.odb
 layout-gds: $(LAYOUT_DIR)/final.gds
 layout-routed-picture: $(LAYOUT_DIR)/clid_routed.png
@@ -158,9 +159,28 @@ $(LAYOUT_DIR)/11_eco.sum: $(LAYOUT_DIR)/10_fill.odb force
 $(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/11_eco.def &: $(LAYOUT_DIR)/11_eco.sum
 	$(ROUTE_RUN) flow/eco.tcl
 
+# Vt recovery on the routed database, with its own settings beside the others
+VT_SETTINGS = $(foreach name,TYPICAL_LIB_FILES VT_SWAPS VT_SETUP_MARGIN,$(name)=$($(name)))
+$(LAYOUT_DIR)/12_vt.sum: $(LAYOUT_DIR)/11_eco.odb force
+	@$(call content_sum,$(LAYOUT_DIR)/11_eco.def $(LAYOUT_DIR)/11_eco.spef $(ROUTE_COMMON) flow/vt_recover.tcl,\
+		$(ROUTE_SETTINGS) $(VT_SETTINGS))
+$(LAYOUT_DIR)/12_vt.odb $(LAYOUT_DIR)/12_vt.def $(LAYOUT_DIR)/reports/12_vt_recovery.txt &: $(LAYOUT_DIR)/12_vt.sum
+	$(ROUTE_RUN) flow/vt_recover.tcl
+
+# Leakage at SS, TT and FF before and after the Vt recovery
+$(LAYOUT_DIR)/reports/12_vt_leakage.txt: $(LAYOUT_DIR)/12_vt.odb flow/leakage.tcl
+	for stage in 11_eco 12_vt; do \
+		LEAKAGE_STAGE=$$stage $(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit \
+			-log $(LAYOUT_DIR)/logs/leakage_$$stage.log flow/leakage.tcl >/dev/null \
+			|| { tail -5 $(LAYOUT_DIR)/logs/leakage_$$stage.log; exit 1; }; \
+	done
+	{ echo "# Leakage and cells by Vt before and after the Vt recovery, written by flow/leakage.tcl"; \
+		grep -h '^leakage:' $(foreach stage,11_eco 12_vt,$(LAYOUT_DIR)/logs/leakage_$(stage).log); } >$@
+	cat $@
+
 # Final database, DEF, netlist and parasitics
-$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/11_eco.odb force
-	@$(call content_sum,$(LAYOUT_DIR)/11_eco.def $(ROUTE_COMMON) flow/final.tcl,$(ROUTE_SETTINGS))
+$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/12_vt.odb $(LAYOUT_DIR)/reports/12_vt_leakage.txt force
+	@$(call content_sum,$(LAYOUT_DIR)/12_vt.def $(ROUTE_COMMON) flow/final.tcl,$(ROUTE_SETTINGS) $(VT_SETTINGS))
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/final.sum
 	$(ROUTE_RUN) flow/final.tcl
 

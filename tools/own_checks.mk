@@ -112,7 +112,7 @@ own-gating:
 
 # SLVT share of the stage netlist
 own-vt:
-	@python3 scripts/vt_share.py $(OWN_NETLIST) --figures $(OWN_FIGURES)/vt.txt
+	@python3 scripts/vt_share.py $(OWN_NETLIST) --limit $(SLVT_SHARE_LIMIT) --figures $(OWN_FIGURES)/vt.txt
 
 # Column registers in the stage database
 own-columns:
@@ -166,7 +166,7 @@ own-checks-selftest: $(OWN_CELL_MODELS)
 	@$(call own_expect_failure,gating_low,OWN_STAGE=$(OWN_CASES)/tiny/clid.v OWN_OUT=$(OWN_SELFTEST)/gating_low.txt \
 		$(OWN_OPENROAD) scripts/clock_gating.tcl)
 	@$(call own_expect_failure,vt_slvt,python3 scripts/vt_share.py $(OWN_CASES)/vt_slvt/clid.v \
-		--figures $(OWN_SELFTEST)/vt_slvt.txt)
+		--limit $(SLVT_SHARE_LIMIT) --figures $(OWN_SELFTEST)/vt_slvt.txt)
 	@$(call own_expect_failure,columns_moved,OWN_STAGE=$(OWN_CASES)/tiny/clid.def \
 		OWN_COLUMNS=$(OWN_CASES)/columns_moved/columns.tsv OWN_OUT=$(OWN_SELFTEST)/columns_moved.txt \
 		$(OWN_LAYOUT_TOOL) scripts/column_sites.tcl)
