@@ -556,16 +556,16 @@ Vt recovery
 ~~~~~~~~~~~
 
 After the ECO, SLVT cells with setup slack to spare are swapped to their LVT
-twin. A swap is kept only while the worst setup at SS stays at 30 ps or more
-in the flow's own timing, and hold stays at the 6 ps of the ECO. The 30 ps
-equal the setup target at sign-off. Sign-off's extraction read the worst
-setup 8.4 ps above the flow's on the layout of signoff-05 (48.6 against
-40.2 ps), but that gap was measured on the worst path alone, so it is not
-counted as margin. Cells on a clock net keep their threshold, because a
-change there moves the skew, and so do cells on nets that case analysis
-holds constant, whose slew the flow's timer does not check while sign-off
-does. Only twins of the same size, pins and routing obstructions are used,
-so that no wire moves. At most 6% of the cells may stay SLVT.
+twin. A swap is kept only while the worst setup at SS stays at 33 ps or more
+in the flow's own timing, and hold stays where the ECO left it. The 33 ps are
+the setup target at sign-off with 3 ps in hand. Sign-off's extraction read the
+worst setup 8.4 ps above the flow's on the layout of signoff-05 (48.6 against
+40.2 ps) and 1.0 ps above it in the trial of ``runs/vt-01-recovery.rst``, so
+the gap is not counted as margin. Cells on a clock net keep their threshold,
+because a change there moves the skew, and so do cells on nets that case
+analysis holds constant, whose slew the flow's timer does not check while
+sign-off does. Only twins of the same size, pins and routing obstructions are
+used, so that no wire moves. At most 6% of the cells may stay SLVT.
 
 A further step from LVT to RVT was tried (``runs/vt-01-recovery.rst``) and
 left out. It swapped 56% of the cells and took 22 minutes of the flow, but

@@ -113,7 +113,7 @@ export ECO_HOLD_MARGIN = 6
 
 # Vt recovery after the ECO, SLVT to LVT where setup keeps its margin in the flow's extraction
 export VT_SWAPS = SL:L
-export VT_SETUP_MARGIN = 30
+export VT_SETUP_MARGIN = 33
 
 # Final checks and GDS merge
 export SLVT_SHARE_LIMIT = 6

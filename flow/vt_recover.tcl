@@ -269,8 +269,8 @@ foreach scene $::scenes {
         lappend misses [format "setup %.2f ps in %s, ends under the %s ps margin and their sum %s against %s from 11_eco" \
             $setup $scene $::env(VT_SETUP_MARGIN) [setup_deficit $scene] [dict get $entry_deficit $scene]]
     }
-    if {$hold < $::env(ECO_HOLD_MARGIN)} {
-        lappend misses [format "hold %.2f ps in %s, under %s ps" $hold $scene $::env(ECO_HOLD_MARGIN)]
+    if {$hold < $hold_limit} {
+        lappend misses [format "hold %.2f ps in %s, under %.2f ps" $hold $scene $hold_limit]
     }
 }
 if {[broken_limits] > $entry_limits} {
@@ -279,7 +279,7 @@ if {[broken_limits] > $entry_limits} {
 if {[llength $misses]} {
     error "12_vt misses its margins: [join $misses {; }]"
 }
-puts "12_vt: no setup end newly under $::env(VT_SETUP_MARGIN) ps, hold at least $::env(ECO_HOLD_MARGIN) ps in every scene\
+puts "12_vt: no setup end newly under $::env(VT_SETUP_MARGIN) ps, hold at least [format %.2f $hold_limit] ps in every scene\
     and no new pin over its slew or load limit"
 check_constraints [unloaded_inputs]
 
