@@ -122,5 +122,9 @@ export GDS_FILES = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 export GDS_ALLOW_EMPTY = fake(ram|regfile)_.*
 
 # Port register gates, clocked ahead of the mean by the lead after the colon, in ps at FF
-export PORT_CLOCK_GATES = ^llr[./]u_llr_port_gate:22 ^llr[./]u_harq_port_gate:22 ^quant[./]u_port_gate:22 \
-	^quant[./]u_port_data_gate:22
+export PORT_CLOCK_GATES = ^llr[./]u_llr_port_gate:15 ^llr[./]u_harq_port_gate:15 ^quant[./]u_port_gate:15 \
+	^quant[./]u_port_data_gate:15
+# Largest lead of those registers at SS right after the tree
+# Leads grew by 10 to 15 ps at FF and 20 to 30 at SS from the tree to the routed layout, and the
+# clocks check bounds them at 44.4 ps (5% of the period). Leads of 15 ps read 38.8 ps at SS there.
+export PORT_CLOCK_SLOW_LEAD = 20

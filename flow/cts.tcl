@@ -80,7 +80,7 @@ proc branch_top {net} {
 # Hang clock pins on a buffer of their own, fed from a net of a branch, at the place and of the size
 # that bring the first pin's clock nearest the target arrival at the fast corner
 # At FF a buffer takes about 20 ps, and the wire to the pins about 0.35 ps a micron.
-proc hang_clock_pins {pins branch target beside_pin buffer_name net_name} {
+proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_floor ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     lassign $beside_pin x y
@@ -121,13 +121,15 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name} {
                 replace_cell $buffer_name $cell
                 estimate_parasitics -placement
                 set arrival [clock_arrival [lindex $pins 0] func_fast]
-                if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-                    set best [list $net $arrival $location $cell]
+                set slow [expr {$slow_floor eq "" ? 0 : [clock_arrival [lindex $pins 0] func_slow] - $slow_floor}]
+                set score [expr {$slow < 0 ? 1e6 - $slow : abs($arrival - $target)}]
+                if {$best eq "" || $score < [lindex $best 4]} {
+                    set best [list $net $arrival $location $cell $score]
                 }
             }
         }
     }
-    lassign $best net arrival location cell
+    lassign $best net arrival location cell score
     disconnect_pin $input $buffer_name/A
     connect_pin $net $buffer_name/A
     place_inst -name $buffer_name -location $location
@@ -154,13 +156,13 @@ proc registers_below {net} {
     return $found
 }
 
-# Mean arrival of the registers below a clock gate at the fast corner
-proc mean_below {gate} {
+# Mean arrival of the registers below a clock gate
+proc mean_below {gate {scene func_fast}} {
     set net [[[ord::get_db_block] findInst $gate] findITerm GCLK]
     set pins [registers_below [$net getNet]]
     if {![llength $pins]} { error "no register below $gate" }
     set total 0.0
-    foreach pin $pins { set total [expr {$total + [clock_arrival $pin func_fast]}] }
+    foreach pin $pins { set total [expr {$total + [clock_arrival $pin $scene]}] }
     expr {$total / [llength $pins]}
 }
 
@@ -192,6 +194,9 @@ dict for {name pins} $memories {
 
 # Clock the port registers ahead of the mean, so that input hold is met from the mean arrival with
 # fewer hold buffers. Each port gate moves, with the tree below it, to a buffer of its own.
+# A lead grows from FF to SS, and the clocks check bounds it at SS, so no buffer may take the
+# registers further ahead at SS than PORT_CLOCK_SLOW_LEAD.
+set slow_mean [mean_clock_arrival clk func_slow]
 set index 0
 foreach entry [regexp -all -inline {\S+} $::env(PORT_CLOCK_GATES)] {
     regexp {^(.*):([0-9.]+)$} $entry -> pattern lead
@@ -200,14 +205,16 @@ foreach entry [regexp -all -inline {\S+} $::env(PORT_CLOCK_GATES)] {
         set gate [$inst getName]
         set shift [expr {[mean_below $gate] - ($mean - $lead)}]
         set target [expr {[clock_arrival $gate/CLK func_fast] - $shift}]
+        set slow_shift [expr {[mean_below $gate func_slow] - ($slow_mean - $::env(PORT_CLOCK_SLOW_LEAD))}]
+        set slow_floor [expr {[clock_arrival $gate/CLK func_slow] - $slow_shift}]
         set box [$inst getBBox]
         set beside_pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         lassign [hang_clock_pins [list $gate/CLK] [branch_top [[$inst findITerm CLK] getNet]] $target \
-            $beside_pin port_clock_buffer_$index port_clock_$index] net arrival cell
+            $beside_pin port_clock_buffer_$index port_clock_$index $slow_floor] net arrival cell
         incr index
-        puts [format "%s: clock from %s by %s, registers %.1f ps ahead of the mean at func_fast" \
-            $gate $net $cell [expr {$mean - [mean_below $gate]}]]
+        puts [format "%s: clock from %s by %s, registers %.1f ps ahead of the mean at func_fast, %.1f ps at func_slow" \
+            $gate $net $cell [expr {$mean - [mean_below $gate]}] [expr {$slow_mean - [mean_below $gate func_slow]}]]
     }
 }
 
