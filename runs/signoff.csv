@@ -6,17 +6,17 @@ clid,bench_sustained_begin_ns,371
 clid,bench_sustained_end_ns,12006
 clid,bench_sustained_mrev_s,1125
 clid,bench_weight_latency_cycles,18
-clid,cell_area_um2,6993.88
+clid,cell_area_um2,7006.97
 clid,core_area_um2,21625.3
 clid,die_area_um2,22274.5
 clid,die_aspect,1.39983
-clid,excepted_endpoints,1082
-clid,exceptions,10
-clid,hold_slack_ns,0.002643
+clid,excepted_endpoints,21050
+clid,exceptions,9
+clid,hold_slack_ns,0.004858
 clid,max_delays_ns,8.3888
 clid,period_ns,0.8888
-clid,power_mw,76.7747
-clid,setup_slack_ns,0.04859
-clid,synth_cells,39990
-clid,timed_endpoints,40287
-clid,wire_length_um,333063
+clid,power_mw,76.0003
+clid,setup_slack_ns,0.032999
+clid,synth_cells,39826
+clid,timed_endpoints,50231
+clid,wire_length_um,342765
