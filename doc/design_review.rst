@@ -203,3 +203,56 @@ Findings after layout
      - The limits now give a fifth of the period of the chain's clock, which
        the constraints already applied.
      - ``sdc`` in signoff-03 and in the early check of every CI run
+
+Findings on release 1.0
+-----------------------
+
+A reading of release 1.0 against its figures found four more cases. Each was
+handled in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - 1,922 of the 2,487 hold buffers pad the inputs. Hold at an input
+       compares the early arrival of the mean reference register with the
+       late arrival of the port register, so each input asks for about 35 ps
+       at FF, of which its port buffer gives 10 ps. With ideal inputs in
+       place of the assumed drivers, hold at the pins misses by up to 5.2 ps.
+     - Moderate
+     - The four port gates are clocked 15 to 24 ps ahead of the mean at FF
+       from buffers of their own, and hold is repaired with delay cells.
+       The port to skid paths still take most of the padding, which a
+       cause-level fix would move under the port gate in the RTL.
+     - ``runs/clock-01-port-registers.rst``, ``make layout-hold-report`` and
+       the ideal-input hold of ``make handoff`` in the release 1.1 run
+   * - 21
+     - Mode ``shift`` holds ``scan_en`` at 1 by case analysis, so the capture
+       cycle with ``test_mode`` high and the ``scan_en`` net to 9,994 SE pins
+       are timed in neither mode. The net itself was a chain of up to 20
+       buffers with 228 ps of slew.
+     - Moderate
+     - Mode ``shift`` leaves ``scan_en`` free with the budget of every port
+       in shift, and the layout builds a balanced tree for it.
+     - ``make layout-shift-report``, which fails on an untimed class, and
+       ``slack`` in mode ``shift``
+   * - 22
+     - The detector and the link controller each keep a 256-cycle clear
+       counter with the same clock, reset and logic.
+     - Minor
+     - One counter in the detector drives both memory clears.
+     - ``make equivalence``, the locked testbench, ``coverage`` and
+       ``mutants``
+   * - 23
+     - Sign-off draws 47 of the die's 234 DRC windows, so most of the layout
+       had never been checked against the deck.
+     - Moderate
+     - Further draws with ``--seed`` on the release layout, listed in the
+       release notes with the windows that they cover.
+     - ``drc`` with each seed of the release 1.1 record

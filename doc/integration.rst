@@ -8,14 +8,15 @@ instance has its own clock and reset pins, streams, AHB select and scan
 chains. The function, ports and registers are in the Huancayo-CLID
 specification and the Huancayo-CLID interface specification.
 
-Each figure from a run names that run. signoff-05 is the sign-off run of
-release 1.0 (commit 6bf80df), and the hand-off views are written from its
-layout.
+Each figure from a run names that run. signoff-07 is the record run of
+release 1.1 (commit fb3cd01), and signoff-08 the release run (commit
+484b25d), which builds the same layout. The hand-off views are written from
+the layout of signoff-08. Release 1.0 was signed off by signoff-05.
 
 .. figure:: clid_floorplan.png
    :width: 640
 
-   Final layout of signoff-05, drawn by ``flow/floorplan_picture.tcl``
+   Final layout of signoff-07, drawn by ``flow/floorplan_picture.tcl``
    without wires. Standard cells are coloured by the unit that they belong
    to: ``llr`` green, ``quant`` yellow, ``cov`` cyan, ``detect`` magenta,
    ``link`` blue, ``regs`` dark green and ``cdc`` dark magenta. The column
@@ -36,7 +37,7 @@ Core                    123.984 um x 174.420 um, 1.08 um inside
                         the die on every side
 Standard-cell rows      646 rows of 0.27 um, sites of 0.054 um
 Macros                  8 SRAMs inside the block, 5,337 um2
-Utilization             57.0% after routing (signoff-05)
+Utilization             57.6% after routing (signoff-07)
 ======================  ========================================
 
 The die is a whole number of sites, rows and M4 and M5 tracks. Place each
@@ -62,7 +63,7 @@ Signal pins are 0.084 um deep and 0.024 um wide, at the die edge, on M4 on
 the west and east edges and on M5 on the north and south edges. Each group
 is spread in name and bit order, bit 0 first, from south to north or from
 west to east. Positions are measured from the die's lower left corner in
-the DEF of signoff-05.
+the DEF of signoff-07.
 
 =====  ===========================================  =====  =====  ==================  ==========
 Edge   Ports                                        Pins   Layer  Span (um)           Pitch (um)
@@ -106,12 +107,12 @@ your grid adds to the figures below.
 ==========================  ===============================  ==========
 Figure                      Value                            Run
 ==========================  ===============================  ==========
-Power at TT, sustained run  76.8 mW, about 110 mA at 0.70 V  signoff-05
-Of it in the macros         51.4 mW (27.4 mW from Liberty,   signoff-05
+Power at TT, sustained run  76.0 mW, about 109 mA at 0.70 V  signoff-07
+Of it in the macros         51.4 mW (27.4 mW from Liberty,   signoff-07
                             24 mW assumed)
-Static drop, VDD            1.59% (11.1 mV), at a cell at    signoff-05
-                            (94.6, 35.4) um
-Static drop, VSS            1.04% (7.3 mV)                   signoff-05
+Static drop, VDD            1.81% (12.6 mV), at a cell at    signoff-07
+                            (94.8, 35.4) um
+Static drop, VSS            0.96% (6.7 mV)                   signoff-07
 Limit of the block          3% of the supply on each net     locked
 ==========================  ===============================  ==========
 
@@ -132,17 +133,19 @@ clocks asynchronous at the top as well.
 
 ======  =========  ========  ===============  ==============  ===============================
 Clock   Function   Period    Scan shift       Uncertainty,    Mean arrival at the registers,
-                                              setup and hold  SS, TT and FF (signoff-05)
+                                              setup and hold  SS, TT and FF (signoff-07)
 ======  =========  ========  ===============  ==============  ===============================
-clk     1.125 GHz  888.8 ps  200 MHz (5 ns)   27 ps, 8 ps     287, 217 and 177 ps
-hclk    400 MHz    2.5 ns    200 MHz (5 ns)   75 ps, 8 ps     207, 157 and 129 ps
+clk     1.125 GHz  888.8 ps  200 MHz (5 ns)   27 ps, 8 ps     272, 205 and 167 ps
+hclk    400 MHz    2.5 ns    200 MHz (5 ns)   75 ps, 8 ps     202, 152 and 124 ps
 ======  =========  ========  ===============  ==============  ===============================
 
-The tree of ``clk`` reaches its registers between 198 and 331 ps after the
-pin at SS (signoff-05). The port budgets below count from the mean arrival,
+The tree of ``clk`` reaches its registers between 161 and 306 ps after the
+pin at SS (own ``layout`` check, signoff-07). The input port registers are
+clocked up to 34 ps ahead of the mean on purpose, to meet input hold with
+fewer buffers. The port budgets below count from the mean arrival,
 so balance your clock tree against it. The Liberty views include the
-arrival in their arcs. Inside the block, setup slack is +48.6 ps at SS and
-hold slack +3.8 ps at FF (signoff-05), which leaves little for flat timing
+arrival in their arcs. Inside the block, setup slack is +33.0 ps at SS and
+hold slack +4.9 ps at FF (signoff-07), which leaves little for flat timing
 at the top to take away. Time the four instances flat with their parasitics
 before you sign off the top, because the clock arrival and the wires around
 the block there change its hold.
@@ -181,10 +184,10 @@ the block: for an input, from the clock edge at the mean arrival of the
 block's registers to the pin, and for an output, from the pin to the
 capturing edge. The minimum delay outside is 0 on every port. The block was
 closed with a BUFx2_ASAP7_75t_L driving every input and 4 fF on every
-output. Note that the input hold paths rely on that driver: with ideal
-inputs, hold at the block's pins misses by up to 5.2 ps at FF and 3.5 ps at
-SS (signoff-05), and the hold arcs of the Liberty views show it. Drive every
-input through a cell of at least that delay, or add the delay at the top.
+output. With ideal inputs in place of that driver, every functional input
+still meets hold (signoff-07, the flow's timing), but ``scan_in[15]`` misses
+by 3.2 ps at FF. Drive the scan inputs through a cell of at least the
+driver's delay, or add that delay at the top.
 
 ===============================  ======  ===================  ============================
 Interface                        Clock   Ports                Budget outside the block
@@ -212,23 +215,23 @@ Every functional flip-flop but the two stages of the core reset
 synchronizer sits on one of 16 scan chains. A chain holds flip-flops of one
 clock only, so you can shift both clocks from one tester clock.
 
-=========  ======  ================  ============
-Chains     Clock   Length, each      Run
-=========  ======  ================  ============
-0 to 14    clk     583 flip-flops    signoff-05
-15         hclk    273 flip-flops    signoff-05
-=========  ======  ================  ============
+=========  ======  =====================  ============
+Chains     Clock   Length, each           Run
+=========  ======  =====================  ============
+0 to 14    clk     582 or 583 flip-flops  signoff-07
+15         hclk    273 flip-flops         signoff-07
+=========  ======  =====================  ============
 
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan
 flip-flops pass on their inverted output, so every ``scan_out`` shows the
 complement of what entered its ``scan_in`` one chain length earlier, as the
-project's scan check measured on the final netlist of signoff-05. The order
+project's scan check measured on the final netlist of signoff-07. The order
 of every chain is in ``chains.tsv`` of the layout folder. A full load at
 200 MHz takes 583 cycles, 2.9 us.
 
 To shift, drive ``scan_en`` and ``test_mode`` high and both clocks at
 200 MHz. ``scan_en`` is also the test enable of every clock gate (976 in the
-final netlist of signoff-05), so with it high every clock gate is open and
+final netlist of signoff-07), so with it high every clock gate is open and
 every chain shifts. ``test_mode`` passes ``rst_n`` to the core past its
 synchronizer, so that the tester controls the core reset. In functional
 mode hold both low, because a high ``scan_en`` turns every flip-flop into a

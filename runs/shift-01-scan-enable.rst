@@ -97,3 +97,16 @@ Not checked
 The rebuild with the new constraints alone, before the tree, was not run,
 so the figures for the old tree come from the release layout timed again.
 The own checks, the bench, DRC and LVS were not run on the new layout.
+The clocks, sdc, constrained and exceptions checks of that run did not
+finish, and were left to the next whole sign-off.
+
+Change after this run
+---------------------
+
+The tree of the flow has 32 SE pins to a buffer and BUFx4f_ASAP7_75t_L at
+the leaves, BUFx8 and BUFx12f above them, in place of 16 pins and BUFx2. On
+the integrated layout that built 312, 10 and 1 buffers for 9,984 SE pins,
+323 in all against the 669 above and the 263 of the unbalanced net of
+release 1.0, so the tree costs few placed cells. ``make layout-shift-report``
+on that layout read ``scan_en`` hold at +133 ps at SS with no hold buffer in
+the tree.
