@@ -552,6 +552,24 @@ it, and the global-route estimate from 27 ps below to 24 ps above. Hold is
 therefore repaired after the clock tree to 5 ps only where it misses, and
 finished on the extracted wires after routing.
 
+Port register clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Hold at an input compares the early arrival of the register that stands for
+the mean with the late arrival of the port register, so an input needs about
+35 ps at FF beyond its port buffer. The four port gates (``u_llr_port_gate``,
+``u_harq_port_gate`` and the two of ``quant``) are therefore hung after the
+tree on buffers of their own, aimed at 15 ps ahead of the mean at FF and at
+most 20 ps at SS. The leads grow by 10 to 15 ps at FF and 20 to 30 ps at SS
+from the tree to the routed layout, and the clocks check allows 44.4 ps (5%
+of the period). The rest of the input hold, and all other hold, is repaired
+with the kit's delay cells HB1xp67 to HB4xp67, which every other repair
+leaves out for their weak drive.
+
+Setup is repaired after the tree to 25 ps in the flow's timing. With the
+margin of 5 ps used before, the layout of the present synthesis ended at
++14.4 ps, under the setup target of +30 ps.
+
 Vt recovery
 ~~~~~~~~~~~
 
