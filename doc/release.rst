@@ -1,5 +1,167 @@
-Huancayo-CLID release 1.0
-=========================
+Huancayo-CLID releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``clid`` is the block as signed off by run signoff-08 on commit
+484b25d. Its function and ports are those of release 1.0. It recovers power
+and area that the hold and timing repair left behind, adds spare cells for
+metal-only changes, and closes three holes found in release 1.0: the input
+hold, the untimed capture cycle and ``scan_en``, and the duplicate clear
+counter. ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout wrote
+``runs/signoff.csv`` (run signoff-07), and ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of 484b25d gave SIGNOFF PASS under the release bars, with every own check passing and
+``record`` holding all 23 figures to the recorded ones. ``make handoff`` then
+wrote and read back every view.
+The record is ``runs/signoff-08-release-1.1.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+=============================  ===============================================  =============================
+Change                         Reason                                           Record
+=============================  ===============================================  =============================
+One memory clear counter       the detector and the link controller kept two    ``make equivalence``, bench
+                               equal 256-cycle counters (design review 22)
+Port register gates clocked    input hold needed about 35 ps at FF from the     ``runs/clock-01-port-registers.rst``
+ahead, hold repaired with      mean arrival (design review 20)
+delay cells
+Mode ``shift`` times capture   ``scan_en`` was held at 1, so neither mode       ``runs/shift-01-scan-enable.rst``
+and ``scan_en``, balanced      timed it (design review 21)
+``scan_en`` tree
+SLVT recovered to LVT after    11.7% SLVT left leakage that setup did not need  ``runs/vt-01-recovery.rst``
+the ECO
+480 spare cells in 48 groups   metal-only changes after tape-out                integration notes, section
+                                                                                Spare cells
+DRC over further windows       sign-off draws 47 of 234 windows (design review  this file, section DRC windows
+                               23)
+=============================  ===============================================  =============================
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of both releases stand side by side in
+``runs/signoff-08-release-1.1.rst``. The main ones:
+
+=======================================  ===========================  ===========================
+Figure                                   Release 1.0 (signoff-05)     Release 1.1 (signoff-07)
+=======================================  ===========================  ===========================
+Hold buffers: inputs, ``clk``, scan      1,922, 431, 134 (2,487)      1,013, 280, 117 (1,410)
+Placed cells                             46,011                       45,770, of them 576 spare
+                                                                      and tie cells
+Standard-cell power, sustained at TT     26.38 mW                     25.58 mW
+Idle standard-cell power                 1.09 mW, 4.15%               1.14 mW, 4.5%
+Cell leakage at SS / TT / FF             0.740 / 0.093 / 0.055 mW     0.578 / 0.066 / 0.037 mW
+SLVT share                               11.7%                        2.5%
+Setup at SS in ``func``                  +48.6 ps                     +33.0 ps
+Hold at FF, both modes                   +3.8 ps                      +4.9 ps
+Port registers from the mean, SS         14.9 ps                      33.8 ps
+Clock skew on timed pairs, SS            34 ps                        48.7 ps
+=======================================  ===========================  ===========================
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  ===========================  =====================================
+Target                                   Required                     Release 1.1
+=======================================  ===========================  =====================================
+Standard-cell power, sustained at TT     at most 25.59 mW (-3%)       25.58 mW, met
+Idle power                               within 15% of sustained      4.5%, met
+Placed cells without spares              at most 44,500               45,194, missed
+Hold buffers on inputs                   at most 400                  1,013, missed
+Hold buffers in all                      at most 1,000                1,410, missed
+Hold at the pins, ideal inputs           at least 0                   -3.2 ps at FF on ``scan_in[15]`` in
+                                                                      the flow, missed
+SLVT share                               at most 6%                   2.5%, met
+Setup at SS in ``func``                  at least +30 ps              +33.0 ps, met
+Every target of release 1.0              as release 1.0               met
+=======================================  ===========================  =====================================
+
+The hold targets were missed after eight trials of the port register clocks
+(``runs/clock-01-port-registers.rst``). A lead at the input moves the padding
+onto the port to skid paths, which are one gate deep and behind another
+gate, and the clocks check bounds the lead at SS. The placed cells follow
+from the hold buffers, the 323 buffers of the ``scan_en`` tree (263 in
+release 1.0) and the setup repair to 25 ps after the tree, which the new
+synthesis needed to reach the setup target.
+
+DRC windows
+~~~~~~~~~~~
+
+Each sign-off run draws 47 of the die's 234 DRC windows of about 9.7 by
+9.8 um. Six further draws ran with ``signoff run signoff/clid.toml --only
+drc --seed N``, each with its own ``--out``, on the layout of signoff-07,
+whose DEF equals that of signoff-08. Every run passed with no marker.
+
+======  =================  ========================
+Seed    Windows            Windows covered in all
+======  =================  ========================
+none    47 (signoff-08)    47
+15      47                 84
+21      47                 106
+11      47                 127
+4       46                 136
+42      47                 148
+5       47                 157
+======  =================  ========================
+
+The windows are placed on the grid by the extent of the shapes in each
+window file. 157 of the 234 windows have been checked. In 60 draws taken
+before the runs (seeds 1 to 60 on the layouts of release 1.0), no window
+lying on a macro was ever drawn, so about 50 windows over the SRAMs can't be
+reached with ``--seed``. Ten more seeds would be needed for the remaining
+27 windows away from the macros.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* 1,013 hold buffers pad the inputs and 280 more the port to skid paths.
+  A fix at the cause puts the skid registers under the port gate in the RTL.
+* With ideal inputs, ``scan_in[15]`` misses hold into
+  ``cdc.commit_acknowledge_sync.stage`` by 3.2 ps at FF in the flow's timing.
+  Every functional input meets it. Drive the scan inputs through the assumed
+  BUFx2_ASAP7_75t_L or a slower cell.
+* Hold at FF is +4.9 ps inside the block. Time the instances flat at the
+  top.
+* Each sign-off run draws 47 of the die's 234 DRC windows of about 9.7 by
+9.8 um. Six further draws ran with ``signoff run signoff/clid.toml --only
+drc --seed N``, each with its own ``--out``, on the layout of signoff-07,
+whose DEF equals that of signoff-08. Every run passed with no marker.
+
+======  =================  ========================
+Seed    Windows            Windows covered in all
+======  =================  ========================
+none    47 (signoff-08)    47
+15      47                 84
+21      47                 106
+11      47                 127
+4       46                 136
+42      47                 148
+5       47                 157
+======  =================  ========================
+
+The windows are placed on the grid by the extent of the shapes in each
+window file. 157 of the 234 windows have been checked. In 60 draws taken
+before the runs (seeds 1 to 60 on the layouts of release 1.0), no window
+lying on a macro was ever drawn, so about 50 windows over the SRAMs can't be
+reached with ``--seed``. Ten more seeds would be needed for the remaining
+27 windows away from the macros.ITEM
+* The macros' Liberty views are typical only, so macro paths, macro power
+  and the static drop are estimates.
+* The hold-buffer read rule is checked in the model of its macro, which
+  flags a read of an entry that was never written only.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays rebuildable from its commit. Check out 6bf80df into a
+clean folder with an empty build folder, then run ``make signoff
+SIGNOFF_ARGS=--release`` and ``make handoff``. Its section below describes
+it as it was released.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``clid`` is the block as signed off by run signoff-05 on
 commit 6bf80df: the frozen RTL of commit fa101ed, laid out on ASAP7 for
@@ -13,7 +175,7 @@ passed on the final layout. ``make handoff`` then wrote and read back every
 view. The record of the run is ``runs/signoff-05-release.rst``.
 
 Contents
---------
+~~~~~~~~
 
 ===========================  ==================================================
 Item                         Where
@@ -39,7 +201,7 @@ with ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff``; every
 stage repeats exactly at its pinned thread count.
 
 Targets and figures
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ==========================================  ===========================  ====================================
 Target                                      Required                     signoff-05
@@ -60,7 +222,7 @@ Scan                                        16 chains shift              16 chai
 ==========================================  ===========================  ====================================
 
 Estimates
----------
+~~~~~~~~~
 
 The eight SRAMs are the kit's fake memories, with typical Liberty views
 that stand for every corner. Every path into or out of a macro, at SS and
@@ -72,7 +234,7 @@ macro. Glitch power is left out, because the activity comes from a
 simulation without cell delays.
 
 Open items
-----------
+~~~~~~~~~~
 
 * Hold at FF is +3.8 ps inside the block, on a lane register of the LLR port
   feeding its skid register. The hold margin of the flow (specification,

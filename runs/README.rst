@@ -19,4 +19,10 @@ route-01-hold-trials (trial 7)          route        +40    0      +5    0      
 signoff-03-hold-repair (e0432fd)        sign-off     +49    0      +3    0         0    6,994
 signoff-04-release-bars (6c7065a)       sign-off     +49    0      +3    0         0    6,994
 signoff-05-release (6bf80df)            sign-off     +49    0      +4    0         0    6,999
+shift-01-scan-enable (4 threads)        sign-off     +38    0      +3    0         0    n/a
+vt-01-recovery (4 threads, RVT)         sign-off     +30    0      +2    0         0    n/a
+clock-01-port-registers (int3)          route        +45    0      +6    0         0    n/a
+signoff-06 (c14b8ac), in signoff-08     sign-off     +34    0      +4    0         0    7,009
+signoff-07 (fb3cd01), in signoff-08     sign-off     +33    0      +5    0         0    7,007
+signoff-08-release-1.1 (484b25d)        sign-off     +33    0      +5    0         0    7,007
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

@@ -12,71 +12,82 @@ SRAM macros.
 
 <img src="doc/clid_floorplan.png" width="360" alt="Floorplan of clid">
 
-The picture shows the floorplan of release 1.0 without wires, drawn by
-`flow/floorplan_picture.tcl` from the final layout of signoff-05: the LLR strip
+The picture shows the floorplan of release 1.1 without wires, drawn by
+`flow/floorplan_picture.tcl` from the final layout of signoff-07: the LLR strip
 along the south edge with the four hold-buffer macros and the lane registers
 in columns (red) beside them, the two baseline macros in the middle with the
 covariance accumulators in columns along their pin edges, the two counter
 macros at the north edge, and the standard cells coloured by unit. The routed
 layout is in `doc/clid_routed.png`.
 
-**Release 1.0, signed off.** `make signoff` from a clean checkout of commit
-6bf80df with an empty build folder gave SIGNOFF PASS under the release bars
-(`signoff run signoff/clid.toml --release`), and every own check passed
-(`runs/signoff-05-release.rst`). `signoff/pending` is empty. The contents of
-the release, its estimates and what stays open are in `doc/release.rst`, and
-the guide for chip integration is `doc/integration.rst`.
+**Release 1.1.** `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit fb3cd01 with an empty build folder gave SIGNOFF PASS (signoff-07),
+and every own check passed. `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of commit 484b25d, which adds the recorded figures, then gave
+SIGNOFF PASS under the release bars with the same layout (signoff-08), and
+`make handoff` wrote and read back every view. The changes against release 1.0, the
+figures of both and what stays open are in `doc/release.rst` and
+`runs/signoff-08-release-1.1.rst`, and the guide for chip integration is
+`doc/integration.rst`. Release 1.0 (commit 6bf80df) is rebuilt as the release
+notes describe.
 
 ## Targets and results
 
-Every figure comes from the release run signoff-05 (commit 6bf80df), by the
-sign-off command unless the row names an own check.
+Every figure comes from the record run signoff-07 (commit fb3cd01), which the
+release run signoff-08 (commit 484b25d) repeated exactly, by the sign-off
+command unless the row names an own check or a report of the flow.
 
 | Target | Required | Measured |
 | --- | --- | --- |
 | Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) |
 | Weight latency | at most 32 cycles | 18 cycles (bench `+test=sustained`) |
-| Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on the final netlist from two start states |
+| Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on both netlists from two start states |
 | Coverage | 90% lines and branches | 99.4% lines, 97.4% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (four proved equivalent) |
-| Cells | at most 80,000 | 39,990 synthesized, 46,011 placed |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 |
+| Cells | at most 80,000 | 39,826 synthesized, 45,770 placed (45,194 without the 576 spare and tie cells) |
 | Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 |
-| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +48.6 ps SS, +211 ps FF; shift +3.1 ns |
-| Hold, modes func and shift | at least 0 at SS and FF | +3.8 ps FF, +5.8 ps SS |
+| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +33.0 ps SS, +206 ps FF; shift +3.1 ns |
+| Hold, modes func and shift | at least 0 at SS and FF | +4.9 ps FF, +12.3 ps SS |
 | Clock-pin slew at TT | at most 60 ps | 34 ps |
-| Port registers against the mean clock arrival | within 5% or 30 ps | 14.9 ps |
-| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.59% VDD (11.1 mV), 1.04% VSS |
-| DRC, LVS, routing | clean | clean, 0 router violations; DRC on 47 of 234 windows |
-| SLVT share of cells | at most 28% | 11.7% (own check `vt`) |
-| Flops behind clock gates | at least 90% | 95.6% (own check `gating`) |
-| Idle standard-cell power | within 15% of the sustained run at TT | 4.15%, 1.09 of 26.38 mW (own check `power`) |
-| Scan shift through 16 chains | every chain passes | 16 chains, 9,018 flops (own check `scan`) |
+| Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) |
+| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) |
+| DRC, LVS, routing | clean | clean, 0 router violations; DRC windows in `doc/release.rst` |
+| SLVT share of cells | at most 6% (release 1.1) | 2.5% (own check `vt`) |
+| Flops behind clock gates | at least 90% | 95.1% (own check `gating`, the 48 spare flops count as ungated) |
+| Standard-cell power, sustained run at TT | 3% under release 1.0's 26.38 mW | 25.58 mW, 3.0% under (own check `power`) |
+| Idle standard-cell power | within 15% of the sustained run at TT | 4.5%, 1.14 mW (own check `power`) |
+| Scan shift through 16 chains | every chain passes | 16 chains, 9,008 flops (own check `scan`) |
 | Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) |
-| Column registers on their sites | within 1 um | 0.000 um, 1,392 registers (own check `columns`) |
-| Hold buffers | reported | 2,487, against 5,207 before the hold repair (`runs/signoff-03-hold-repair.rst`) |
-| Power at TT, sustained run | reported | 76.8 mW, 51.4 mW of it in the macros (estimate) |
-| Clock skew and insertion (clk, SS) | reported | 34 ps skew; 198 to 331 ps insertion (own check `layout`) |
+| Column registers on their sites | within 1 um | 0.000 um (own check `columns`) |
+| Hold buffers | at most 1,000 (release 1.1) | 1,410, of them 1,013 on inputs (`make layout-hold-report`) |
+| Spare cells | about 1% of cells, within 15 um of every register | 480 in 48 groups, farthest register 14.2 um (`make layout-spares`) |
+| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) |
+| Clock skew and insertion (clk, SS) | reported | 48.7 ps on timed pairs; insertion 161 to 306 ps over every register (own check `layout`) |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review (`doc/design_review.rst`), the reference model, the frozen RTL, the
-testbench with twelve runs, the constraints for modes `func` and `shift`,
-the layout flow from floorplan to GDS with scan in 16 chains, the hold repair
-at its causes, `make signoff` with its recorded figures (`runs/signoff.csv`),
-the hand-off views with their read-back (`make handoff`), and the integration
-notes.
+review (`doc/design_review.rst`), the reference model, the RTL with one
+shared clear counter, the testbench with twelve runs (locked since release
+1.0), the constraints for modes `func` and `shift` with the capture cycle and
+`scan_en` timed in `shift`, the layout flow from floorplan to GDS with scan
+in 16 chains, spare cells and the Vt recovery, `make signoff` with its
+recorded figures (`runs/signoff.csv`), the hand-off views with their
+read-back (`make handoff`), and the integration notes.
 
-Open, each with its reason in `doc/release.rst`:
+Open, each with its figure and cause in `doc/release.rst`:
 
-- Hold at FF is +3.8 ps inside the block; flat timing at the top must confirm
-  it. About 1,900 of the hold buffers serve input ports, whose minimum delay
-  of 0 is taken from the mean clock arrival.
-- DRC ran on 47 of the die's 234 windows, the sign-off default.
+- 1,410 hold buffers against the target of 1,000, and 1,013 of them on
+  inputs against 400. Clocking the port registers further ahead moves the
+  padding onto the port to skid paths (`runs/clock-01-port-registers.rst`).
+- With ideal inputs, one input (`scan_in[15]`) misses hold by 3.2 ps at FF
+  in the flow's timing; every other input meets it.
+- 45,194 placed cells without the spares, against the target of 44,500.
+- DRC has checked 157 of the die's 234 windows (the default draw and six
+  seeds); the windows over the SRAMs are never drawn.
 - The macros' Liberty views are typical only, so paths through them, the
   macro power and the static drop are estimates.
 - The hold-buffer model check catches reads of never-written entries only.
-- The detector and the link controller each keep a 256-cycle clear counter.
 
 ## Running it
 
@@ -89,7 +100,7 @@ tools are listed in `tools/README.rst`, which also says which runs each step.
 | Command | What it does |
 | --- | --- |
 | `make check` | the tests: model self-test, bench with coverage and mutants, synthesis, equivalence, placement, the floorplan check and the early sign-off check; CI runs it |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/clid.toml` and the own checks (about 50 minutes); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/clid.toml` and the own checks (about 75 minutes); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
 | `make handoff` | after `make signoff`: writes the hand-off views into `build/clid/handoff/` and reads each back (about 5 minutes) |
 | `make synth` | synthesis into `build/clid/synth/clid.v` |
 | `make layout` | floorplan, scan, placement and stitching into `build/clid/layout/` |
@@ -97,8 +108,8 @@ tools are listed in `tools/README.rst`, which also says which runs each step.
 | `make bench` | `signoff run signoff/clid.toml --only lock,design,bench,coverage,mutants` |
 | `python3 tests/gen_vectors.py` | regenerates the testbench vectors from the model |
 
-Release 1.0 is rebuilt with `make signoff SIGNOFF_ARGS=--release` and then
-`make handoff`. `build/` is best a link to a folder outside the checkout.
+A release is rebuilt from a clean checkout of its commit with `make signoff
+SIGNOFF_ARGS=--release` and then `make handoff`. `build/` is best a link to a folder outside the checkout.
 Every stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
