@@ -184,9 +184,9 @@ the block: for an input, from the clock edge at the mean arrival of the
 block's registers to the pin, and for an output, from the pin to the
 capturing edge. The minimum delay outside is 0 on every port. The block was
 closed with a BUFx2_ASAP7_75t_L driving every input and 4 fF on every
-output. With ideal inputs in place of that driver, every functional input
-still meets hold (signoff-07, the flow's timing), but ``scan_in[15]`` misses
-by 3.2 ps at FF. Drive the scan inputs through a cell of at least the
+output. With ideal inputs in place of that driver, flat timing of the block
+reads the worst hold at +0.2 ps at FF and -4.6 ps at SS (signoff-08), on
+``scan_in[15]``. Drive the scan inputs through a cell of at least the
 driver's delay, or add that delay at the top.
 
 ===============================  ======  ===================  ============================
@@ -381,16 +381,16 @@ a net taken out, an SDC that sources another file, clock-to-output halved):
 Figures of the release run.
 
 =================  ==============================================  ==========
-View               Figure                                          signoff-05
+View               Figure                                          signoff-08
 =================  ==============================================  ==========
 Abstract           signal pins that match the final DEF            1,151 of
                                                                    1,151
-Timing, SS         largest difference to flat timing (view minus   -20.2 ps
-                   flat, earliest output, ``ahb_hrdata[0]``)
-Timing, FF         largest difference to flat timing               -9.7 ps
+Timing, SS         largest difference to flat timing (view minus   -16.8 ps
+                   flat, earliest output, ``ahb_hrdata[15]``)
+Timing, FF         largest difference to flat timing               -9.1 ps
 Timing, SS and FF  most that the view is optimistic                under 1 ps
-Netlist            cells, taps and fill left out                   46,019
-Netlist, physical  cells                                           330,172
+Netlist            cells, taps and fill left out                   45,778
+Netlist, physical  cells                                           329,772
 Constraints        ports constrained in ``func`` and ``shift``     1,151 of
                                                                    1,151
 =================  ==============================================  ==========

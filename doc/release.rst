@@ -13,7 +13,9 @@ counter. ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout wrote
 ``runs/signoff.csv`` (run signoff-07), and ``make signoff
 SIGNOFF_ARGS=--release`` from a clean checkout of 484b25d gave SIGNOFF PASS under the release bars, with every own check passing and
 ``record`` holding all 23 figures to the recorded ones. ``make handoff`` then
-wrote and read back every view.
+wrote and read back every view, once its SDC read-back excused register clock
+pins tied to a constant (the 48 spare flip-flops), on which its first try
+failed.
 The record is ``runs/signoff-08-release-1.1.rst``.
 
 What changed
@@ -71,8 +73,8 @@ Idle power                               within 15% of sustained      4.5%, met
 Placed cells without spares              at most 44,500               45,194, missed
 Hold buffers on inputs                   at most 400                  1,013, missed
 Hold buffers in all                      at most 1,000                1,410, missed
-Hold at the pins, ideal inputs           at least 0                   -3.2 ps at FF on ``scan_in[15]`` in
-                                                                      the flow, missed
+Hold at the pins, ideal inputs           at least 0                   +0.2 ps at FF, -4.6 ps at SS
+                                                                      (``make handoff``, flat), missed
 SLVT share                               at most 6%                   2.5%, met
 Setup at SS in ``func``                  at least +30 ps              +33.0 ps, met
 Every target of release 1.0              as release 1.0               met
@@ -118,10 +120,11 @@ Open items of release 1.1
 
 * 1,013 hold buffers pad the inputs and 280 more the port to skid paths.
   A fix at the cause puts the skid registers under the port gate in the RTL.
-* With ideal inputs, ``scan_in[15]`` misses hold into
-  ``cdc.commit_acknowledge_sync.stage`` by 3.2 ps at FF in the flow's timing.
-  Every functional input meets it. Drive the scan inputs through the assumed
-  BUFx2_ASAP7_75t_L or a slower cell.
+* With ideal inputs, flat timing on sign-off's extraction reads the worst
+  hold at +0.2 ps at FF and -4.6 ps at SS (``make handoff``). In the flow's
+  timing only ``scan_in[15]`` into ``cdc.commit_acknowledge_sync.stage``
+  misses. Drive the scan inputs through the assumed BUFx2_ASAP7_75t_L or a
+  slower cell.
 * Hold at FF is +4.9 ps inside the block. Time the instances flat at the
   top.
 * Each sign-off run draws 47 of the die's 234 DRC windows of about 9.7 by

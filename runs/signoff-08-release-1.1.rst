@@ -11,7 +11,11 @@ five not applicable and ``record`` holding all 23 figures to the recorded
 ones. Its final DEF and every sign-off figure equal those of signoff-07. The
 two runs build the same layout, since 484b25d changes only the recorded
 figures. Every own check passed on the final layouts of signoff-07 and
-signoff-08, and ``make handoff`` passed on signoff-08.
+signoff-08. ``make handoff`` on signoff-08 first failed its SDC read-back on
+the 48 spare flip-flops, whose clock pins are tied low; the check now excuses
+register clock pins held at a constant, and the second ``make handoff``
+passed. Its Liberty views follow flat timing within 16.8 ps at SS and 9.1 ps
+at FF, at most 0.24 ps optimistic.
 
 An earlier candidate, c14b8ac, failed ``clocks`` in its record run
 (signoff-06): its port registers were clocked 22 ps ahead of the mean at FF
@@ -96,7 +100,9 @@ flip-flops of the covariance hand-off.
 With ideal inputs in place of the assumed drivers, the flow's timing of
 signoff-07 meets hold at every input but one: ``scan_in[15]`` into
 ``cdc.commit_acknowledge_sync.stage`` misses by 3.2 ps at FF and 7.5 ps at
-SS.
+SS. Flat timing on sign-off's extraction in ``make handoff`` reads the worst
+hold with ideal inputs at +0.23 ps at FF and -4.60 ps at SS (release 1.0:
+-5.2 ps at FF and -3.5 ps at SS).
 
 Tried and dropped
 -----------------

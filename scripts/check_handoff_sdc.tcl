@@ -34,6 +34,21 @@ foreach clock [all_clocks] {
 # Require a clean check_setup
 set report [handoff_capture $check { check_setup -verbose }]
 set failures [regexp -all -inline -line {^\S.*$} $report]
+
+# Excuse register clock pins that are tied to a constant, as those of the spare flip-flops are
+set listed ""
+set tied {}
+set loose {}
+foreach line [split $report \n] {
+    if {[regexp {^\S} $line]} { set listed [regexp {unclocked register} $line] }
+    if {$listed && [regexp {^\s+(\S+)$} $line -> name]} {
+        if {[sta::pin_sim_logic_value [get_pins $name]] in {0 1}} { lappend tied $name } else { lappend loose $name }
+    }
+}
+if {[llength $tied] && ![llength $loose]} {
+    set failures [lsearch -all -inline -not -regexp $failures {unclocked register}]
+    puts "$check: [llength $tied] register clock pins tied to a constant, such as [lindex $tied 0], excused"
+}
 foreach line [lrange [split [string trim $report] \n] 0 9] {
     puts "$check: $line"
 }

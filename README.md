@@ -80,8 +80,9 @@ Open, each with its figure and cause in `doc/release.rst`:
 - 1,410 hold buffers against the target of 1,000, and 1,013 of them on
   inputs against 400. Clocking the port registers further ahead moves the
   padding onto the port to skid paths (`runs/clock-01-port-registers.rst`).
-- With ideal inputs, one input (`scan_in[15]`) misses hold by 3.2 ps at FF
-  in the flow's timing; every other input meets it.
+- With ideal inputs, hold at the pins is +0.2 ps at FF and -4.6 ps at SS
+  (`make handoff`, flat timing); in the flow's timing only `scan_in[15]`
+  misses.
 - 45,194 placed cells without the spares, against the target of 44,500.
 - DRC has checked 157 of the die's 234 windows (the default draw and six
   seeds); the windows over the SRAMs are never drawn.
