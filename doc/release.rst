@@ -92,7 +92,7 @@ DRC windows
 ~~~~~~~~~~~
 
 Each sign-off run draws 47 of the die's 234 DRC windows of about 9.7 by
-9.8 um. Six further draws ran with ``signoff run signoff/clid.toml --only
+9.8 um. Seven further draws ran with ``signoff run signoff/clid.toml --only
 drc --seed N``, each with its own ``--out``, on the layout of signoff-07,
 whose DEF equals that of signoff-08. Every run passed with no marker.
 
@@ -106,14 +106,15 @@ none    47 (signoff-08)    47
 4       46                 136
 42      47                 148
 5       47                 157
+31      47                 164
 ======  =================  ========================
 
 The windows are placed on the grid by the extent of the shapes in each
-window file. 157 of the 234 windows have been checked. In 60 draws taken
+window file. 164 of the 234 windows have been checked. In 60 draws taken
 before the runs (seeds 1 to 60 on the layouts of release 1.0), no window
 lying on a macro was ever drawn, so about 50 windows over the SRAMs can't be
-reached with ``--seed``. Ten more seeds would be needed for the remaining
-27 windows away from the macros.
+reached with ``--seed``. About ten more seeds would be needed for the
+remaining 20 windows away from the macros.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,33 +128,12 @@ Open items of release 1.1
   slower cell.
 * Hold at FF is +4.9 ps inside the block. Time the instances flat at the
   top.
-* Each sign-off run draws 47 of the die's 234 DRC windows of about 9.7 by
-9.8 um. Six further draws ran with ``signoff run signoff/clid.toml --only
-drc --seed N``, each with its own ``--out``, on the layout of signoff-07,
-whose DEF equals that of signoff-08. Every run passed with no marker.
-
-======  =================  ========================
-Seed    Windows            Windows covered in all
-======  =================  ========================
-none    47 (signoff-08)    47
-15      47                 84
-21      47                 106
-11      47                 127
-4       46                 136
-42      47                 148
-5       47                 157
-======  =================  ========================
-
-The windows are placed on the grid by the extent of the shapes in each
-window file. 157 of the 234 windows have been checked. In 60 draws taken
-before the runs (seeds 1 to 60 on the layouts of release 1.0), no window
-lying on a macro was ever drawn, so about 50 windows over the SRAMs can't be
-reached with ``--seed``. Ten more seeds would be needed for the remaining
-27 windows away from the macros.ITEM
+* DRC has checked 164 of the 234 windows. The windows over the SRAMs are
+  never drawn by ``--seed``, and about 20 others remain for further seeds.
 * The macros' Liberty views are typical only, so macro paths, macro power
   and the static drop are estimates.
 * The hold-buffer read rule is checked in the model of its macro, which
-  flags a read of an entry that was never written only.
+  flags only a read of an entry that was never written.
 
 Rebuilding release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~

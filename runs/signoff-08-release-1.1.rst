@@ -120,8 +120,8 @@ Tried and dropped
 Not checked
 -----------
 
-DRC ran on the 47 default windows in each run and on six further seeds on
-the layout of signoff-07, 157 of 234 windows in all (release notes, section
+DRC ran on the 47 default windows in each run and on seven further seeds on
+the layout of signoff-07, 164 of 234 windows in all (release notes, section
 DRC windows). The 50 windows
 that lie over the macros are never drawn. The macro paths and power rest on
 typical-only Liberty views.

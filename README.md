@@ -84,7 +84,7 @@ Open, each with its figure and cause in `doc/release.rst`:
   (`make handoff`, flat timing); in the flow's timing only `scan_in[15]`
   misses.
 - 45,194 placed cells without the spares, against the target of 44,500.
-- DRC has checked 157 of the die's 234 windows (the default draw and six
+- DRC has checked 164 of the die's 234 windows (the default draw and seven
   seeds); the windows over the SRAMs are never drawn.
 - The macros' Liberty views are typical only, so paths through them, the
   macro power and the static drop are estimates.
