@@ -6,19 +6,8 @@ set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Collect rows by their lower edge, and what already stands in them
-set rows {}
-foreach row [$block getRows] {
-    dict lappend rows [[$row getBBox] yMin] $row
-}
+# Take the rows, the taken spans and free_row from the register columns, placed just before
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set taken {}
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
 
 # Add the supply via stacks through M3 and M4 to the taken spans of the rows that they cross
 # A change in metal could not reach a spare's pins under such a stack.
@@ -44,22 +33,6 @@ foreach net [$block getNets] {
     }
 }
 puts "$blocked supply via shapes through M3 or M4 kept clear"
-
-# Check that a cell of this width fits at x and y, in a row and clear of the taken spans
-proc fits {x y width} {
-    if {![dict exists $::rows $y]} { return "" }
-    foreach row [dict get $::rows $y] {
-        set box [$row getBBox]
-        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
-        if {[dict exists $::taken $y]} {
-            foreach span [dict get $::taken $y] {
-                if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} { return "" }
-            }
-        }
-        return $row
-    }
-    return ""
-}
 
 # List the offsets of a group's window, in rows and sites, nearest first
 set reach_rows 24
@@ -142,7 +115,7 @@ foreach centre $centres {
             set x [expr {$centre_x + $column * $site_width - $width / 2}]
             set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
             set y [expr {[$core yMin] + ($centre_y - [$core yMin]) / $row_height * $row_height + $line * $row_height}]
-            set row [fits $x $y $width]
+            set row [free_row $x $y $width]
             if {$row ne ""} break
         }
         if {$row eq ""} {
