@@ -35,19 +35,53 @@ foreach clock [all_clocks] {
 set report [handoff_capture $check { check_setup -verbose }]
 set failures [regexp -all -inline -line {^\S.*$} $report]
 
-# Excuse register clock pins that are tied to a constant, as those of the spare flip-flops are
+# Read the spare flip-flops from the spares plan
+set plan [handoff_input $check [handoff_setting HANDOFF_SPARES_PLAN]]
+if {[catch { set file [open $plan]; set contents [read $file]; close $file } message]} {
+    handoff_fail $check "cannot read the spares plan $plan: $message"
+}
+set rows [split [string trim $contents] \n]
+set column [lsearch -exact [split [lindex $rows 0] \t] instance]
+if {$column < 0} {
+    handoff_fail $check "the spares plan $plan has no instance column"
+}
+set planned {}
+foreach row [lrange $rows 1 end] {
+    dict set planned [lindex [split $row \t] $column] 1
+}
+set spares {}
+foreach cell [all_registers -cells -edge_triggered] {
+    set name [get_full_name $cell]
+    if {[dict exists $planned $name]} { dict set spares $name 1 }
+}
+if {![dict size $spares]} {
+    handoff_fail $check "the spares plan $plan lists no flip-flop of the netlist"
+}
+puts "$check: the spares plan $plan lists [dict size $spares] flip-flops"
+
+# Excuse the tied clock pins of the planned spare flip-flops only
+# Match them by instance rather than master, because the reset synchronizer's two flip-flops share the spares' master.
 set listed ""
-set tied {}
+set excused {}
 set loose {}
 foreach line [split $report \n] {
     if {[regexp {^\S} $line]} { set listed [regexp {unclocked register} $line] }
     if {$listed && [regexp {^\s+(\S+)$} $line -> name]} {
-        if {[sta::pin_sim_logic_value [get_pins $name]] in {0 1}} { lappend tied $name } else { lappend loose $name }
+        set value [sta::pin_sim_logic_value [get_pins $name]]
+        if {$value ni {0 1}} {
+            lappend loose $name
+        } elseif {[dict exists $spares [regsub {/[^/]+$} $name {}]]} {
+            lappend excused $name
+        } else {
+            lappend failures "register clock pin $name is held at $value and is no spare flip-flop of the plan"
+        }
     }
 }
-if {[llength $tied] && ![llength $loose]} {
+if {![llength $loose]} {
     set failures [lsearch -all -inline -not -regexp $failures {unclocked register}]
-    puts "$check: [llength $tied] register clock pins tied to a constant, such as [lindex $tied 0], excused"
+}
+if {[llength $excused]} {
+    puts "$check: [llength $excused] clock pins of spare flip-flops tied to a constant, such as [lindex $excused 0], excused"
 }
 foreach line [lrange [split [string trim $report] \n] 0 9] {
     puts "$check: $line"

@@ -87,11 +87,19 @@ def main():
 
     # Netlist without one port, which leaves its net a plain wire
     netlist = read(os.path.join(views, "clid.v"))
+    original = netlist
     netlist, header = re.subn(r"\n\s*ahb_hsel,", "", netlist, count=1)
     netlist, declaration = re.subn(r"\n\s*input ahb_hsel;", "", netlist, count=1)
     if header != 1 or declaration != 1:
         fail("no port ahb_hsel in the netlist")
     write(os.path.join(out, "netlist_port_removed"), "clid.v", netlist)
+
+    # Netlist with the clock pin of one functional flip-flop tied low
+    # Take a reset synchronizer flip-flop, which has the spare flip-flops' master.
+    tied, count = re.subn(r"(\\reset_sync\.release_stage\[1\]\$_DFF_PN0_ +\(\.CLK\()[^)]*\)", r"\g<1>1'b0)", original)
+    if count != 1:
+        fail("no clock pin of reset_sync.release_stage[1] in the netlist")
+    write(os.path.join(out, "sdc_clock_tied"), "clid.v", tied)
 
     # Constraints that source the sign-off procedures, and constraints without one output's delays
     sdc = read(os.path.join(views, "clid_func.sdc"))
