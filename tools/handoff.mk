@@ -74,6 +74,11 @@ HANDOFF_DESIGN = $(HANDOFF_WORK)/design.tsv
 HANDOFF_CHECK_SCRIPTS = scripts/check_handoff_load.tcl
 export HANDOFF_DESIGN HANDOFF_PHYSICAL_CELLS
 
+# Spares plan, whose flip-flops alone may have their clock pins tied
+# Point it at the original layout's plan when the views come from a metal-only ECO, which keeps that plan.
+HANDOFF_SPARES_PLAN ?= $(LAYOUT_DIR)/spares.tsv
+export HANDOFF_SPARES_PLAN
+
 handoff-checks: $(HANDOFF_CHECKS)
 
 # Ports, outline and cells of the routed layout
@@ -100,8 +105,8 @@ $(HANDOFF_WORK)/netlist_physical.pass: $(HANDOFF_DIR)/clid_physical.v $(HANDOFF_
 	@$(call handoff_run,netlist_physical,HANDOFF_WHOLE=1 HANDOFF_VIEW=$< $(HANDOFF_STA) scripts/check_handoff_netlist.tcl)
 	@grep '^netlist.*: PASS' $(HANDOFF_WORK)/logs/netlist_physical.log >$@
 
-$(HANDOFF_WORK)/sdc_%.pass: $(HANDOFF_DIR)/clid_%.sdc $(HANDOFF_DIR)/clid.v $(HANDOFF_DESIGN) scripts/check_handoff_sdc.tcl \
-		$(HANDOFF_CHECK_SCRIPTS)
+$(HANDOFF_WORK)/sdc_%.pass: $(HANDOFF_DIR)/clid_%.sdc $(HANDOFF_DIR)/clid.v $(HANDOFF_DESIGN) $(HANDOFF_SPARES_PLAN) \
+		scripts/check_handoff_sdc.tcl $(HANDOFF_CHECK_SCRIPTS)
 	@$(call handoff_run,sdc_$*,HANDOFF_VIEW=$< HANDOFF_NETLIST=$(HANDOFF_DIR)/clid.v $(HANDOFF_STA) scripts/check_handoff_sdc.tcl)
 	@grep '^sdc.*: PASS' $(HANDOFF_WORK)/logs/sdc_$*.log >$@
 
@@ -131,8 +136,8 @@ handoff_expect_failure = status=0; { $(2); } >$(HANDOFF_BAD)/$(1).log 2>&1 || st
 
 handoff-bad-cases: $(HANDOFF_WORK)/bad_cases.pass
 
-$(HANDOFF_WORK)/bad_cases.pass: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/flat_ss.tsv $(HANDOFF_CASES)/bad_views.py \
-		$(HANDOFF_CASES)/expected $(wildcard scripts/check_handoff_*.tcl)
+$(HANDOFF_WORK)/bad_cases.pass: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/flat_ss.tsv $(HANDOFF_SPARES_PLAN) \
+		$(HANDOFF_CASES)/bad_views.py $(HANDOFF_CASES)/expected $(wildcard scripts/check_handoff_*.tcl)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@python3 $(HANDOFF_CASES)/bad_views.py --views $(HANDOFF_DIR) --out $(HANDOFF_BAD) >$(HANDOFF_BAD)/bad_views.log
 	@$(call handoff_expect_failure,lef_pin_removed,HANDOFF_VIEW=$(HANDOFF_BAD)/lef_pin_removed/clid.lef \
@@ -147,6 +152,8 @@ $(HANDOFF_WORK)/bad_cases.pass: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/flat_ss.tsv $(H
 	@$(call handoff_expect_failure,sdc_output_unconstrained,\
 		HANDOFF_VIEW=$(HANDOFF_BAD)/sdc_output_unconstrained/clid_func.sdc HANDOFF_NETLIST=$(HANDOFF_DIR)/clid.v \
 		$(HANDOFF_STA) scripts/check_handoff_sdc.tcl)
+	@$(call handoff_expect_failure,sdc_clock_tied,HANDOFF_VIEW=$(HANDOFF_DIR)/clid_func.sdc \
+		HANDOFF_NETLIST=$(HANDOFF_BAD)/sdc_clock_tied/clid.v $(HANDOFF_STA) scripts/check_handoff_sdc.tcl)
 	@$(call handoff_expect_failure,spef_net_removed,HANDOFF_CORNER=ss HANDOFF_SIDE=flat \
 		HANDOFF_NETLIST=$(HANDOFF_DIR)/clid.v HANDOFF_SPEF=$(HANDOFF_BAD)/spef_net_removed/clid_max.spef \
 		HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_ss.sdc HANDOFF_FLAT=$(HANDOFF_BAD)/flat_ss.tsv \
