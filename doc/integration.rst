@@ -306,6 +306,62 @@ Only aligned word transfers are served, and an unlisted address gets an
 ERROR response. The four instances read the same ``ID`` and ``VERSION``
 values, and software tells them apart by their base addresses alone.
 
+Detector revisions
+------------------
+
+Release 1.1 parts decide groups by revision 1 of the detector rule, and
+release 1.2 parts by revision 2. Release 1.2 is made from the release 1.1
+layout by a change in metal only. The figures on this page are those of the
+release 1.1 runs. To tell the two apart, read ``VERSION[7:0]``, which is 1
+on release 1.1 and 2 on release 1.2. ``VERSION[15:8]`` gives ``NUM_CMUL`` on
+both.
+
+The revisions differ only for a quiet group, a well-formed group whose trace
+is 0. Every diagonal sum of such a group's covariance is below 128, as in a
+muted or blanked symbol. The table shows a quiet group on a learned baseline
+entry, with the counter *c* of its carrier, symbol and subband, at the reset
+thresholds and weight table.
+
+==================  ===========================  ===========================
+Quiet group         Revision 1                   Revision 2
+==================  ===========================  ===========================
+Decision            flagged                      clean
+Baseline entry      left as it is                left as it is
+Counter             min(7, *c* + 2)              max(0, *c* - 1)
+Weight              6 or less                    from the table, 8 when the
+                                                 counter is 0 or 1
+Mask bit            set                          set only for a weight
+                                                 below 8
+``COUNT_GROUPS``    decided and flagged          decided, not flagged
+==================  ===========================  ===========================
+
+Under revision 1 a muted symbol therefore marks all 46 subbands in its mask,
+weights its LLRs down and raises the counters of its symbol position. This
+holds on every carrier whose ``DIST_THRESHOLD`` byte is 0x40 or less, the
+reset value included. A clean group lowers a counter by one only, so a
+symbol position that has been muted for four or more slots holds its
+counters at 7, and its next six clean groups get weights 1, 2, 3, 4, 6 and
+8. Under revision 2 the groups of a muted symbol are clean. They lower
+their counters and take their weights and mask bits from the table as any
+clean group does.
+
+An unlearned entry stays unlearned through quiet groups under either
+revision, and is learned from its first group that is not quiet. Write
+``LEARN.RELEARN`` while the carrier carries signal. Under revision 2 the
+next burst of the carrier uses up the mark even when it is quiet, and each
+quiet group in it keeps the old baseline of its entry, so you must write
+the mark again after a relearning burst that was muted. Under revision 1
+each quiet group of that burst leaves its entry unlearned, and the entry is
+then learned from its next group that is not quiet, which may be
+interfered.
+
+Malformed groups are handled alike under both revisions, whatever their
+trace: they count in ``COUNT_FRAMING``, get weight 0, set their mask bit
+and change no memory. The LLR path, the release rule and its stall limits,
+the latency bound of 32 cycles, the ports, the other registers and their
+reset values, and every other rule of the Huancayo-CLID specification are
+also the same.
+
 Estimates
 ---------
 

@@ -119,7 +119,8 @@ read-only register completes with OKAY and changes nothing. Reserved bits read
 Offset  Name                  Type  Reset       Fields
 ======  ====================  ====  ==========  ============================================
 0x000   ``ID``                RO    0x434C4944  block identifier
-0x004   ``VERSION``           RO    see fields  [15:8] ``NUM_CMUL``, [7:0] revision 1
+0x004   ``VERSION``           RO    see fields  [15:8] ``NUM_CMUL``, [7:0] revision of the
+                                                detector rule, 1 or 2
 0x008   ``CTRL``              WO    0           [0] ``COMMIT``, [1] ``SNAPSHOT``; reads 0
 0x00C   ``STATUS``            RO    see fields  [0] ``COMMIT_BUSY``, [1] ``SNAPSHOT_BUSY``,
                                                 [2] ``CORE_READY``
@@ -146,6 +147,16 @@ Offset  Name                  Type  Reset       Fields
 to ``LEARN`` replaces them like any other field. They are cleared when that
 commit starts, and the core marks those carriers for relearning when it
 arrives.
+
+``VERSION[7:0]`` reads 1 on release 1.1 parts and 2 on release 1.2 parts.
+The two revisions differ only for a quiet group, a well-formed group whose
+trace is 0. Revision 2 decides it as clean and leaves its baseline entry as
+it is (Huancayo-CLID specification, section Detector), and ``COUNT_GROUPS``
+counts it as decided and not flagged. The ports, their timing and every
+other field are the same under both revisions. What differs follows from
+the decisions of quiet groups: their weights and mask bits, the flagged
+count in ``COUNT_GROUPS[31:16]``, and through the counters and baselines the
+weights of later groups.
 
 ``STATUS.CORE_READY`` is high when the core is out of reset and its memory
 clear is done. It follows the core with a delay of two or three ``hclk``

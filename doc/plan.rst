@@ -34,10 +34,11 @@ You bring the block up as follows:
    order, 3,276 RE-vectors, that is 45 groups of 72 and a last group of 36,
    with ``s_iq_tlast`` on the last RE-vector.
 
-The first group of each baseline entry after the memory clear is learned, not
-judged. Software should start traffic, or write ``LEARN.RELEARN``, when the
-carrier is known to be free of interference, because a baseline learned from
-an interfered group would flag later clean groups (see Relearning).
+Each baseline entry is learned, not judged, from its first group after the
+memory clear that is not quiet (see Detector). Software should start
+traffic, or write ``LEARN.RELEARN``, when the carrier is known to be free of
+interference, because a baseline learned from an interfered group would flag
+later clean groups (see Relearning).
 
 Data path
 ---------
@@ -126,6 +127,32 @@ other clean group updates the baseline as B_k + ((S_k - B_k) >> L), with L
 the learning shift (``LEARN.SHIFT``, 0 to 7) and >> a floor. A flagged group
 leaves the baseline as it is.
 
+A well-formed group whose trace T is 0 is a quiet group. The diagonal sums
+are never negative, so T is 0 exactly when each of them is below 128, as in
+a muted or blanked symbol. The detector rule has two revisions, which
+``VERSION`` tells apart:
+
+* Revision 1, kept by release 1.1 parts, applies the rules above to a quiet
+  group as to any other.
+* Revision 2, in release 1.2 parts, decides a quiet group as clean, whatever
+  its distance and energy, and leaves its baseline entry as it is. This
+  holds for a learned and an unlearned entry alike, and for a relearning
+  group. The other rules of this section apply only to groups that are not
+  quiet.
+
+The quiet test of revision 2 compares the whole of T with 0 and has no
+configuration field. Under revision 1 a quiet group on a learned entry is always flagged
+when *d* is 64 or less, as it is at reset. With every diagonal S_k at 0,
+D is at least the sum of B_k^2 over k < 4, which is at least TB^2 / 4, so
+256 * D >= 64 * TB^2. A muted symbol then marks all 46 subbands as
+interfered, weights its LLRs down and raises the counters of its symbol
+position.
+
+Under both revisions an unlearned entry stays unlearned through quiet
+groups, and is learned from its first group that is not quiet. Revision 2
+leaves the entry as it is, and revision 1 writes its scaled covariance,
+whose trace is 0.
+
 Relearning
 ~~~~~~~~~~
 
@@ -136,6 +163,14 @@ as unlearned and writes its scaled covariance as the baseline. The mark is
 cleared when that burst starts. This recovers an entry learned from an
 interfered group, which would otherwise flag every clean group until the
 next core reset.
+
+Under revision 2 a quiet group of a relearning burst keeps the old baseline
+of its entry, like any other quiet group. The mark is still cleared when
+the burst starts, so a relearning burst that is quiet throughout uses up
+the mark and leaves every old baseline of its carrier in place. Under
+revision 1 a quiet relearning group writes its scaled covariance, whose
+trace is 0, so its entry becomes unlearned and is learned again from its
+next group that is not quiet.
 
 Link controller
 ~~~~~~~~~~~~~~~
@@ -152,6 +187,10 @@ For each well-formed group:
 * a flagged group sets *c* to min(7, *c* + 2),
 * a clean group sets *c* to max(0, *c* - 1),
 * the group's weight is entry *c* (the new value) of the weight table.
+
+Under revision 2 a quiet group is a clean group here. It sets *c* to
+max(0, *c* - 1), takes its weight and mask bit as any clean group does, and
+counts in ``COUNT_GROUPS`` as decided and not flagged.
 
 ``WEIGHT_TABLE`` holds eight 4-bit entries. A value written above 8 is stored
 as 8. Its reset value gives 8, 8, 6, 4, 3, 2, 1, 0 for counters 0 to 7, so
