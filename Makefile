@@ -10,6 +10,11 @@ DESIGN_DIR ?= $(BUILD)/clid
 SYNTH_DIR ?= $(DESIGN_DIR)/synth
 RTL_FILES ?= $(wildcard rtl/*.sv)
 
+# Release 1.2, a functional ECO of the release 1.1 layout
+ECO_NAME = clid_eco1
+ECO_DIR ?= $(BUILD)/$(ECO_NAME)
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+
 # Top parameter overrides, empty for the RTL's own values
 NUM_CMUL ?=
 TOP_PARAMETERS = $(if $(NUM_CMUL),NUM_CMUL=$(NUM_CMUL))
@@ -59,11 +64,13 @@ force:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-# Run the own checks even when the sign-off fails, and fail if either does
+# Sign off release 1.1 and then its ECO, release 1.2, one run at a time
+# Each layout gets its own checks even when its sign-off fails, and the target fails if any did.
 signoff: layout-gds layout-spares layout-routed-picture layout-floorplan-picture layout-hold-report \
 	layout-shift-report layout-worst-paths
-	rm -f $(BUILD)/signoff/clid.failed
+	rm -f $(BUILD)/signoff/clid.failed $(BUILD)/signoff/eco.failed
 	signoff run signoff/clid.toml -D build=$(BUILD) --out $(BUILD)/signoff/clid -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 		|| touch $(BUILD)/signoff/clid.failed
-	$(MAKE) own-checks BUILD=$(BUILD)
-	test ! -e $(BUILD)/signoff/clid.failed
+	$(MAKE) own-checks BUILD=$(BUILD) || touch $(BUILD)/signoff/clid.failed
+	$(MAKE) signoff-eco BUILD=$(BUILD) || touch $(BUILD)/signoff/eco.failed
+	test ! -e $(BUILD)/signoff/clid.failed -a ! -e $(BUILD)/signoff/eco.failed

@@ -29,8 +29,24 @@ proc tie_driven {net} {
     return 0
 }
 
+# Read the spares that a functional ECO used, if any
+set used {}
+if {[info exists ::env(SPARES_USED)]} {
+    set file [open $::env(SPARES_USED)]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] name master
+        if {$master ni $tie_masters} { dict set used $name $master }
+    }
+    close $file
+    if {![dict size $used]} {
+        error "spares: $::env(SPARES_USED) lists no spare cell"
+    }
+}
+
 # Find the spares: named so, every input on a tie cell's net and every output open
-# A named cell that fails either test is reported with the reason.
+# A spare that an ECO used must have every input off the ties and its output driving a net.
+# A named cell that fails its test is reported with the reason.
 set found {}
 set faults {}
 foreach inst [$block getInsts] {
@@ -38,17 +54,30 @@ foreach inst [$block getInsts] {
     if {![regexp {^spare_[0-9]+_} $name]} continue
     if {[[$inst getMaster] getName] in $tie_masters} continue
     set inputs 0
+    set in_use [dict exists $used $name]
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
             incr inputs
-            if {![tie_driven [$iterm getNet]]} { lappend faults "$name/$pin has lost its tie" }
-        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend faults "$name/$pin drives net [[$iterm getNet] getName]"
+            if {$in_use && ($net eq "NULL" || [tie_driven $net])} {
+                lappend faults "$name/$pin is still tied, though the ECO uses it"
+            } elseif {!$in_use && ![tie_driven $net]} {
+                lappend faults "$name/$pin has lost its tie"
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            if {$in_use && $net eq "NULL"} {
+                lappend faults "$name/$pin drives nothing, though the ECO uses it"
+            } elseif {!$in_use && $net ne "NULL"} {
+                lappend faults "$name/$pin drives net [$net getName]"
+            }
         }
     }
     if {!$inputs} { lappend faults "$name has no inputs" }
     dict set found $name $inst
+}
+dict for {name master} $used {
+    if {![dict exists $found $name]} { lappend faults "$name, which the ECO uses, is not a spare cell" }
 }
 
 # Compare each spare and tie cell with its plan
@@ -142,6 +171,11 @@ dict for {master count} $count_by_kind {
     puts [format "spares: %4d %s" $count $master]
 }
 puts "spares: $spares spare cells and $ties tie cells in [llength $groups] groups"
+if {[dict size $used]} {
+    set by_master {}
+    dict for {name master} $used { dict incr by_master $master }
+    puts "spares: [dict size $used] spare cells used by the ECO, [join [lmap {master count} $by_master {format "%d %s" $count $master}] {, }]"
+}
 puts "spares: $placed placed cells, [expr {$placed - $spares - $ties}] without the spare and tie cells"
 puts [format "spares: %d registers, the farthest %.2f um from the centre of a group, %s" $registers $worst $worst_register]
 if {$worst > $::env(SPARE_REACH)} {
@@ -153,4 +187,4 @@ foreach fault [lrange $faults 0 19] {
 if {[llength $faults]} {
     error "spares: FAIL [llength $faults] faults"
 }
-puts "spares: PASS every spare on its site, tied, with its outputs open"
+puts "spares: PASS every spare on its site, [expr {[dict size $used] ? "those that the ECO uses in use, every other" : "each"}] tied with its outputs open"
