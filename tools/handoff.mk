@@ -5,8 +5,10 @@ LAYOUT_DIR ?= $(DESIGN_DIR)/layout
 LAYOUT_SDC ?= constraints/clid_func.sdc
 LAYOUT_SHIFT_SDC ?= $(dir $(LAYOUT_SDC))clid_shift.sdc
 
-HANDOFF_DIR ?= $(DESIGN_DIR)/handoff
-HANDOFF_WORK ?= $(DESIGN_DIR)/handoff_work
+# Release 1.2's views come from the ECO layout; HANDOFF_LAYOUT=$(LAYOUT_DIR) gives release 1.1's
+HANDOFF_LAYOUT ?= $(ECO_LAYOUT_DIR)
+HANDOFF_DIR ?= $(patsubst %/layout,%,$(HANDOFF_LAYOUT))/handoff
+HANDOFF_WORK ?= $(patsubst %/layout,%,$(HANDOFF_LAYOUT))/handoff_work
 export HANDOFF_DIR HANDOFF_WORK
 
 # Views that chip integration receives
@@ -22,7 +24,7 @@ HANDOFF_MODES = $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(dir $(LAYOUT_SDC))clid_commo
 
 # Run a step into its log (1: log name, 2: command), show the check's own lines and the time,
 # and show the log's end on a failure
-handoff_run = mkdir -p $(HANDOFF_WORK)/logs && start=$$(date +%s); status=0; \
+handoff_run = export LAYOUT_DIR=$(HANDOFF_LAYOUT); mkdir -p $(HANDOFF_WORK)/logs && start=$$(date +%s); status=0; \
 	{ $(2); } >$(HANDOFF_WORK)/logs/$(1).log 2>&1 || status=$$?; \
 	grep -E '^(design|lef|liberty|netlist|sdc|timing)[^:]*: |^Error|^\[ERROR' $(HANDOFF_WORK)/logs/$(1).log || true; \
 	echo "handoff: $(1) took $$(($$(date +%s) - start)) s"; \
@@ -37,30 +39,30 @@ handoff: handoff-views handoff-checks handoff-bad-cases
 handoff-views: $(HANDOFF_VIEWS)
 
 # GDS that sign-off read
-$(HANDOFF_DIR)/clid.gds: $(LAYOUT_DIR)/final.gds
+$(HANDOFF_DIR)/clid.gds: $(HANDOFF_LAYOUT)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 	cmp $< $@
 
 # Parasitics at max and min RC, extracted as sign-off extracts them
-$(HANDOFF_DIR)/clid_max.spef $(HANDOFF_DIR)/clid_min.spef &: $(LAYOUT_DIR)/final.def flow/handoff_parasitics.tcl
+$(HANDOFF_DIR)/clid_max.spef $(HANDOFF_DIR)/clid_min.spef &: $(HANDOFF_LAYOUT)/final.def flow/handoff_parasitics.tcl
 	mkdir -p $(HANDOFF_DIR)
 	@$(call handoff_run,parasitics,$(HANDOFF_OPENROAD) flow/handoff_parasitics.tcl)
 
 # Abstract, and the netlist with and without the physical-only cells
-$(HANDOFF_DIR)/clid.lef $(HANDOFF_DIR)/clid.v $(HANDOFF_DIR)/clid_physical.v &: $(LAYOUT_DIR)/final.odb \
+$(HANDOFF_DIR)/clid.lef $(HANDOFF_DIR)/clid.v $(HANDOFF_DIR)/clid_physical.v &: $(HANDOFF_LAYOUT)/final.odb \
 		flow/handoff_abstract.tcl
 	mkdir -p $(HANDOFF_DIR)
 	@$(call handoff_run,abstract,$(HANDOFF_LAYOUT_TOOL) flow/handoff_abstract.tcl)
 
 # Timing model of mode func at one corner, and the constraints that it was written from
-$(HANDOFF_DIR)/clid_%.lib $(HANDOFF_WORK)/model_%.sdc: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/clid_max.spef \
+$(HANDOFF_DIR)/clid_%.lib $(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_DIR)/clid_max.spef \
 		$(HANDOFF_MODES) flow/handoff_timing.tcl
 	mkdir -p $(HANDOFF_WORK)
 	@$(call handoff_run,timing_$*,HANDOFF_CORNER=$* $(HANDOFF_LAYOUT_TOOL) flow/handoff_timing.tcl)
 
 # Constraints of one mode, written out so that they read alone
-$(HANDOFF_DIR)/clid_%.sdc: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/clid_max.spef $(HANDOFF_MODES) \
+$(HANDOFF_DIR)/clid_%.sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_DIR)/clid_max.spef $(HANDOFF_MODES) \
 		flow/handoff_constraints.tcl
 	@$(call handoff_run,constraints_$*,HANDOFF_MODE=$* $(HANDOFF_LAYOUT_TOOL) flow/handoff_constraints.tcl)
 
@@ -76,22 +78,22 @@ export HANDOFF_DESIGN HANDOFF_PHYSICAL_CELLS
 
 # Spares plan, whose flip-flops alone may have their clock pins tied
 # Point it at the original layout's plan when the views come from a metal-only ECO, which keeps that plan.
-HANDOFF_SPARES_PLAN ?= $(LAYOUT_DIR)/spares.tsv
+HANDOFF_SPARES_PLAN ?= $(HANDOFF_LAYOUT)/spares.tsv
 export HANDOFF_SPARES_PLAN
 
 handoff-checks: $(HANDOFF_CHECKS)
 
 # Ports, outline and cells of the routed layout
-$(HANDOFF_DESIGN): $(LAYOUT_DIR)/final.def scripts/check_handoff_design.tcl $(HANDOFF_CHECK_SCRIPTS)
+$(HANDOFF_DESIGN): $(HANDOFF_LAYOUT)/final.def scripts/check_handoff_design.tcl $(HANDOFF_CHECK_SCRIPTS)
 	@$(call handoff_run,design,HANDOFF_DEF=$< $(HANDOFF_OPENROAD) scripts/check_handoff_design.tcl)
 
 $(HANDOFF_WORK)/lef.pass: $(HANDOFF_DIR)/clid.lef $(HANDOFF_DESIGN) scripts/check_handoff_lef.tcl $(HANDOFF_CHECK_SCRIPTS)
 	@$(call handoff_run,lef,HANDOFF_VIEW=$< $(HANDOFF_OPENROAD) scripts/check_handoff_lef.tcl)
 	@grep '^lef: PASS' $(HANDOFF_WORK)/logs/lef.log >$@
 
-$(HANDOFF_WORK)/liberty_%.pass: $(HANDOFF_DIR)/clid_%.lib $(HANDOFF_DESIGN) $(LAYOUT_DIR)/final.v $(HANDOFF_MODES) \
+$(HANDOFF_WORK)/liberty_%.pass: $(HANDOFF_DIR)/clid_%.lib $(HANDOFF_DESIGN) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_MODES) \
 		scripts/check_handoff_liberty.tcl $(HANDOFF_CHECK_SCRIPTS)
-	@$(call handoff_run,liberty_$*,HANDOFF_CORNER=$* HANDOFF_VIEW=$< HANDOFF_NETLIST=$(LAYOUT_DIR)/final.v \
+	@$(call handoff_run,liberty_$*,HANDOFF_CORNER=$* HANDOFF_VIEW=$< HANDOFF_NETLIST=$(HANDOFF_LAYOUT)/final.v \
 		$(HANDOFF_STA) scripts/check_handoff_liberty.tcl)
 	@grep '^liberty $*: PASS' $(HANDOFF_WORK)/logs/liberty_$*.log >$@
 
@@ -143,7 +145,7 @@ $(HANDOFF_WORK)/bad_cases.pass: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/flat_ss.tsv $(H
 	@$(call handoff_expect_failure,lef_pin_removed,HANDOFF_VIEW=$(HANDOFF_BAD)/lef_pin_removed/clid.lef \
 		$(HANDOFF_OPENROAD) scripts/check_handoff_lef.tcl)
 	@$(call handoff_expect_failure,liberty_port_removed,HANDOFF_CORNER=ss \
-		HANDOFF_VIEW=$(HANDOFF_BAD)/liberty_port_removed/clid_ss.lib HANDOFF_NETLIST=$(LAYOUT_DIR)/final.v \
+		HANDOFF_VIEW=$(HANDOFF_BAD)/liberty_port_removed/clid_ss.lib HANDOFF_NETLIST=$(HANDOFF_LAYOUT)/final.v \
 		$(HANDOFF_STA) scripts/check_handoff_liberty.tcl)
 	@$(call handoff_expect_failure,netlist_port_removed,HANDOFF_WHOLE=0 \
 		HANDOFF_VIEW=$(HANDOFF_BAD)/netlist_port_removed/clid.v $(HANDOFF_STA) scripts/check_handoff_netlist.tcl)

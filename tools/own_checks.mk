@@ -1,6 +1,7 @@
 # Own checks of clid, beside sign-off
 
 # Stage under test, the routed one once it exists
+OWN_TB ?= tb/clid_tb.sv
 OWN_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/final.def),final,5_placed)
 OWN_DEF = $(LAYOUT_DIR)/$(OWN_STAGE).def
 OWN_ODB = $(LAYOUT_DIR)/$(OWN_STAGE).odb
@@ -84,12 +85,12 @@ own-power: $(OWN_CELL_MODELS)
 	@$(if $(OWN_SPEF),cp $(OWN_SPEF) $(OWN_WORK)/power/stage.spef)
 	@for run in sustained idle; do \
 		echo "own-power: $$run run on $(OWN_NETLIST)"; \
-		$(OWN_SIM) $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS) $(OWN_WORK)/power/stage.v tb/clid_tb.sv --top clid_tb \
+		$(OWN_SIM) $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS) $(OWN_WORK)/power/stage.v $(OWN_TB) --top clid_tb \
 			+test=$$run >$(OWN_WORK)/power/$$run.log 2>&1 || { tail -5 $(OWN_WORK)/power/$$run.log; \
 			echo "idle_power: FAIL the $$run run failed on the netlist"; exit 1; }; \
 		python3 scripts/idle_power.py dump --log $(OWN_WORK)/power/$$run.log --run $$run \
 			--vcd $(OWN_WORK)/power/$$run.vcd --out $(OWN_WORK)/power/$${run}_dump.sv; \
-		$(OWN_SIM) $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS) $(OWN_WORK)/power/stage.v tb/clid_tb.sv \
+		$(OWN_SIM) $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS) $(OWN_WORK)/power/stage.v $(OWN_TB) \
 			$(OWN_WORK)/power/$${run}_dump.sv --top clid_tb --top clid_activity_dump +test=$$run \
 			>$(OWN_WORK)/power/$${run}_dump.log 2>&1; \
 		python3 scripts/idle_power.py alias --netlist $(OWN_WORK)/power/stage.v --vcd $(OWN_WORK)/power/$$run.vcd \

@@ -1,0 +1,103 @@
+# Release 1.2: functional ECO of the release 1.1 layout on its spare cells
+
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_PATCH = eco/quiet_groups.patch
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+.PHONY: eco-source eco-synth eco-rewire eco-route eco-layout eco-gds eco-bench
+
+eco-source: $(ECO_SOURCE)/applied
+eco-synth: $(ECO_SYNTH_DIR)/clid.v
+eco-rewire: $(ECO_LAYOUT_DIR)/1_rewire.odb
+eco-route: $(ECO_LAYOUT_DIR)/final.odb
+eco-gds: $(ECO_LAYOUT_DIR)/final.gds
+
+# Copy the sources and apply the patch, which must apply exactly; then write the vectors from the
+# patched model and point the copy's design and testbench at the copy
+ECO_SOURCES = $(RTL_FILES) $(wildcard model/*.py tb/*.sv tb/*.f) tests/gen_vectors.py design.json
+$(ECO_SOURCE)/applied: $(ECO_PATCH) $(ECO_SOURCES) scripts/eco_source.py
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl model tb design.json $(ECO_SOURCE)/
+	cp tests/gen_vectors.py $(ECO_SOURCE)/tests/
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $(ECO_PATCH)) \
+		|| { echo "eco: $(ECO_PATCH) does not apply to this checkout"; exit 1; }
+	python3 $(ECO_SOURCE)/model/test_clid_model.py
+	cd $(ECO_SOURCE) && python3 tests/gen_vectors.py
+	python3 scripts/eco_source.py --source $(ECO_SOURCE)
+	touch $@
+
+# Synthesis of the patched RTL, for equivalence only
+$(ECO_SYNTH_DIR)/clid.v: $(ECO_SOURCE)/applied
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Bench of the patched RTL, with coverage and mutants
+eco-bench: $(ECO_SOURCE)/applied
+	signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/eco-bench
+
+# Start from the release 1.1 database that make rebuilds
+ECO_RUN = mkdir -p $(ECO_LAYOUT_DIR)/logs && LAYOUT_DIR=$(ECO_LAYOUT_DIR) SPARES_PLAN=$(ECO_LAYOUT_DIR)/spares.tsv \
+	$(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit -log $(ECO_LAYOUT_DIR)/logs/$(basename $(@F)).log
+$(ECO_LAYOUT_DIR)/0_start.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def
+	mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/final.odb $@
+	cp $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/0_start.def
+	cp $(LAYOUT_DIR)/columns.tsv $(LAYOUT_DIR)/spares.tsv $(LAYOUT_DIR)/chains.tsv $(ECO_LAYOUT_DIR)/
+
+# Rewire the spares and route the changed nets globally
+$(ECO_LAYOUT_DIR)/1_rewire.sum: $(ECO_LAYOUT_DIR)/0_start.odb force
+	@$(call content_sum,$(ECO_LAYOUT_DIR)/0_start.def $(LAYOUT_DIR)/spares.tsv $(ROUTE_COMMON) flow/eco_rewire.tcl,\
+		$(ROUTE_SETTINGS))
+$(ECO_LAYOUT_DIR)/1_rewire.odb $(ECO_LAYOUT_DIR)/1_rewire.def $(ECO_LAYOUT_DIR)/spares_used.tsv &: \
+		$(ECO_LAYOUT_DIR)/1_rewire.sum
+	$(ECO_RUN) flow/eco_rewire.tcl
+
+# Route in detail, check and write the final database, DEF, netlist and parasitics
+$(ECO_LAYOUT_DIR)/final.sum: $(ECO_LAYOUT_DIR)/1_rewire.odb force
+	@$(call content_sum,$(ECO_LAYOUT_DIR)/1_rewire.def $(ROUTE_COMMON) flow/eco_route.tcl,$(ROUTE_SETTINGS))
+$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.spef &: \
+		$(ECO_LAYOUT_DIR)/final.sum
+	$(ECO_RUN) flow/eco_route.tcl
+
+# GDS of the ECO layout
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/merge_gds.py
+	TOP=clid DEF=$< GDS=$@ python3 flow/merge_gds.py >$(ECO_LAYOUT_DIR)/logs/final_gds.log 2>&1 \
+		|| { tail -20 $(ECO_LAYOUT_DIR)/logs/final_gds.log; exit 1; }
+	@tail -1 $(ECO_LAYOUT_DIR)/logs/final_gds.log
+
+# Spare cells of the ECO layout: those in its list used, every other still tied
+ECO_SPARES_REPORT = $(ECO_LAYOUT_DIR)/reports/spares.tsv
+.PHONY: eco-spares
+eco-spares: $(ECO_SPARES_REPORT)
+$(ECO_SPARES_REPORT): $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/spares_used.tsv flow/spares_report.tcl
+	SPARES_DB=$(ECO_LAYOUT_DIR)/final.odb SPARES_OUT=$@ SPARES_PLAN=$(ECO_LAYOUT_DIR)/spares.tsv \
+		SPARES_USED=$(ECO_LAYOUT_DIR)/spares_used.tsv $(LAYOUT_TOOL) -threads 1 -no_splash -exit \
+		-log $(ECO_LAYOUT_DIR)/logs/spares.log flow/spares_report.tcl | grep '^spares: ' \
+		|| { tail -5 $(ECO_LAYOUT_DIR)/logs/spares.log; exit 1; }
+
+# Timing reports of the ECO layout, with the release layout's stages for the hold report
+.PHONY: eco-reports
+eco-reports: $(ECO_LAYOUT_DIR)/final.odb
+	cp $(foreach stage,6_cts 7_groute 11_eco,$(LAYOUT_DIR)/$(stage).def) $(ECO_LAYOUT_DIR)/
+	$(MAKE) --no-print-directory layout-hold-report layout-shift-report layout-worst-paths LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+
+# Sign-off of the ECO layout, then every own check on it
+.PHONY: signoff-eco
+signoff-eco: eco-gds eco-spares eco-synth eco-reports
+	rm -f $(BUILD)/signoff/$(ECO_NAME).failed
+	signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(ECO_NAME) -j $(SIGNOFF_JOBS) \
+		$(SIGNOFF_ARGS) || touch $(BUILD)/signoff/$(ECO_NAME).failed
+	$(MAKE) own-checks BUILD=$(BUILD) LAYOUT_DIR=$(ECO_LAYOUT_DIR) DESIGN_DIR=$(ECO_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		RTL_FILES="$(ECO_RTL_FILES)" OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv OWN_WORK=$(BUILD)/own/$(ECO_NAME) \
+		OWN_FLOORPLAN=$(LAYOUT_DIR)/1_floorplan.def
+	test ! -e $(BUILD)/signoff/$(ECO_NAME).failed
+
+# Setup and hold of the paths through the changed nets, with their routed lengths
+# ECO_PATHS_SPEF may name sign-off's parasitics of a run.
+ECO_PATHS_SPEF ?=
+.PHONY: eco-paths
+eco-paths: $(ECO_LAYOUT_DIR)/final.odb
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_PATHS_SPEF=$(ECO_PATHS_SPEF) $(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit \
+		-log $(ECO_LAYOUT_DIR)/logs/eco_paths.log flow/eco_paths.tcl | grep '^eco_paths: ' \
+		|| { tail -5 $(ECO_LAYOUT_DIR)/logs/eco_paths.log; exit 1; }
