@@ -256,3 +256,102 @@ handled in release 1.1.
      - Further draws with ``--seed`` on the release layout, listed in the
        release notes with the windows that they cover.
      - ``drc`` with each seed of the release 1.1 record
+
+Review of revision 2
+--------------------
+
+Revision 2 of the detector rule (a quiet group is clean and leaves its
+baseline entry) was reviewed before any layout work by a reader who had no
+part in it and who had only the requirements, the specification and the
+change. The cases were worked by hand. The release 1.2 column of ``config``
+(``+test=config`` in the patched copy, phases 6 to 17) covers them, and each
+of its checks was seen to fail on release 1.1's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - An entry learned from an interferer is marked for relearning, and the
+       next burst of its carrier is a blanked symbol. The quiet relearning
+       groups use up the mark and keep the bad baseline, so the entry flags
+       every clean group until the next core reset, and software cannot
+       tell from the registers.
+     - Serious
+     - The rule stands as the change asks, because keeping a learned entry
+       through a muted symbol is its purpose. The integration notes tell
+       software to write ``LEARN.RELEARN`` while the carrier carries signal,
+       and again after a relearning burst that was muted.
+     - ``config`` phase 9, where a later loud group is judged against the
+       old baseline
+   * - 25
+     - The decision has three users: the counter (weight and mask bit), the
+       write-back and ``COUNT_GROUPS``. Gating the flag alone would average a
+       quiet group into its baseline. With ``LEARN.SHIFT`` 0, a learn, a
+       quiet group and an interfered group would then give weights 8, 8 and
+       8 in place of 8, 8 and 6.
+     - Moderate
+     - One gate on phase 7 of the decision feeds both the flag and the
+       write-back enable, so every user sees the same result.
+     - ``config`` phase 14, with a snapshot after the quiet group (decided
+       up by one, flagged unchanged)
+   * - 26
+     - T runs from 0 to 73,728 and needs 17 bits. A zero test on 16 bits, or
+       a signed compare, would take a clipped interferer (T = 65,536) as
+       quiet and so as clean.
+     - Moderate
+     - The specification states that the whole of T is compared with 0. The
+       RTL compares all 18 bits of the trace register, and the ECO's gate
+       tree was checked by case analysis on each bit alone.
+     - ``config`` phase 15: T of 65,536 and 73,728 flagged, diagonal sums of
+       127 quiet and one of 128 flagged
+   * - 27
+     - Only digital zeros are quiet: below about 0.94 LSB RMS per component.
+       A blanked symbol that still carries front-end noise is flagged, as
+       under revision 1.
+     - Moderate
+     - The integration notes state that the exemption needs blanking to zero
+       ahead of the block. A relative rule would need a new register field
+       and was not taken.
+     - Not testable at the ports beyond the boundary cases of row 26
+   * - 28
+     - A quiet group lowers its counter like any clean group, so a position
+       interfered in one slot and quiet in the next two never gets a weight
+       below 6.
+     - Minor
+     - Kept, as the change gives quiet groups the clean rule for counters.
+       The specification says so under Link controller.
+     - ``config`` phase 7 (quiet groups between flagged and clean groups of
+       one subband)
+   * - 29
+     - With a distance or energy threshold of 0, revision 1 flags every
+       group of a learned entry, and the text did not say whether a quiet
+       group escapes.
+     - Minor
+     - A quiet group is clean whatever its distance, energy and thresholds.
+     - ``config`` phases 12 and 16, with thresholds of 0 on three carriers
+   * - 30
+     - With broken framing, groups close every cycle. A quiet bit held in a
+       register that the next group reloads would gate the wrong decision.
+     - Minor
+     - The gate reads the trace register at phase 7, as the energy compare
+       already does, and only well-formed groups reach that phase, at least
+       36 cycles apart. The gate sits on phase 7, not after the 44-bit
+       compare, where setup margin is thin.
+     - ``config`` phase 17 (quiet groups beside one-RE malformed groups),
+       and the setup of the new paths in ``runs/eco-01-quiet-groups.rst``
+   * - 31
+     - Outside the change: section Memories says a read and write-back
+       collision always finds the next cycle free because reads are at least
+       36 cycles apart. With broken framing a group can start, and read its
+       entry, every cycle.
+     - Minor
+     - Open. Malformed groups make no write-back, so no collision is known
+       to occur, but the statement holds only for framed traffic and has no
+       test of its own.
+     - None yet
