@@ -32,6 +32,7 @@ $(ECO_SYNTH_DIR)/clid.v: $(ECO_SOURCE)/applied
 	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
 # Bench of the patched RTL, with coverage and mutants
+CHECK_TARGETS += eco-bench
 eco-bench: $(ECO_SOURCE)/applied
 	signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
 		--out $(BUILD)/signoff/eco-bench
@@ -101,3 +102,32 @@ eco-paths: $(ECO_LAYOUT_DIR)/final.odb
 	LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_PATHS_SPEF=$(ECO_PATHS_SPEF) $(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit \
 		-log $(ECO_LAYOUT_DIR)/logs/eco_paths.log flow/eco_paths.tcl | grep '^eco_paths: ' \
 		|| { tail -5 $(ECO_LAYOUT_DIR)/logs/eco_paths.log; exit 1; }
+
+# The run that holds the quiet groups, on release 1.1's RTL and netlist, where it must fail, and on
+# the patched RTL and the ECO netlist, where it must pass; in four states, netlists from X with the
+# kit's cell models
+ECO_QUIET_RUN ?= +test=config
+ECO_QUIET_WORK = $(BUILD)/own/$(ECO_NAME)/quiet
+eco_comma := ,
+eco_empty :=
+eco_space := $(eco_empty) $(eco_empty)
+eco_list = $(subst $(eco_space),$(eco_comma),$(strip $(1)))
+ECO_QUIET_DESIGNS = rtl_1.1:fail:$(call eco_list,$(RTL_FILES)) netlist_1.1:fail:$(LAYOUT_DIR)/final.v \
+	rtl_1.2:pass:$(call eco_list,$(ECO_RTL_FILES)) netlist_1.2:pass:$(ECO_LAYOUT_DIR)/final.v
+.PHONY: eco-quiet-runs
+eco-quiet-runs: $(OWN_CELL_MODELS) $(ECO_SOURCE)/applied $(LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.v
+	@mkdir -p $(ECO_QUIET_WORK)
+	@for entry in $(ECO_QUIET_DESIGNS); do \
+		IFS=: read -r name wanted files <<<"$$entry"; \
+		log=$(ECO_QUIET_WORK)/$$name.log; \
+		echo "eco-quiet-runs: $(ECO_QUIET_RUN) on $$name, which must $$wanted"; \
+		status=0; $(OWN_SIM) $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS) $${files//,/ } $(ECO_SOURCE)/tb/clid_tb.sv \
+			--top clid_tb $(ECO_QUIET_RUN) +period_ns=0.8888 >$$log 2>&1 || status=$$?; \
+		grep -m 6 -E '^BENCH (PASS|FAIL)|ns ERROR' $$log || true; \
+		passed=$$(grep -c '^BENCH PASS' $$log || true); \
+		if [ $$wanted = fail ] && [ $$passed -ne 0 -o $$status -eq 0 ]; then \
+			echo "eco-quiet-runs: FAIL $$name passed the revision 2 run"; exit 1; fi; \
+		if [ $$wanted = pass ] && [ $$passed -eq 0 -o $$status -ne 0 ]; then \
+			echo "eco-quiet-runs: FAIL $$name failed the revision 2 run"; exit 1; fi; \
+	done
+	@echo "eco-quiet-runs: PASS release 1.1 fails the quiet groups and release 1.2 passes them, as RTL and netlist"
