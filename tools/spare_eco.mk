@@ -70,12 +70,29 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/merge_gds.py
 # Spare cells of the ECO layout: those in its list used, every other still tied
 ECO_SPARES_REPORT = $(ECO_LAYOUT_DIR)/reports/spares.tsv
 .PHONY: eco-spares
-eco-spares: $(ECO_SPARES_REPORT)
+eco-spares: $(ECO_SPARES_REPORT) $(ECO_LAYOUT_DIR)/spares_bad/failed
 $(ECO_SPARES_REPORT): $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/spares_used.tsv flow/spares_report.tcl
 	SPARES_DB=$(ECO_LAYOUT_DIR)/final.odb SPARES_OUT=$@ SPARES_PLAN=$(ECO_LAYOUT_DIR)/spares.tsv \
 		SPARES_USED=$(ECO_LAYOUT_DIR)/spares_used.tsv $(LAYOUT_TOOL) -threads 1 -no_splash -exit \
 		-log $(ECO_LAYOUT_DIR)/logs/spares.log flow/spares_report.tcl | grep '^spares: ' \
 		|| { tail -5 $(ECO_LAYOUT_DIR)/logs/spares.log; exit 1; }
+
+# A used list that leaves out the first spare used and names a free one must fail on both
+$(ECO_LAYOUT_DIR)/spares_bad/failed: $(ECO_SPARES_REPORT)
+	rm -rf $(@D) && mkdir -p $(@D)
+	first=$$(sed -n 2p $(ECO_LAYOUT_DIR)/spares_used.tsv | cut -f1); \
+	{ sed -n 1p $(ECO_LAYOUT_DIR)/spares_used.tsv; sed -n '3,$$p' $(ECO_LAYOUT_DIR)/spares_used.tsv; \
+		printf 'spare_00_nand2x1_1\tNAND2x1_ASAP7_75t_L\n'; } >$(@D)/spares_used.tsv; \
+	status=0; SPARES_DB=$(ECO_LAYOUT_DIR)/final.odb SPARES_OUT=$(@D)/spares.tsv SPARES_PLAN=$(ECO_LAYOUT_DIR)/spares.tsv \
+		SPARES_USED=$(@D)/spares_used.tsv $(LAYOUT_TOOL) -threads 1 -no_splash -exit flow/spares_report.tcl \
+		>$(@D)/check.log 2>&1 || status=$$?; \
+	grep '^spares: spare_' $(@D)/check.log || true; \
+	if [ $$status -eq 0 ]; then echo "eco-spares: FAIL the broken list passed"; exit 1; fi; \
+	grep -qE "^spares: $$first/[A-Z0-9]+ has lost its tie" $(@D)/check.log \
+		|| { echo "eco-spares: FAIL the broken list never named $$first"; exit 1; }; \
+	grep -qE "^spares: spare_00_nand2x1_1/[A-Z0-9]+ is still tied, though the ECO uses it" $(@D)/check.log \
+		|| { echo "eco-spares: FAIL the broken list never named spare_00_nand2x1_1"; exit 1; }
+	echo "eco-spares: the broken list fails as it should" | tee $@
 
 # Timing reports of the ECO layout, with the release layout's stages for the hold report
 .PHONY: eco-reports
@@ -85,7 +102,7 @@ eco-reports: $(ECO_LAYOUT_DIR)/final.odb
 
 # Sign-off of the ECO layout, then every own check on it
 .PHONY: signoff-eco
-signoff-eco: eco-gds eco-spares eco-synth eco-reports
+signoff-eco: eco-gds eco-spares eco-synth eco-reports eco-paths eco-quiet-runs
 	rm -f $(BUILD)/signoff/$(ECO_NAME).failed
 	signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(ECO_NAME) -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_ARGS) || touch $(BUILD)/signoff/$(ECO_NAME).failed
