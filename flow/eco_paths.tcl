@@ -8,11 +8,11 @@ puts "eco_paths: paths through the changed nets on $spef"
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Read the nets that the ECO changed
-set file [open $::env(LAYOUT_DIR)/nets_changed.txt]
-set names [split [string trim [read $file]] \n]
+# Read the nets that the ECO rerouted, the router's detours too
+set file [open $::env(LAYOUT_DIR)/nets_rerouted.txt]
+set names [lmap line [split [string trim [read $file]] \n] {lindex [split $line \t] 0}]
 close $file
-if {![llength $names]} { error "eco_paths: no changed nets listed" }
+if {![llength $names]} { error "eco_paths: no rerouted nets listed" }
 
 # Tell whether a net is driven by a tie cell
 proc tie_net {net} {
