@@ -40,15 +40,18 @@ eco-bench: $(ECO_SOURCE)/applied
 # Start from the release 1.1 database that make rebuilds
 ECO_RUN = mkdir -p $(ECO_LAYOUT_DIR)/logs && LAYOUT_DIR=$(ECO_LAYOUT_DIR) SPARES_PLAN=$(ECO_LAYOUT_DIR)/spares.tsv \
 	$(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit -log $(ECO_LAYOUT_DIR)/logs/$(basename $(@F)).log
-$(ECO_LAYOUT_DIR)/0_start.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def
+# The release layout is named apart from LAYOUT_DIR, which the checks of the ECO layout set to its folder.
+ECO_START_DIR = $(BUILD)/clid/layout
+$(ECO_LAYOUT_DIR)/0_start.odb: $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final.def
 	mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/final.odb $@
-	cp $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/0_start.def
-	cp $(LAYOUT_DIR)/columns.tsv $(LAYOUT_DIR)/spares.tsv $(LAYOUT_DIR)/chains.tsv $(ECO_LAYOUT_DIR)/
+	cp $(ECO_START_DIR)/final.odb $@
+	cp $(ECO_START_DIR)/final.def $(ECO_LAYOUT_DIR)/0_start.def
+	cp $(foreach file,columns.tsv spares.tsv chains.tsv 1_floorplan.def 6_cts.def 7_groute.def 11_eco.def,\
+		$(ECO_START_DIR)/$(file)) $(ECO_LAYOUT_DIR)/
 
 # Rewire the spares and route the changed nets globally
 $(ECO_LAYOUT_DIR)/1_rewire.sum: $(ECO_LAYOUT_DIR)/0_start.odb force
-	@$(call content_sum,$(ECO_LAYOUT_DIR)/0_start.def $(LAYOUT_DIR)/spares.tsv $(ROUTE_COMMON) flow/eco_rewire.tcl,\
+	@$(call content_sum,$(ECO_LAYOUT_DIR)/0_start.def $(ECO_LAYOUT_DIR)/spares.tsv $(ROUTE_COMMON) flow/eco_rewire.tcl,\
 		$(ROUTE_SETTINGS))
 $(ECO_LAYOUT_DIR)/1_rewire.odb $(ECO_LAYOUT_DIR)/1_rewire.def $(ECO_LAYOUT_DIR)/spares_used.tsv &: \
 		$(ECO_LAYOUT_DIR)/1_rewire.sum
@@ -94,11 +97,25 @@ $(ECO_LAYOUT_DIR)/spares_bad/failed: $(ECO_SPARES_REPORT)
 		|| { echo "eco-spares: FAIL the broken list never named spare_00_nand2x1_1"; exit 1; }
 	echo "eco-spares: the broken list fails as it should" | tee $@
 
-# Timing reports of the ECO layout, with the release layout's stages for the hold report
+# Nets whose wires differ from the release layout, the router's detours included
+$(ECO_LAYOUT_DIR)/nets_rerouted.txt: $(ECO_LAYOUT_DIR)/0_start.def $(ECO_LAYOUT_DIR)/final.def scripts/eco_nets.py
+	python3 scripts/eco_nets.py --start $(ECO_LAYOUT_DIR)/0_start.def --final $(ECO_LAYOUT_DIR)/final.def \
+		--changed $(ECO_LAYOUT_DIR)/nets_changed.txt --out $@
+
+# Hold buffers, shift timing and worst paths of the ECO layout, as for the release layout
+ECO_REPORT_RUN = LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit
 .PHONY: eco-reports
 eco-reports: $(ECO_LAYOUT_DIR)/final.odb
-	cp $(foreach stage,6_cts 7_groute 11_eco,$(LAYOUT_DIR)/$(stage).def) $(ECO_LAYOUT_DIR)/
-	$(MAKE) --no-print-directory layout-hold-report layout-shift-report layout-worst-paths LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+	mkdir -p $(ECO_LAYOUT_DIR)/reports
+	HOLD_REPORT_STAGE=final $(ECO_REPORT_RUN) -log $(ECO_LAYOUT_DIR)/logs/final_hold_buffers.log flow/hold_report.tcl \
+		>/dev/null || { tail -5 $(ECO_LAYOUT_DIR)/logs/final_hold_buffers.log; exit 1; }
+	python3 scripts/hold_breakdown.py $(ECO_LAYOUT_DIR)/reports/final_hold_buffers.tsv \
+		$(foreach stage,6_cts 7_groute 11_eco,$(ECO_LAYOUT_DIR)/$(stage).def) | tee $(ECO_LAYOUT_DIR)/reports/final_hold_buffers.txt
+	SHIFT_REPORT_STAGE=final $(ECO_REPORT_RUN) -log $(ECO_LAYOUT_DIR)/logs/final_shift.log flow/shift_report.tcl \
+		| grep -E '^shift' || { tail -5 $(ECO_LAYOUT_DIR)/logs/final_shift.log; exit 1; }
+	WORST_PATHS_STAGE=final $(ECO_REPORT_RUN) -log $(ECO_LAYOUT_DIR)/logs/final_worst_paths.log flow/worst_paths.tcl \
+		>/dev/null || { tail -5 $(ECO_LAYOUT_DIR)/logs/final_worst_paths.log; exit 1; }
+	grep -A8 '^scene ' $(ECO_LAYOUT_DIR)/logs/final_worst_paths.log | tee $(ECO_LAYOUT_DIR)/reports/final_worst_paths.txt
 
 # Sign-off of the ECO layout, then every own check on it
 .PHONY: signoff-eco
@@ -108,14 +125,14 @@ signoff-eco: eco-gds eco-spares eco-synth eco-reports eco-paths eco-quiet-runs
 		$(SIGNOFF_ARGS) || touch $(BUILD)/signoff/$(ECO_NAME).failed
 	$(MAKE) own-checks BUILD=$(BUILD) LAYOUT_DIR=$(ECO_LAYOUT_DIR) DESIGN_DIR=$(ECO_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 		RTL_FILES="$(ECO_RTL_FILES)" OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv OWN_WORK=$(BUILD)/own/$(ECO_NAME) \
-		OWN_FLOORPLAN=$(LAYOUT_DIR)/1_floorplan.def
+		OWN_FLOORPLAN=$(ECO_LAYOUT_DIR)/1_floorplan.def
 	test ! -e $(BUILD)/signoff/$(ECO_NAME).failed
 
 # Setup and hold of the paths through the changed nets, with their routed lengths
 # ECO_PATHS_SPEF may name sign-off's parasitics of a run.
 ECO_PATHS_SPEF ?=
 .PHONY: eco-paths
-eco-paths: $(ECO_LAYOUT_DIR)/final.odb
+eco-paths: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/nets_rerouted.txt
 	LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_PATHS_SPEF=$(ECO_PATHS_SPEF) $(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit \
 		-log $(ECO_LAYOUT_DIR)/logs/eco_paths.log flow/eco_paths.tcl | grep '^eco_paths: ' \
 		|| { tail -5 $(ECO_LAYOUT_DIR)/logs/eco_paths.log; exit 1; }
@@ -129,10 +146,10 @@ eco_comma := ,
 eco_empty :=
 eco_space := $(eco_empty) $(eco_empty)
 eco_list = $(subst $(eco_space),$(eco_comma),$(strip $(1)))
-ECO_QUIET_DESIGNS = rtl_1.1:fail:$(call eco_list,$(RTL_FILES)) netlist_1.1:fail:$(LAYOUT_DIR)/final.v \
+ECO_QUIET_DESIGNS = rtl_1.1:fail:$(call eco_list,$(RTL_FILES)) netlist_1.1:fail:$(ECO_START_DIR)/final.v \
 	rtl_1.2:pass:$(call eco_list,$(ECO_RTL_FILES)) netlist_1.2:pass:$(ECO_LAYOUT_DIR)/final.v
 .PHONY: eco-quiet-runs
-eco-quiet-runs: $(OWN_CELL_MODELS) $(ECO_SOURCE)/applied $(LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.v
+eco-quiet-runs: $(OWN_CELL_MODELS) $(ECO_SOURCE)/applied $(ECO_START_DIR)/final.v $(ECO_LAYOUT_DIR)/final.v
 	@mkdir -p $(ECO_QUIET_WORK)
 	@for entry in $(ECO_QUIET_DESIGNS); do \
 		IFS=: read -r name wanted files <<<"$$entry"; \
