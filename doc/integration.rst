@@ -345,6 +345,13 @@ counters at 7, and its next six clean groups get weights 1, 2, 3, 4, 6 and
 their counters and take their weights and mask bits from the table as any
 clean group does.
 
+Only a group whose four diagonal sums are each below 128 is quiet, which
+takes samples at or next to zero after quantization. A blanked symbol that
+still carries front-end noise of more than about 0.94 LSB RMS per component
+is judged by the normal rules under both revisions, and against a learned
+baseline it is flagged at the reset thresholds. Blank muted symbols to zero
+ahead of the block if they must be clean.
+
 An unlearned entry stays unlearned through quiet groups under either
 revision, and is learned from its first group that is not quiet. Write
 ``LEARN.RELEARN`` while the carrier carries signal. Under revision 2 the
