@@ -20,3 +20,24 @@ clid,setup_slack_ns,0.032999
 clid,synth_cells,39826
 clid,timed_endpoints,50231
 clid,wire_length_um,342765
+clid_eco1,bench_idle_begin_ns,324
+clid_eco1,bench_idle_cycles,2000
+clid_eco1,bench_idle_end_ns,2100
+clid_eco1,bench_sustained_begin_ns,371
+clid_eco1,bench_sustained_end_ns,12006
+clid_eco1,bench_sustained_mrev_s,1125
+clid_eco1,bench_weight_latency_cycles,18
+clid_eco1,cell_area_um2,7006.97
+clid_eco1,core_area_um2,21625.3
+clid_eco1,die_area_um2,22274.5
+clid_eco1,die_aspect,1.39983
+clid_eco1,excepted_endpoints,21050
+clid_eco1,exceptions,9
+clid_eco1,hold_slack_ns,0.004859
+clid_eco1,max_delays_ns,8.3888
+clid_eco1,period_ns,0.8888
+clid_eco1,power_mw,76.0014
+clid_eco1,setup_slack_ns,0.033044
+clid_eco1,synth_cells,39792
+clid_eco1,timed_endpoints,50231
+clid_eco1,wire_length_um,343418
