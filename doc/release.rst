@@ -1,6 +1,103 @@
 Huancayo-CLID releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``clid`` is release 1.1 with revision 2 of the detector rule,
+made by a change in metal only: 22 spare cells and one spare tie cell that
+release 1.1 already holds are rewired, and 56 nets are routed again. No cell
+was added, removed, moved or resized, and the base layers, the pins and the
+clock tree are those of release 1.1. The record is
+``runs/eco-01-quiet-groups.rst``.
+
+``make signoff`` rebuilds release 1.1, signs it off with
+``signoff/clid.toml``, builds the ECO on the database that it just rebuilt,
+and signs that off with ``signoff/clid_eco1.toml``, each with every own
+check. The record run signoff-09 (commit bde48f1) gave SIGNOFF PASS on the
+ECO with every own check passing, and its figures are the ``clid_eco1`` rows
+of ``runs/signoff.csv``.
+
+What changes for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A quiet group, a well-formed group whose trace is 0 as in a muted or blanked
+symbol, is decided as clean and leaves its baseline entry as it is, also in a
+relearning burst. ``VERSION[7:0]`` reads 2. Everything else is as in release
+1.1: the ports, the registers and their reset values, malformed groups, the
+LLR path and the latency bound. The integration notes, section Detector
+revisions, say what a muted symbol did under revision 1 and when to write
+``LEARN.RELEARN`` again.
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+The change to the RTL, the model, the vector generator and the testbench is
+one patch, ``eco/quiet_groups.patch``. ``make eco-source`` applies it to a
+copy in the build folder and fails if it does not apply exactly, so the
+committed sources stay those of release 1.1. The ECO stages run on the final
+database of release 1.1 as ``make`` rebuilds it, never on a committed one:
+``flow/eco_rewire.tcl`` finds the nets by query and case analysis, takes the
+nearest free spares, rewires them and routes the changed nets globally, and
+``flow/eco_route.tcl`` routes them in detail. Sign-off's frozen check holds
+the ports, pins, pin order, outline, placement, base layers, clock tree and
+the layers below M1 and above M7 to release 1.1's final DEF.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  ===========================  =====================================
+Target                                   Required                     Release 1.2 (signoff-09)
+=======================================  ===========================  =====================================
+Cells added, removed, moved, resized     0                            0, 0, 0, 0, met
+Base layers, pins, clock tree            unchanged                    unchanged, met
+Nets rerouted                            at most 150                  56, met
+Setup and hold, both modes, SS and FF    at least 0                   +33.0 ps setup at SS, +4.86 ps hold
+                                                                      at FF, met
+Worst slack of untouched paths           within 2 ps of release 1.1   within 1.96 ps, met
+Standard-cell power, sustained at TT     within 1% of 25.58 mW        25.58 mW (+0.006%), met
+Idle share, gated flops, SLVT, IR drop,  no worse than release 1.1    4.5%, 95.1%, 2.5%, 1.81%,
+column sites                                                          0.000 um, met
+Quiet case on release 1.1                fails                        fails on RTL and netlist
+Every case on the patched RTL and both   passes                       12 of 12, 24 of 24, met
+netlists
+Coverage, mutants                        as release 1.1               99.4%, 97.4%, 30 of 30, 20 of 20
+=======================================  ===========================  =====================================
+
+Every other figure of release 1.1 is unchanged in the ECO's sign-off, which
+the record compares side by side.
+
+DRC windows of the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The changed wires and the spares used lie in 35 DRC windows. The default
+draw and the seeds 60, 55, 2, 19 and 1 on the ECO layout cover all 35, with
+no marker. The record lists each seed's windows.
+
+Rebuilding release 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are rebuilt from one checkout. ``make signoff SIGNOFF_ARGS=--release``
+gives both layouts, ``build/clid/layout`` (release 1.1) and
+``build/clid_eco1/layout`` (release 1.2). ``make handoff`` writes release
+1.2's views into ``build/clid_eco1/handoff``, and ``make handoff
+HANDOFF_LAYOUT=build/clid/layout`` writes release 1.1's into
+``build/clid/handoff``. A checkout of 484b25d rebuilds release 1.1 alone, as
+it was released.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every open item of release 1.1 stands, with the same figures.
+* A quiet relearning burst uses up the relearn mark and keeps an old
+  baseline, which may have been learned from an interferer (design review
+  24). Software must write the mark again.
+* The statement that a read and write-back collision always finds the next
+  cycle free holds only for framed traffic (design review 31). No test
+  covers broken framing there.
+* A quiet group on an unlearned entry writes nothing under revision 2, and
+  the ports can't show it.
+
 Release 1.1
 -----------
 
@@ -92,7 +189,7 @@ DRC windows
 ~~~~~~~~~~~
 
 Each sign-off run draws 47 of the die's 234 DRC windows of about 9.7 by
-9.8 um. Seven further draws ran with ``signoff run signoff/clid.toml --only
+9.8 um. Eight further draws ran with ``signoff run signoff/clid.toml --only
 drc --seed N``, each with its own ``--out``, on the layout of signoff-07,
 whose DEF equals that of signoff-08. Every run passed with no marker.
 
@@ -107,10 +204,12 @@ none    47 (signoff-08)    47
 42      47                 148
 5       47                 157
 31      47                 164
+24      47                 168
 ======  =================  ========================
 
 The windows are placed on the grid by the extent of the shapes in each
-window file. 164 of the 234 windows have been checked. In 60 draws taken
+window file. 168 of the 234 windows have been checked, seed 24 having
+finished after the release. In 60 draws taken
 before the runs (seeds 1 to 60 on the layouts of release 1.0), no window
 lying on a macro was ever drawn, so about 50 windows over the SRAMs can't be
 reached with ``--seed``. About ten more seeds would be needed for the
@@ -128,8 +227,8 @@ Open items of release 1.1
   slower cell.
 * Hold at FF is +4.9 ps inside the block. Time the instances flat at the
   top.
-* DRC has checked 164 of the 234 windows. The windows over the SRAMs are
-  never drawn by ``--seed``, and about 20 others remain for further seeds.
+* DRC has checked 168 of the 234 windows. The windows over the SRAMs are
+  never drawn by ``--seed``, and about 16 others remain for further seeds.
 * The macros' Liberty views are typical only, so macro paths, macro power
   and the static drop are estimates.
 * The hold-buffer read rule is checked in the model of its macro, which

@@ -25,4 +25,5 @@ clock-01-port-registers (int3)          route        +45    0      +6    0      
 signoff-06 (c14b8ac), in signoff-08     sign-off     +34    0      +4    0         0    7,009
 signoff-07 (fb3cd01), in signoff-08     sign-off     +33    0      +5    0         0    7,007
 signoff-08-release-1.1 (484b25d)        sign-off     +33    0      +5    0         0    7,007
+eco-01-quiet-groups (signoff-09, ECO)   ECO          +33    0      +5    0         0    7,007
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

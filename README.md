@@ -100,9 +100,11 @@ tools are listed in `tools/README.rst`, which also says which runs each step.
 
 | Command | What it does |
 | --- | --- |
-| `make check` | the tests: model self-test, bench with coverage and mutants, synthesis, equivalence, placement, the floorplan check and the early sign-off check; CI runs it |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/clid.toml` and the own checks (about 75 minutes); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
-| `make handoff` | after `make signoff`: writes the hand-off views into `build/clid/handoff/` and reads each back (about 5 minutes) |
+| `make check` | the tests: model self-test, bench with coverage and mutants, synthesis, equivalence, placement, the floorplan check, the early sign-off check and the patched bench of release 1.2 (`make eco-bench`); CI runs it |
+| `make signoff` | rebuilds release 1.1 to GDS and signs it off (`signoff/clid.toml`), then builds the release 1.2 ECO on it and signs that off (`signoff/clid_eco1.toml`), each with the own checks (about two hours); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make handoff` | after `make signoff`: writes release 1.2's hand-off views into `build/clid_eco1/handoff/` and reads each back (about 5 minutes); `HANDOFF_LAYOUT=build/clid/layout` gives release 1.1's in `build/clid/handoff/` |
+| `make eco-rewire`, `make eco-route` | the ECO stages of release 1.2 on the rebuilt release 1.1 database, into `build/clid_eco1/layout/` |
+| `make eco-quiet-runs` | the quiet groups on release 1.1 and 1.2, as RTL and netlist, which must fail and pass |
 | `make synth` | synthesis into `build/clid/synth/clid.v` |
 | `make layout` | floorplan, scan, placement and stitching into `build/clid/layout/` |
 | `make own-checks` | the project's own checks on the last stage (see `scripts/README.rst`) |
@@ -125,5 +127,6 @@ Every stage reruns only when the content of its inputs changes.
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, Vt recovery, GDS, report and hand-off scripts, settings |
 | `scripts/` | the project's own checks and the read-back of the hand-off views |
 | `tools/` | make includes and scripts of the team's tools |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `eco/` | the patch of release 1.2 and its planted fault |
+| `signoff/` | sign-off configurations of release 1.1 and 1.2, locked limits, pending list |
 | `runs/` | table of runs, their records, excerpts and the recorded figures |
