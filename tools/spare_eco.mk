@@ -119,7 +119,7 @@ eco-reports: $(ECO_LAYOUT_DIR)/final.odb
 
 # Sign-off of the ECO layout, then every own check on it
 .PHONY: signoff-eco
-signoff-eco: eco-gds eco-spares eco-synth eco-reports eco-paths eco-quiet-runs
+signoff-eco: eco-gds eco-spares eco-synth eco-reports eco-paths eco-quiet-runs eco-picture
 	rm -f $(BUILD)/signoff/$(ECO_NAME).failed
 	signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(ECO_NAME) -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_ARGS) || touch $(BUILD)/signoff/$(ECO_NAME).failed
@@ -165,3 +165,11 @@ eco-quiet-runs: $(OWN_CELL_MODELS) $(ECO_SOURCE)/applied $(ECO_START_DIR)/final.
 			echo "eco-quiet-runs: FAIL $$name failed the revision 2 run"; exit 1; fi; \
 	done
 	@echo "eco-quiet-runs: PASS release 1.1 fails the quiet groups and release 1.2 passes them, as RTL and netlist"
+
+# Picture of the spares in use and the rerouted nets
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_DIR)/clid_eco1_changes.png
+$(ECO_LAYOUT_DIR)/clid_eco1_changes.png: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/nets_rerouted.txt flow/eco_picture.tcl
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD_EXE) -gui -threads $(NUM_CORES) -no_splash -exit flow/eco_picture.tcl \
+		>$(ECO_LAYOUT_DIR)/logs/eco_picture.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/eco_picture.log; exit 1; }
