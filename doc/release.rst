@@ -16,7 +16,11 @@ clock tree are those of release 1.1. The record is
 and signs that off with ``signoff/clid_eco1.toml``, each with every own
 check. The record run signoff-09 (commit bde48f1) gave SIGNOFF PASS on the
 ECO with every own check passing, and its figures are the ``clid_eco1`` rows
-of ``runs/signoff.csv``.
+of ``runs/signoff.csv``. ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of commit 0367138 with an empty build folder (signoff-10) gave
+SIGNOFF PASS under the release bars on both configurations, with the same
+layouts and figures and every own check passing on both, and ``make
+handoff`` wrote and read back release 1.2's views.
 
 What changes for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -88,7 +92,9 @@ it was released.
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Every open item of release 1.1 stands, with the same figures.
+* Every open item of release 1.1 stands, with the same figures, except that
+  flat timing with ideal inputs now reads hold at -4.40 ps at SS and +0.49
+  ps at FF (``make handoff`` on signoff-10).
 * A quiet relearning burst uses up the relearn mark and keeps an old
   baseline, which may have been learned from an interferer (design review
   24). Software must write the mark again.

@@ -26,4 +26,5 @@ signoff-06 (c14b8ac), in signoff-08     sign-off     +34    0      +4    0      
 signoff-07 (fb3cd01), in signoff-08     sign-off     +33    0      +5    0         0    7,007
 signoff-08-release-1.1 (484b25d)        sign-off     +33    0      +5    0         0    7,007
 eco-01-quiet-groups (signoff-09, ECO)   ECO          +33    0      +5    0         0    7,007
+signoff-10, in eco-01-quiet-groups      sign-off     +33    0      +5    0         0    7,007
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

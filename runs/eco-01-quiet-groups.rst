@@ -9,6 +9,18 @@ free spare cells, rewires them and one tie cell, and routes the changed nets
 globally. ``make eco-route`` routes them in detail. No cell was added,
 removed, moved or resized, and no spare flip-flop was used.
 
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+0367138 with an empty build folder (signoff-10) rebuilt release 1.1, whose
+final DEF equals signoff-08's, and gave SIGNOFF PASS on ``clid`` (29 checks
+passing). It then built the ECO, whose final DEF equals signoff-09's, and
+gave SIGNOFF PASS on ``clid_eco1`` under the release bars: 31 checks passing,
+``record`` holding all 23 items and ``faults`` catching the planted revision
+1 rule. Every own check passed on both layouts, and every sign-off figure of
+the ECO equals signoff-09's. ``make handoff`` then wrote release 1.2's views
+from the ECO layout and read each back, and its SDC read-back rejected the
+new bad view, a reset synchronizer flip-flop with its clock tied low.
+Excerpts are in ``runs/excerpts/signoff-10-*``.
+
 The record run signoff-09 was ``make signoff-eco SIGNOFF_ARGS=--record`` on
 commit bde48f1, on the release 1.1 layout as that commit rebuilds it, whose
 final DEF equals signoff-08's byte for byte. It gave SIGNOFF PASS with 30
@@ -187,9 +199,12 @@ DRC windows
 -----------
 
 The changed wires and the spares used lie in 35 of the die's 234 DRC
-windows. The default draw of signoff-09 holds 13 of them. Five more draws,
+windows. The default draw of signoff-09, which signoff-10 repeated window for
+window, holds 13 of them. Five more draws,
 ``signoff run signoff/clid_eco1.toml --only drc --seed N`` on the ECO layout
-(the GDS of signoff-09), hold the rest. Every draw passed with no marker.
+(the GDS of signoff-09, whose shapes equal signoff-10's and which differs
+only in the dates that the GDS writer stamps), hold the rest. Every draw
+passed with no marker.
 
 ======  =======================  ==========================
 Seed    Windows of the 35 added  Windows of the 35 covered
@@ -220,5 +235,8 @@ What failed or went unchecked
   database over the ECO's start before it stopped. The start is now copied
   from the release folder under a name of its own, and the reports of the
   ECO layout run directly.
+* With ideal inputs, flat timing of the hand-off views reads the worst
+  hold at -4.40 ps at SS and +0.49 ps at FF, against -4.60 and +0.23 ps on
+  release 1.1. That open item of release 1.1 stands.
 * A quiet group on an unlearned entry writes nothing under revision 2 and a
   trace-0 entry under revision 1, and the ports can't tell the two apart.

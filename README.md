@@ -11,84 +11,109 @@ level, `clid`, hardened on ASAP7 for 1.125 GHz at the SS corner with eight
 SRAM macros.
 
 <img src="doc/clid_floorplan.png" width="360" alt="Floorplan of clid">
+<img src="doc/clid_eco1_changes.png" width="360" alt="Spares and nets of the release 1.2 ECO">
 
-The picture shows the floorplan of release 1.1 without wires, drawn by
+The left picture shows the floorplan of release 1.1 without wires, drawn by
 `flow/floorplan_picture.tcl` from the final layout of signoff-07: the LLR strip
 along the south edge with the four hold-buffer macros and the lane registers
 in columns (red) beside them, the two baseline macros in the middle with the
 covariance accumulators in columns along their pin edges, the two counter
-macros at the north edge, and the standard cells coloured by unit. The routed
-layout is in `doc/clid_routed.png`.
+macros at the north edge, and the standard cells coloured by unit. The right
+picture shows the release 1.2 ECO on the same layout, drawn by
+`flow/eco_picture.tcl` from signoff-09: the 22 spare cells in use and the 56
+rerouted nets, most of them between the detector's trace registers and its
+decision logic west of the baseline macros. The routed layout is in
+`doc/clid_routed.png`.
 
-**Release 1.1.** `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of commit fb3cd01 with an empty build folder gave SIGNOFF PASS (signoff-07),
-and every own check passed. `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of commit 484b25d, which adds the recorded figures, then gave
-SIGNOFF PASS under the release bars with the same layout (signoff-08), and
-`make handoff` wrote and read back every view. The changes against release 1.0, the
-figures of both and what stays open are in `doc/release.rst` and
-`runs/signoff-08-release-1.1.rst`, and the guide for chip integration is
-`doc/integration.rst`. Release 1.0 (commit 6bf80df) is rebuilt as the release
-notes describe.
+**Release 1.2.** Release 1.2 decides quiet groups (trace 0, as in a muted or
+blanked symbol) as clean and reads revision 2 in `VERSION`. It is a
+metal-only ECO of release 1.1 on spare cells that release 1.1 already
+places: no cell added, removed, moved or resized, 56 nets rerouted.
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+0367138 with an empty build folder rebuilt release 1.1 and the ECO and
+gave SIGNOFF PASS on both under the release bars (signoff-10), every own check passed on both layouts, and `make handoff` wrote and read back release 1.2's views.
+The figures of release 1.2 come from the record run signoff-09 on commit
+bde48f1 (`runs/signoff.csv`, rows `clid_eco1`), which signoff-10 repeated.
+The change, how it was built and what stays open are in `doc/release.rst`
+and `runs/eco-01-quiet-groups.rst`; software reads the integration notes,
+section Detector revisions.
+
+**Release 1.1.** `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of commit 484b25d gave SIGNOFF PASS under the release bars (signoff-08),
+and its figures come from the record run signoff-07 (commit fb3cd01). Release
+1.0 (commit 6bf80df) and 1.1 are rebuilt as the release notes describe.
 
 ## Targets and results
 
-Every figure comes from the record run signoff-07 (commit fb3cd01), which the
-release run signoff-08 (commit 484b25d) repeated exactly, by the sign-off
-command unless the row names an own check or a report of the flow.
+The release 1.1 column comes from signoff-07 (commit fb3cd01), which
+signoff-08 (commit 484b25d) repeated exactly. The release 1.2 column comes
+from signoff-09 (commit bde48f1), which signoff-10 (commit 0367138)
+repeated. Each figure is the sign-off command's unless the row names an own
+check or a report of the flow.
 
-| Target | Required | Measured |
-| --- | --- | --- |
-| Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) |
-| Weight latency | at most 32 cycles | 18 cycles (bench `+test=sustained`) |
-| Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on both netlists from two start states |
-| Coverage | 90% lines and branches | 99.4% lines, 97.4% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 |
-| Cells | at most 80,000 | 39,826 synthesized, 45,770 placed (45,194 without the 576 spare and tie cells) |
-| Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 |
-| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +33.0 ps SS, +206 ps FF; shift +3.1 ns |
-| Hold, modes func and shift | at least 0 at SS and FF | +4.9 ps FF, +12.3 ps SS |
-| Clock-pin slew at TT | at most 60 ps | 34 ps |
-| Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) |
-| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) |
-| DRC, LVS, routing | clean | clean, 0 router violations; DRC windows in `doc/release.rst` |
-| SLVT share of cells | at most 6% (release 1.1) | 2.5% (own check `vt`) |
-| Flops behind clock gates | at least 90% | 95.1% (own check `gating`, the 48 spare flops count as ungated) |
-| Standard-cell power, sustained run at TT | 3% under release 1.0's 26.38 mW | 25.58 mW, 3.0% under (own check `power`) |
-| Idle standard-cell power | within 15% of the sustained run at TT | 4.5%, 1.14 mW (own check `power`) |
-| Scan shift through 16 chains | every chain passes | 16 chains, 9,008 flops (own check `scan`) |
-| Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) |
-| Column registers on their sites | within 1 um | 0.000 um (own check `columns`) |
-| Hold buffers | at most 1,000 (release 1.1) | 1,410, of them 1,013 on inputs (`make layout-hold-report`) |
-| Spare cells | about 1% of cells, within 15 um of every register | 480 in 48 groups, farthest register 14.2 um (`make layout-spares`) |
-| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) |
-| Clock skew and insertion (clk, SS) | reported | 48.7 ps on timed pairs; insertion 161 to 306 ps over every register (own check `layout`) |
+| Target | Required | Release 1.1 | Release 1.2 |
+| --- | --- | --- | --- |
+| Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) | 1,125 |
+| Weight latency | at most 32 cycles | 18 cycles | 18 |
+| Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on both netlists | 12 of 12 with revision 2; 24 of 24 |
+| Quiet groups | clean under revision 2 | not (revision 1) | `+test=config` passes on the patched RTL and the ECO netlist, fails on release 1.1's (`make eco-quiet-runs`) |
+| Coverage | 90% lines and branches | 99.4% lines, 97.4% branches | 99.4%, 97.4% |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Cells | at most 80,000 | 39,826 synthesized, 45,770 placed (45,194 without the 576 spare and tie cells) | 45,770 placed |
+| Cells added, removed, moved, resized by the ECO | 0 | n/a | 0, 0, 0, 0 (`frozen`) |
+| Nets rerouted by the ECO | at most 150 | n/a | 56 (`frozen`) |
+| Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 | same |
+| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +33.0 ps SS, +206 ps FF; shift +3.1 ns | +33.0 ps SS, +208 ps FF; shift +3.1 ns |
+| Hold, modes func and shift | at least 0 at SS and FF | +4.9 ps FF, +12.3 ps SS | +4.9 ps FF, +12.4 ps SS |
+| Paths the ECO does not touch | worst slack within 2 ps of release 1.1 | n/a | within 1.96 ps in every mode and corner |
+| Clock-pin slew at TT | at most 60 ps | 34 ps | 34 ps |
+| Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) | 33.6 ps |
+| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) | 1.81% |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) |
+| SLVT share of cells | at most 6% | 2.5% (own check `vt`) | 2.5% |
+| Flops behind clock gates | at least 90% | 95.1% (own check `gating`) | 95.1% |
+| Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.58 mW (own check `power`) | 25.58 mW (+0.006%) |
+| Idle standard-cell power | within 15% of the sustained run at TT | 4.5%, 1.14 mW | 4.5%, 1.14 mW |
+| Scan shift through 16 chains | every chain passes | 16 chains, 9,008 flops (own check `scan`) | same |
+| Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) | same |
+| Column registers on their sites | within 1 um | 0.000 um (own check `columns`) | 0.000 um |
+| Hold buffers | at most 1,000 | 1,410, of them 1,013 on inputs (`make layout-hold-report`) | 1,410 |
+| Spare cells | about 1% of cells, within 15 um of every register | 480 in 48 groups, farthest register 14.2 um (`make layout-spares`) | 22 in use, 458 tied (`make eco-spares`) |
+| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) | 76.0 mW |
+| Clock skew and insertion (clk, SS) | reported | 48.7 ps on timed pairs; insertion 161 to 306 ps | 48.6 ps |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review (`doc/design_review.rst`), the reference model, the RTL with one
-shared clear counter, the testbench with twelve runs (locked since release
-1.0), the constraints for modes `func` and `shift` with the capture cycle and
-`scan_en` timed in `shift`, the layout flow from floorplan to GDS with scan
-in 16 chains, spare cells and the Vt recovery, `make signoff` with its
-recorded figures (`runs/signoff.csv`), the hand-off views with their
-read-back (`make handoff`), and the integration notes.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with both
+revisions of the detector rule, the design review (`doc/design_review.rst`,
+with the review of revision 2), the reference model, the RTL with one shared
+clear counter, the testbench with twelve runs (locked since release 1.0), the
+constraints for modes `func` and `shift`, the layout flow from floorplan to
+GDS with scan in 16 chains, spare cells and the Vt recovery, the release 1.2
+patch (`eco/quiet_groups.patch`) and its metal-only ECO on the spares,
+`make signoff` on both releases with their recorded figures
+(`runs/signoff.csv`), the hand-off views of release 1.2 with their read-back
+(`make handoff`), and the integration notes.
 
 Open, each with its figure and cause in `doc/release.rst`:
 
 - 1,410 hold buffers against the target of 1,000, and 1,013 of them on
   inputs against 400. Clocking the port registers further ahead moves the
   padding onto the port to skid paths (`runs/clock-01-port-registers.rst`).
-- With ideal inputs, hold at the pins is +0.2 ps at FF and -4.6 ps at SS
-  (`make handoff`, flat timing); in the flow's timing only `scan_in[15]`
-  misses.
+- With ideal inputs, hold at the pins is +0.5 ps at FF and -4.4 ps at SS on
+  release 1.2 (+0.2 and -4.6 ps on release 1.1; `make handoff`, flat
+  timing); in the flow's timing only `scan_in[15]` misses.
 - 45,194 placed cells without the spares, against the target of 44,500.
-- DRC has checked 164 of the die's 234 windows (the default draw and seven
-  seeds); the windows over the SRAMs are never drawn.
+- Across the die DRC has checked 168 of the 234 windows on release 1.1, and
+  the 35 windows of the ECO's changes on release 1.2; the windows over the
+  SRAMs are never drawn.
 - The macros' Liberty views are typical only, so paths through them, the
   macro power and the static drop are estimates.
 - The hold-buffer model check catches reads of never-written entries only.
+- A quiet relearning burst uses up the relearn mark and keeps an old
+  baseline (design review 24), and software must write the mark again.
+- The memory's collision rule is shown for framed traffic only (design
+  review 31).
 
 ## Running it
 
