@@ -47,6 +47,17 @@ proc driver_of {net} {
     error "eco: net [$net getName] has no driver"
 }
 
+# Read the output of the first inverter that a net feeds, or nothing
+proc inverter_output {net} {
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+            return [pin_net $inst Y]
+        }
+    }
+    return ""
+}
+
 # Tell whether a net is driven by a tie cell
 proc tie_driven {net} {
     if {$net eq "NULL"} { return 0 }
@@ -186,16 +197,12 @@ global_route -start_incremental
 # The registers have only an inverted output. Bits 8 to 15 are taken after the inverter that
 # each already feeds, so that the tree mixes NAND and NOR spares.
 set inputs {}
+set trace_pins {}
 for {set bit 0} {$bit < 18} {incr bit} {
-    set inverted [pin_net [register "detect.trace\[$bit\]"] QN]
-    set true ""
-    foreach load [$inverted getITerms] {
-        set inst [$load getInst]
-        if {[$load isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
-            set true [pin_net $inst Y]
-            break
-        }
-    }
+    set output [pin [register "detect.trace\[$bit\]"] QN]
+    lappend trace_pins $output
+    set inverted [pin_net [$output getInst] QN]
+    set true [inverter_output $inverted]
     if {$bit >= 8 && $bit < 16 && $true ne ""} {
         lappend inputs [list $true any]
     } else {
@@ -239,10 +246,6 @@ if {$sense eq "none"} {
 puts "eco: [$busy getName] is high when the trace is not 0, after $level levels"
 
 # Check the tree by case analysis: low on a zero trace, high on each single bit
-set trace_pins {}
-for {set bit 0} {$bit < 18} {incr bit} {
-    lappend trace_pins [pin [register "detect.trace\[$bit\]"] QN]
-}
 for {set one -1} {$one < 18} {incr one} {
     set values {}
     for {set bit 0} {$bit < 18} {incr bit} { lappend values [lindex $trace_pins $bit] [expr {$bit == $one ? 0 : 1}] }
@@ -261,13 +264,7 @@ set decision_data [pin [register detect.decision_flagged] D]
 set write_data [pin [register detect.write_pending] D]
 set phase_inverted [pin_net [register "detect.phase\[7\]"] QN]
 set decision_loads [loads_leading_to $phase_inverted $decision_data 3]
-set phase ""
-foreach load [$phase_inverted getITerms] {
-    set inst [$load getInst]
-    if {[$load isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
-        set phase [pin_net $inst Y]
-    }
-}
+set phase [inverter_output $phase_inverted]
 if {$phase eq ""} { error "eco: phase 7 has no inverter" }
 set write_loads [loads_leading_to $phase $write_data 1]
 foreach {what loads} [list decision $decision_loads write-back $write_loads] {
