@@ -1,6 +1,7 @@
 # Paths through the nets of the functional ECO
 
 source flow/stage.tcl
+source flow/spare_ties.tcl
 load_stage final
 set spef [expr {[info exists ::env(ECO_PATHS_SPEF)] && $::env(ECO_PATHS_SPEF) ne "" ? $::env(ECO_PATHS_SPEF) : "$::env(LAYOUT_DIR)/final.spef"}]
 read_spef $spef
@@ -14,14 +15,6 @@ set names [lmap line [split [string trim [read $file]] \n] {lindex [split $line 
 close $file
 if {![llength $names]} { error "eco_paths: no rerouted nets listed" }
 
-# Tell whether a net is driven by a tie cell
-proc tie_net {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::env(SPARE_TIE_CELLS)} { return 1 }
-    }
-    return 0
-}
-
 # Report each net's routed length and its worst setup and hold slack in every scene
 set lines {}
 set worst {}
@@ -31,7 +24,7 @@ foreach name $names {
     set wire [$net getWire]
     set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
     set line [format "%-28s %7.1f um" $name $length]
-    if {[$net getSigType] ne "SIGNAL" || [tie_net $net]} {
+    if {[$net getSigType] ne "SIGNAL" || [tie_driven $net]} {
         lappend lines "$line  tie net, not timed"
         continue
     }

@@ -1,6 +1,7 @@
 # Functional ECO of revision 2 on the spare cells
 
 source flow/stage.tcl
+source flow/spare_ties.tcl
 load_stage 0_start
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -56,15 +57,6 @@ proc inverter_output {net} {
         }
     }
     return ""
-}
-
-# Tell whether a net is driven by a tie cell
-proc tie_driven {net} {
-    if {$net eq "NULL"} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::tie_masters} { return 1 }
-    }
-    return 0
 }
 
 # Note a net whose pins change, so that its wires are routed again

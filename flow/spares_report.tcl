@@ -1,5 +1,6 @@
 # Spare cells of the final layout
 
+source flow/spare_ties.tcl
 read_db $::env(SPARES_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -18,15 +19,6 @@ while {[gets $file line] >= 0} {
 close $file
 if {![dict size $plan]} {
     error "spares: $::env(SPARES_PLAN) plans no spare cells"
-}
-
-# Tell whether a net is driven by a tie cell
-proc tie_driven {net} {
-    if {$net eq "NULL"} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::tie_masters} { return 1 }
-    }
-    return 0
 }
 
 # Read the spares that a functional ECO used, if any
