@@ -264,7 +264,7 @@ export SPARE_REACH
 export SPARES_PLAN = $(LAYOUT_DIR)/spares.tsv
 $(LAYOUT_DIR)/reports/spares.tsv: export SPARES_DB = $(LAYOUT_DIR)/final.odb
 $(LAYOUT_DIR)/reports/spares.tsv: export SPARES_OUT = $(LAYOUT_DIR)/reports/spares.tsv
-$(LAYOUT_DIR)/reports/spares.tsv: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/spares.tsv flow/spares_report.tcl
+$(LAYOUT_DIR)/reports/spares.tsv: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/spares.tsv flow/spares_report.tcl flow/spare_ties.tcl
 	$(ROUTE_RUN) flow/spares_report.tcl | grep '^spares: ' || { tail -5 $(LAYOUT_DIR)/logs/spares.log; exit 1; }
 $(SPARES_BAD)/failed: $(LAYOUT_DIR)/reports/spares.tsv tests/cases/spares_bad/mutate.tcl tests/cases/spares_bad/expected
 	rm -rf $(@D) && mkdir -p $(@D)

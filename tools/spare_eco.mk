@@ -51,7 +51,7 @@ $(ECO_LAYOUT_DIR)/0_start.odb: $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final
 
 # Rewire the spares and route the changed nets globally
 $(ECO_LAYOUT_DIR)/1_rewire.sum: $(ECO_LAYOUT_DIR)/0_start.odb force
-	@$(call content_sum,$(ECO_LAYOUT_DIR)/0_start.def $(ECO_LAYOUT_DIR)/spares.tsv $(ROUTE_COMMON) flow/eco_rewire.tcl,\
+	@$(call content_sum,$(ECO_LAYOUT_DIR)/0_start.def $(ECO_LAYOUT_DIR)/spares.tsv $(ROUTE_COMMON) flow/spare_ties.tcl flow/eco_rewire.tcl,\
 		$(ROUTE_SETTINGS))
 $(ECO_LAYOUT_DIR)/1_rewire.odb $(ECO_LAYOUT_DIR)/1_rewire.def $(ECO_LAYOUT_DIR)/spares_used.tsv &: \
 		$(ECO_LAYOUT_DIR)/1_rewire.sum
@@ -74,7 +74,8 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/merge_gds.py
 ECO_SPARES_REPORT = $(ECO_LAYOUT_DIR)/reports/spares.tsv
 .PHONY: eco-spares
 eco-spares: $(ECO_SPARES_REPORT) $(ECO_LAYOUT_DIR)/spares_bad/failed
-$(ECO_SPARES_REPORT): $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/spares_used.tsv flow/spares_report.tcl
+$(ECO_SPARES_REPORT): $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/spares_used.tsv flow/spares_report.tcl \
+		flow/spare_ties.tcl
 	SPARES_DB=$(ECO_LAYOUT_DIR)/final.odb SPARES_OUT=$@ SPARES_PLAN=$(ECO_LAYOUT_DIR)/spares.tsv \
 		SPARES_USED=$(ECO_LAYOUT_DIR)/spares_used.tsv $(LAYOUT_TOOL) -threads 1 -no_splash -exit \
 		-log $(ECO_LAYOUT_DIR)/logs/spares.log flow/spares_report.tcl | grep '^spares: ' \
