@@ -95,7 +95,9 @@ patch (`eco/quiet_groups.patch`) and its metal-only ECO on the spares,
 (`runs/signoff.csv`), the hand-off views of release 1.2 with their read-back
 (`make handoff`), and the integration notes.
 
-Open, each with its figure and cause in `doc/release.rst`:
+Open, each with its figure and cause in `doc/release.rst`, and the target
+misses also as rows of `signoff/pending` (added after signoff-10, which ran
+with the list empty):
 
 - 1,410 hold buffers against the target of 1,000, and 1,013 of them on
   inputs against 400. Clocking the port registers further ahead moves the
