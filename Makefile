@@ -64,13 +64,14 @@ force:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-# Sign off release 1.1 and then its ECO, release 1.2, one run at a time
+# Sign off release 1.1, its ECO (release 1.2) and the speed grade (release 1.3), one run at a time
 # Each layout gets its own checks even when its sign-off fails, and the target fails if any did.
 signoff: layout-gds layout-spares layout-routed-picture layout-floorplan-picture layout-hold-report \
 	layout-shift-report layout-worst-paths
-	rm -f $(BUILD)/signoff/clid.failed $(BUILD)/signoff/eco.failed
+	rm -f $(BUILD)/signoff/clid.failed $(BUILD)/signoff/eco.failed $(BUILD)/signoff/grade.failed
 	signoff run signoff/clid.toml -D build=$(BUILD) --out $(BUILD)/signoff/clid -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 		|| touch $(BUILD)/signoff/clid.failed
 	$(MAKE) own-checks BUILD=$(BUILD) || touch $(BUILD)/signoff/clid.failed
 	$(MAKE) signoff-eco BUILD=$(BUILD) || touch $(BUILD)/signoff/eco.failed
-	test ! -e $(BUILD)/signoff/clid.failed -a ! -e $(BUILD)/signoff/eco.failed
+	$(MAKE) signoff-grade BUILD=$(BUILD) || touch $(BUILD)/signoff/grade.failed
+	test ! -e $(BUILD)/signoff/clid.failed -a ! -e $(BUILD)/signoff/eco.failed -a ! -e $(BUILD)/signoff/grade.failed

@@ -10,9 +10,12 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
-# Periods in ps
+# Periods in ps; a speed grade's constraints set clid_core_period before reading this file
 if {$clid_mode eq "func"} {
     set core_period 888.8
+    if {[info exists clid_core_period]} {
+        set core_period $clid_core_period
+    }
     set fabric_period 2500
 } else {
     set core_period 5000

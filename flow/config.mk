@@ -21,6 +21,8 @@ export LIB_FILES = $(foreach vt,LVT SLVT,\
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 1.08
+# Core width, core height and LLR strip height in um, empty to size the core from the netlist
+export FLOORPLAN_CORE ?=
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export HOLD_BUFFERS_PER_INPUT = 5

@@ -39,10 +39,22 @@ set aspect $::env(CORE_ASPECT_RATIO)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 # Round the width to sites and M4 tracks, and the height to pairs of rows
+# A speed grade keeps the core of the release whose slot it takes: FLOORPLAN_CORE gives its width,
+# height and LLR strip height in um.
 set margin $::env(CORE_MARGIN)
-set core_width [snap [expr {sqrt($core_area / $aspect)}] 0.432]
+set fixed_core [expr {[info exists ::env(FLOORPLAN_CORE)] ? $::env(FLOORPLAN_CORE) : ""}]
+if {$fixed_core ne ""} {
+    if {[llength $fixed_core] != 3} {
+        error "FLOORPLAN_CORE is {$fixed_core}, not a core width, core height and strip height in um"
+    }
+    lassign $fixed_core core_width core_height fixed_strip_height
+} else {
+    set core_width [snap [expr {sqrt($core_area / $aspect)}] 0.432]
+}
 set die_width [expr {$core_width + 2 * $margin}]
-set core_height [snap [expr {$die_width * $aspect - 2 * $margin}] 0.54]
+if {$fixed_core eq ""} {
+    set core_height [snap [expr {$die_width * $aspect - 2 * $margin}] 0.54]
+}
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
     $core_width $core_height $die_width $die_height \
@@ -59,6 +71,9 @@ set regfiles [find_macros fakeregfile_128x64]
 set regfile_height [um [[[lindex $regfiles 0] getMaster] getHeight]]
 set strip_height [expr {max($strip_height, $regfile_height + 4 * $::env(MACRO_ROWS_HALO_Y))}]
 set strip_height [snap_up $strip_height 0.54]
+if {$fixed_core ne ""} {
+    set strip_height $fixed_strip_height
+}
 set strip_top [expr {$margin + $strip_height}]
 puts [format "LLR strip %.2f um high" $strip_height]
 
