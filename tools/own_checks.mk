@@ -10,7 +10,7 @@ export OWN_SPEF = $(wildcard $(LAYOUT_DIR)/$(OWN_STAGE).spef)
 OWN_CHAINS ?= $(LAYOUT_DIR)/chains.tsv
 OWN_COLUMNS ?= $(LAYOUT_DIR)/columns.tsv
 OWN_FLOORPLAN ?= $(LAYOUT_DIR)/1_floorplan.def
-OWN_FUNC_SDC = constraints/clid_func.sdc
+OWN_FUNC_SDC ?= constraints/clid_func.sdc
 OWN_SHIFT_SDC = constraints/clid_shift.sdc
 
 # Scratch, figures and bad cases
@@ -21,6 +21,8 @@ OWN_CASES = tests/cases/own_checks
 
 # Poppy in four states, with the kit's cell models for every Vt
 OWN_SIM = poppy sim --seed 1 -nospecify --threads 4
+# Plusargs of the power runs, where a speed grade sets its clock period
+OWN_BENCH_ARGS ?=
 OWN_CELL_MODELS = $(BUILD)/own/cells/asap7_cells.v
 OWN_MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 
@@ -86,12 +88,12 @@ own-power: $(OWN_CELL_MODELS)
 	@for run in sustained idle; do \
 		echo "own-power: $$run run on $(OWN_NETLIST)"; \
 		$(OWN_SIM) $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS) $(OWN_WORK)/power/stage.v $(OWN_TB) --top clid_tb \
-			+test=$$run >$(OWN_WORK)/power/$$run.log 2>&1 || { tail -5 $(OWN_WORK)/power/$$run.log; \
+			+test=$$run $(OWN_BENCH_ARGS) >$(OWN_WORK)/power/$$run.log 2>&1 || { tail -5 $(OWN_WORK)/power/$$run.log; \
 			echo "idle_power: FAIL the $$run run failed on the netlist"; exit 1; }; \
 		python3 scripts/idle_power.py dump --log $(OWN_WORK)/power/$$run.log --run $$run \
 			--vcd $(OWN_WORK)/power/$$run.vcd --out $(OWN_WORK)/power/$${run}_dump.sv; \
 		$(OWN_SIM) $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS) $(OWN_WORK)/power/stage.v $(OWN_TB) \
-			$(OWN_WORK)/power/$${run}_dump.sv --top clid_tb --top clid_activity_dump +test=$$run \
+			$(OWN_WORK)/power/$${run}_dump.sv --top clid_tb --top clid_activity_dump +test=$$run $(OWN_BENCH_ARGS) \
 			>$(OWN_WORK)/power/$${run}_dump.log 2>&1; \
 		python3 scripts/idle_power.py alias --netlist $(OWN_WORK)/power/stage.v --vcd $(OWN_WORK)/power/$$run.vcd \
 			--out $(OWN_WORK)/power/$${run}_pins.vcd; \

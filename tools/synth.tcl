@@ -71,8 +71,13 @@ set_design_rules -same_polarity
 # Gate register enables with the base-Vt ICG, whose test enable is tied low
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
-# Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/clid_func.sdc
+# Read the functional constraints, those of release 1.1 unless make names a grade's
+set sdc_file constraints/clid_func.sdc
+if {[info exists ::env(SYNTH_SDC_FILE)]} {
+    set sdc_file $::env(SYNTH_SDC_FILE)
+}
+puts "synth: constraints $sdc_file"
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Take the clocks as balanced at every register, gated or not, as the tree and the port budgets will have them.
 # Left to estimate the tree, gatesyn charges each output behind a gate with the gated branch's depth.
