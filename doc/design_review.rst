@@ -355,3 +355,198 @@ of its checks was seen to fail on release 1.1's RTL.
        to occur, but the statement holds only for framed traffic and has no
        test of its own.
      - None yet
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The section Speed grade at 1.25 GHz was reviewed before layout by a reader
+who had no part in it, from the specification and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - ``m_harq_tready`` is the worst path of the grade, 55.8 ps short at 111
+       registers and at the enables of 46 clock gates. It has 236.1 ps of
+       logic budget to cross 122.8 um, from its pin at 124.2 um to
+       ``m_harq_tdata[0]`` at 1.4 um, where release 1.1 took 291.9 ps. The
+       plan's fallback shrinks the HARQ controller's 445 ps, but the grade's
+       locked limits keep the neighbours' delays in ns, and the pins and the
+       Huancayo-CLID interface specification stay as they are. The fallback is
+       therefore not open, and the worst path of the grade is left with SLVT
+       and stronger drives as its only means, without an estimate of what they
+       gain.
+     - Serious
+     - Drop the change of the interface from the plan and close the path
+       within the fixed pins. Run the ready from its pin as a buffered SLVT
+       spine along the edge on M6 and M7, and split the 46 gates into clones
+       beside their runs of registers so that each clone's clock leads less.
+       If that still falls short, clock the ``m_harq`` output registers by
+       load enable in place of gates, provided at least 90% of the flip-flops
+       stay gated.
+     - Sign-off ``slack`` of the grade at SS on the ``m_harq_tready`` ends,
+       and the gated-flop share of the grade's sign-off
+   * - 33
+     - The 128 entries of the hold buffer are exactly the 90 + 32 + 6 of
+       section Stall limits, and the 90 is a group of 72 beats plus the 18
+       cycles of weight latency. With the RTL changes the weight comes after
+       up to 22 cycles, so at full LLR rate the buffer fills after 28 blocked
+       cycles. A stall of ``m_harq_tready`` for 32 cycles then drops
+       ``s_llr_tready``, which the specification says never happens within
+       32. The changes keep the bound of 32 cycles but not the function at the
+       ports, nor the release latency.
+     - Serious
+     - Take only RTL changes that leave the weight at 18 cycles. A stage added
+       before the decision must be paid back later on the weight's path, for
+       example by reading the counter word at the group's first RE-vector with
+       a forward of the previous group's pending write. Otherwise the stage
+       must stay off that path, as the threshold products do.
+     - ``+test=stalls`` at 0.800 ns with the grade's parameters (32 blocked
+       cycles at full LLR rate), and the latency figure of
+       ``+test=sustained`` at 18
+   * - 34
+     - The added stage into ``detect.write_data``, and every stage added
+       before the decision, move the baseline write-back later, by up to four
+       cycles in all. Section Memories lets a source repeat a tag within one
+       burst, and the later group then reads the entry as it stood before the
+       earlier group's write-back. A group of tag X closes at cycle t, and after
+       a pause a second group of tag X starts, whose baseline read falls in the
+       cycles between the release write-back and the grade's. The release form
+       reads the updated entry and the grade the old one, so the second group's
+       distance, weight and mask bit can differ at the ports. The claim that the
+       stage "costs no latency" is true, but it still changes the function.
+     - Moderate
+     - Keep the write-back at its release cycle. Close ``detect.scaled`` to
+       ``detect.write_data`` by Vt and sizing rather than by a stage, and keep
+       the path to the decision at its release length (row 33).
+     - ``+test=gaps`` with one tag repeated inside a burst at every gap from
+       0 to 40 cycles, grade parameters against the release form
+   * - 35
+     - The re-timed figures come from release 1.1's routed database, while
+       the grade builds release 1.2's function. Revision 2 adds a zero test on
+       all 18 bits of the trace register and a gate at phase 7 that feeds both
+       the flag and the baseline write-back enable, beside the 44-bit compare
+       whose setup margin the review of revision 2 found thin. None of that
+       logic is in the tables, so the detector's worst classes at 0.800 ns are
+       not known. The plan also names release 1.1's netlist as what the
+       parameter defaults keep, where the release form of the grade is release
+       1.2's RTL.
+     - Moderate
+     - Re-time release 1.2's routed layout at 800 ps, or the grade's first
+       synthesis, and add the decision and write-back enable classes to the
+       table. Give every parameter the default of release 1.2, with
+       ``VERSION`` reading revision 2.
+     - Timing by class of the grade's first synthesis at 0.800 ns, and the
+       equivalence check of the netlist with default parameters against
+       release 1.2's RTL
+   * - 36
+     - The baseline macro read into ``detect.next_trace`` is 31.4 ps short,
+       and no item of section Means reaches it. Most of its 243.3 ps of
+       clock-to-output and setup is inside the macro, which neither SLVT nor
+       sizing speeds, and the macros' 10% derate gives it the largest derate
+       of any register class (56.6 ps). The added stage of the threshold
+       products starts after ``detect.next_trace`` and does not help.
+     - Moderate
+     - Register the read data ahead of the trace add, behind the parameter.
+       This costs no latency, because only the threshold products use the
+       trace, and they have the 36 or more cycles of a well-formed group to
+       form. Failing that, SLVT and sizing on the four-input trace add must
+       gain the 31.4 ps.
+     - Sign-off ``slack`` of the grade on the baseline macro read class
+   * - 37
+     - ``s_harq_tvalid`` reaches the enable of ``u_harq_port_gate`` 20.5 ps
+       short, because the gate's clock leads the mean by 146.3 ps and its ICG
+       setup takes 49.6 ps. The lead is the depth of the subtree below the
+       gate, which clocks the ``s_harq`` port registers along the same 122 um
+       of the east edge as the ``m_harq`` registers. The plan only places the
+       gate at its pin. That shortens the enable wire but not the subtree, and
+       with the pin off the middle of the range it lengthens the subtree and
+       the lead.
+     - Moderate
+     - Split the port gate into clones, each on its own buffer from the trunk
+       beside a run of lanes, and fan ``s_harq_tvalid`` out to them along the
+       edge, so that the lead drops by more than the enable wire grows. Each
+       clone must keep its registers within the port register check.
+     - Sign-off ``slack`` of the grade on the ``s_harq_tvalid`` gate enables,
+       and the clocks check of the port registers
+   * - 38
+     - Section Port register clocks aims the port gates at 15 ps ahead of the
+       mean at FF and at most 20 ps at SS, and states that the leads grow by 20
+       to 30 ps at SS from the tree to the routed layout. That gives 40 to
+       50 ps at SS, at or above the 40.0 ps that the clocks check allows at
+       0.800 ns. The plan's aim of 30 ps changes no target. Reaching 30 ps
+       with that growth takes an SS target of 0 to 10 ps, and the FF lead falls
+       with it, while each input needs about 35 ps at FF beyond its port
+       buffer. The lost lead comes back as delay cells on some 680 input bits
+       of ``s_iq``, ``s_llr`` and ``s_harq``, which neither the power nor the
+       cell estimate carries.
+     - Moderate
+     - Give the grade its own port gate targets at SS and FF, derived from the
+       growth that release 1.1 showed when it ended at 33.8 ps, and budget the
+       hold cells at the inputs that the smaller lead costs. Check the spread
+       after the clock tree and again after routing.
+     - Clocks check of the grade's sign-off (port registers against 40.0 ps),
+       and the count of hold cells on the inputs
+   * - 39
+     - ``m_harq_tready`` has a minimum input delay of 0 from the mean clock,
+       and its registers sit behind no port gate, so its own tree has to give
+       the hold at FF, about 35 ps for a register at the mean. The plan speeds
+       that tree with SLVT and stronger drives, and offers to clock
+       ``llr.m_harq_tdata`` up to 15 ps later, which moves the worst of these
+       registers from 15.0 ps ahead of the mean toward it. Both cut the hold
+       at FF of the registers next to the pin (``m_harq_tdata[255]`` stands
+       0.4 um from it), and a hold cell on the shared part of the tree adds to
+       the 55.8 ps setup shortfall of the far registers.
+     - Moderate
+     - Pad hold only on the leaf nets near the pin. Keep the useful skew on
+       ``llr.m_harq_tdata`` only while hold on ``m_harq_tready`` stays at or
+       above 0 at FF in both modes, and time that hold before a Vt change on
+       the tree is kept.
+     - Sign-off hold at FF in ``func`` and ``shift`` on the ``m_harq_tready``
+       ends
+   * - 40
+     - Section Vt recovery lets at most 6% of the cells stay SLVT, and keeps a
+       swap only while the worst setup at SS stays at 33 ps, the sign-off
+       setup target of +30 ps with 3 ps in hand. The plan counts on up to 28%
+       SLVT (about 12,800 cells, where 6% of 45,770 is 2,746) and budgets
+       every class to a slack of 0. With the specification's settings the
+       grade fails its own 6% rule. If the +30 ps target also holds for the
+       grade, every shortfall grows by 30 ps, to 85.8 ps on ``m_harq_tready``
+       and 80.2 ps on the accumulate loop.
+     - Moderate
+     - State the grade's own values: an SLVT ceiling of 28%, the sign-off
+       setup target (0 ps as the grade's targets ask, or +30 ps), a recovery
+       floor of that target plus 3 ps, and the repair targets after the clock
+       tree. Work the shortfall tables to the chosen target.
+     - SLVT share and sign-off ``slack`` of the grade
+   * - 41
+     - The 2.0% on VDD is release 1.1's 1.81% scaled by the total power. The
+       drop peaks at (94.8, 35.4) um beside the hold-buffer macros, inside the
+       LLR strip, where the grade puts SLVT on up to 40% of the LLR multiply
+       and add cells, together with the hold cells that faster registers
+       bring. A scaling of the total cannot show a local rise there.
+     - Minor
+     - Run the grid analysis on the grade's first placement with its own
+       activity, and report where the worst drop lies on each rail.
+     - Static IR drop of the grade's sign-off, VDD and VSS, with the location
+   * - 42
+     - The RTL changes add registers that the plan does not cost. In
+       carry-save form each of the 16 accumulators keeps a sum and a carry
+       vector, so the column along each baseline macro grows from
+       8 x 24 = 192 registers to about 8 x 47 = 376, more than the 311 rows of
+       0.27 um along the macro's 84.0 um side, and the register column sites
+       must be defined anew. The added registers toggle in every cycle of the
+       sustained run, while the 2.2 mW left under 30.7 mW was set aside for
+       synthesis, sizing and hold cells only.
+     - Minor
+     - Derive the column sites, the power and the cell count of each RTL
+       change before it is taken, and measure the sustained power with the
+       grade's parameters set.
+     - Column-site check of the grade's placement, and standard-cell power at
+       TT in ``+test=sustained`` at 0.800 ns

@@ -628,6 +628,215 @@ A further step from LVT to RVT was tried (``runs/vt-01-recovery.rst``) and
 left out. It swapped 56% of the cells and took 22 minutes of the flow, but
 saved 0.03 mW of leakage at TT, where the power target is measured.
 
+Speed grade at 1.25 GHz
+-----------------------
+
+The grade ``clid_1250`` is a new synthesis and layout of release 1.2's
+function for a core clock of 0.800 ns at SS, in release 1.1's outline, pins
+and power-grid layers. The rest of the constraints stays as at 888.8 ps:
+``hclk`` at 2.5 ns, mode ``shift`` at 5 ns, the uncertainty on ``clk``, the
+derates and the neighbours' delays, which are given in picoseconds (see the
+Huancayo-CLID interface specification, section Timing at the ports). All of
+the 88.8 ps that the shorter period takes must therefore come out of the logic
+inside the block. The grade's locked limits hold the cell count, the IR drop
+with 3.34 mW for each SRAM, the throughput, the weight latency and the
+outline.
+
+The figures below are release 1.1's. Those marked signoff-10 come from its
+sign-off run and own checks, and those marked flow from the flow reports of
+its final layout. Those marked re-timed were computed for this plan by timing
+release 1.1's routed database with sign-off's SS extraction and the core
+period set to 800 ps. Re-timed, release 1.1 fails by up to 55.8 ps at 1,046
+ends, with a total of -28.3 ns. They are the same 1,046 ends that signoff-10
+reads below +88.8 ps. At one RE-vector in every cycle the grade takes 1,250 M
+RE-vectors/s, well above the 367 that it needs.
+
+Logic depth
+~~~~~~~~~~~
+
+Without derates, a register-to-register path keeps 27 ps for uncertainty and
+65 to 105 ps for the launching register's clock-to-output and the capturing
+one's setup. The derates take another 43 to 53 ps (re-timed, as the gain when
+they are removed). About 38 ps of that is the 5% late derate on some 760 ps of
+data path, and the clock branches below their last common buffer take 5 to 16
+ps. That leaves 620 to 660 ps for logic and wires, in place of the 745 ps of
+Clock budget. In release 1.1 an LVT cell with its wire takes about 30 ps at SS
+(the LLR result path spends 678 ps in 21 cells), so a stage holds about 21 LVT
+cells. In Liberty at SS, with 25 ps input slew and 1.5 fF load and no wire,
+640 ps are 30 NAND2xp5, 39 INVx1, 19 XOR2xp5 or 21 FAx1 carries in LVT, and
+37, 48, 24 or 27 in SLVT, which is 17 to 19% faster. The worst paths of
+release 1.1 are 46 to 53 ps short, that is about two LVT cells, or about nine
+FAx1 carries moved from LVT to SLVT at 5.7 ps each.
+
+The table gives the worst path of each class (re-timed, ps). Clock-to-output,
+setup, skew and logic are read without derates. The skew is the capture clock
+less the launch clock plus the reconvergence credit, and the logic budget is
+what remains of 773 ps (period less uncertainty) after the other columns. A
+negative shortfall is time to spare.
+
+==========================================================  ==========  =====  =======  ======  ===========  ========
+Path                                                        Clock-to-Q  Skew   Derates  Logic   Release 1.1  Short by
+                                                            and setup                   budget  logic
+==========================================================  ==========  =====  =======  ======  ===========  ========
+``cov.product_first`` to ``cov.accumulator``                65.5        -3.7   43.2     660.6   710.8        50.2
+``detect.cross_term`` to ``detect.square``                  84.4        -3.6   43.5     641.5   691.7        50.2
+``detect.next_low_square`` to ``detect.next_trace_square``  93.1        -5.6   44.0     630.3   683.7        53.4
+``detect.scaled`` to ``detect.write_data``                  97.3        -14.5  43.8     617.4   668.3        50.9
+``quant.port_same_tag`` to ``quant.re_data``                72.0        -10.7  52.8     637.5   688.4        50.9
+``llr.pick_weight`` to ``llr.scale_product``                81.9        -19.4  49.2     622.5   646.1        23.6
+``llr.scale_product`` to ``llr.m_harq_tdata``               88.8        -5.4   47.2     631.6   677.9        46.3
+``llr.segment_valid`` to ``clockgate$_637`` enable          104.3       -75.7  43.7     549.3   598.8        49.5
+Baseline macro read to ``detect.next_trace``                243.3       57.2   56.6     530.3   561.7        31.4
+Hold-buffer read to ``llr.prefetch_data0``                  252.2       38.5   36.4     522.9   62.8         -460.1
+==========================================================  ==========  =====  =======  ======  ===========  ========
+
+Port paths
+~~~~~~~~~~
+
+Each port's share of the period inside the block loses the whole 88.8 ps. The
+HARQ ports lose the most in proportion, keeping 355 of 443.8 ps, against 400
+of 488.8 ps for the mask, 445 of 533.8 ps for the LLR stream and 480 of 568.8
+ps for the IQ stream. Re-timed, two HARQ inputs fail and every other port
+still meets. In the table the inside time is the period less the neighbour's
+delay, and the skew is taken against the clock arrival from which that delay
+counts. At the inputs the derates cost 21 to 28 ps on the clock alone, because
+that arrival is taken late and the port register's early, with no common path
+credited.
+
+====================================================  ======  ==========  ======  =======  ======  ===========  ========
+Path                                                  Inside  Clock-to-Q  Skew    Derates  Logic   Release 1.1  Short by
+                                                              or setup                     budget  logic
+====================================================  ======  ==========  ======  =======  ======  ===========  ========
+``m_harq_tready`` to ``llr.m_harq_tdata``             355.0   34.9        -15.0   42.0     236.1   291.9        55.8
+``s_harq_tvalid`` to ``llr.u_harq_port_gate`` enable  355.0   49.6        -146.3  27.2     104.9   125.4        20.5
+``m_mask_ready`` to ``link.m_mask_data``              400.0   30.9        -13.0   41.6     287.5   281.4        -6.1
+``s_llr_tvalid`` to ``llr.u_llr_port_gate`` enable    445.0   55.0        -148.4  25.9     188.7   103.7        -85.0
+``s_iq_tuser`` to ``quant.port_shift``                480.0   18.3        -21.5   41.2     372.0   283.0        -89.0
+``llr.m_harq_tdata`` to ``m_harq_tdata``              355.0   104.5       -3.2    14.9     205.4   190.3        -15.1
+``llr.harq_ready`` to ``s_harq_tready``               355.0   69.1        8.3     13.8     253.4   214.2        -39.2
+``link.m_mask_data`` to ``m_mask_data``               400.0   75.5        -4.8    12.3     280.4   166.7        -113.7
+====================================================  ======  ==========  ======  =======  ======  ===========  ========
+
+``m_harq_tready`` fails at 111 registers and at the enables of 46 clock gates.
+It enables the ``m_harq`` output register, and the AXI4-Stream handshake needs
+it in the cycle in which it arrives. The output registers stand along 122 um
+of the east edge, from ``m_harq_tdata[0]`` at 1.4 um to ``m_harq_tdata[255]``
+at 123.8 um, with the ready pin at 124.2 um. The pins stay where release 1.1
+put them, so the ready tree must cross the whole HARQ pin range within 236 ps.
+``s_harq_tvalid`` drives the enable of the HARQ port gate, whose clock is 146
+ps ahead of the mean because the port gates hang on the trunk (see Port
+register clocks).
+
+LLR path and accumulate loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold-buffer read is not critical. The four ``fakeregfile_128x64`` macros
+are read into the prefetch register with 460 ps to spare, even with their 218
+ps clock-to-output raised by the macros' 10% derate. The tight stages follow
+it. The multiply into ``llr.scale_product`` is 24 ps short, the rounding and
+saturated add into ``llr.m_harq_tdata`` 46 ps, and ``llr.m_harq_tdata``
+reaches the pins with 15 ps of the HARQ output budget left. The output
+register can therefore be clocked at most 15 ps later, and the add must become
+faster where it is.
+
+Each of the 16 accumulators adds its product to itself, or to zero at the
+first product of a group (``cov.product_first``). The worst path leaves
+``cov.product_first``, passes the buffering of its fan-out to all 16
+accumulators (about 100 ps), and ends through the ripple carry of the 24-bit
+add in ``cov.accumulator``. The accumulators feed themselves, so a later
+capture clock delays the next launch by as much and no skew can help. Only
+faster logic can, that is SLVT on about nine of the path's 24 cells, a copy of
+``product_first`` for each accumulator to take the fan-out off the path, or a
+faster carry than the ripple chain that synthesis built.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's tree has 445 buffers for 9,010 sinks (flow). Its mean insertion
+is 272 ps at SS, its skew 48.7 ps and its clock-pin slew 34.0 ps at TT, and
+its port registers lie within 33.8 ps of the mean at SS (signoff-10). The
+clocks check allows 5% of the period, 40.0 ps at 0.800 ns. The room above
+release 1.1's spread thus shrinks from 10.6 to 6.2 ps, so aim for 30 ps.
+Because the derate on the unshared clock branches costs a register path only 5
+to 16 ps, a shallower tree gains little. Clock gates lose more. The enable of
+``clockgate$_637`` meets a clock 76 ps ahead of its registers and an ICG setup
+of 50 ps at SS. Of the gates of the LLR unit, 47 fail from the segment
+registers (``llr.segment_valid``, ``llr.segment_tag``) and 46 from
+``m_harq_tready``. Clone the gates of the segment registers and place the
+clones near their registers, so that less of the tree stands below each.
+
+Signoff-10 meets hold at FF with 4.86 ps. The flow placed 1,410 hold buffers,
+and at FF 458 hold ends are within 10 ps and 3,456 within 15 ps (signoff-10).
+SLVT takes time from these short paths too. In Liberty at FF an SDFHx1
+switches 5.1 ps sooner in SLVT (29.1 against 34.2 ps), and a logic cell 1.5 to
+2.6 ps sooner. Move a register to SLVT only when every path that it launches
+keeps 15 ps of hold at FF, keep the hold buffers LVT, and repair hold after
+each change of Vt with the margin of Hold margin.
+
+Power, IR drop and idle
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In Liberty at TT an SLVT cell leaks 10.1 times as much as its LVT twin (the
+median over the 202 cells in both sets, 6.4 at SS). In release 1.1's Vt
+recovery, 3,008 swaps from SLVT to LVT cut the cells' leakage at TT from
+0.0828 to 0.0657 mW (flow), that is 5.7 nW for each swap. Leakage stays small
+beside the dynamic power, which grows with the clock by a factor of 1.111.
+Scaled for this plan from release 1.1's 25.58 mW sustained and 1.140 mW idle
+at TT (signoff-10), the standard cells draw about 28.5 mW sustained and 1.38 mW idle
+with 28% SLVT, an idle ratio of 4.9%, against the limits of 30.7 mW and 15%.
+The 2.2 mW left must cover the larger synthesis, the sizing and the hold
+buffers.
+
+The grid analysis of signoff-10 took 76.0 mW with 3 mW added to each SRAM, and
+found a drop of 1.81% on VDD, at (94.8, 35.4) um beside the hold-buffer
+macros, and 0.96% on VSS. With the cells and the macros' Liberty power scaled
+by 1.111 and 3.34 mW for each SRAM, the grid takes 84.5 mW, and the drop
+scales linearly to about 2.0% on VDD and 1.1% on VSS, within the 3% limit on the grid
+of Floorplan.
+
+Means
+~~~~~
+
+At least 5,649 cells lie on the worst paths to the 1,046 failing ends
+(re-timed), 12% of release 1.1's 45,770 cells (80,000 are allowed), and 802 of
+them are SLVT already. At that count the 28% limit allows about 12,800 SLVT
+cells, which leaves room for the other paths to those ends. The grade is
+expected to need:
+
+* SLVT on most of the LVT cells left on the detector paths into
+  ``detect.square``, ``detect.next_trace_square`` and ``detect.write_data``,
+  whose worst paths are 45 to 68% SLVT already, together with sizing,
+* SLVT on up to 40% of the cells of the accumulate loop, the quantizer, the
+  LLR multiply and the LLR add, whose worst paths are 0 to 25% SLVT,
+* SLVT and stronger drives on the ``m_harq_tready`` tree, with the HARQ port
+  gate placed at its pin,
+* useful skew only on paths that are not loops and whose next stage has time
+  to spare, which leaves out the accumulators and the detector chain from
+  ``detect.cross_term`` through ``detect.square`` to ``detect.distance``,
+  where both stages fail,
+* LVT on the clock tree, the clock gates, the hold buffers and the registers
+  of hold-critical paths.
+
+If these fall short, the RTL may change where the latency allows. Each change
+keeps the function and stands behind a parameter whose default is the release
+form, so that release 1.1's netlist stays as it is. The weight is ready after
+18 cycles (signoff-10) against the bound of 32, and none of these changes adds
+more than one cycle, so that all of them together keep it within 22:
+
+* the accumulators keep their sums in carry-save form and resolve the carry in
+  the hand-over to the detector,
+* the threshold products d * TB^2 and e * TB and the baseline update into
+  ``detect.write_data`` take one more register stage, which costs no latency
+  because the products are formed while the group streams in and the
+  write-back is not on the weight's path,
+* the quantizer and the squares of the detector take one more register stage
+  each,
+* the enables of the failing LLR clock gates are computed one cycle ahead.
+
+No change of the RTL helps ``m_harq_tready``. If the physical means fall short
+there, the HARQ controller's 445 ps on that port must shrink, which changes
+the Huancayo-CLID interface specification, section Timing at the ports.
+
 RTL freeze
 ----------
 
