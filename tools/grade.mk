@@ -36,12 +36,11 @@ grade-place: grade-synth
 
 grade-layout: grade-synth
 	$(GRADE_MAKE) layout-gds layout-spares layout-routed-picture layout-floorplan-picture layout-hold-report \
-		layout-shift-report layout-worst-paths
+		layout-shift-report layout-worst-paths layout-slvt-paths
 
 # Constraints and taps of the grade's placed layout
 grade-early: grade-place $(GRADE_SOURCE)/design.json
-	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --early $(GRADE_LAYOUT_DIR)/5_placed.def \
-		--out $(BUILD)/signoff/$(GRADE_NAME)-early
+	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --early $(GRADE_LAYOUT_DIR)/5_placed.def
 
 # Sign-off of the grade, then every own check on its layout
 GRADE_OWN_SETTINGS = BUILD=$(BUILD) $(GRADE_SETTINGS) OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv \
@@ -67,3 +66,43 @@ CHECK_TARGETS += grade-lock grade-early
 .PHONY: grade-lock
 grade-lock: $(GRADE_SOURCE)/design.json
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --only lock --out $(BUILD)/signoff/$(GRADE_NAME)-lock
+
+# Abstract of the grade against release 1.2's, which is release 1.1's: same SIZE and PIN shapes
+.PHONY: grade-lef-compare
+grade-lef-compare: $(GRADE_DIR)/handoff/clid.lef $(ECO_DIR)/handoff/clid.lef scripts/compare_lef.py
+	python3 scripts/compare_lef.py --reference $(ECO_DIR)/handoff/clid.lef --candidate $(GRADE_DIR)/handoff/clid.lef \
+		| tee $(GRADE_DIR)/handoff_work/compare_lef.txt
+	@status=0; python3 scripts/compare_lef.py --reference tests/cases/lef_compare/reference.lef \
+		--candidate tests/cases/lef_compare/candidate.lef >$(GRADE_DIR)/handoff_work/compare_lef_bad.txt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "grade-lef-compare: the bad case ended with $$status, not 1"; exit 1; fi; \
+	while IFS= read -r pattern; do \
+		grep -qE -- "$$pattern" $(GRADE_DIR)/handoff_work/compare_lef_bad.txt \
+			|| { echo "grade-lef-compare: the bad case never printed $$pattern"; exit 1; }; \
+	done <tests/cases/lef_compare/expected; \
+	echo "grade-lef-compare: the bad case fails as it should"
+
+# DRC windows of the grade that hold column registers or SLVT cells of the worst paths, each drawn by the
+# full sign-off run or by a seeded DRC run of its own
+GRADE_DRC_SEEDS ?=
+GRADE_DRC_RUNS = $(BUILD)/signoff/$(GRADE_NAME) $(foreach seed,$(GRADE_DRC_SEEDS),$(BUILD)/signoff/$(GRADE_NAME)-drc-$(seed))
+.PHONY: grade-drc-seeds grade-drc-windows
+grade-drc-seeds: $(foreach seed,$(GRADE_DRC_SEEDS),$(BUILD)/signoff/$(GRADE_NAME)-drc-$(seed)/report.json)
+$(BUILD)/signoff/$(GRADE_NAME)-drc-%/report.json: $(GRADE_LAYOUT_DIR)/final.gds $(GRADE_SOURCE)/design.json
+	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --only drc --seed $* --out $(@D) -j $(SIGNOFF_JOBS)
+
+$(GRADE_LAYOUT_DIR)/reports/drc_instances.txt: $(GRADE_LAYOUT_DIR)/columns.tsv $(GRADE_LAYOUT_DIR)/reports/final_slvt_cells.txt
+	{ echo "# column registers and SLVT cells of the worst paths, from columns.tsv and final_slvt_cells.txt"; \
+		tail -n +2 $(GRADE_LAYOUT_DIR)/columns.tsv | cut -f1; grep -v '^#' $(GRADE_LAYOUT_DIR)/reports/final_slvt_cells.txt; } >$@
+
+grade-drc-windows: $(GRADE_LAYOUT_DIR)/reports/drc_instances.txt grade-drc-seeds
+	python3 scripts/drc_windows.py --def $(GRADE_LAYOUT_DIR)/final.def --runs $(GRADE_DRC_RUNS) \
+		--instances $< --out $(GRADE_LAYOUT_DIR)/reports/drc_windows.tsv --jobs 2 | tee $(GRADE_LAYOUT_DIR)/reports/drc_windows.txt
+	@status=0; python3 scripts/drc_windows.py --def tests/cases/drc_windows/case.def \
+		--runs tests/cases/drc_windows/run_seed_3 tests/cases/drc_windows/run_seed_8 \
+		--instances tests/cases/drc_windows/instances.txt >$(GRADE_LAYOUT_DIR)/reports/drc_windows_bad.txt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "grade-drc-windows: the bad case ended with $$status, not 1"; exit 1; fi; \
+	while IFS= read -r pattern; do \
+		grep -qE -- "$$pattern" $(GRADE_LAYOUT_DIR)/reports/drc_windows_bad.txt \
+			|| { echo "grade-drc-windows: the bad case never printed $$pattern"; exit 1; }; \
+	done <tests/cases/drc_windows/expected; \
+	echo "grade-drc-windows: the bad case fails as it should"

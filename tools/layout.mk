@@ -277,3 +277,12 @@ $(SPARES_BAD)/failed: $(LAYOUT_DIR)/reports/spares.tsv tests/cases/spares_bad/mu
 		grep -qF -- "$$line" $(@D)/check.log || { echo "layout-spares: FAIL the broken copy never printed '$$line'"; exit 1; }; \
 	done <tests/cases/spares_bad/expected; \
 	echo "layout-spares: the broken copy fails as it should" | tee $@
+
+# SLVT cells on the worst setup paths of the final layout
+SLVT_PATHS_COUNT ?= 200
+.PHONY: layout-slvt-paths
+layout-slvt-paths: $(LAYOUT_DIR)/reports/final_slvt_cells.txt
+$(LAYOUT_DIR)/reports/final_slvt_cells.txt: export SLVT_PATHS_STAGE = final
+$(LAYOUT_DIR)/reports/final_slvt_cells.txt: export SLVT_PATHS_COUNT := $(SLVT_PATHS_COUNT)
+$(LAYOUT_DIR)/reports/final_slvt_cells.txt: $(LAYOUT_DIR)/final.odb flow/slvt_paths.tcl
+	$(ROUTE_RUN) flow/slvt_paths.tcl | grep '^slvt_paths: ' || { tail -5 $(LAYOUT_DIR)/logs/final_slvt_cells.log; exit 1; }
