@@ -56,10 +56,17 @@ signoff-grade: grade-layout $(GRADE_SOURCE)/design.json
 grade-own-checks:
 	$(MAKE) --no-print-directory own-checks $(GRADE_OWN_SETTINGS)
 
-# Hand-off views of the grade, beside release 1.2's
+# Hand-off views of the grade, beside release 1.2's, which make handoff writes too, with the abstracts compared
+GRADE_HANDOFF ?= 1
 .PHONY: grade-handoff
+ifeq ($(GRADE_HANDOFF),1)
+handoff: grade-handoff grade-lef-compare
+endif
+# The hand-off include exports its folders, so the grade's are named here, where the environment would win.
 grade-handoff: grade-layout
-	$(MAKE) --no-print-directory handoff $(GRADE_SETTINGS) HANDOFF_LAYOUT=$(GRADE_LAYOUT_DIR)
+	$(MAKE) --no-print-directory handoff $(GRADE_SETTINGS) HANDOFF_LAYOUT=$(GRADE_LAYOUT_DIR) \
+		HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_WORK=$(GRADE_DIR)/handoff_work \
+		HANDOFF_SPARES_PLAN=$(GRADE_LAYOUT_DIR)/spares.tsv GRADE_HANDOFF=0
 
 # The grade's limits against the lock, and its placed layout, in make check
 CHECK_TARGETS += grade-lock grade-early
@@ -69,7 +76,7 @@ grade-lock: $(GRADE_SOURCE)/design.json
 
 # Abstract of the grade against release 1.2's, which is release 1.1's: same SIZE and PIN shapes
 .PHONY: grade-lef-compare
-grade-lef-compare: $(GRADE_DIR)/handoff/clid.lef $(ECO_DIR)/handoff/clid.lef scripts/compare_lef.py
+grade-lef-compare: grade-handoff handoff-views scripts/compare_lef.py
 	python3 scripts/compare_lef.py --reference $(ECO_DIR)/handoff/clid.lef --candidate $(GRADE_DIR)/handoff/clid.lef \
 		| tee $(GRADE_DIR)/handoff_work/compare_lef.txt
 	@status=0; python3 scripts/compare_lef.py --reference tests/cases/lef_compare/reference.lef \
