@@ -68,11 +68,12 @@ grade-handoff: grade-layout
 		HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_WORK=$(GRADE_DIR)/handoff_work \
 		HANDOFF_SPARES_PLAN=$(GRADE_LAYOUT_DIR)/spares.tsv GRADE_HANDOFF=0
 
-# The grade's limits against the lock, and its placed layout, in make check
+# The grade's limits against the lock, its design file, and its placed layout, in make check
+# The design check goes with the lock, because a run that judges nothing fails where no lock is at hand.
 CHECK_TARGETS += grade-lock grade-early
 .PHONY: grade-lock
 grade-lock: $(GRADE_SOURCE)/design.json
-	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --only lock --out $(BUILD)/signoff/$(GRADE_NAME)-lock
+	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --only lock,design --out $(BUILD)/signoff/$(GRADE_NAME)-lock
 
 # Abstract of the grade against release 1.2's, which is release 1.1's: same SIZE and PIN shapes
 .PHONY: grade-lef-compare
