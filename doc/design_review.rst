@@ -383,15 +383,19 @@ who had no part in it, from the specification and the plan alone.
        and stronger drives as its only means, without an estimate of what they
        gain.
      - Serious
-     - Drop the change of the interface from the plan and close the path
-       within the fixed pins. Run the ready from its pin as a buffered SLVT
-       spine along the edge on M6 and M7, and split the 46 gates into clones
-       beside their runs of registers so that each clone's clock leads less.
-       If that still falls short, clock the ``m_harq`` output registers by
-       load enable in place of gates, provided at least 90% of the flip-flops
-       stay gated.
-     - Sign-off ``slack`` of the grade at SS on the ``m_harq_tready`` ends,
-       and the gated-flop share of the grade's sign-off
+     - Drop the change of the interface from the plan and close the path within
+       the fixed pins. Run the ready from its pin as a buffered SLVT
+       spine along the edge on M6 and M7, and split the 46 gates into
+       clones beside their runs of registers so that each clone's clock
+       leads less. If that still falls short, clock the ``m_harq``
+       output registers by load enable in place of gates, provided at
+       least 90% of the flip-flops stay gated. Adopted: The pins and
+       port delays stay. The flow's repair after the clock tree and on
+       the global routes closed the path by sizing and SLVT, so neither
+       the spine, the clones nor load enables were needed.
+     - Sign-off ``slack`` of the grade (signoff-11): worst setup +4.0 ps at SS,
+       and the ``m_harq_tready`` ends at +12.9 ps or more in the flow
+       (``runs/grade-01-first-layout.rst``); gated flops 95.1%
    * - 33
      - The 128 entries of the hold buffer are exactly the 90 + 32 + 6 of
        section Stall limits, and the 90 is a group of 72 beats plus the 18
@@ -403,13 +407,14 @@ who had no part in it, from the specification and the plan alone.
        ports, nor the release latency.
      - Serious
      - Take only RTL changes that leave the weight at 18 cycles. A stage added
-       before the decision must be paid back later on the weight's path, for
-       example by reading the counter word at the group's first RE-vector with
-       a forward of the previous group's pending write. Otherwise the stage
-       must stay off that path, as the threshold products do.
-     - ``+test=stalls`` at 0.800 ns with the grade's parameters (32 blocked
-       cycles at full LLR rate), and the latency figure of
-       ``+test=sustained`` at 18
+       before the decision must be paid back later on the weight's path,
+       for example by reading the counter word at the group's first RE-
+       vector with a forward of the previous group's pending write.
+       Otherwise the stage must stay off that path, as the threshold
+       products do. Adopted: No RTL change was taken for the grade, so
+       the weight stays at 18 cycles.
+     - ``+test=stalls`` and ``+test=sustained`` at 0.800 ns in the grade's
+       bench (signoff-11), latency 18 cycles
    * - 34
      - The added stage into ``detect.write_data``, and every stage added
        before the decision, move the baseline write-back later, by up to four
@@ -423,10 +428,14 @@ who had no part in it, from the specification and the plan alone.
        stage "costs no latency" is true, but it still changes the function.
      - Moderate
      - Keep the write-back at its release cycle. Close ``detect.scaled`` to
-       ``detect.write_data`` by Vt and sizing rather than by a stage, and keep
-       the path to the decision at its release length (row 33).
-     - ``+test=gaps`` with one tag repeated inside a burst at every gap from
-       0 to 40 cycles, grade parameters against the release form
+       ``detect.write_data`` by Vt and sizing rather than by a stage,
+       and keep the path to the decision at its release length (row 33).
+       Adopted: No stage was added, and the write-back stays at its
+       release cycle.
+     - The grade's bench at 0.800 ns, whose ``+test=gaps`` run passes
+       (signoff-11), and the ``rtl`` check of the grade's netlist
+       against release 1.2's RTL. The repeated-tag sweep that the row
+       asks for was not written, because no stage was added
    * - 35
      - The re-timed figures come from release 1.1's routed database, while
        the grade builds release 1.2's function. Revision 2 adds a zero test on
@@ -439,12 +448,16 @@ who had no part in it, from the specification and the plan alone.
        1.2's RTL.
      - Moderate
      - Re-time release 1.2's routed layout at 800 ps, or the grade's first
-       synthesis, and add the decision and write-back enable classes to the
-       table. Give every parameter the default of release 1.2, with
-       ``VERSION`` reading revision 2.
-     - Timing by class of the grade's first synthesis at 0.800 ns, and the
-       equivalence check of the netlist with default parameters against
-       release 1.2's RTL
+       synthesis, and add the decision and write-back enable classes to
+       the table. Give every parameter the default of release 1.2, with
+       ``VERSION`` reading revision 2. Adopted: The grade was
+       synthesized from release 1.2's RTL at 0.800 ns with no parameter
+       of its own, so the revision 2 logic was timed in every stage of
+       the flow.
+     - The grade's flow reports, where the detector's worst end is
+       ``detect.square`` to ``detect.distance`` at +6.5 ps
+       (``runs/grade-01-first-layout.rst``), and ``rtl`` and ``equiv``
+       of signoff-11
    * - 36
      - The baseline macro read into ``detect.next_trace`` is 31.4 ps short,
        and no item of section Means reaches it. Most of its 243.3 ps of
@@ -454,11 +467,14 @@ who had no part in it, from the specification and the plan alone.
        products starts after ``detect.next_trace`` and does not help.
      - Moderate
      - Register the read data ahead of the trace add, behind the parameter.
-       This costs no latency, because only the threshold products use the
-       trace, and they have the 36 or more cycles of a well-formed group to
-       form. Failing that, SLVT and sizing on the four-input trace add must
-       gain the 31.4 ps.
-     - Sign-off ``slack`` of the grade on the baseline macro read class
+       This costs no latency, because only the threshold products use
+       the trace, and they have the 36 or more cycles of a well-formed
+       group to form. Failing that, SLVT and sizing on the four-input
+       trace add must gain the 31.4 ps. Adopted: No register was added.
+       The repair met the class, which is not among the 200 worst ends
+       of ``clk`` in the grade.
+     - Sign-off ``slack`` of the grade (signoff-11), and
+       ``final_slvt_paths.tsv`` of the grade's flow
    * - 37
      - ``s_harq_tvalid`` reaches the enable of ``u_harq_port_gate`` 20.5 ps
        short, because the gate's clock leads the mean by 146.3 ps and its ICG
@@ -470,11 +486,14 @@ who had no part in it, from the specification and the plan alone.
        the lead.
      - Moderate
      - Split the port gate into clones, each on its own buffer from the trunk
-       beside a run of lanes, and fan ``s_harq_tvalid`` out to them along the
-       edge, so that the lead drops by more than the enable wire grows. Each
-       clone must keep its registers within the port register check.
-     - Sign-off ``slack`` of the grade on the ``s_harq_tvalid`` gate enables,
-       and the clocks check of the port registers
+       beside a run of lanes, and fan ``s_harq_tvalid`` out to them
+       along the edge, so that the lead drops by more than the enable
+       wire grows. Each clone must keep its registers within the port
+       register check. Adopted: No clones were made. The path is the
+       worst of the grade and meets with 4.0 ps at SS after the repair.
+     - Sign-off ``slack`` of the grade (signoff-11), setup 4.0 ps at SS on
+       ``s_harq_tvalid`` to ``llr.u_harq_port_gate.gate/ENA``, and the
+       clocks check, port registers within 20.4 ps at SS
    * - 38
      - Section Port register clocks aims the port gates at 15 ps ahead of the
        mean at FF and at most 20 ps at SS, and states that the leads grow by 20
@@ -488,11 +507,15 @@ who had no part in it, from the specification and the plan alone.
        cell estimate carries.
      - Moderate
      - Give the grade its own port gate targets at SS and FF, derived from the
-       growth that release 1.1 showed when it ended at 33.8 ps, and budget the
-       hold cells at the inputs that the smaller lead costs. Check the spread
-       after the clock tree and again after routing.
-     - Clocks check of the grade's sign-off (port registers against 40.0 ps),
-       and the count of hold cells on the inputs
+       growth that release 1.1 showed when it ended at 33.8 ps, and
+       budget the hold cells at the inputs that the smaller lead costs.
+       Check the spread after the clock tree and again after routing.
+       Adopted: The grade keeps release 1.1's port gate targets. Its
+       port registers ended 20.4 ps from the mean at SS, well inside the
+       40.0 ps bound, and the flow placed 684 hold buffers on inputs
+       against release 1.1's 1,013.
+     - Clocks check of signoff-11 (port registers 20.4 ps at SS, 14.2 ps at
+       FF), and ``make layout-hold-report`` of the grade
    * - 39
      - ``m_harq_tready`` has a minimum input delay of 0 from the mean clock,
        and its registers sit behind no port gate, so its own tree has to give
@@ -505,11 +528,12 @@ who had no part in it, from the specification and the plan alone.
        the 55.8 ps setup shortfall of the far registers.
      - Moderate
      - Pad hold only on the leaf nets near the pin. Keep the useful skew on
-       ``llr.m_harq_tdata`` only while hold on ``m_harq_tready`` stays at or
-       above 0 at FF in both modes, and time that hold before a Vt change on
-       the tree is kept.
-     - Sign-off hold at FF in ``func`` and ``shift`` on the ``m_harq_tready``
-       ends
+       ``llr.m_harq_tdata`` only while hold on ``m_harq_tready`` stays
+       at or above 0 at FF in both modes, and time that hold before a Vt
+       change on the tree is kept. Adopted: No useful skew was applied
+       on ``llr.m_harq_tdata``.
+     - Sign-off hold of signoff-11: +2.7 ps at FF in both modes, at
+       ``scan_in[6]``, and no ``m_harq_tready`` end among the worst
    * - 40
      - Section Vt recovery lets at most 6% of the cells stay SLVT, and keeps a
        swap only while the worst setup at SS stays at 33 ps, the sign-off
@@ -520,11 +544,15 @@ who had no part in it, from the specification and the plan alone.
        grade, every shortfall grows by 30 ps, to 85.8 ps on ``m_harq_tready``
        and 80.2 ps on the accumulate loop.
      - Moderate
-     - State the grade's own values: an SLVT ceiling of 28%, the sign-off
-       setup target (0 ps as the grade's targets ask, or +30 ps), a recovery
-       floor of that target plus 3 ps, and the repair targets after the clock
-       tree. Work the shortfall tables to the chosen target.
-     - SLVT share and sign-off ``slack`` of the grade
+     - State the grade's own values: an SLVT ceiling of 28%, the sign-off setup
+       target (0 ps as the grade's targets ask, or +30 ps), a recovery
+       floor of that target plus 3 ps, and the repair targets after the
+       clock tree. Work the shortfall tables to the chosen target.
+       Adopted: The grade states its own values in its settings: an SLVT
+       ceiling of 28% in the final check, a setup target of 0, and the
+       Vt recovery floor of 33 ps kept from release 1.1.
+     - SLVT share 7.0% (own check ``vt``) and sign-off setup +4.0 ps at SS
+       (signoff-11)
    * - 41
      - The 2.0% on VDD is release 1.1's 1.81% scaled by the total power. The
        drop peaks at (94.8, 35.4) um beside the hold-buffer macros, inside the
@@ -534,7 +562,10 @@ who had no part in it, from the specification and the plan alone.
      - Minor
      - Run the grid analysis on the grade's first placement with its own
        activity, and report where the worst drop lies on each rail.
-     - Static IR drop of the grade's sign-off, VDD and VSS, with the location
+       Adopted: The grade's own sign-off ran the grid analysis with 3.34
+       mW for each SRAM.
+     - Static IR drop of signoff-11: 2.26% on VDD at (94.8, 34.3) um beside the
+       hold-buffer macros, 1.10% on VSS
    * - 42
      - The RTL changes add registers that the plan does not cost. In
        carry-save form each of the 16 accumulators keeps a sum and a carry
@@ -545,8 +576,10 @@ who had no part in it, from the specification and the plan alone.
        sustained run, while the 2.2 mW left under 30.7 mW was set aside for
        synthesis, sizing and hold cells only.
      - Minor
-     - Derive the column sites, the power and the cell count of each RTL
-       change before it is taken, and measure the sustained power with the
-       grade's parameters set.
-     - Column-site check of the grade's placement, and standard-cell power at
-       TT in ``+test=sustained`` at 0.800 ns
+     - Derive the column sites, the power and the cell count of each RTL change
+       before it is taken, and measure the sustained power with the
+       grade's parameters set. Adopted: No RTL change was taken, so no
+       register was added.
+     - Column-site check of the grade (0.000 um) and standard-cell power of
+       29.05 mW at TT in ``+test=sustained`` at 0.800 ns (own check
+       ``power``)

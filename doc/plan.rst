@@ -833,9 +833,14 @@ more than one cycle, so that all of them together keep it within 22:
   each,
 * the enables of the failing LLR clock gates are computed one cycle ahead.
 
-No change of the RTL helps ``m_harq_tready``. If the physical means fall short
-there, the HARQ controller's 445 ps on that port must shrink, which changes
-the Huancayo-CLID interface specification, section Timing at the ports.
+No change of the RTL helps ``m_harq_tready``, and its port delay is fixed by
+the grade's limits, so that path must close by physical means within the pins
+of release 1.1 (design review, row 32).
+
+The first layout of the grade met every budget with the flow's own repair and
+Vt recovery, without an RTL change: setup +4.0 ps at SS on the HARQ valid
+input into its port gate, hold +2.7 ps at FF, and 7.0% of the cells SLVT. The
+run is recorded in ``runs/grade-01-first-layout.rst``.
 
 RTL freeze
 ----------

@@ -1,6 +1,84 @@
 Huancayo-CLID releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.25 GHz speed grade ``clid_1250``: release 1.2's
+function, revision 2 of the detector rule, synthesized and laid out anew for
+a core clock of 0.800 ns at SS. It keeps release 1.1's outline, pins, pin
+layers and power grid, so the SoC can take either grade in the same slot.
+``hclk`` stays at 400 MHz and mode ``shift`` at 200 MHz. The RTL is release
+1.2's patched copy, with no change for the grade, and the testbench runs at
+0.800 ns. The record is ``runs/grade-01-first-layout.rst``, and the budgets
+are in the specification, section Speed grade at 1.25 GHz.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make grade-layout`` synthesizes the patched copy against
+``constraints/clid_1250_func.sdc`` and runs release 1.1's flow into
+``build/clid_1250/``. Three settings differ: ``FLOORPLAN_CORE`` holds release
+1.1's core (123.984 x 174.420 um with a 38.34 um LLR strip), which gives the
+same outline, pin places and macro places, the final check allows 28% SLVT,
+and synthesis reads the grade's constraints. The grade has the same scan
+chains, clock gates, register columns and 480 spare cells in 48 groups as
+release 1.1, so it can take metal ECOs in the same way. ``make
+signoff-grade`` signs it off with ``signoff/clid_1250.toml`` and runs every
+own check on it with the grade's constraints and clock.
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  =============================  ==================================
+Target                                         Required                       Release 1.3 (signoff-11)
+=============================================  =============================  ==================================
+Setup, func and shift, SS to FF, 5% OCV        at least 0                     +4.0 ps at SS in func
+Hold, func and shift, SS to FF                 at least 0                     +2.7 ps at FF
+SLVT share of cells                            at most 28%                    7.0%
+Standard-cell power, sustained at TT           at most 30.7 mW                29.05 mW
+Idle against sustained                         at most 15%                    4.43%
+Flops behind clock gates                       at least 90%                   95.1%
+Static IR drop, 3.34 mW for each SRAM          at most 3% per rail            2.26% VDD, 1.10% VSS
+Clock-pin slew at TT                           at most 60 ps                  33.1 ps
+Port registers from the mean clock arrival     within 5% (40 ps) or 30 ps     20.4 ps at SS
+Cells                                          at most 80,000                 40,547 synthesized, 47,401 placed
+Throughput at 0.800 ns                         at least 367 M RE-vectors/s    1,250
+Weight latency                                 at most 32 cycles              18
+Scan, four-state check, columns, spares        as release 1.1                 16 chains, pass, 0.000 um, 480
+Equivalence (``equiv``, ``rtl``)               against the patched RTL        pass
+Abstract                                       SIZE and pins of release 1.1   equal (``make handoff``)
+=============================================  =============================  ==================================
+
+Release 1.1 meets 1.168 GHz at SS (888.8 ps less its 33.0 ps of setup
+slack) and the grade 1.256 GHz (800 ps less 4.0 ps). Cell leakage at TT is
+0.096 mW in the grade's flow, against 0.066 mW in release 1.1's.
+
+Rebuilding the releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One checkout rebuilds all three. ``make signoff SIGNOFF_ARGS=--release``
+builds and signs off release 1.1 (``build/clid/layout``), the ECO of release
+1.2 on it (``build/clid_eco1/layout``) and the grade
+(``build/clid_1250/layout``), each with every own check. ``make handoff``
+then writes release 1.2's views into ``build/clid_eco1/handoff`` and the
+grade's into ``build/clid_1250/handoff``, reads each back, and compares the
+grade's abstract with release 1.2's. The shared scripts that the grade
+changed leave releases 1.1 and 1.2 as they were: their final DEFs equal
+those of signoff-08 and signoff-09.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at SS keeps 4.0 ps and hold at FF 2.7 ps, less than release 1.1's
+  33.0 and 4.9 ps.
+* The grade places 1,696 hold buffers and 47,401 cells, more than release
+  1.1, whose own targets on both were already missed.
+* DRC has drawn only some of the windows that hold the column registers and
+  the SLVT cells of the worst paths (``make grade-drc-windows``).
+* Every open item of release 1.2 on the function and the macros' views
+  stands for the grade too.
+
 Release 1.2
 -----------
 

@@ -27,4 +27,6 @@ signoff-07 (fb3cd01), in signoff-08     sign-off     +33    0      +5    0      
 signoff-08-release-1.1 (484b25d)        sign-off     +33    0      +5    0         0    7,007
 eco-01-quiet-groups (signoff-09, ECO)   ECO          +33    0      +5    0         0    7,007
 signoff-10, in eco-01-quiet-groups      sign-off     +33    0      +5    0         0    7,007
+grade-01-first-layout (ab549df)         route        +4     0      +6    119       0    7,131
+signoff-11, in grade-01-first-layout    sign-off     +4     0      +3    0         0    7,131
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

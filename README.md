@@ -8,7 +8,8 @@ each carrier, symbol and subband, and scales the group's LLRs by a weight from
 0 to 8 before they are added to the HARQ buffer. A 64-bit mask of suspect
 subbands goes to the scheduler after every symbol. The block is one flat
 level, `clid`, hardened on ASAP7 for 1.125 GHz at the SS corner with eight
-SRAM macros.
+SRAM macros, and as the speed grade `clid_1250` for 1.25 GHz in the same
+outline and pins.
 
 <img src="doc/clid_floorplan.png" width="360" alt="Floorplan of clid">
 <img src="doc/clid_eco1_changes.png" width="360" alt="Spares and nets of the release 1.2 ECO">
@@ -24,6 +25,23 @@ picture shows the release 1.2 ECO on the same layout, drawn by
 rerouted nets, most of them between the detector's trace registers and its
 decision logic west of the baseline macros. The routed layout is in
 `doc/clid_routed.png`.
+
+**Release 1.3.** Release 1.3 is the 1.25 GHz speed grade `clid_1250`:
+release 1.2's function, synthesized and laid out anew for a core clock of
+0.800 ns, in release 1.1's outline, pins and power grid (`make
+grade-layout`, `signoff/clid_1250.toml`). Its first layout met every target
+of the grade without an RTL change. The record run signoff-11 on commit
+81e39f9 gave SIGNOFF PASS, and every own check passed on the grade's layout.
+`make handoff` writes its views beside release 1.2's, and its abstract has
+the same SIZE and pin shapes. The run from a clean checkout under the release
+bars on all three configurations is still open (see below). How the grade is
+built and what stays open are in `doc/release.rst`, section Release 1.3, and
+in `runs/grade-01-first-layout.rst`.
+
+<img src="doc/clid_1250_routed.png" width="360" alt="Routed layout of the 1.25 GHz grade">
+
+The picture shows the grade's routed layout, drawn by `flow/picture.tcl` from
+the layout of signoff-11, with the macros where release 1.1 places them.
 
 **Release 1.2.** Release 1.2 decides quiet groups (trace 0, as in a muted or
 blanked symbol) as clean and reads revision 2 in `VERSION`. It is a
@@ -48,39 +66,42 @@ and its figures come from the record run signoff-07 (commit fb3cd01). Release
 The release 1.1 column comes from signoff-07 (commit fb3cd01), which
 signoff-08 (commit 484b25d) repeated exactly. The release 1.2 column comes
 from signoff-09 (commit bde48f1), which signoff-10 (commit 0367138)
-repeated. Each figure is the sign-off command's unless the row names an own
+repeated. The release 1.3 column comes from the grade's record run
+signoff-11 (commit 81e39f9) and the own checks and `make handoff` on the
+same layout, at a core clock of 0.800 ns. Each figure is the sign-off command's unless the row names an own
 check or a report of the flow.
 
-| Target | Required | Release 1.1 | Release 1.2 |
-| --- | --- | --- | --- |
-| Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) | 1,125 |
-| Weight latency | at most 32 cycles | 18 cycles | 18 |
-| Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on both netlists | 12 of 12 with revision 2; 24 of 24 |
-| Quiet groups | clean under revision 2 | not (revision 1) | `+test=config` passes on the patched RTL and the ECO netlist, fails on release 1.1's (`make eco-quiet-runs`) |
-| Coverage | 90% lines and branches | 99.4% lines, 97.4% branches | 99.4%, 97.4% |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Cells | at most 80,000 | 39,826 synthesized, 45,770 placed (45,194 without the 576 spare and tie cells) | 45,770 placed |
-| Cells added, removed, moved, resized by the ECO | 0 | n/a | 0, 0, 0, 0 (`frozen`) |
-| Nets rerouted by the ECO | at most 150 | n/a | 56 (`frozen`) |
-| Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 | same |
-| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +33.0 ps SS, +206 ps FF; shift +3.1 ns | +33.0 ps SS, +208 ps FF; shift +3.1 ns |
-| Hold, modes func and shift | at least 0 at SS and FF | +4.9 ps FF, +12.3 ps SS | +4.9 ps FF, +12.4 ps SS |
-| Paths the ECO does not touch | worst slack within 2 ps of release 1.1 | n/a | within 1.96 ps in every mode and corner |
-| Clock-pin slew at TT | at most 60 ps | 34 ps | 34 ps |
-| Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) | 33.6 ps |
-| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) | 1.81% |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) |
-| SLVT share of cells | at most 6% | 2.5% (own check `vt`) | 2.5% |
-| Flops behind clock gates | at least 90% | 95.1% (own check `gating`) | 95.1% |
-| Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.58 mW (own check `power`) | 25.58 mW (+0.006%) |
-| Idle standard-cell power | within 15% of the sustained run at TT | 4.5%, 1.14 mW | 4.5%, 1.14 mW |
-| Scan shift through 16 chains | every chain passes | 16 chains, 9,008 flops (own check `scan`) | same |
-| Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) | same |
-| Column registers on their sites | within 1 um | 0.000 um (own check `columns`) | 0.000 um |
-| Hold buffers | at most 1,000 | 1,410, of them 1,013 on inputs (`make layout-hold-report`) | 1,410 |
-| Spare cells | about 1% of cells, within 15 um of every register | 480 in 48 groups, farthest register 14.2 um (`make layout-spares`) | 22 in use, 458 tied (`make eco-spares`) |
-| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) | 76.0 mW |
-| Clock skew and insertion (clk, SS) | reported | 48.7 ps on timed pairs; insertion 161 to 306 ps | 48.6 ps |
+| Target | Required | Release 1.1 | Release 1.2 | Release 1.3 (grade) |
+| --- | --- | --- | --- | --- |
+| Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) | 1,125 | 1,250 at 0.800 ns |
+| Weight latency | at most 32 cycles | 18 cycles | 18 | 18 |
+| Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on both netlists | 12 of 12 with revision 2; 24 of 24 | 12 of 12 at 0.800 ns; 24 of 24 |
+| Quiet groups | clean under revision 2 | not (revision 1) | `+test=config` passes on the patched RTL and the ECO netlist, fails on release 1.1's (`make eco-quiet-runs`) | revision 2, as release 1.2 |
+| Coverage | 90% lines and branches | 99.4% lines, 97.4% branches | 99.4%, 97.4% | 99.4%, 97.4% |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Cells | at most 80,000 | 39,826 synthesized, 45,770 placed (45,194 without the 576 spare and tie cells) | 45,770 placed | 40,547 synthesized, 47,401 placed |
+| Cells added, removed, moved, resized by the ECO | 0 | n/a | 0, 0, 0, 0 (`frozen`) | n/a |
+| Nets rerouted by the ECO | at most 150 | n/a | 56 (`frozen`) | n/a |
+| Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 | same | same; abstract's SIZE and pin shapes equal release 1.2's (`make handoff`) |
+| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +33.0 ps SS, +206 ps FF; shift +3.1 ns | +33.0 ps SS, +208 ps FF; shift +3.1 ns | +4.0 ps SS, +127 ps FF at 0.800 ns; shift +3.15 ns |
+| Fmax at SS | reported: the period less the worst setup slack | 1.168 GHz (855.8 ps) | 1.168 GHz | 1.256 GHz (796.0 ps) |
+| Hold, modes func and shift | at least 0 at SS and FF | +4.9 ps FF, +12.3 ps SS | +4.9 ps FF, +12.4 ps SS | +2.7 ps FF, +6.1 ps SS |
+| Paths the ECO does not touch | worst slack within 2 ps of release 1.1 | n/a | within 1.96 ps in every mode and corner | n/a |
+| Clock-pin slew at TT | at most 60 ps | 34 ps | 34 ps | 33.1 ps |
+| Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) | 33.6 ps | 20.4 ps at SS (bound 40.0 ps) |
+| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) | 1.81% | 2.26% VDD, 1.10% VSS, each SRAM at 3.34 mW |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) | clean in signoff-11; DRC windows of the columns and SLVT paths partly drawn (see below) |
+| SLVT share of cells | at most 6% | 2.5% (own check `vt`) | 2.5% | 7.0% (limit 28%) |
+| Flops behind clock gates | at least 90% | 95.1% (own check `gating`) | 95.1% | 95.1% |
+| Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.58 mW (own check `power`) | 25.58 mW (+0.006%) | 29.05 mW (limit 30.7 mW) |
+| Idle standard-cell power | within 15% of the sustained run at TT | 4.5%, 1.14 mW | 4.5%, 1.14 mW | 4.4%, 1.29 mW |
+| Scan shift through 16 chains | every chain passes | 16 chains, 9,008 flops (own check `scan`) | same | 16 chains, 9,008 flops |
+| Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) | same | none unknown |
+| Column registers on their sites | within 1 um | 0.000 um (own check `columns`) | 0.000 um | 0.000 um |
+| Hold buffers | at most 1,000 | 1,410, of them 1,013 on inputs (`make layout-hold-report`) | 1,410 | 1,696, of them 684 on inputs |
+| Spare cells | about 1% of cells, within 15 um of every register | 480 in 48 groups, farthest register 14.2 um (`make layout-spares`) | 22 in use, 458 tied (`make eco-spares`) | 480 in 48 groups (`make layout-spares`) |
+| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) | 76.0 mW | 85.0 mW (estimate) |
+| Clock skew and insertion (clk, SS) | reported | 48.7 ps on timed pairs; insertion 161 to 306 ps | 48.6 ps | 36.7 ps on timed pairs; mean insertion 278 ps |
 
 ## What is closed and what is open
 
@@ -127,9 +148,11 @@ tools are listed in `tools/README.rst`, which also says which runs each step.
 
 | Command | What it does |
 | --- | --- |
-| `make check` | the tests: model self-test, bench with coverage and mutants, synthesis, equivalence, placement, the floorplan check, the early sign-off check and the patched bench of release 1.2 (`make eco-bench`); CI runs it |
-| `make signoff` | rebuilds release 1.1 to GDS and signs it off (`signoff/clid.toml`), then builds the release 1.2 ECO on it and signs that off (`signoff/clid_eco1.toml`), each with the own checks (about two hours); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
-| `make handoff` | after `make signoff`: writes release 1.2's hand-off views into `build/clid_eco1/handoff/` and reads each back (about 5 minutes); `HANDOFF_LAYOUT=build/clid/layout` gives release 1.1's in `build/clid/handoff/` |
+| `make check` | the tests: model self-test, bench with coverage and mutants, synthesis, equivalence, placement, the floorplan check, the early sign-off check, the patched bench of release 1.2 (`make eco-bench`), and for the grade the lock check and the early sign-off check of its placement (`make grade-lock grade-early`); CI runs it |
+| `make signoff` | rebuilds release 1.1 to GDS and signs it off (`signoff/clid.toml`), builds the release 1.2 ECO on it and signs that off (`signoff/clid_eco1.toml`), then builds the grade and signs it off (`signoff/clid_1250.toml`), each with the own checks (about three and a half hours); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make handoff` | after `make signoff`: writes release 1.2's hand-off views into `build/clid_eco1/handoff/` and the grade's into `build/clid_1250/handoff/`, reads each back and compares the two abstracts (about 10 minutes); `HANDOFF_LAYOUT=build/clid/layout` gives release 1.1's in `build/clid/handoff/` |
+| `make grade-layout`, `make signoff-grade` | the grade's synthesis and layout into `build/clid_1250/`, and its sign-off with the own checks |
+| `make grade-drc-windows GRADE_DRC_SEEDS="1 2"` | seeded DRC runs on the grade and the windows that they cover, against those that hold the column registers and the SLVT cells of the worst paths |
 | `make eco-rewire`, `make eco-route` | the ECO stages of release 1.2 on the rebuilt release 1.1 database, into `build/clid_eco1/layout/` |
 | `make eco-quiet-runs` | the quiet groups on release 1.1 and 1.2, as RTL and netlist, which must fail and pass |
 | `make synth` | synthesis into `build/clid/synth/clid.v` |
