@@ -191,7 +191,7 @@ def check_markers(run, drc):
 
 def label(run):
     name = os.path.basename(os.path.normpath(run))
-    seed = re.search(r"(?:seed|_)[_-]?(\d+)$", name)
+    seed = re.search(r"(?:seed|drc)[_-]?(\d+)$", name)
     return f"{run} (seed {seed.group(1)})" if seed else run
 
 
