@@ -13,6 +13,15 @@ layers and power grid, so the SoC can take either grade in the same slot.
 0.800 ns. The record is ``runs/grade-01-first-layout.rst``, and the budgets
 are in the specification, section Speed grade at 1.25 GHz.
 
+The record run signoff-11 (commit 81e39f9) gave SIGNOFF PASS on the grade
+and wrote its rows of ``runs/signoff.csv``. ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit 261c181 with an
+empty build folder (signoff-12) rebuilt release 1.1, the ECO of release 1.2
+and the grade, each final DEF equal to that of its record run, and gave
+SIGNOFF PASS on all three under the release bars, with every own check
+passing on all three layouts. The record is
+``runs/signoff-12-release-1.3.rst``.
+
 How it is built
 ~~~~~~~~~~~~~~~
 
@@ -74,8 +83,10 @@ Open items of release 1.3
   33.0 and 4.9 ps.
 * The grade places 1,696 hold buffers and 47,401 cells, more than release
   1.1, whose own targets on both were already missed.
-* DRC has drawn only some of the windows that hold the column registers and
-  the SLVT cells of the worst paths (``make grade-drc-windows``).
+* DRC has drawn 87 of the 92 windows that hold the column registers and the
+  SLVT cells of the worst paths, with the default draw and seeds 1 to 8, all
+  without a marker (``make grade-drc-windows``). The five others are listed
+  in the record.
 * Every open item of release 1.2 on the function and the macros' views
   stands for the grade too.
 

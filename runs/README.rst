@@ -29,4 +29,5 @@ eco-01-quiet-groups (signoff-09, ECO)   ECO          +33    0      +5    0      
 signoff-10, in eco-01-quiet-groups      sign-off     +33    0      +5    0         0    7,007
 grade-01-first-layout (ab549df)         route        +4     0      +6    119       0    7,131
 signoff-11, in grade-01-first-layout    sign-off     +4     0      +3    0         0    7,131
+signoff-12-release-1.3 (261c181)        sign-off     +4     0      +3    0         0    7,131
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

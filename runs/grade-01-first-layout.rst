@@ -130,9 +130,42 @@ TT with the grade's clock (``+period_ns=0.800``), SLVT share and gating the
 own checks ``vt`` and ``gating``. The worst IR drop on VDD sits at
 (94.8, 34.3) um beside the hold-buffer macros, where release 1.1's was.
 
+DRC windows
+-----------
+
+Each sign-off run checks 47 of the die's 234 DRC windows, drawn at random and
+weighted by their wires, and ``--seed`` draws others. The column registers
+(1,392) and the 515 SLVT cells of the worst paths lie in 92 windows. ``make
+grade-drc-windows`` maps each run's cut-outs to their windows with
+``scripts/drc_windows.py`` and lists those that no run drew. The full run of
+signoff-11 and ``signoff run signoff/clid_1250.toml --only drc --seed N`` for
+seeds 1 to 8, each with its own ``--out``, found no marker beyond the kit's
+stock ones. Together they drew 156 of the 234 windows and 87 of the 92:
+
+========================  ===============  =====================================
+Window (column, row)      Box, um          Instances in it, drawn by no run
+========================  ===============  =====================================
+(1,17)                    9.7 to 19.4,     1
+                          166.8 to 176.6
+(2,12)                    19.4 to 29.1,    2
+                          117.7 to 127.5
+(9,1)                     87.3 to 97.0,    1
+                          9.8 to 19.6
+(11,8)                    106.7 to 116.4,  7
+                          78.5 to 88.3
+(12,13)                   116.4 to 126.1,  1
+                          127.5 to 137.3
+========================  ===============  =====================================
+
+The table of every window with the runs that drew it is
+``build/clid_1250/layout/reports/drc_windows.tsv``. Seeds 9 and later were
+still running when this record was written.
+
 Not done
 --------
 
+* Five of the 92 DRC windows that hold column registers or SLVT cells of the
+  worst paths have not been drawn.
 * No second or third attempt was made, because the first met the targets.
   Setup at SS keeps only 4.0 ps, on the HARQ valid input into its port
   gate.

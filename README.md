@@ -33,8 +33,12 @@ grade-layout`, `signoff/clid_1250.toml`). Its first layout met every target
 of the grade without an RTL change. The record run signoff-11 on commit
 81e39f9 gave SIGNOFF PASS, and every own check passed on the grade's layout.
 `make handoff` writes its views beside release 1.2's, and its abstract has
-the same SIZE and pin shapes. The run from a clean checkout under the release
-bars on all three configurations is still open (see below). How the grade is
+the same SIZE and pin shapes. `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of commit 261c181 with an empty build folder (signoff-12)
+rebuilt all three layouts, the grade's byte for byte as in signoff-11, and
+gave SIGNOFF PASS on `clid` and `clid_eco1` and SIGNOFF PASS (29 checks, `record` 23 of 23) on `clid_1250`.
+Every own check passed on all three layouts, and `make handoff` passed for
+releases 1.2 and 1.3 (`runs/signoff-12-release-1.3.rst`). How the grade is
 built and what stays open are in `doc/release.rst`, section Release 1.3, and
 in `runs/grade-01-first-layout.rst`.
 
@@ -111,14 +115,24 @@ with the review of revision 2), the reference model, the RTL with one shared
 clear counter, the testbench with twelve runs (locked since release 1.0), the
 constraints for modes `func` and `shift`, the layout flow from floorplan to
 GDS with scan in 16 chains, spare cells and the Vt recovery, the release 1.2
-patch (`eco/quiet_groups.patch`) and its metal-only ECO on the spares,
-`make signoff` on both releases with their recorded figures
-(`runs/signoff.csv`), the hand-off views of release 1.2 with their read-back
-(`make handoff`), and the integration notes.
+patch (`eco/quiet_groups.patch`) and its metal-only ECO on the spares, the
+1.25 GHz grade `clid_1250` with its budgets in the specification and its
+review (rows 32 to 42), `make signoff` on all three configurations with
+their recorded figures (`runs/signoff.csv`), the hand-off views of releases
+1.2 and 1.3 with their read-back and the comparison of the abstracts (`make
+handoff`), and the integration notes.
 
 Open, each with its figure and cause in `doc/release.rst`, and the target
-misses also as rows of `signoff/pending` (added after signoff-10, which ran
-with the list empty):
+misses of release 1.1 also as rows of `signoff/pending`, under the own script
+that measures each. signoff-12 showed that `--release` does not count those
+rows as open:
+
+- The grade keeps 4.0 ps of setup at SS and 2.7 ps of hold at FF, and it
+  places 1,696 hold buffers and 47,401 cells, more than release 1.1.
+- On the grade, DRC has drawn 87 of the 92 windows that hold the column
+  registers and the SLVT cells of the worst paths, with seeds 1 to 8 and the
+  default draw, and 156 of the die's 234 windows in all
+  (`make grade-drc-windows`, `runs/grade-01-first-layout.rst`).
 
 - 1,410 hold buffers against the target of 1,000, and 1,013 of them on
   inputs against 400. Clocking the port registers further ahead moves the
