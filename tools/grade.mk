@@ -75,19 +75,23 @@ CHECK_TARGETS += grade-lock grade-early
 grade-lock: $(GRADE_SOURCE)/design.json
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --only lock,design --out $(BUILD)/signoff/$(GRADE_NAME)-lock
 
-# Abstract of the grade against release 1.2's, which is release 1.1's: same SIZE and PIN shapes
+# Run a bad case (1: target, 2: command, 3: log, 4: expected lines), which must end with 1 and print every line
+grade_expect_failure = status=0; $(2) >$(3) 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "$(1): the bad case ended with $$status, not 1"; exit 1; fi; \
+	while IFS= read -r pattern; do \
+		grep -qE -- "$$pattern" $(3) || { echo "$(1): the bad case never printed $$pattern"; exit 1; }; \
+	done <$(4); \
+	echo "$(1): the bad case fails as it should"
+
+# Abstract of the grade against the one that make handoff writes for release 1.2, which is release 1.1's:
+# same SIZE and PIN shapes
 .PHONY: grade-lef-compare
 grade-lef-compare: grade-handoff handoff-views scripts/compare_lef.py
-	python3 scripts/compare_lef.py --reference $(ECO_DIR)/handoff/clid.lef --candidate $(GRADE_DIR)/handoff/clid.lef \
+	python3 scripts/compare_lef.py --reference $(HANDOFF_DIR)/clid.lef --candidate $(GRADE_DIR)/handoff/clid.lef \
 		| tee $(GRADE_DIR)/handoff_work/compare_lef.txt
-	@status=0; python3 scripts/compare_lef.py --reference tests/cases/lef_compare/reference.lef \
-		--candidate tests/cases/lef_compare/candidate.lef >$(GRADE_DIR)/handoff_work/compare_lef_bad.txt 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "grade-lef-compare: the bad case ended with $$status, not 1"; exit 1; fi; \
-	while IFS= read -r pattern; do \
-		grep -qE -- "$$pattern" $(GRADE_DIR)/handoff_work/compare_lef_bad.txt \
-			|| { echo "grade-lef-compare: the bad case never printed $$pattern"; exit 1; }; \
-	done <tests/cases/lef_compare/expected; \
-	echo "grade-lef-compare: the bad case fails as it should"
+	@$(call grade_expect_failure,grade-lef-compare,python3 scripts/compare_lef.py \
+		--reference tests/cases/lef_compare/reference.lef --candidate tests/cases/lef_compare/candidate.lef,\
+		$(GRADE_DIR)/handoff_work/compare_lef_bad.txt,tests/cases/lef_compare/expected)
 
 # DRC windows of the grade that hold column registers or SLVT cells of the worst paths, each drawn by the
 # full sign-off run or by a seeded DRC run of its own
@@ -105,12 +109,7 @@ $(GRADE_LAYOUT_DIR)/reports/drc_instances.txt: $(GRADE_LAYOUT_DIR)/columns.tsv $
 grade-drc-windows: $(GRADE_LAYOUT_DIR)/reports/drc_instances.txt grade-drc-seeds
 	python3 scripts/drc_windows.py --def $(GRADE_LAYOUT_DIR)/final.def --runs $(GRADE_DRC_RUNS) \
 		--instances $< --out $(GRADE_LAYOUT_DIR)/reports/drc_windows.tsv --jobs 2 | tee $(GRADE_LAYOUT_DIR)/reports/drc_windows.txt
-	@status=0; python3 scripts/drc_windows.py --def tests/cases/drc_windows/case.def \
-		--runs tests/cases/drc_windows/run_seed_3 tests/cases/drc_windows/run_seed_8 \
-		--instances tests/cases/drc_windows/instances.txt >$(GRADE_LAYOUT_DIR)/reports/drc_windows_bad.txt 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "grade-drc-windows: the bad case ended with $$status, not 1"; exit 1; fi; \
-	while IFS= read -r pattern; do \
-		grep -qE -- "$$pattern" $(GRADE_LAYOUT_DIR)/reports/drc_windows_bad.txt \
-			|| { echo "grade-drc-windows: the bad case never printed $$pattern"; exit 1; }; \
-	done <tests/cases/drc_windows/expected; \
-	echo "grade-drc-windows: the bad case fails as it should"
+	@$(call grade_expect_failure,grade-drc-windows,python3 scripts/drc_windows.py \
+		--def tests/cases/drc_windows/case.def --runs tests/cases/drc_windows/run_seed_3 \
+		tests/cases/drc_windows/run_seed_8 --instances tests/cases/drc_windows/instances.txt,\
+		$(GRADE_LAYOUT_DIR)/reports/drc_windows_bad.txt,tests/cases/drc_windows/expected)
