@@ -842,6 +842,187 @@ Vt recovery, without an RTL change: setup +4.0 ps at SS on the HARQ valid
 input into its port gate, hold +2.7 ps at FF, and 7.0% of the cells SLVT. The
 run is recorded in ``runs/grade-01-first-layout.rst``.
 
+Derivative in a landscape outline
+---------------------------------
+
+The derivative ``clid_wide`` is release 1.2's function (revision 2) laid out
+anew for a second SoC, whose slot is landscape: its width is 1.4 times its
+height. The FFT and demapper sit to the north, the HARQ buffer controller to
+the south and the AHB fabric to the west. The clocks, port delays, derates and
+every bar other than the outline are release 1.1's, so the constraints of
+Timing modes serve unchanged. The netlist is the synthesis of the patched RTL
+at 888.8 ps that release 1.2 builds for its equivalence check: 39,792 cells
+and 5,853.7 um2, with the eight macros' 5,337.0 um2 beside them.
+
+The figures below come from this floorplan and the first global and detailed
+placement of the derivative (ideal clocks, wires estimated from placement),
+and the distances from the placed pins and registers.
+
+Outline and rows
+~~~~~~~~~~~~~~~~
+
+At 52% the core takes (5,853.7 + 5,337.0) / 0.52 = 21,520 um2. Its height is
+the square root of that area over 1.4, 124.0 um, rounded to whole pairs of
+rows, 124.2 um (460 rows). Its width is the die height of 126.36 um times 1.4,
+less the two margins of 1.08 um, 174.74 um, rounded to the 0.432 um grid of
+sites and M4 tracks, 174.96 um. The die is therefore 177.12 um by 126.36 um,
+that is 22,381 um2 against the slot's 22,500 um2, with a width 1.402 times
+its height. The core then starts at 51.5% utilization.
+
+The LLR strip runs along the south edge, as in release 1.1. By area it would
+be 25.9 um high, but the hold-buffer macros and four keep-outs of 1.08 um
+need 37.92 um, so it is 38.34 um, as before. The region above is 85.9 um high
+and holds the IQ path, the link controller and the LLR unit's control.
+
+Macros
+~~~~~~
+
+=====================  ==================  ======  ====================  ==================================================
+Macros                 Size (um)           Orient  Lower-left (um)       Place
+=====================  ==================  ======  ====================  ==================================================
+Hold buffer, lanes     8.36 x 33.6, four   N, FN   (45.694, 3.456),      two pairs back to back in the strip at 0.3 and 0.7
+0 to 127                                           (54.162, 3.456)       of the core width, pin edges outward
+Hold buffer, lanes     8.36 x 33.6         N, FN   (114.814, 3.456),
+128 to 255                                         (123.282, 3.456)
+Baseline               16.72 x 84.0, two   N, FN   (71.854, 40.176),     one pair back to back midway between the hold
+                                                   (88.714, 40.176)      buffer pairs, top aligned
+Counter                16.72 x 42.0, two   N, FN   (13.102, 39.216),     one pair back to back at the west edge, just above
+                                                   (29.962, 39.216)      the strip, beside the mask pins
+=====================  ==================  ======  ====================  ==================================================
+
+The baseline pair fills the height of the region above the strip, so it
+parts an IQ side to its west from an LLR side to its east. The detector reads
+both macros and sits on both sides, with the covariance accumulators in
+bit-ordered columns along their outer pin edges (184 registers each). The
+quantizer belongs under the IQ pins in the north-west, the multipliers between
+it and the baseline pair, and the link controller around the counter pair,
+whose west macro keeps 12 um for its registers between its pins and the core
+edge. The register file and the clock-domain crossing belong in the south-west
+beside the AHB pins. The LLR lane registers stand in columns beside the hold
+buffer macros, 256 at each, as in release 1.1: skid, prefetch, port and output
+registers, from x = 35.2 um to 140.7 um.
+
+The power grid sets two rules on these places. A pair of macros whose grids
+stand over each other's columns hides the mesh's M8 straps from the M9 straps
+between them, so the baseline pair must not stand over a hold-buffer pair, and
+it fits midway between them with 5.8 um of keep-out on each side. Each
+hold-buffer pair is also shifted, by at most 1.08 um, so that its west macro
+starts 0.39 um (modulo 2.16 um, the pitch of the macro straps) past an M9
+strap. At 0.8 to 1.5 um past one, the grid of one macro of a pair was seen to
+miss the M9 straps of one net, and the floorplan's grid check then fails.
+
+Pins
+~~~~
+
+Every bus stands in bit order along its edge, west to east on the north and
+south edges and south to north on the west and east edges. Where a group is
+split, its handshake and tags stand between the two halves of its data lanes,
+so that the control pin is never more than half the lanes away from a lane.
+
+=====  ===================================================================  =====  =====  ======  ===================
+Edge   Ports, in order along the edge                                       Pins   Layer  Pitch   Span (um)
+=====  ===================================================================  =====  =====  ======  ===================
+South  ``s_harq_*`` and ``m_harq_*`` interleaved lane by lane: lanes 0 to   541    M5     0.240   23.53 to 153.13
+       127, then the handshakes and tags, then lanes 128 to 255
+North  ``s_iq_*``                                                           143    M5     0.432   5.10 to 66.59
+North  ``s_llr_*``: lanes 0 to 127, handshake and tag, lanes 128 to 255     271    M5     0.336   71.87 to 162.51
+West   ``ahb_*``, ``hclk``, ``hresetn``                                     88     M4     0.384   2.12 to 35.53
+West   ``m_mask_*``                                                         72     M4     0.384   45.85 to 73.12
+East   ``scan_in[0]`` to ``[15]``, ``clk``, ``rst_n``, ``scan_en``,         36     M4     0.480   54.20 to 71.00
+       ``test_mode``, ``scan_out[0]`` to ``[15]``
+=====  ===================================================================  =====  =====  ======  ===================
+
+The HARQ pitch is the smallest multiple of the M5 track pitch (0.048 um) at or
+above 0.2 um, as in release 1.1, and the 541 pins take 130 um of the core's
+175 um. The south edge is thus the densest, with 4.2 pins for every um of
+strip that lies above them against 2.3 on the north edge. Signals route on M2
+to M7, and power on M8 and M9.
+
+Port paths
+~~~~~~~~~~
+
+The neighbours' delays are release 1.1's, so each port keeps the same time
+inside the block: 443.8 ps for the HARQ ports, 488.8 ps for the mask, 533.8 ps
+for the LLR stream and 568.8 ps for the IQ stream. Only the distances change.
+The table gives the worst path of each port at the first placement.
+
+=====================================================  ===================  ====================  =============  =======
+Path                                                   Pin (um)             Far end (um)          Distance (um)  Slack
+=====================================================  ===================  ====================  =============  =======
+``m_harq_tready`` to ``llr.m_harq_tdata``              (85.2, 0.0)          lanes, x 35.2, 140.7  up to 55 + 38  +95.5
+``s_harq_tvalid`` to ``llr.u_harq_port_gate`` enable   (91.2, 0.0)          (120.3, 38.3)         67             +298.6
+``s_llr_tvalid`` to ``llr.u_llr_port_gate`` enable     (119.6, 126.3)       (137.4, 42.7)         101            +324.2
+``m_mask_ready`` to ``link.m_mask_data``               (0.0, 71.2)          beside the counters   under 50       +162.4
+``s_iq_tuser`` to ``quant.port_shift``                 north-west           under the pins        under 40       +121.4
+``llr.m_harq_tdata`` to ``m_harq_tdata``               strip                south pins            under 40       +256.7
+=====================================================  ===================  ====================  =============  =======
+
+Slacks are in ps, at SS with ideal clocks.
+
+``m_harq_tready`` enables the ``m_harq`` output register in the cycle in which
+it arrives. In release 1.1 its pin stood at the far end of a HARQ range of 122
+um on the east edge. Here it stands among the handshake pins in the middle of
+the south range, at most 55 um across and 38 um up from any output register,
+so its tree is less than half as long. ``s_harq_tvalid``, the speed grade's
+worst path, now enters 30 um from its port gate. The LLR stream crosses the
+most, about 100 um from the north edge to its port registers in the strip,
+but it has 533.8 ps inside the block, and its lanes cross the baseline pair on
+M5 to M7, above the macros' M1 to M4 obstructions. The port gates hang after
+the tree on their own buffers, 15 ps ahead of the mean at FF (see Port
+register clocks), unchanged from release 1.1.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the east edge at (177.08, 61.88) um and crosses the long
+axis. Its farthest sinks, at the west corners, lie about 240 um away in
+Manhattan distance, as far as those of release 1.1 from its south pin, so the
+tree is expected to keep release 1.1's depth: a mean insertion of about 272
+ps at SS, skew near 49 ps and clock-pin slew near 34 ps at TT (signoff-10).
+The clocks check allows 44.4 ps (5% of the period) for the port registers.
+``hclk`` enters on the west edge beside the AHB pins and clocks only the
+register file and the fabric side of the crossings, which lie beside them.
+
+Hold is repaired as in release 1.1, to 5 ps after the tree where it misses and
+to 6 ps on the extracted wires after routing (see Hold margin), with the
+kit's delay cells. Release 1.1 placed 1,410 hold buffers and the grade 1,696.
+Shorter HARQ paths leave less wire on the input hold paths, while the LLR
+stream's longer ones need no padding, so the count is expected near release
+1.1's.
+
+The scan ports stand on the east edge, so the chains are numbered from south
+to north, each taking the port nearest its flops' centroid.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid script serves both outlines unchanged: M1 and M2 rails, thin M8
+straps and M9 straps of 1.2 um at 8.64 um, fed at the block's M9 pins, and M5
+to M8 straps over each macro. In the landscape outline the M9 straps run
+across the short axis, 126 um instead of 177 um, and there are 41 of them instead
+of 29. Between the hold-buffer pairs and under the baseline pair the
+macro grids cut the thin M8 straps, so the M9 straps there form parts of the
+grid that are fed only through their own pins. Every M9 strap is a pin that
+the SoC's grid lands on, so the floorplan's grid check reports these parts
+and passes.
+
+With each SRAM at 3 mW, release 1.1's grid dropped 1.81% on VDD, beside the
+hold-buffer macros, and 0.96% on VSS (signoff-10). The hold-buffer row keeps
+its M5 straps at half pitch, and its straps are shorter here, so the drop is
+expected at or below release 1.1's, against the limit of 3% per rail.
+
+Targets
+~~~~~~~
+
+The derivative keeps release 1.1's bars and is measured against release
+1.2's figures: standard-cell power at TT in the sustained run at most 26.9 mW
+(release 1.2's 25.58 mW plus 5%), at most 28% SLVT, the idle ratio within
+15%, at least 90% of the flops behind gates, clock-pin slew within 60 ps at
+TT and port registers within 44.4 ps of the mean arrival. At the first
+placement the worst setup path, ``cov.g_pair[5].in_a`` to ``cov.pair_imag``,
+had +12.4 ps with ideal clocks, against -11.1 ps for release 1.1 at the same
+stage, and the worst hold path -8.0 ps before repair.
+
 RTL freeze
 ----------
 
