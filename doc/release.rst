@@ -10,17 +10,31 @@ a core clock of 0.800 ns at SS. It keeps release 1.1's outline, pins, pin
 layers and power grid, so the SoC can take either grade in the same slot.
 ``hclk`` stays at 400 MHz and mode ``shift`` at 200 MHz. The RTL is release
 1.2's patched copy, with no change for the grade, and the testbench runs at
-0.800 ns. The record is ``runs/grade-01-first-layout.rst``, and the budgets
-are in the specification, section Speed grade at 1.25 GHz.
+0.800 ns. The first layout met every target of the grade. The record is
+``runs/grade-01-first-layout.rst``, and the budgets are in the
+specification, section Speed grade at 1.25 GHz.
 
-The record run signoff-11 (commit 81e39f9) gave SIGNOFF PASS on the grade
-and wrote its rows of ``runs/signoff.csv``. ``make signoff
-SIGNOFF_ARGS=--release`` from a clean checkout of commit 261c181 with an
-empty build folder (signoff-12) rebuilt release 1.1, the ECO of release 1.2
-and the grade, each final DEF equal to that of its record run, and gave
-SIGNOFF PASS on all three under the release bars, with every own check
-passing on all three layouts. The record is
+.. figure:: clid_1250_routed.png
+   :width: 360px
+   :alt: Routed layout of the 1.25 GHz grade
+
+   The grade's routed layout, drawn by ``flow/picture.tcl`` from the layout
+   of signoff-11, with the macros where release 1.1 places them.
+
+The record run signoff-11 (commit 81e39f9) gave SIGNOFF PASS on the grade,
+every own check passed on its layout, and it wrote the grade's rows of
+``runs/signoff.csv``. ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of commit 261c181 with an empty build folder (signoff-12) rebuilt
+release 1.1, the ECO of release 1.2 and the grade, each final DEF equal to
+that of its record run, the grade's byte for byte. It gave SIGNOFF PASS on
+all three under the release bars, on the grade with 29 checks passing and
+``record`` holding 23 of 23 figures. Every own check passed on all three
+layouts, and ``make handoff`` passed for releases 1.2 and 1.3. The record is
 ``runs/signoff-12-release-1.3.rst``.
+
+``signoff/pending`` lists the targets of release 1.1 that releases 1.2 and
+1.3 keep missing, each under the own script that measures it. signoff-12
+showed that ``--release`` does not count those rows as open.
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -72,8 +86,8 @@ builds and signs off release 1.1 (``build/clid/layout``), the ECO of release
 (``build/clid_1250/layout``), each with every own check. ``make handoff``
 then writes release 1.2's views into ``build/clid_eco1/handoff`` and the
 grade's into ``build/clid_1250/handoff``, reads each back, and compares the
-grade's abstract with release 1.2's. The shared scripts that the grade
-changed leave releases 1.1 and 1.2 as they were: their final DEFs equal
+grade's abstract with release 1.2's. The grade's changes to the common flow
+scripts leave releases 1.1 and 1.2 as they were: their final DEFs equal
 those of signoff-08 and signoff-09.
 
 Open items of release 1.3
@@ -85,8 +99,8 @@ Open items of release 1.3
   1.1, whose own targets on both were already missed.
 * DRC has drawn 87 of the 92 windows that hold the column registers and the
   SLVT cells of the worst paths, with the default draw and seeds 1 to 8, all
-  without a marker (``make grade-drc-windows``). The five others are listed
-  in the record.
+  without a marker (``make grade-drc-windows``). The same draws cover 156 of
+  the die's 234 windows. The five others of the 92 are listed in the record.
 * Every open item of release 1.2 on the function and the macros' views
   stands for the grade too.
 
@@ -99,6 +113,15 @@ release 1.1 already holds are rewired, and 56 nets are routed again. No cell
 was added, removed, moved or resized, and the base layers, the pins and the
 clock tree are those of release 1.1. The record is
 ``runs/eco-01-quiet-groups.rst``.
+
+.. figure:: clid_eco1_changes.png
+   :width: 360px
+   :alt: Spares and nets of the release 1.2 ECO
+
+   The ECO on release 1.1's layout, drawn by ``flow/eco_picture.tcl`` from
+   signoff-09. It shows the 22 spare cells in use and the 56 rerouted nets,
+   most of them between the detector's trace registers and its decision
+   logic west of the baseline macros.
 
 ``make signoff`` rebuilds release 1.1, signs it off with
 ``signoff/clid.toml``, builds the ECO on the database that it just rebuilt,
@@ -201,14 +224,27 @@ Release 1.1 of ``clid`` is the block as signed off by run signoff-08 on commit
 and area that the hold and timing repair left behind, adds spare cells for
 metal-only changes, and closes three holes found in release 1.0: the input
 hold, the untimed capture cycle and ``scan_en``, and the duplicate clear
-counter. ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout wrote
-``runs/signoff.csv`` (run signoff-07), and ``make signoff
-SIGNOFF_ARGS=--release`` from a clean checkout of 484b25d gave SIGNOFF PASS under the release bars, with every own check passing and
-``record`` holding all 23 figures to the recorded ones. ``make handoff`` then
-wrote and read back every view, once its SDC read-back excused register clock
-pins tied to a constant (the 48 spare flip-flops), on which its first try
-failed.
-The record is ``runs/signoff-08-release-1.1.rst``.
+counter. ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit fb3cd01 wrote release 1.1's figures into ``runs/signoff.csv`` (run
+signoff-07), and ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of 484b25d gave SIGNOFF PASS under the release bars, with every own
+check passing and ``record`` holding all 23 figures to the recorded ones.
+``make handoff`` then wrote and read back every view, once its SDC read-back
+excused register clock pins tied to a constant (the 48 spare flip-flops), on
+which its first try failed. The record is
+``runs/signoff-08-release-1.1.rst``.
+
+.. figure:: clid_floorplan.png
+   :width: 360px
+   :alt: Floorplan of clid
+
+   The floorplan of release 1.1 without wires, drawn by
+   ``flow/floorplan_picture.tcl`` from the final layout of signoff-07. The
+   LLR strip runs along the south edge with the four hold-buffer macros and
+   the lane registers in columns (red) beside them. The two baseline macros
+   sit in the middle with the covariance accumulators in columns along their
+   pin edges, and the two counter macros sit at the north edge. The standard
+   cells are coloured by unit.
 
 What changed
 ~~~~~~~~~~~~

@@ -8,74 +8,21 @@ each carrier, symbol and subband, and scales the group's LLRs by a weight from
 0 to 8 before they are added to the HARQ buffer. A 64-bit mask of suspect
 subbands goes to the scheduler after every symbol. The block is one flat
 level, `clid`, hardened on ASAP7 for 1.125 GHz at the SS corner with eight
-SRAM macros, and as the speed grade `clid_1250` for 1.25 GHz in the same
-outline and pins.
+SRAM macros. Release 1.2 (`clid_eco1`) is a metal-only ECO of it that decides
+quiet groups as clean, and release 1.3 is the speed grade `clid_1250` for
+1.25 GHz in the same outline and pins.
 
-<img src="doc/clid_floorplan.png" width="360" alt="Floorplan of clid">
-<img src="doc/clid_eco1_changes.png" width="360" alt="Spares and nets of the release 1.2 ECO">
+<img src="doc/clid_routed.png" width="360" alt="Routed layout of clid">
 
-The left picture shows the floorplan of release 1.1 without wires, drawn by
-`flow/floorplan_picture.tcl` from the final layout of signoff-07: the LLR strip
-along the south edge with the four hold-buffer macros and the lane registers
-in columns (red) beside them, the two baseline macros in the middle with the
-covariance accumulators in columns along their pin edges, the two counter
-macros at the north edge, and the standard cells coloured by unit. The right
-picture shows the release 1.2 ECO on the same layout, drawn by
-`flow/eco_picture.tcl` from signoff-09: the 22 spare cells in use and the 56
-rerouted nets, most of them between the detector's trace registers and its
-decision logic west of the baseline macros. The routed layout is in
-`doc/clid_routed.png`.
-
-**Release 1.3.** Release 1.3 is the 1.25 GHz speed grade `clid_1250`:
-release 1.2's function, synthesized and laid out anew for a core clock of
-0.800 ns, in release 1.1's outline, pins and power grid (`make
-grade-layout`, `signoff/clid_1250.toml`). Its first layout met every target
-of the grade without an RTL change. The record run signoff-11 on commit
-81e39f9 gave SIGNOFF PASS, and every own check passed on the grade's layout.
-`make handoff` writes its views beside release 1.2's, and its abstract has
-the same SIZE and pin shapes. `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of commit 261c181 with an empty build folder (signoff-12)
-rebuilt all three layouts, the grade's byte for byte as in signoff-11, and
-gave SIGNOFF PASS on `clid` and `clid_eco1` and SIGNOFF PASS (29 checks, `record` 23 of 23) on `clid_1250`.
-Every own check passed on all three layouts, and `make handoff` passed for
-releases 1.2 and 1.3 (`runs/signoff-12-release-1.3.rst`). How the grade is
-built and what stays open are in `doc/release.rst`, section Release 1.3, and
-in `runs/grade-01-first-layout.rst`.
-
-<img src="doc/clid_1250_routed.png" width="360" alt="Routed layout of the 1.25 GHz grade">
-
-The picture shows the grade's routed layout, drawn by `flow/picture.tcl` from
-the layout of signoff-11, with the macros where release 1.1 places them.
-
-**Release 1.2.** Release 1.2 decides quiet groups (trace 0, as in a muted or
-blanked symbol) as clean and reads revision 2 in `VERSION`. It is a
-metal-only ECO of release 1.1 on spare cells that release 1.1 already
-places: no cell added, removed, moved or resized, 56 nets rerouted.
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
-0367138 with an empty build folder rebuilt release 1.1 and the ECO and
-gave SIGNOFF PASS on both under the release bars (signoff-10), every own check passed on both layouts, and `make handoff` wrote and read back release 1.2's views.
-The figures of release 1.2 come from the record run signoff-09 on commit
-bde48f1 (`runs/signoff.csv`, rows `clid_eco1`), which signoff-10 repeated.
-The change, how it was built and what stays open are in `doc/release.rst`
-and `runs/eco-01-quiet-groups.rst`; software reads the integration notes,
-section Detector revisions.
-
-**Release 1.1.** `make signoff SIGNOFF_ARGS=--release` from a clean checkout
-of commit 484b25d gave SIGNOFF PASS under the release bars (signoff-08),
-and its figures come from the record run signoff-07 (commit fb3cd01). Release
-1.0 (commit 6bf80df) and 1.1 are rebuilt as the release notes describe.
+The routed layout of release 1.1, drawn by `flow/picture.tcl` from the final
+layout of signoff-07.
 
 ## Targets and results
 
-The release 1.1 column comes from signoff-07 (commit fb3cd01), which
-signoff-08 (commit 484b25d) repeated exactly. The release 1.2 column comes
-from signoff-09 (commit bde48f1), which signoff-10 (commit 0367138)
-repeated. The release 1.3 column comes from the grade's record run
-signoff-11 (commit 81e39f9) and the own checks and `make handoff` on the
-same layout, at a core clock of 0.800 ns. Each figure is the sign-off command's unless the row names an own
-check or a report of the flow.
+Each figure is the sign-off command's unless the row names an own check or a
+report of the flow.
 
-| Target | Required | Release 1.1 | Release 1.2 | Release 1.3 (grade) |
+| Target | Required | Release 1.1 (`clid`) | Release 1.2 (`clid_eco1`) | Release 1.3 (`clid_1250`) |
 | --- | --- | --- | --- | --- |
 | Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) | 1,125 | 1,250 at 0.800 ns |
 | Weight latency | at most 32 cycles | 18 cycles | 18 | 18 |
@@ -107,43 +54,58 @@ check or a report of the flow.
 | Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) | 76.0 mW | 85.0 mW (estimate) |
 | Clock skew and insertion (clk, SS) | reported | 48.7 ps on timed pairs; insertion 161 to 306 ps | 48.6 ps | 36.7 ps on timed pairs; mean insertion 278 ps |
 
+The figures come from these runs, and `runs/signoff.csv` holds the recorded
+rows of each configuration:
+
+| Release | Record run | Repeated by release run |
+| --- | --- | --- |
+| 1.1 | signoff-07 on commit fb3cd01 | signoff-08 on commit 484b25d, exactly |
+| 1.2 | signoff-09 on commit bde48f1 (rows `clid_eco1`) | signoff-10 on commit 0367138 |
+| 1.3 | signoff-11 on commit 81e39f9, with the own checks and `make handoff` on the same layout, at a core clock of 0.800 ns | signoff-12 on commit 261c181, the grade's layout byte for byte |
+
+Every release run rebuilt its commit from a clean checkout and gave SIGNOFF
+PASS under the release bars. How each release was built and signed off is
+described in the [release notes](doc/release.rst), one section for each
+release.
+
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with both
-revisions of the detector rule, the design review (`doc/design_review.rst`,
-with the review of revision 2), the reference model, the RTL with one shared
-clear counter, the testbench with twelve runs (locked since release 1.0), the
-constraints for modes `func` and `shift`, the layout flow from floorplan to
-GDS with scan in 16 chains, spare cells and the Vt recovery, the release 1.2
-patch (`eco/quiet_groups.patch`) and its metal-only ECO on the spares, the
-1.25 GHz grade `clid_1250` with its budgets in the specification and its
-review (rows 32 to 42), `make signoff` on all three configurations with
-their recorded figures (`runs/signoff.csv`), the hand-off views of releases
-1.2 and 1.3 with their read-back and the comparison of the abstracts (`make
-handoff`), and the integration notes.
+Closed:
 
-Open, each with its figure and cause in `doc/release.rst`, and the target
-misses of release 1.1 also as rows of `signoff/pending`, under the own script
-that measures each. signoff-12 showed that `--release` does not count those
-rows as open:
+- the specification and the interface specification, with both revisions of
+  the detector rule and the budgets of the grade
+- the design review, with the review of revision 2 and of the grade (rows 32
+  to 42)
+- the reference model, the RTL with one memory clear counter, and the
+  testbench with twelve runs (locked since release 1.0)
+- the constraints for modes `func` and `shift`
+- the layout flow from floorplan to GDS, with scan in 16 chains, spare cells
+  and the Vt recovery
+- the release 1.2 patch (`eco/quiet_groups.patch`) and its metal-only ECO on
+  the spares
+- the 1.25 GHz grade `clid_1250`
+- `make signoff` on all three configurations with their recorded figures
+- the hand-off views of releases 1.2 and 1.3, their read-back and the
+  comparison of the abstracts (`make handoff`)
+- the integration notes
+
+The items below stay open. The release notes give the figure and cause of
+each, under Open items of its release. The misses of release 1.1's own
+targets are also rows of `signoff/pending`, which `--release` does not count
+as open.
 
 - The grade keeps 4.0 ps of setup at SS and 2.7 ps of hold at FF, and it
-  places 1,696 hold buffers and 47,401 cells, more than release 1.1.
+  places 1,696 hold buffers and 47,401 cells.
 - On the grade, DRC has drawn 87 of the 92 windows that hold the column
-  registers and the SLVT cells of the worst paths, with seeds 1 to 8 and the
-  default draw, and 156 of the die's 234 windows in all
-  (`make grade-drc-windows`, `runs/grade-01-first-layout.rst`).
-
-- 1,410 hold buffers against the target of 1,000, and 1,013 of them on
-  inputs against 400. Clocking the port registers further ahead moves the
-  padding onto the port to skid paths (`runs/clock-01-port-registers.rst`).
-- With ideal inputs, hold at the pins is +0.5 ps at FF and -4.4 ps at SS on
-  release 1.2 (+0.2 and -4.6 ps on release 1.1; `make handoff`, flat
-  timing); in the flow's timing only `scan_in[15]` misses.
-- 45,194 placed cells without the spares, against the target of 44,500.
-- Across the die DRC has checked 168 of the 234 windows on release 1.1, and
-  the 35 windows of the ECO's changes on release 1.2; the windows over the
-  SRAMs are never drawn.
+  registers and the SLVT cells of the worst paths (`make grade-drc-windows`).
+- Release 1.1 places 1,410 hold buffers against 1,000, 1,013 of them on
+  inputs against 400, and 45,194 cells without the spares against 44,500.
+- With ideal inputs, hold at the pins is -4.4 ps at SS on release 1.2
+  (`make handoff`, flat timing). In the flow's timing only `scan_in[15]`
+  misses.
+- DRC has checked 168 of the die's 234 windows on release 1.1 and the 35
+  windows of the ECO's changes on release 1.2. The windows over the SRAMs are
+  never drawn.
 - The macros' Liberty views are typical only, so paths through them, the
   macro power and the static drop are estimates.
 - The hold-buffer model check catches reads of never-written entries only.
@@ -158,7 +120,8 @@ You need the ASAP7 kit and OpenROAD-flow-scripts of the machine
 (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator,
 KLayout, Python 3, GNU make, and the `signoff` command, which is the
 project's sign-off. The team's synthesis, layout, simulation and equivalence
-tools are listed in `tools/README.rst`, which also says which runs each step.
+tools are described in `tools/`, whose README gives their versions and which
+of them runs each step.
 
 | Command | What it does |
 | --- | --- |
@@ -176,8 +139,9 @@ tools are listed in `tools/README.rst`, which also says which runs each step.
 | `python3 tests/gen_vectors.py` | regenerates the testbench vectors from the model |
 
 A release is rebuilt from a clean checkout of its commit with `make signoff
-SIGNOFF_ARGS=--release` and then `make handoff`. `build/` is best a link to a folder outside the checkout.
-Every stage reruns only when the content of its inputs changes.
+SIGNOFF_ARGS=--release` and then `make handoff`. `build/` is best a link to a
+folder outside the checkout. Every stage reruns only when the content of its
+inputs changes.
 
 ## Layout of the repository
 
@@ -192,5 +156,5 @@ Every stage reruns only when the content of its inputs changes.
 | `scripts/` | the project's own checks and the read-back of the hand-off views |
 | `tools/` | make includes and scripts of the team's tools |
 | `eco/` | the patch of release 1.2 and its planted fault |
-| `signoff/` | sign-off configurations of release 1.1 and 1.2, locked limits, pending list |
+| `signoff/` | sign-off configurations of releases 1.1, 1.2 and 1.3, locked limits, pending list |
 | `runs/` | table of runs, their records, excerpts and the recorded figures |
