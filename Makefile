@@ -63,15 +63,24 @@ force:
 # applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-# Sign off release 1.1, its ECO (release 1.2) and the speed grade (release 1.3), one run at a time
-# Each layout gets its own checks even when its sign-off fails, and the target fails if any did.
-signoff: layout-gds layout-spares layout-routed-picture layout-floorplan-picture layout-hold-report \
-	layout-shift-report layout-worst-paths
-	rm -f $(BUILD)/signoff/clid.failed $(BUILD)/signoff/eco.failed $(BUILD)/signoff/grade.failed
+.PHONY: signoff signoff-layouts
+# Sign off release 1.1, its ECO (release 1.2), the speed grade (release 1.3) and the derivative (release 1.4)
+# The layouts of releases 1.1, 1.3 and 1.4 are built two at a time, since each routes on eight threads;
+# the sign-off runs follow one at a time. Each layout gets its own checks even when its sign-off fails,
+# and the target fails if any did.
+SIGNOFF_LAYOUT_JOBS ?= 2
+signoff:
+	$(MAKE) -j $(SIGNOFF_LAYOUT_JOBS) --output-sync=target signoff-layouts
+	rm -f $(BUILD)/signoff/clid.failed $(BUILD)/signoff/eco.failed $(BUILD)/signoff/grade.failed \
+		$(BUILD)/signoff/wide.failed
 	signoff run signoff/clid.toml -D build=$(BUILD) --out $(BUILD)/signoff/clid -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 		|| touch $(BUILD)/signoff/clid.failed
 	$(MAKE) own-checks BUILD=$(BUILD) || touch $(BUILD)/signoff/clid.failed
 	$(MAKE) signoff-eco BUILD=$(BUILD) || touch $(BUILD)/signoff/eco.failed
 	$(MAKE) signoff-grade BUILD=$(BUILD) || touch $(BUILD)/signoff/grade.failed
-	test ! -e $(BUILD)/signoff/clid.failed -a ! -e $(BUILD)/signoff/eco.failed -a ! -e $(BUILD)/signoff/grade.failed
+	$(MAKE) signoff-wide BUILD=$(BUILD) || touch $(BUILD)/signoff/wide.failed
+	test ! -e $(BUILD)/signoff/clid.failed -a ! -e $(BUILD)/signoff/eco.failed -a ! -e $(BUILD)/signoff/grade.failed \
+		-a ! -e $(BUILD)/signoff/wide.failed
+
+signoff-layouts: layout-gds layout-spares layout-routed-picture layout-floorplan-picture layout-hold-report \
+	layout-shift-report layout-worst-paths grade-layout wide-layout

@@ -8,14 +8,23 @@ import sys
 
 import odb
 
-PORT_SIDES = [
-    (r"^s_iq_", "west"),
-    (r"^s_llr_", "west"),
-    (r"^(s|m)_harq_", "east"),
-    (r"^ahb_", "north"),
-    (r"^m_mask_", "north"),
-    (r"^(clk|hclk|rst_n|hresetn|scan_en|test_mode|scan_in|scan_out)(\[|$)", "south"),
-]
+PORT_SIDES = {
+    "portrait": [
+        (r"^s_iq_", "west"),
+        (r"^s_llr_", "west"),
+        (r"^(s|m)_harq_", "east"),
+        (r"^ahb_", "north"),
+        (r"^m_mask_", "north"),
+        (r"^(clk|hclk|rst_n|hresetn|scan_en|test_mode|scan_in|scan_out)(\[|$)", "south"),
+    ],
+    "landscape": [
+        (r"^(s_iq|s_llr)_", "north"),
+        (r"^(s|m)_harq_", "south"),
+        (r"^(ahb_|m_mask_|hclk$|hresetn$)", "west"),
+        (r"^(clk|rst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)", "east"),
+    ],
+}
+HARQ_EDGES = {"portrait": "east", "landscape": "south"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 
@@ -70,12 +79,14 @@ def check_outline(floorplan, settings):
     print(f"  utilization {utilization:.1f}% against {target:.0f}%")
     if abs(utilization - target) > 2:
         failures.append(f"utilization {utilization:.1f}% is not within 2 points of {target:.0f}%")
-    aspect = die.dy() / die.dx()
+    landscape = settings.get("FLOORPLAN_OUTLINE") == "landscape"
+    aspect = die.dx() / die.dy() if landscape else die.dy() / die.dx()
+    ratio = "width over height" if landscape else "height over width"
     wanted = float(settings["CORE_ASPECT_RATIO"])
     print(f"  die {microns(floorplan, die.dx()):.2f} x {microns(floorplan, die.dy()):.2f} um, "
-          f"height over width {aspect:.3f}")
+          f"{ratio} {aspect:.3f}")
     if abs(aspect - wanted) > 0.02 * wanted:
-        failures.append(f"height over width is {aspect:.3f}, not {wanted}")
+        failures.append(f"{ratio} is {aspect:.3f}, not {wanted}")
     return failures
 
 
@@ -124,13 +135,15 @@ def check_pins(block, settings):
     failures = []
     layers = {"west": settings["IO_PLACER_H"], "east": settings["IO_PLACER_H"],
               "north": settings["IO_PLACER_V"], "south": settings["IO_PLACER_V"]}
+    outline = settings.get("FLOORPLAN_OUTLINE") or "portrait"
+    harq_edge = HARQ_EDGES[outline]
     harq = []
     llr_top = iq_bottom = None
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         name = bterm.getName()
-        wanted = next((side for pattern, side in PORT_SIDES if re.match(pattern, name)), None)
+        wanted = next((side for pattern, side in PORT_SIDES[outline] if re.match(pattern, name)), None)
         side = pin_side(block, bterm)
         if wanted is None:
             failures.append(f"port {name} belongs to no pin group")
@@ -143,8 +156,8 @@ def check_pins(block, settings):
                 if box.getTechLayer().getName() != layers[side]:
                     failures.append(f"port {name} is on {box.getTechLayer().getName()}, not {layers[side]}")
         found, x, y = bterm.getFirstPinLocation()
-        if wanted == "east":
-            harq.append(y)
+        if wanted == harq_edge:
+            harq.append(y if harq_edge in ("west", "east") else x)
         if name.startswith("s_llr_"):
             llr_top = max(llr_top or y, y)
         if name.startswith("s_iq_"):
@@ -155,7 +168,7 @@ def check_pins(block, settings):
     print(f"  {len(harq)} HARQ pins, {close} closer than {settings['HARQ_PIN_PITCH']} um")
     if close:
         failures.append(f"{close} HARQ pins stand closer than {settings['HARQ_PIN_PITCH']} um")
-    if llr_top is not None and iq_bottom is not None and llr_top > iq_bottom:
+    if outline == "portrait" and llr_top is not None and iq_bottom is not None and llr_top > iq_bottom:
         failures.append("LLR pins are not below the IQ pins on the west edge")
     return failures[:20]
 
@@ -395,9 +408,12 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed stage")
     parser.add_argument("--config", default="flow/config.mk", help="layout settings")
+    parser.add_argument("--outline", choices=("portrait", "landscape"), help="outline, in place of the settings'")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
+    if arguments.outline:
+        settings["FLOORPLAN_OUTLINE"] = arguments.outline
     print(f"reading {arguments.floorplan}")
     floorplan = load(arguments.floorplan)
     print(f"reading {arguments.placed}")

@@ -42,17 +42,24 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # A speed grade keeps the core of the release whose slot it takes: FLOORPLAN_CORE gives its width,
 # height and LLR strip height in um.
 set margin $::env(CORE_MARGIN)
+set outline [expr {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne "" ? $::env(FLOORPLAN_OUTLINE) : "portrait"}]
+if {$outline ni {portrait landscape}} {
+    error "FLOORPLAN_OUTLINE is $outline, not portrait or landscape"
+}
 set fixed_core [expr {[info exists ::env(FLOORPLAN_CORE)] ? $::env(FLOORPLAN_CORE) : ""}]
 if {$fixed_core ne ""} {
     if {[llength $fixed_core] != 3} {
         error "FLOORPLAN_CORE is {$fixed_core}, not a core width, core height and strip height in um"
     }
     lassign $fixed_core core_width core_height fixed_strip_height
+} elseif {$outline eq "landscape"} {
+    set core_height [snap [expr {sqrt($core_area / $aspect)}] 0.54]
+    set core_width [snap [expr {($core_height + 2 * $margin) * $aspect - 2 * $margin}] 0.432]
 } else {
     set core_width [snap [expr {sqrt($core_area / $aspect)}] 0.432]
 }
 set die_width [expr {$core_width + 2 * $margin}]
-if {$fixed_core eq ""} {
+if {$fixed_core eq "" && $outline eq "portrait"} {
     set core_height [snap [expr {$die_width * $aspect - 2 * $margin}] 0.54]
 }
 set die_height [expr {$core_height + 2 * $margin}]
@@ -103,28 +110,77 @@ proc track_shift {x inward} {
 
 # Place hold buffer macros in the middle of the strip
 set regfile_y [snap [expr {$margin + ($strip_height - $regfile_height) / 2}] 0.048]
-place_pair [lrange $regfiles 0 1] [expr {$margin + $core_width / 3.0}] $regfile_y
-place_pair [lrange $regfiles 2 3] [expr {$margin + 2 * $core_width / 3.0}] $regfile_y
-
-# Place baseline macros above the strip, between multipliers and detector
-set baselines [find_macros fakeram_256x128 $::env(BASELINE_MACROS)]
-set baseline_y [snap [expr {$strip_top + 2 * $::env(MACRO_ROWS_HALO_Y)}] 0.048]
-place_pair $baselines [expr {$margin + 0.58 * $core_width}] $baseline_y
-
-# Place counter macros at the north edge beside the mask pins
-set counters [find_macros fakeram_256x64 $::env(COUNTER_MACROS)]
-set counter_height [um [[[lindex $counters 0] getMaster] getHeight]]
-set counter_width [um [[[lindex $counters 0] getMaster] getWidth]]
-set counter_y [snap_down [expr {$margin + $core_height - $::env(MACRO_ROWS_HALO_Y) - $counter_height}] 0.048]
-
-# Leave 12 um between the east macro's pins and the core edge for its registers
-set counter_x [expr {$margin + $core_width - 12 - $counter_width}]
-set baseline_box [[lindex $baselines 1] getBBox]
-if {[um [$baseline_box yMax]] + 2 * $::env(MACRO_ROWS_HALO_Y) > $counter_y
-    && $counter_x - $counter_width < [um [$baseline_box xMax]] + 12} {
-    error "no room for the counter macros above or beside the baseline macros"
+if {$outline eq "portrait"} {
+    place_pair [lrange $regfiles 0 1] [expr {$margin + $core_width / 3.0}] $regfile_y
+    place_pair [lrange $regfiles 2 3] [expr {$margin + 2 * $core_width / 3.0}] $regfile_y
+} else {
+    # Shift each pair so that its west macro starts 0.39 um, modulo the 2.16 um pitch of the macro
+    # straps, past an M9 strap, which starts 1 um into the core. At other phases the grid of one
+    # macro in such a pair can miss the M9 straps of one net: that was seen at 0.8 to 1.5 um.
+    set regfile_width [um [[[lindex $regfiles 0] getMaster] getWidth]]
+    foreach pair [list [lrange $regfiles 0 1] [lrange $regfiles 2 3]] share {0.3 0.7} {
+        set west_x [expr {$margin + $share * $core_width - $regfile_width}]
+        set phase [expr {fmod($west_x - ($margin + 1.0 + 0.39), 2.16)}]
+        set shift [expr {$phase < 1.08 ? -$phase : 2.16 - $phase}]
+        place_pair $pair [expr {$west_x + $shift + $regfile_width}] $regfile_y
+    }
 }
-place_pair $counters $counter_x $counter_y
+
+if {$outline eq "portrait"} {
+    # Place baseline macros above the strip, between multipliers and detector
+    set baselines [find_macros fakeram_256x128 $::env(BASELINE_MACROS)]
+    set baseline_y [snap [expr {$strip_top + 2 * $::env(MACRO_ROWS_HALO_Y)}] 0.048]
+    place_pair $baselines [expr {$margin + 0.58 * $core_width}] $baseline_y
+
+    # Place counter macros at the north edge beside the mask pins
+    set counters [find_macros fakeram_256x64 $::env(COUNTER_MACROS)]
+    set counter_height [um [[[lindex $counters 0] getMaster] getHeight]]
+    set counter_width [um [[[lindex $counters 0] getMaster] getWidth]]
+    set counter_y [snap_down [expr {$margin + $core_height - $::env(MACRO_ROWS_HALO_Y) - $counter_height}] 0.048]
+
+    # Leave 12 um between the east macro's pins and the core edge for its registers
+    set counter_x [expr {$margin + $core_width - 12 - $counter_width}]
+    set baseline_box [[lindex $baselines 1] getBBox]
+    if {[um [$baseline_box yMax]] + 2 * $::env(MACRO_ROWS_HALO_Y) > $counter_y
+        && $counter_x - $counter_width < [um [$baseline_box xMax]] + 12} {
+        error "no room for the counter macros above or beside the baseline macros"
+    }
+    place_pair $counters $counter_x $counter_y
+} else {
+    # Place baseline macros across the region above the hold buffer macros, top aligned
+    # They fill its height, so they split it into a west part with the IQ path and an east
+    # part under the LLR pins. Their power grid must not stand over a hold buffer pair's:
+    # the M8 straps of both grids then hide the mesh from the M9 straps between them.
+    set baselines [find_macros fakeram_256x128 $::env(BASELINE_MACROS)]
+    set baseline_height [um [[[lindex $baselines 0] getMaster] getHeight]]
+    set baseline_y [snap_down [expr {$margin + $core_height - $::env(MACRO_ROWS_HALO_Y) - $baseline_height}] 0.048]
+    set regfile_top [um [[[lindex $regfiles 0] getBBox] yMax]]
+    if {$baseline_y < $regfile_top + 2 * $::env(MACRO_ROWS_HALO_Y)} {
+        error "no room for the baseline macros above the hold buffer macros"
+    }
+    place_pair $baselines [expr {$margin + $::env(BASELINE_CENTER) * $core_width}] $baseline_y
+    set grid_halo 2.0
+    foreach pair [list [lrange $regfiles 0 1] [lrange $regfiles 2 3]] {
+        set west [expr {[um [[[lindex $pair 0] getBBox] xMin]] - $grid_halo}]
+        set east [expr {[um [[[lindex $pair 1] getBBox] xMax]] + $grid_halo}]
+        if {$west < [um [[[lindex $baselines 1] getBBox] xMax]] + $grid_halo
+            && [um [[[lindex $baselines 0] getBBox] xMin]] - $grid_halo < $east} {
+            error "the baseline macros stand over the hold buffer macros [[lindex $pair 0] getName] and [[lindex $pair 1] getName]"
+        }
+    }
+
+    # Place counter macros at the west edge just above the strip, beside the mask pins
+    set counters [find_macros fakeram_256x64 $::env(COUNTER_MACROS)]
+    set counter_width [um [[[lindex $counters 0] getMaster] getWidth]]
+    set counter_y [snap [expr {$regfile_top + 2 * $::env(MACRO_ROWS_HALO_Y)}] 0.048]
+
+    # Leave 12 um between the west macro's pins and the core edge for its registers
+    set counter_x [expr {$margin + 12 + $counter_width}]
+    if {$counter_x + $counter_width + 12 > [um [[[lindex $baselines 0] getBBox] xMin]]} {
+        error "no room for the counter macros west of the baseline macros"
+    }
+    place_pair $counters $counter_x $counter_y
+}
 
 # Fix macros
 foreach inst [$block getInsts] {
@@ -222,40 +278,92 @@ proc ports_matching {pattern} {
     lsort -dictionary $names
 }
 
-# Place LLR pins low on the west edge and IQ pins above
-set llr_ports [ports_matching {^s_llr_}]
-set llr_top [expr {$margin + max($strip_height, 0.2 * [llength $llr_ports])}]
-spread_pins $llr_ports west $margin $llr_top
-set iq_ports [ports_matching {^s_iq_}]
-spread_pins $iq_ports west [expr {$llr_top + 2}] [expr {$llr_top + 2 + 0.4 * [llength $iq_ports]}]
-
-# Interleave HARQ lanes low on the east edge
-set harq_ports {}
-foreach name [ports_matching {^s_harq_}] {
-    lappend harq_ports $name
-    set result [string map {s_harq_ m_harq_} $name]
-    if {[$block findBTerm $result] ne "NULL"} { lappend harq_ports $result }
+# Move the ports other than the data lanes between the lower and upper half of the lanes
+proc middle_controls {ports lanes} {
+    set data [lsearch -all -inline -regexp $ports $lanes]
+    set controls [lsearch -all -inline -not -regexp $ports $lanes]
+    set half [expr {[llength $data] / 2}]
+    concat [lrange $data 0 [expr {$half - 1}]] $controls [lrange $data $half end]
 }
-foreach name [ports_matching {^m_harq_}] {
-    if {$name ni $harq_ports} { lappend harq_ports $name }
+
+if {$outline eq "portrait"} {
+    # Place LLR pins low on the west edge and IQ pins above
+    set llr_ports [ports_matching {^s_llr_}]
+    set llr_top [expr {$margin + max($strip_height, 0.2 * [llength $llr_ports])}]
+    spread_pins $llr_ports west $margin $llr_top
+    set iq_ports [ports_matching {^s_iq_}]
+    spread_pins $iq_ports west [expr {$llr_top + 2}] [expr {$llr_top + 2 + 0.4 * [llength $iq_ports]}]
+
+    # Interleave HARQ lanes low on the east edge
+    set harq_ports {}
+    foreach name [ports_matching {^s_harq_}] {
+        lappend harq_ports $name
+        set result [string map {s_harq_ m_harq_} $name]
+        if {[$block findBTerm $result] ne "NULL"} { lappend harq_ports $result }
+    }
+    foreach name [ports_matching {^m_harq_}] {
+        if {$name ni $harq_ports} { lappend harq_ports $name }
+    }
+    set track_pitch [lindex [edge_tracks east] 2]
+    set harq_pitch [expr {ceil($::env(HARQ_PIN_PITCH) / $track_pitch - 1e-6) * $track_pitch}]
+    spread_pins $harq_ports east $margin [expr {$margin + $harq_pitch * ([llength $harq_ports] + 1)}]
+
+    # Place AHB pins over the register file and mask pins over the counters
+    set ahb_ports [ports_matching {^ahb_}]
+    spread_pins $ahb_ports north [expr {$margin + 0.05 * $core_width}] [expr {$margin + 0.45 * $core_width}]
+    set mask_ports [ports_matching {^m_mask_}]
+    set mask_span [expr {0.4 * [llength $mask_ports]}]
+    spread_pins $mask_ports north [expr {$counter_x - $mask_span / 2}] [expr {$counter_x + $mask_span / 2}]
+
+    # Place clock, reset and test pins on the south edge, clocks in the middle
+    set south_ports [concat [ports_matching {^scan_in}] [ports_matching {^(clk|rst_n|test_mode)$}] \
+        [ports_matching {^(scan_en|hresetn|hclk)$}] [ports_matching {^scan_out}]]
+    set south_center [expr {$margin + $core_width / 2}]
+    spread_pins $south_ports south [expr {$south_center - 0.5 * [llength $south_ports]}] \
+        [expr {$south_center + 0.5 * [llength $south_ports]}]
+} else {
+    # Interleave HARQ lanes along the south edge, centred, with the handshake and tags between the halves
+    # The lanes' registers spread across the strip, so the control pins stand nearest them in the middle.
+    set harq_ports {}
+    foreach name [ports_matching {^s_harq_}] {
+        lappend harq_ports $name
+        set result [string map {s_harq_ m_harq_} $name]
+        if {[$block findBTerm $result] ne "NULL"} { lappend harq_ports $result }
+    }
+    foreach name [ports_matching {^m_harq_}] {
+        if {$name ni $harq_ports} { lappend harq_ports $name }
+    }
+    set harq_ports [middle_controls $harq_ports {_tdata\[}]
+    set track_pitch [lindex [edge_tracks south] 2]
+    set harq_pitch [expr {ceil($::env(HARQ_PIN_PITCH) / $track_pitch - 1e-6) * $track_pitch}]
+    set harq_span [expr {$harq_pitch * ([llength $harq_ports] + 1)}]
+    set center [expr {$margin + $core_width / 2}]
+    spread_pins $harq_ports south [expr {$center - $harq_span / 2}] [expr {$center + $harq_span / 2}]
+
+    # Place IQ pins on the north edge west of the baseline macros
+    set baseline_west [um [[[lindex $baselines 0] getBBox] xMin]]
+    spread_pins [ports_matching {^s_iq_}] north [expr {$margin + 4}] [expr {$baseline_west - 2}]
+
+    # Place LLR pins on the north edge from the baseline macros east, so that the lanes drop over them to the strip
+    set llr_ports [middle_controls [ports_matching {^s_llr_}] {_tdata\[}]
+    spread_pins $llr_ports north $baseline_west [expr {$margin + $core_width - 2}]
+
+    # Place mask pins on the west edge beside the counters, and AHB pins below them beside the strip
+    set counter_box [[lindex $counters 0] getBBox]
+    set counter_middle [expr {([um [$counter_box yMin]] + [um [$counter_box yMax]]) / 2}]
+    set mask_ports [ports_matching {^m_mask_}]
+    set mask_span [expr {0.4 * [llength $mask_ports]}]
+    spread_pins $mask_ports west [expr {$counter_middle - $mask_span / 2}] [expr {$counter_middle + $mask_span / 2}]
+    set fabric_ports [concat [ports_matching {^ahb_}] [ports_matching {^(hclk|hresetn)$}]]
+    spread_pins $fabric_ports west [expr {$margin + 1}] [expr {[um [$counter_box yMin]] - 1}]
+
+    # Place clock, reset and test pins on the east edge, clock in the middle
+    set east_ports [concat [ports_matching {^scan_in}] [ports_matching {^(clk|rst_n|test_mode|scan_en)$}] \
+        [ports_matching {^scan_out}]]
+    set east_center [expr {$margin + $core_height / 2}]
+    spread_pins $east_ports east [expr {$east_center - 0.25 * [llength $east_ports]}] \
+        [expr {$east_center + 0.25 * [llength $east_ports]}]
 }
-set track_pitch [lindex [edge_tracks east] 2]
-set harq_pitch [expr {ceil($::env(HARQ_PIN_PITCH) / $track_pitch - 1e-6) * $track_pitch}]
-spread_pins $harq_ports east $margin [expr {$margin + $harq_pitch * ([llength $harq_ports] + 1)}]
-
-# Place AHB pins over the register file and mask pins over the counters
-set ahb_ports [ports_matching {^ahb_}]
-spread_pins $ahb_ports north [expr {$margin + 0.05 * $core_width}] [expr {$margin + 0.45 * $core_width}]
-set mask_ports [ports_matching {^m_mask_}]
-set mask_span [expr {0.4 * [llength $mask_ports]}]
-spread_pins $mask_ports north [expr {$counter_x - $mask_span / 2}] [expr {$counter_x + $mask_span / 2}]
-
-# Place clock, reset and test pins on the south edge, clocks in the middle
-set south_ports [concat [ports_matching {^scan_in}] [ports_matching {^(clk|rst_n|test_mode)$}] \
-    [ports_matching {^(scan_en|hresetn|hclk)$}] [ports_matching {^scan_out}]]
-set south_center [expr {$margin + $core_width / 2}]
-spread_pins $south_ports south [expr {$south_center - 0.5 * [llength $south_ports]}] \
-    [expr {$south_center + 0.5 * [llength $south_ports]}]
 
 # Check that every port is placed
 foreach bterm [$block getBTerms] {

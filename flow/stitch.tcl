@@ -228,16 +228,21 @@ dict for {root list} $flops {
 }
 puts "$group_count groups of flops that share a leaf clock gate"
 
-# Number chains by clock in the order of the clock ports, then from west to east
-# The scan ports stand in index order along the south edge, so each chain gets a port near it,
+# Number chains by clock in the order of the clock ports, then along the edge of the scan ports
+# The scan ports stand in index order along one edge, so each chain gets a port near it,
 # and the chains of the last clock take the highest indexes.
-proc centroid_x {chain} {
+lassign [[$block findBTerm scan_in\[0\]] getFirstPinLocation] found port_x port_y
+set die [$block getDieArea]
+set across_x [expr {min($port_x - [$die xMin], [$die xMax] - $port_x)}]
+set across_y [expr {min($port_y - [$die yMin], [$die yMax] - $port_y)}]
+set along [expr {$across_y <= $across_x ? 0 : 1}]
+proc centroid {chain along} {
     set sum 0
-    foreach inst [lindex $chain 1] { incr sum [lindex [$inst getLocation] 0] }
+    foreach inst [lindex $chain 1] { incr sum [lindex [$inst getLocation] $along] }
     expr {$sum / [llength [lindex $chain 1]]}
 }
 set keyed [lmap chain $chains {
-    list [lsearch $::env(SCAN_CLOCK_PORTS) [lindex $chain 0]] [centroid_x $chain] $chain
+    list [lsearch $::env(SCAN_CLOCK_PORTS) [lindex $chain 0]] [centroid $chain $along] $chain
 }]
 set chains [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 

@@ -165,6 +165,10 @@ def judge(options):
           f"{sustained['parasitics']}")
     if ratio > LIMIT_PCT:
         failures.append(f"idle standard-cell power is {ratio:.1f}% of sustained, above {LIMIT_PCT:.0f}%")
+    if options.sustained_limit is not None:
+        print(f"idle_power: sustained limit {options.sustained_limit:.2f} mW")
+        if sustained_mw > options.sustained_limit:
+            failures.append(f"sustained standard-cell power is {sustained_mw:.2f} mW, above {options.sustained_limit:.2f} mW")
 
     # Write the figures
     out = pathlib.Path(options.figures)
@@ -178,6 +182,8 @@ def judge(options):
                                    figures.get("macro_mw", "?"), figures["annotated_pct"]]) + "\n")
         table.write(f"idle_pct_of_sustained\t{ratio:.2f}\n")
         table.write(f"limit_pct\t{LIMIT_PCT:.0f}\n")
+        if options.sustained_limit is not None:
+            table.write(f"sustained_limit_mw\t{options.sustained_limit:.2f}\n")
         table.write(f"result\t{'FAIL' if failures else 'PASS'}\n")
 
     for failure in failures:
@@ -207,6 +213,7 @@ def main():
     verdict.add_argument("--sustained", required=True)
     verdict.add_argument("--stage", default="unnamed", help="stage name for the figures")
     verdict.add_argument("--figures", required=True)
+    verdict.add_argument("--sustained-limit", type=float, help="most sustained standard-cell power in mW")
     options = parser.parse_args()
     return {"dump": dump, "alias": alias, "judge": judge}[options.command](options)
 

@@ -1,0 +1,70 @@
+# Huancayo-CLID release 1.4: the derivative clid_wide, release 1.2's function in a landscape outline
+
+include = "signoff/clid_wide.limits.toml"
+name = "clid_wide"
+design = "$build/clid_eco1/src/design.json"
+
+# Build folder, which make passes with -D build=FOLDER
+[vars]
+build = "build"
+
+[files]
+synth = "$build/clid_eco1/synth/clid.v"
+def = "$build/clid_wide/layout/final.def"
+gds = "$build/clid_wide/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/clid_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clid_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=sustained"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite HTRANS[0] tells SEQ from NONSEQ; the slave serves every transfer alike, so only HTRANS[1] is read"
+
+# Crossings between clk and hclk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.commit_request", "regs.snapshot_request", "cdc.commit_acknowledge_core", "cdc.snapshot_acknowledge_core", "cdc.core_active", "cdc.core_ready_core"]
+reason = "the levels of the two four-phase handshakes and the core's status, each registered before a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.reg_shift", "regs.reg_dist_threshold", "regs.reg_energy_threshold", "regs.reg_weights", "regs.reg_learn_shift", "regs.reg_relearn"]
+reason = "the configuration is held still while the commit request is high, and the core takes it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cdc.snapshot_counts"]
+reason = "the counter snapshot is held still in the core while the snapshot acknowledge is high, and the fabric takes it when the synchronized acknowledge rises"
