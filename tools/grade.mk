@@ -66,7 +66,7 @@ endif
 grade-handoff: grade-layout
 	$(MAKE) --no-print-directory handoff $(GRADE_SETTINGS) HANDOFF_LAYOUT=$(GRADE_LAYOUT_DIR) \
 		HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_WORK=$(GRADE_DIR)/handoff_work \
-		HANDOFF_SPARES_PLAN=$(GRADE_LAYOUT_DIR)/spares.tsv GRADE_HANDOFF=0
+		HANDOFF_SPARES_PLAN=$(GRADE_LAYOUT_DIR)/spares.tsv GRADE_HANDOFF=0 WIDE_HANDOFF=0
 
 # The grade's limits against the lock, its design file, and its placed layout, in make check
 # The design check goes with the lock, because a run that judges nothing fails where no lock is at hand.

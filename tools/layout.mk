@@ -9,6 +9,11 @@ OPENROAD_EXE ?= openroad
 include flow/config.mk
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC
 
+# A derivative in another outline sets these on the command line; release 1.1's settings leave them empty
+FLOORPLAN_OUTLINE ?=
+BASELINE_CENTER ?=
+export FLOORPLAN_OUTLINE BASELINE_CENTER
+
 CHECK_TARGETS += layout-check
 
 # Inputs and settings that every stage reads; the main SDC sources the files beside it
@@ -18,7 +23,8 @@ LAYOUT_SETTINGS = $(foreach name,LAYOUT_NETLIST LAYOUT_SDC PLATFORM_DIR LIB_FILE
 	HOLD_BUF_CELL LLR_INSTANCES BASELINE_MACROS COUNTER_MACROS IO_PLACER_H IO_PLACER_V HARQ_PIN_PITCH \
 	TAP_CELL_NAME TAPCELL_DISTANCE PDN_TCL PDN_PIN_LAYER SCAN_CHAINS SCAN_CLOCK_PORTS SCAN_ENABLE_PORT \
 	SCAN_EXCLUDE SCAN_LINK_BUFFER_LENGTH SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFERS COVARIANCE_REGISTERS LANE_REGISTERS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	NUM_CORES,$(name)=$($(name))) $(shell $(LAYOUT_TOOL) -version)
+	NUM_CORES,$(name)=$($(name))) $(shell $(LAYOUT_TOOL) -version)$(if $(FLOORPLAN_OUTLINE), \
+	$(foreach name,FLOORPLAN_OUTLINE BASELINE_CENTER,$(name)=$($(name))))
 
 # The thread count is pinned, because runs repeat exactly only at a fixed count
 LAYOUT_RUN = mkdir -p $(LAYOUT_DIR)/logs && $(LAYOUT_TOOL) -threads $(NUM_CORES) -no_splash -exit \
@@ -76,7 +82,7 @@ $(LAYOUT_DIR)/clid_placed.png: $(LAYOUT_DIR)/5_placed.odb flow/picture.tcl
 # Hold the layout to the floorplan and scan targets, and show that a bad case fails
 LAYOUT_BAD_CASE = tests/cases/floorplan_bad
 layout-check: $(LAYOUT_DIR)/5_placed.odb
-	$(OPENROAD_EXE) -python -exit flow/check_floorplan.py \
+	$(OPENROAD_EXE) -python -exit flow/check_floorplan.py $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE)) \
 		--floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/5_placed.def
 	@echo "layout-check: $(LAYOUT_BAD_CASE) must fail"
 	@status=0; $(OPENROAD_EXE) -python -exit flow/check_floorplan.py --config $(LAYOUT_BAD_CASE)/config.mk \

@@ -23,6 +23,8 @@ OWN_CASES = tests/cases/own_checks
 OWN_SIM = poppy sim --seed 1 -nospecify --threads 4
 # Plusargs of the power runs, where a speed grade sets its clock period
 OWN_BENCH_ARGS ?=
+# Most sustained standard-cell power in mW, where a release states one
+OWN_POWER_LIMIT_MW ?=
 OWN_CELL_MODELS = $(BUILD)/own/cells/asap7_cells.v
 OWN_MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 
@@ -105,7 +107,8 @@ own-power: $(OWN_CELL_MODELS)
 		rm -f $(OWN_WORK)/power/$${run}_pins.vcd; \
 	done
 	@python3 scripts/idle_power.py judge --idle $(OWN_WORK)/power/idle.tsv --sustained $(OWN_WORK)/power/sustained.tsv \
-		--stage $(OWN_DEF) --figures $(OWN_FIGURES)/idle_power.txt
+		--stage $(OWN_DEF) --figures $(OWN_FIGURES)/idle_power.txt \
+		$(if $(OWN_POWER_LIMIT_MW),--sustained-limit $(OWN_POWER_LIMIT_MW))
 
 # Flip-flops behind clock gates in the stage netlist
 own-gating:
@@ -166,6 +169,9 @@ own-checks-selftest: $(OWN_CELL_MODELS)
 	@$(call own_expect_failure,power_busy,python3 scripts/idle_power.py judge \
 		--idle $(OWN_CASES)/power_busy/idle.tsv --sustained $(OWN_CASES)/power_busy/sustained.tsv \
 		--figures $(OWN_SELFTEST)/power_busy.txt)
+	@$(call own_expect_failure,power_over,python3 scripts/idle_power.py judge \
+		--idle $(OWN_CASES)/power_over/idle.tsv --sustained $(OWN_CASES)/power_over/sustained.tsv \
+		--sustained-limit 26.9 --figures $(OWN_SELFTEST)/power_over.txt)
 	@$(call own_expect_failure,gating_low,OWN_STAGE=$(OWN_CASES)/tiny/clid.v OWN_OUT=$(OWN_SELFTEST)/gating_low.txt \
 		$(OWN_OPENROAD) scripts/clock_gating.tcl)
 	@$(call own_expect_failure,vt_slvt,python3 scripts/vt_share.py $(OWN_CASES)/vt_slvt/clid.v \

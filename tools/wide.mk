@@ -1,0 +1,91 @@
+# Release 1.4: the derivative clid_wide, release 1.2's function laid out anew in a landscape outline
+
+WIDE_NAME = clid_wide
+WIDE_DIR ?= $(BUILD)/$(WIDE_NAME)
+WIDE_LAYOUT_DIR = $(WIDE_DIR)/layout
+
+# Baseline macros centred at this share of the core width, midway between the hold buffer pairs
+WIDE_BASELINE_CENTER = 0.5
+
+# Settings of the derivative's flow, beside those of flow/config.mk
+# The netlist is the patched RTL's synthesis at release 1.1's clock, which release 1.2 builds for equivalence.
+WIDE_SETTINGS = DESIGN_DIR=$(WIDE_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) LAYOUT_DIR=$(WIDE_LAYOUT_DIR) \
+	LAYOUT_NETLIST=$(ECO_SYNTH_DIR)/clid.v RTL_FILES="$(ECO_RTL_FILES)" \
+	LAYOUT_SDC=constraints/clid_func.sdc LAYOUT_SHIFT_SDC=constraints/clid_shift.sdc \
+	FLOORPLAN_OUTLINE=landscape BASELINE_CENTER=$(WIDE_BASELINE_CENTER) SLVT_SHARE_LIMIT=28 $(WIDE_EXTRA)
+WIDE_EXTRA ?=
+WIDE_MAKE = $(MAKE) --no-print-directory $(WIDE_SETTINGS)
+
+.PHONY: wide-floorplan wide-place wide-layout wide-early wide-lock
+
+wide-floorplan: $(ECO_SYNTH_DIR)/clid.v
+	$(WIDE_MAKE) layout-floorplan
+
+wide-place: $(ECO_SYNTH_DIR)/clid.v
+	$(WIDE_MAKE) layout
+
+wide-layout: $(ECO_SYNTH_DIR)/clid.v
+	$(WIDE_MAKE) layout-gds layout-spares layout-routed-picture layout-floorplan-picture layout-hold-report \
+		layout-shift-report layout-worst-paths layout-slvt-paths
+
+# Constraints and taps of the derivative's placed layout
+wide-early: wide-place $(ECO_SOURCE)/applied
+	signoff run signoff/$(WIDE_NAME).toml -D build=$(BUILD) --early $(WIDE_LAYOUT_DIR)/5_placed.def
+
+# The derivative's limits, design file, placed layout and pins in make check
+CHECK_TARGETS += wide-lock wide-early wide-check wide-pin-sides
+
+# The derivative's limits against the lock, with its design file
+wide-lock: $(ECO_SOURCE)/applied
+	signoff run signoff/$(WIDE_NAME).toml -D build=$(BUILD) --only lock,design --out $(BUILD)/signoff/$(WIDE_NAME)-lock
+
+# Sign-off of the derivative, then every own check on its layout
+WIDE_OWN_SETTINGS = BUILD=$(BUILD) $(WIDE_SETTINGS) OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv OWN_WORK=$(BUILD)/own/$(WIDE_NAME) \
+	OWN_POWER_LIMIT_MW=26.9
+.PHONY: signoff-wide wide-own-checks
+signoff-wide: wide-layout $(ECO_SOURCE)/applied
+	rm -f $(BUILD)/signoff/$(WIDE_NAME).failed
+	signoff run signoff/$(WIDE_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(WIDE_NAME) -j $(SIGNOFF_JOBS) \
+		$(SIGNOFF_ARGS) || touch $(BUILD)/signoff/$(WIDE_NAME).failed
+	$(MAKE) wide-own-checks || touch $(BUILD)/signoff/$(WIDE_NAME).failed
+	test ! -e $(BUILD)/signoff/$(WIDE_NAME).failed
+
+wide-own-checks:
+	$(MAKE) --no-print-directory own-checks $(WIDE_OWN_SETTINGS)
+
+# Floorplan, keep-outs, pins, macros, chains and layers of the derivative's placed layout, with the
+# bad case of release 1.1
+.PHONY: wide-check wide-pin-sides
+wide-check: wide-place
+	$(WIDE_MAKE) layout-check
+
+# Pin sides and bit order of the floorplan and the placed layout, and a bad case of each kind
+WIDE_PORTS = 1151
+wide-pin-sides: wide-place scripts/pin_sides.py
+	for stage in 1_floorplan 5_placed; do \
+		python3 scripts/pin_sides.py --def $(WIDE_LAYOUT_DIR)/$$stage.def --outline landscape \
+			--def-die $(WIDE_LAYOUT_DIR)/1_floorplan.def --expect-ports $(WIDE_PORTS) \
+			| tee $(WIDE_LAYOUT_DIR)/reports/pin_sides_$$stage.txt | grep -E '^(FAIL|PASS|pin_sides: [0-9])'; \
+	done
+	@$(call grade_expect_failure,wide-pin-sides,python3 scripts/pin_sides.py --def tests/cases/pin_sides/bad.def \
+		--outline landscape --die 176.904 126.36 --expect-ports 1151,\
+		$(WIDE_LAYOUT_DIR)/reports/pin_sides_bad_def.txt,tests/cases/pin_sides/expected_def)
+	@$(call grade_expect_failure,wide-pin-sides,python3 scripts/pin_sides.py --lef tests/cases/pin_sides/bad.lef \
+		--outline landscape --def-die tests/cases/pin_sides/good.def --expect-ports 1151,\
+		$(WIDE_LAYOUT_DIR)/reports/pin_sides_bad_lef.txt,tests/cases/pin_sides/expected_lef)
+
+# Hand-off views of the derivative, beside those of releases 1.2 and 1.3, with its abstract held to the pin sides
+# The hand-off include exports its folders, so the derivative's are named here, where the environment would win.
+WIDE_HANDOFF ?= 1
+.PHONY: wide-handoff wide-lef-sides
+ifeq ($(WIDE_HANDOFF),1)
+handoff: wide-handoff wide-lef-sides
+endif
+wide-handoff: wide-layout
+	$(MAKE) --no-print-directory handoff $(WIDE_SETTINGS) HANDOFF_LAYOUT=$(WIDE_LAYOUT_DIR) \
+		HANDOFF_DIR=$(WIDE_DIR)/handoff HANDOFF_WORK=$(WIDE_DIR)/handoff_work \
+		HANDOFF_SPARES_PLAN=$(WIDE_LAYOUT_DIR)/spares.tsv GRADE_HANDOFF=0 WIDE_HANDOFF=0
+
+wide-lef-sides: wide-handoff scripts/pin_sides.py
+	python3 scripts/pin_sides.py --lef $(WIDE_DIR)/handoff/clid.lef --outline landscape \
+		--def-die $(WIDE_LAYOUT_DIR)/final.def --expect-ports $(WIDE_PORTS) | tee $(WIDE_DIR)/handoff_work/lef_sides.txt
