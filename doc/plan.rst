@@ -850,29 +850,33 @@ anew for a second SoC, whose slot is landscape: its width is 1.4 times its
 height. The FFT and demapper sit to the north, the HARQ buffer controller to
 the south and the AHB fabric to the west. The clocks, port delays, derates and
 every bar other than the outline are release 1.1's, so the constraints of
-Timing modes serve unchanged. The netlist is the synthesis of the patched RTL
-at 888.8 ps that release 1.2 builds for its equivalence check: 39,792 cells
-and 5,853.7 um2, with the eight macros' 5,337.0 um2 beside them.
+Timing modes serve unchanged. The derivative's own locked limits hold its die
+to at most 22,500 um2 with a width 1.39 to 1.41 times its height, in place of
+the outline goal of RTL freeze. Its netlist is the synthesis of the patched
+RTL at 888.8 ps, which release 1.2 also builds for its equivalence check:
+39,792 cells and 5,853.7 um2, with the eight macros' 5,337.0 um2 beside them.
 
-The figures below come from this floorplan and the first global and detailed
-placement of the derivative (ideal clocks, wires estimated from placement),
-and the distances from the placed pins and registers.
+The figures below come from this floorplan and its first global and detailed
+placement (ideal clocks, wires estimated from placement).
 
 Outline and rows
 ~~~~~~~~~~~~~~~~
 
 At 52% the core takes (5,853.7 + 5,337.0) / 0.52 = 21,520 um2. Its height is
-the square root of that area over 1.4, 124.0 um, rounded to whole pairs of
-rows, 124.2 um (460 rows). Its width is the die height of 126.36 um times 1.4,
-less the two margins of 1.08 um, 174.74 um, rounded to the 0.432 um grid of
-sites and M4 tracks, 174.96 um. The die is therefore 177.12 um by 126.36 um,
-that is 22,381 um2 against the slot's 22,500 um2, with a width 1.402 times
-its height. The core then starts at 51.5% utilization.
+the square root of that area over 1.4, 123.98 um, rounded down or up to whole
+pairs of rows, and its width the die height times 1.4 less the two margins of
+1.08 um, rounded to the 0.432 um grid of sites and M4 tracks. Of the two
+cores, 123.66 um by 174.096 um (21,529 um2) and 124.2 um by 174.96 um
+(21,730 um2), the first comes nearer the area, so the core has 458 rows and
+starts at 52.0% utilization. The die is 176.256 um by 125.82 um, that is
+22,176 um2, with a width 1.401 times its height.
 
 The LLR strip runs along the south edge, as in release 1.1. By area it would
-be 25.9 um high, but the hold-buffer macros and four keep-outs of 1.08 um
-need 37.92 um, so it is 38.34 um, as before. The region above is 85.9 um high
-and holds the IQ path, the link controller and the LLR unit's control.
+be 25.8 um high, but the hold-buffer macros and four keep-outs of 1.08 um
+need 37.92 um, so it is 38.34 um, as before. The region above is 85.32 um
+high and holds the IQ path, the link controller and the LLR unit's control.
+By area the strip then starts near 35% and the region above near 59%. The
+placer is free to fill the strip with logic that has no north pins.
 
 Macros
 ~~~~~~
@@ -884,32 +888,34 @@ Hold buffer, lanes     8.36 x 33.6, four   N, FN   (45.694, 3.456),      two pai
 0 to 127                                           (54.162, 3.456)       of the core width, pin edges outward
 Hold buffer, lanes     8.36 x 33.6         N, FN   (114.814, 3.456),
 128 to 255                                         (123.282, 3.456)
-Baseline               16.72 x 84.0, two   N, FN   (71.854, 40.176),     one pair back to back midway between the hold
-                                                   (88.714, 40.176)      buffer pairs, top aligned
+Baseline               16.72 x 84.0, two   N, FN   (71.422, 39.648),     one pair back to back midway between the hold
+                                                   (88.282, 39.648)      buffer pairs, top aligned
 Counter                16.72 x 42.0, two   N, FN   (13.102, 39.216),     one pair back to back at the west edge, just above
-                                                   (29.962, 39.216)      the strip, beside the mask pins
+                                                   (29.962, 39.216)      the hold buffers, beside the mask pins
 =====================  ==================  ======  ====================  ==================================================
 
 The baseline pair fills the height of the region above the strip, so it
 parts an IQ side to its west from an LLR side to its east. The detector reads
 both macros and sits on both sides, with the covariance accumulators in
-bit-ordered columns along their outer pin edges (184 registers each). The
-quantizer belongs under the IQ pins in the north-west, the multipliers between
-it and the baseline pair, and the link controller around the counter pair,
-whose west macro keeps 12 um for its registers between its pins and the core
-edge. The register file and the clock-domain crossing belong in the south-west
-beside the AHB pins. The LLR lane registers stand in columns beside the hold
-buffer macros, 256 at each, as in release 1.1: skid, prefetch, port and output
-registers, from x = 35.2 um to 140.7 um.
+bit-ordered columns along their outer pin edges (184 registers each, at x =
+66.9 um and 108.2 um). The quantizer belongs under the IQ pins in the
+north-west, the multipliers between it and the baseline pair, and the link
+controller around the counter pair, whose west macro keeps 12 um for its
+registers between its pins and the core edge. The register file and the
+clock-domain crossing belong in the south-west beside the AHB pins. The LLR
+lane registers stand in columns beside the hold-buffer macros, 256 at each,
+as in release 1.1: skid, prefetch, port and output registers, from x = 35.2
+um to 140.7 um.
 
-The power grid sets two rules on these places. A pair of macros whose grids
-stand over each other's columns hides the mesh's M8 straps from the M9 straps
-between them, so the baseline pair must not stand over a hold-buffer pair, and
-it fits midway between them with 5.8 um of keep-out on each side. Each
-hold-buffer pair is also shifted, by at most 1.08 um, so that its west macro
-starts 0.39 um (modulo 2.16 um, the pitch of the macro straps) past an M9
-strap. At 0.8 to 1.5 um past one, the grid of one macro of a pair was seen to
-miss the M9 straps of one net, and the floorplan's grid check then fails.
+The power grid sets two rules on these places. The macros' grids cut the
+mesh's thin M8 straps, so an M9 strap joins the mesh only where no macro grid
+stands under it. A strap over both a hold-buffer pair and the baseline pair
+would find no such stretch, so the baseline pair stands between the pairs,
+8.9 um and 9.8 um from them. Each hold-buffer pair is also shifted, by at most
+1.08 um, so that its west macro starts 0.39 um (modulo 2.16 um, the pitch of
+the macro straps) past an M9 strap. At 0.8 to 1.5 um past one, the grid of one
+macro of a pair was seen to miss the M9 straps of one net, and the
+floorplan's grid check then fails.
 
 Pins
 ~~~~
@@ -922,20 +928,20 @@ so that the control pin is never more than half the lanes away from a lane.
 =====  ===================================================================  =====  =====  ======  ===================
 Edge   Ports, in order along the edge                                       Pins   Layer  Pitch   Span (um)
 =====  ===================================================================  =====  =====  ======  ===================
-South  ``s_harq_*`` and ``m_harq_*`` interleaved lane by lane: lanes 0 to   541    M5     0.240   23.53 to 153.13
+South  ``s_harq_*`` and ``m_harq_*`` interleaved lane by lane: lanes 0 to   541    M5     0.240   23.100 to 152.700
        127, then the handshakes and tags, then lanes 128 to 255
-North  ``s_iq_*``                                                           143    M5     0.432   5.10 to 66.59
-North  ``s_llr_*``: lanes 0 to 127, handshake and tag, lanes 128 to 255     271    M5     0.336   71.87 to 162.51
-West   ``ahb_*``, ``hclk``, ``hresetn``                                     88     M4     0.384   2.12 to 35.53
-West   ``m_mask_*``                                                         72     M4     0.384   45.85 to 73.12
-East   ``scan_in[0]`` to ``[15]``, ``clk``, ``rst_n``, ``scan_en``,         36     M4     0.480   54.20 to 71.00
+North  ``s_iq_*``                                                           143    M5     0.432   5.100 to 66.444
+North  ``s_llr_*``: lanes 0 to 127, handshake and tag, lanes 128 to 255     271    M5     0.336   71.436 to 162.156
+West   ``ahb_*``, ``hclk``, ``hresetn``                                     88     M4     0.384   2.124 to 35.532
+West   ``m_mask_*``                                                         72     M4     0.384   45.852 to 73.116
+East   ``scan_in[0]`` to ``[15]``, ``clk``, ``rst_n``, ``scan_en``,         36     M4     0.480   53.916 to 70.716
        ``test_mode``, ``scan_out[0]`` to ``[15]``
 =====  ===================================================================  =====  =====  ======  ===================
 
 The HARQ pitch is the smallest multiple of the M5 track pitch (0.048 um) at or
 above 0.2 um, as in release 1.1, and the 541 pins take 130 um of the core's
-175 um. The south edge is thus the densest, with 4.2 pins for every um of
-strip that lies above them against 2.3 on the north edge. Signals route on M2
+174 um. The 70 pins under each hold-buffer pair reach the logic on M5 over
+the macro, or turn on M4 and M6 in the 3.456 um below it. Signals route on M2
 to M7, and power on M8 and M9.
 
 Port paths
@@ -944,54 +950,77 @@ Port paths
 The neighbours' delays are release 1.1's, so each port keeps the same time
 inside the block: 443.8 ps for the HARQ ports, 488.8 ps for the mask, 533.8 ps
 for the LLR stream and 568.8 ps for the IQ stream. Only the distances change.
-The table gives the worst path of each port at the first placement.
+The table gives the worst path of each port at the first placement, at SS with
+ideal clocks, so that the clock leads of the port gates (see Port register
+clocks) and the derates of the clock paths are not yet in it.
 
-=====================================================  ===================  ====================  =============  =======
+=====================================================  ===================  ====================  =============  ======
 Path                                                   Pin (um)             Far end (um)          Distance (um)  Slack
-=====================================================  ===================  ====================  =============  =======
-``m_harq_tready`` to ``llr.m_harq_tdata``              (85.2, 0.0)          lanes, x 35.2, 140.7  up to 55 + 38  +95.5
-``s_harq_tvalid`` to ``llr.u_harq_port_gate`` enable   (91.2, 0.0)          (120.3, 38.3)         67             +298.6
-``s_llr_tvalid`` to ``llr.u_llr_port_gate`` enable     (119.6, 126.3)       (137.4, 42.7)         101            +324.2
-``m_mask_ready`` to ``link.m_mask_data``               (0.0, 71.2)          beside the counters   under 50       +162.4
-``s_iq_tuser`` to ``quant.port_shift``                 north-west           under the pins        under 40       +121.4
-``llr.m_harq_tdata`` to ``m_harq_tdata``               strip                south pins            under 40       +256.7
-=====================================================  ===================  ====================  =============  =======
-
-Slacks are in ps, at SS with ideal clocks.
+                                                                                                                 (ps)
+=====================================================  ===================  ====================  =============  ======
+``m_harq_tready`` to ``llr.m_harq_tdata``              (84.8, 0.0)          lanes, x 35.2, 140.7  up to 56 + 38  +101.7
+``s_harq_tvalid`` to ``llr.u_harq_port_gate`` enable   (90.8, 0.0)          (111.1, 27.0)         47             +313.3
+``s_llr_tvalid`` to ``llr.u_llr_port_gate`` enable     (119.2, 125.8)       (138.3, 43.7)         101            +333.7
+``m_mask_ready`` to ``link.m_mask_data``               (0.0, 71.2)          beside the counters   under 50       +173.4
+``s_iq_tuser`` to ``quant.port_shift``                 north-west           under the pins        under 40       +138.0
+``llr.m_harq_tdata`` to ``m_harq_tdata``               strip                south pins            under 40       +247.5
+``llr.harq_ready`` to ``s_harq_tready``                strip                south pins            under 40       +291.7
+``llr`` to ``s_llr_tready``                            strip                (114.8, 125.8)        about 100      +316.9
+``link.m_mask_data`` to ``m_mask_data``                beside the counters  west pins             under 30       +281.5
+=====================================================  ===================  ====================  =============  ======
 
 ``m_harq_tready`` enables the ``m_harq`` output register in the cycle in which
 it arrives. In release 1.1 its pin stood at the far end of a HARQ range of 122
 um on the east edge. Here it stands among the handshake pins in the middle of
-the south range, at most 55 um across and 38 um up from any output register,
-so its tree is less than half as long. ``s_harq_tvalid``, the speed grade's
-worst path, now enters 30 um from its port gate. The LLR stream crosses the
-most, about 100 um from the north edge to its port registers in the strip,
-but it has 533.8 ps inside the block, and its lanes cross the baseline pair on
-M5 to M7, above the macros' M1 to M4 obstructions. The port gates hang after
-the tree on their own buffers, 15 ps ahead of the mean at FF (see Port
-register clocks), unchanged from release 1.1.
+the south range, at most 56 um across and 38 um up from any output register,
+so its tree spans about three quarters of release 1.1's. ``s_harq_tvalid``,
+the speed grade's worst path, enters 47 um from its port gate. The LLR stream
+crosses the most, about 100 um from the north edge to its port registers in
+the strip, but it has 533.8 ps inside the block, and its lanes cross the
+baseline pair on M5 to M7, above the macros' M1 to M4 obstructions. The port
+gates hang after the tree on their own buffers, 15 ps ahead of the mean at FF,
+unchanged from release 1.1. At SS the clock paths of a port path add about 15
+ps of skew and 20 to 40 ps of derates to these figures (see the port paths of
+Speed grade at 1.25 GHz).
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
 
-``clk`` enters on the east edge at (177.08, 61.88) um and crosses the long
-axis. Its farthest sinks, at the west corners, lie about 240 um away in
+``clk`` enters on the east edge at (176.21, 61.60) um and crosses the long
+axis, and ``hclk`` enters on the west edge at (0.0, 35.15) um beside the AHB
+pins, in place of the south edge of Clocks, gating and idle power. ``hclk``
+clocks only the register file and the fabric side of the crossings. The
+farthest ``clk`` sinks, at the west corners, lie about 240 um away in
 Manhattan distance, as far as those of release 1.1 from its south pin, so the
-tree is expected to keep release 1.1's depth: a mean insertion of about 272
-ps at SS, skew near 49 ps and clock-pin slew near 34 ps at TT (signoff-10).
-The clocks check allows 44.4 ps (5% of the period) for the port registers.
-``hclk`` enters on the west edge beside the AHB pins and clocks only the
-register file and the fabric side of the crossings, which lie beside them.
+tree is expected to keep release 1.1's depth: a mean insertion of about 272 ps
+at SS, skew near 49 ps and clock-pin slew near 34 ps at TT (signoff-10). The
+clocks check allows 44.4 ps (5% of the period) for the port registers, whose
+gates stand from about 60 um (LLR and HARQ) to about 170 um (quantizer) from
+the root. The sign-off run reports the insertion and skew at SS and FF.
 
 Hold is repaired as in release 1.1, to 5 ps after the tree where it misses and
 to 6 ps on the extracted wires after routing (see Hold margin), with the
 kit's delay cells. Release 1.1 placed 1,410 hold buffers and the grade 1,696.
-Shorter HARQ paths leave less wire on the input hold paths, while the LLR
-stream's longer ones need no padding, so the count is expected near release
-1.1's.
+The HARQ inputs now reach their column registers over short wires, which need
+more padding, while the LLR stream's long ones need none, so the count is
+expected between the two.
 
-The scan ports stand on the east edge, so the chains are numbered from south
-to north, each taking the port nearest its flops' centroid.
+The scan ports stand on the east edge in index order. The chains of ``clk``
+take indexes 0 to 14 and the chain of ``hclk`` index 15, and within a clock
+the chains are numbered by the centroid of their flops from south to north.
+A chain in the west runs its ends across the core to the east edge, which
+costs wire but no timing at the shift clock of 5 ns.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups stand on a grid of 9 by 6 places, 19.34 um by 20.61 um
+apart, as in release 1.1. Ten places fall on macros. Moved beside its macro,
+each of them is a candidate, and the candidates farthest from any group are
+taken until there are 48 groups. These are the four places on the hold-buffer
+pairs, whereas the six on the baseline and counter pairs would land next to a
+group of the grid. That keeps 480 spare cells in 48 groups, with each register
+within 15 um of a group.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -999,29 +1028,46 @@ Power grid and IR drop
 The grid script serves both outlines unchanged: M1 and M2 rails, thin M8
 straps and M9 straps of 1.2 um at 8.64 um, fed at the block's M9 pins, and M5
 to M8 straps over each macro. In the landscape outline the M9 straps run
-across the short axis, 126 um instead of 177 um, and there are 41 of them instead
-of 29. Between the hold-buffer pairs and under the baseline pair the
+across the short axis, 126 um instead of 177 um, and there are 41 of them
+instead of 29. Between the hold-buffer pairs and under the baseline pair the
 macro grids cut the thin M8 straps, so the M9 straps there form parts of the
-grid that are fed only through their own pins. Every M9 strap is a pin that
-the SoC's grid lands on, so the floorplan's grid check reports these parts
-and passes.
+grid that are fed only through their own pins. Every M9 strap is a pin, the
+SoC's grid must land on each of them (as for release 1.1), and the floorplan's
+grid check reports these parts and passes.
 
 With each SRAM at 3 mW, release 1.1's grid dropped 1.81% on VDD, beside the
 hold-buffer macros, and 0.96% on VSS (signoff-10). The hold-buffer row keeps
-its M5 straps at half pitch, and its straps are shorter here, so the drop is
-expected at or below release 1.1's, against the limit of 3% per rail.
+its M5 straps at half pitch, and the M9 straps are shorter here, so the drop
+is expected at or below release 1.1's, against the limit of 3% per rail. The
+sign-off run measures it.
 
 Targets
 ~~~~~~~
 
-The derivative keeps release 1.1's bars and is measured against release
-1.2's figures: standard-cell power at TT in the sustained run at most 26.9 mW
-(release 1.2's 25.58 mW plus 5%), at most 28% SLVT, the idle ratio within
-15%, at least 90% of the flops behind gates, clock-pin slew within 60 ps at
-TT and port registers within 44.4 ps of the mean arrival. At the first
-placement the worst setup path, ``cov.g_pair[5].in_a`` to ``cov.pair_imag``,
-had +12.4 ps with ideal clocks, against -11.1 ps for release 1.1 at the same
-stage, and the worst hold path -8.0 ps before repair.
+The derivative keeps release 1.1's bars and is measured against release 1.2's
+figures, which are release 1.1's where the ECO did not change them.
+
+=============================================  ===============================  =====================================
+Target                                         Limit                            Release 1.2 (signoff-09, signoff-10)
+=============================================  ===============================  =====================================
+Setup and hold, func and shift, SS and FF      at least 0 with 5% OCV           +33.0 ps setup SS, +4.9 ps hold FF
+Standard-cell power, sustained run at TT       at most 26.9 mW (25.58 + 5%)     25.58 mW
+Idle against sustained, gated flops            at most 15%, at least 90%        4.5%, 95.1%
+SLVT share of cells                            at most 28%                      2.5%
+Static IR drop, 3 mW for each SRAM             at most 3% per rail              1.81% VDD
+Clock-pin slew at TT, every corner and mode    at most 60 ps                    34 ps
+Port registers from the mean clock arrival     within 5% (44.4 ps) or 30 ps     33.6 ps
+Hold buffers                                   reported                         1,410 (grade 1,696)
+Cells                                          at most 80,000                   45,770 placed
+Throughput                                     at least 367 M RE-vectors/s      1,125
+Weight latency                                 at most 32 cycles                18
+Scan, four-state check, columns, spares        16 chains, pass, within 1 um,    16 chains, pass, 0.000 um, 480
+                                               480 in 48 groups
+=============================================  ===============================  =====================================
+
+At the first placement the worst setup path had +19.6 ps with ideal clocks,
+against -11.1 ps for release 1.1 at the same stage, and the worst hold path
+-8.0 ps before repair.
 
 RTL freeze
 ----------
