@@ -53,8 +53,17 @@ if {$fixed_core ne ""} {
     }
     lassign $fixed_core core_width core_height fixed_strip_height
 } elseif {$outline eq "landscape"} {
-    set core_height [snap [expr {sqrt($core_area / $aspect)}] 0.54]
-    set core_width [snap [expr {($core_height + 2 * $margin) * $aspect - 2 * $margin}] 0.432]
+    # Take the height, rounded down or up to pairs of rows, whose core comes nearest the area
+    set best ""
+    foreach height [list [snap_down [expr {sqrt($core_area / $aspect)}] 0.54] \
+            [snap_up [expr {sqrt($core_area / $aspect)}] 0.54]] {
+        set width [snap [expr {($height + 2 * $margin) * $aspect - 2 * $margin}] 0.432]
+        set miss [expr {abs($width * $height - $core_area)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $width $height]
+        }
+    }
+    lassign $best miss core_width core_height
 } else {
     set core_width [snap [expr {sqrt($core_area / $aspect)}] 0.432]
 }

@@ -76,6 +76,50 @@ for {set line 0} {$line < $lines} {incr line} {
 puts [format "%d of %d group places clear of the macros, %.2f x %.2f um apart" \
     [llength $centres] [expr {$columns * $lines}] [expr {$pitch_x / double($dbu)}] [expr {$pitch_y / double($dbu)}]]
 
+# Add groups up to SPARE_GROUPS, each at the free site farthest from every group
+# In the landscape outline the macros cover more grid places than the portrait one, and the sites
+# under and beside the hold-buffer pairs would be left out of reach.
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne ""} {
+    set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+    set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+    set step [expr {4 * $row_height}]
+    set sites {}
+    for {set y [expr {[$core yMin] + $row_height / 2}]} {$y < [$core yMax]} {incr y $step} {
+        for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+            set free 1
+            foreach box $macros {
+                if {$x > [$box xMin] - $halo_x && $x < [$box xMax] + $halo_x
+                    && $y > [$box yMin] - $halo_y && $y < [$box yMax] + $halo_y} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} { lappend sites [list $x $y] }
+        }
+    }
+    while 1 {
+        set farthest ""
+        foreach site $sites {
+            lassign $site x y
+            set nearest Inf
+            foreach centre $centres {
+                set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+            }
+            if {$farthest eq "" || $nearest > [lindex $farthest 0]} {
+                set farthest [list $nearest $x $y]
+            }
+        }
+        lassign $farthest nearest x y
+        if {[llength $centres] == $::env(SPARE_GROUPS)} {
+            puts [format "every free site within %.2f um of a group" [expr {$nearest / double($dbu)}]]
+            break
+        }
+        lappend centres [list $x $y]
+        puts [format "group added at %.2f %.2f um, the free site farthest from every group (%.2f um)" \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$nearest / double($dbu)}]]
+    }
+}
+
 # Place each group around its centre, widest cells first, each on the nearest free site
 # Every input is tied low, but the pins named in SPARE_TIED_HIGH (the flop's active-low set and reset).
 set low_master [$db findMaster [lindex $::env(SPARE_TIE_CELLS) 1]]
