@@ -12,7 +12,8 @@ export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC
 # A derivative in another outline sets these on the command line; release 1.1's settings leave them empty
 FLOORPLAN_OUTLINE ?=
 BASELINE_CENTER ?=
-export FLOORPLAN_OUTLINE BASELINE_CENTER
+SPARE_GROUPS ?=
+export FLOORPLAN_OUTLINE BASELINE_CENTER SPARE_GROUPS
 
 CHECK_TARGETS += layout-check
 
@@ -54,7 +55,8 @@ $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_DIR)/2_scan.def &: $(LAYOUT_DIR)/2_scan.sum
 	$(LAYOUT_RUN) flow/scan_swap.tcl
 
 # Register columns, spare cells and global placement
-SPARE_SETTINGS = $(foreach name,SPARE_GROUP_PITCH SPARE_CELLS SPARE_TIE_CELLS SPARE_TIED_HIGH,$(name)=$($(name)))
+SPARE_SETTINGS = $(foreach name,SPARE_GROUP_PITCH SPARE_CELLS SPARE_TIE_CELLS SPARE_TIED_HIGH,$(name)=$($(name)))$(if \
+	$(SPARE_GROUPS), SPARE_GROUPS=$(SPARE_GROUPS))
 $(LAYOUT_DIR)/3_place.sum: $(LAYOUT_DIR)/2_scan.odb force
 	@$(call content_sum,$(LAYOUT_DIR)/2_scan.def $(LAYOUT_COMMON) flow/columns.tcl flow/spares.tcl flow/place.tcl,\
 		$(LAYOUT_SETTINGS) $(SPARE_SETTINGS))

@@ -12,7 +12,7 @@ WIDE_BASELINE_CENTER = 0.5
 WIDE_SETTINGS = DESIGN_DIR=$(WIDE_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) LAYOUT_DIR=$(WIDE_LAYOUT_DIR) \
 	LAYOUT_NETLIST=$(ECO_SYNTH_DIR)/clid.v RTL_FILES="$(ECO_RTL_FILES)" \
 	LAYOUT_SDC=constraints/clid_func.sdc LAYOUT_SHIFT_SDC=constraints/clid_shift.sdc \
-	FLOORPLAN_OUTLINE=landscape BASELINE_CENTER=$(WIDE_BASELINE_CENTER) SLVT_SHARE_LIMIT=28 $(WIDE_EXTRA)
+	FLOORPLAN_OUTLINE=landscape BASELINE_CENTER=$(WIDE_BASELINE_CENTER) SPARE_GROUPS=48 SLVT_SHARE_LIMIT=28 $(WIDE_EXTRA)
 WIDE_EXTRA ?=
 WIDE_MAKE = $(MAKE) --no-print-directory $(WIDE_SETTINGS)
 
@@ -89,3 +89,22 @@ wide-handoff: wide-layout
 wide-lef-sides: wide-handoff scripts/pin_sides.py
 	python3 scripts/pin_sides.py --lef $(WIDE_DIR)/handoff/clid.lef --outline landscape \
 		--def-die $(WIDE_LAYOUT_DIR)/final.def --expect-ports $(WIDE_PORTS) | tee $(WIDE_DIR)/handoff_work/lef_sides.txt
+
+# DRC windows of the derivative that hold column registers, spare cells or SLVT cells of the worst paths,
+# each drawn by the full sign-off run or by a seeded DRC run of its own
+WIDE_DRC_SEEDS ?=
+WIDE_DRC_RUNS = $(BUILD)/signoff/$(WIDE_NAME) $(foreach seed,$(WIDE_DRC_SEEDS),$(BUILD)/signoff/$(WIDE_NAME)-drc-$(seed))
+.PHONY: wide-drc-seeds wide-drc-windows
+wide-drc-seeds: $(foreach seed,$(WIDE_DRC_SEEDS),$(BUILD)/signoff/$(WIDE_NAME)-drc-$(seed)/report.json)
+$(BUILD)/signoff/$(WIDE_NAME)-drc-%/report.json: $(WIDE_LAYOUT_DIR)/final.gds
+	signoff run signoff/$(WIDE_NAME).toml -D build=$(BUILD) --only drc --seed $* --out $(@D) -j $(SIGNOFF_JOBS)
+
+$(WIDE_LAYOUT_DIR)/reports/drc_instances.txt: $(WIDE_LAYOUT_DIR)/columns.tsv $(WIDE_LAYOUT_DIR)/spares.tsv \
+		$(WIDE_LAYOUT_DIR)/reports/final_slvt_cells.txt
+	{ echo "# column registers, spare cells and SLVT cells of the worst paths, from columns.tsv, spares.tsv and final_slvt_cells.txt"; \
+		tail -n +2 $(WIDE_LAYOUT_DIR)/columns.tsv | cut -f1; tail -n +2 $(WIDE_LAYOUT_DIR)/spares.tsv | cut -f1; \
+		grep -v '^#' $(WIDE_LAYOUT_DIR)/reports/final_slvt_cells.txt; } >$@
+
+wide-drc-windows: $(WIDE_LAYOUT_DIR)/reports/drc_instances.txt wide-drc-seeds
+	python3 scripts/drc_windows.py --def $(WIDE_LAYOUT_DIR)/final.def --runs $(WIDE_DRC_RUNS) \
+		--instances $< --out $(WIDE_LAYOUT_DIR)/reports/drc_windows.tsv --jobs 2 | tee $(WIDE_LAYOUT_DIR)/reports/drc_windows.txt
