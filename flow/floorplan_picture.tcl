@@ -138,12 +138,12 @@ label_macros [lrange $regfiles 0 1] {hold buffers}
 label_macros [lrange $regfiles 2 3] {hold buffers}
 
 # Measure the die and the LLR strip
-# The baseline macros stand two keep-outs above the strip, which ends on a row edge.
+# The hold-buffer macros stand in the middle of the strip, which ends on a row edge.
 lassign [span [list [$block getDieArea]]] die_x0 die_y0 die_width die_height
 lassign [span [list [$block getCoreArea]]] core_x0 core_bottom
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set baseline_bottom [lindex [span [dict get $macros fakeram_256x128]] 1]
-set strip_height [expr {$baseline_bottom - 2 * $::env(MACRO_ROWS_HALO_Y) - $core_bottom}]
+lassign [span $regfiles] regfile_x0 regfile_bottom regfile_x1 regfile_top
+set strip_height [expr {$regfile_bottom + $regfile_top - 2 * $core_bottom}]
 set strip_top [expr {$core_bottom + round($strip_height / $row_height) * $row_height}]
 gui::add_ruler -3 $core_bottom -3 $strip_top "LLR strip" "" 0
 gui::add_ruler 0 -3 $die_width -3 "die" "" 0
