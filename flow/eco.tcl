@@ -19,10 +19,54 @@ proc count_misses {} {
     expr {$misses + $broken}
 }
 
+# Find the port registers of clk whose clock leads the mean by more than the clocks check allows at SS,
+# less 5 ps for the gap between the flow's extraction and sign-off's
+# The bound is 5% of the period or 30 ps, whichever is larger. Ungated registers on the trunk's leaves
+# lead the gated ones most.
+proc leading_port_registers {} {
+    set period [get_property [get_clocks clk] period]
+    set bound [expr {max(0.05 * $period, 30.0) - 5.0}]
+    set mean [mean_clock_arrival clk func_slow]
+    set registers {}
+    set data_ports [get_ports {s_* m_*}]
+    foreach {side ports} [list from [filter_ports $data_ports input] to [filter_ports $data_ports output]] {
+        foreach path [find_timing_paths -$side $ports -scenes func_slow -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set pin [get_property $path [expr {$side eq "from" ? "endpoint" : "startpoint"}]]
+            if {[get_property $pin is_port]} continue
+            dict set registers [get_full_name [get_property $pin instance]] 1
+        }
+    }
+    set leading {}
+    foreach name [dict keys $registers] {
+        set master [[[ord::get_db_block] findInst $name] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} {
+            dict unset registers $name
+            continue
+        }
+        set clock_pin [get_pins $name/CLK]
+        set lead [expr {$mean - [clock_arrival $clock_pin func_slow]}]
+        if {$lead > $bound} {
+            puts [format "11_eco: port register %s leads the mean by %.1f ps at func_slow, over %.1f ps" $name $lead $bound]
+            lappend leading $name
+        }
+    }
+    puts "11_eco: [dict size $registers] port registers of clk, [llength $leading] leading by more than [format %.1f $bound] ps"
+    return $leading
+}
+proc filter_ports {ports direction} {
+    set found {}
+    foreach port $ports {
+        if {[get_property $port direction] eq $direction} { lappend found $port }
+    }
+    return $found
+}
+
 # Time the wires as the fill stage extracted them
 # Extraction here would drop the router's patches from the database that is saved.
 read_spef $::env(LAYOUT_DIR)/10_fill.spef
-if {![count_misses]} {
+set leading [leading_port_registers]
+if {![count_misses] && ![llength $leading]} {
     puts "11_eco: nothing to repair"
     save_stage 11_eco
     report_scenes 11_eco
@@ -35,6 +79,12 @@ global_route -start_incremental
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Clock the leading port registers later through a buffer of their own
+foreach name $leading {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [get_pins $name/CLK] -buffer_name port_lead \
+        -net_name port_lead
 }
 
 # Repair the limits, then setup and hold, on the extracted wires
