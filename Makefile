@@ -63,24 +63,39 @@ force:
 # applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-layouts
+.PHONY: signoff signoff-layouts signoff-runs signoff-own-checks clid-signoff-run clid-own-checks
 # Sign off release 1.1, its ECO (release 1.2), the speed grade (release 1.3) and the derivative (release 1.4)
-# The layouts of releases 1.1, 1.3 and 1.4 are built two at a time, since each routes on eight threads;
-# the sign-off runs follow one at a time. Each layout gets its own checks even when its sign-off fails,
-# and the target fails if any did.
+# The layouts of releases 1.1, 1.3 and 1.4 are built two at a time, since each routes on eight threads.
+# Then the sign-off runs follow one at a time, while the own checks of each layout run beside them.
+# Each layout gets its own checks even when its sign-off fails, and the target fails if any did.
 SIGNOFF_LAYOUT_JOBS ?= 2
+SIGNOFF_FAILED = $(foreach name,clid eco grade wide,$(BUILD)/signoff/$(name).failed)
 signoff:
 	$(MAKE) -j $(SIGNOFF_LAYOUT_JOBS) --output-sync=target signoff-layouts
-	rm -f $(BUILD)/signoff/clid.failed $(BUILD)/signoff/eco.failed $(BUILD)/signoff/grade.failed \
-		$(BUILD)/signoff/wide.failed
-	signoff run signoff/clid.toml -D build=$(BUILD) --out $(BUILD)/signoff/clid -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-		|| touch $(BUILD)/signoff/clid.failed
-	$(MAKE) own-checks BUILD=$(BUILD) || touch $(BUILD)/signoff/clid.failed
-	$(MAKE) signoff-eco BUILD=$(BUILD) || touch $(BUILD)/signoff/eco.failed
-	$(MAKE) signoff-grade BUILD=$(BUILD) || touch $(BUILD)/signoff/grade.failed
-	$(MAKE) signoff-wide BUILD=$(BUILD) || touch $(BUILD)/signoff/wide.failed
-	test ! -e $(BUILD)/signoff/clid.failed -a ! -e $(BUILD)/signoff/eco.failed -a ! -e $(BUILD)/signoff/grade.failed \
-		-a ! -e $(BUILD)/signoff/wide.failed
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 --output-sync=line signoff-runs signoff-own-checks
+	for marker in $(SIGNOFF_FAILED); do test ! -e $$marker || { echo "signoff: $$marker"; exit 1; }; done
 
 signoff-layouts: layout-gds layout-spares layout-routed-picture layout-floorplan-picture layout-hold-report \
-	layout-shift-report layout-worst-paths grade-layout wide-layout
+	layout-shift-report layout-worst-paths eco-layouts grade-layout wide-layout
+
+signoff-runs:
+	$(MAKE) clid-signoff-run
+	$(MAKE) eco-signoff-run
+	$(MAKE) grade-signoff-run
+	$(MAKE) wide-signoff-run
+
+signoff-own-checks:
+	$(MAKE) clid-own-checks
+	$(MAKE) eco-own-checks
+	$(MAKE) grade-own-checks-run
+	$(MAKE) wide-own-checks-run
+
+clid-signoff-run:
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/clid.toml -D build=$(BUILD) --out $(BUILD)/signoff/clid -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+		|| touch $(BUILD)/signoff/clid.failed
+
+clid-own-checks:
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) own-checks BUILD=$(BUILD) || touch $(BUILD)/signoff/clid.failed
