@@ -45,13 +45,21 @@ grade-early: grade-place $(GRADE_SOURCE)/design.json
 # Sign-off of the grade, then every own check on its layout
 GRADE_OWN_SETTINGS = BUILD=$(BUILD) $(GRADE_SETTINGS) OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv \
 	OWN_WORK=$(BUILD)/own/$(GRADE_NAME) OWN_FUNC_SDC=$(GRADE_SDC) OWN_BENCH_ARGS=+period_ns=0.800
-.PHONY: signoff-grade grade-own-checks
+.PHONY: signoff-grade grade-own-checks grade-signoff-run grade-own-checks-run
 signoff-grade: grade-layout $(GRADE_SOURCE)/design.json
 	rm -f $(BUILD)/signoff/$(GRADE_NAME).failed
-	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(GRADE_NAME) -j $(SIGNOFF_JOBS) \
-		$(SIGNOFF_ARGS) || touch $(BUILD)/signoff/$(GRADE_NAME).failed
-	$(MAKE) grade-own-checks || touch $(BUILD)/signoff/$(GRADE_NAME).failed
+	$(MAKE) grade-signoff-run grade-own-checks-run GRADE_FAILED=$(BUILD)/signoff/$(GRADE_NAME).failed
 	test ! -e $(BUILD)/signoff/$(GRADE_NAME).failed
+
+GRADE_FAILED ?= $(BUILD)/signoff/grade.failed
+grade-signoff-run: $(GRADE_SOURCE)/design.json
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(GRADE_NAME) -j $(SIGNOFF_JOBS) \
+		$(SIGNOFF_ARGS) || touch $(GRADE_FAILED)
+
+grade-own-checks-run:
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) grade-own-checks || touch $(GRADE_FAILED)
 
 grade-own-checks:
 	$(MAKE) --no-print-directory own-checks $(GRADE_OWN_SETTINGS)

@@ -119,15 +119,24 @@ eco-reports: $(ECO_LAYOUT_DIR)/final.odb
 	grep -A8 '^scene ' $(ECO_LAYOUT_DIR)/logs/final_worst_paths.log | tee $(ECO_LAYOUT_DIR)/reports/final_worst_paths.txt
 
 # Sign-off of the ECO layout, then every own check on it
-.PHONY: signoff-eco
-signoff-eco: eco-gds eco-spares eco-synth eco-reports eco-paths eco-quiet-runs eco-picture
+.PHONY: signoff-eco eco-layouts eco-signoff-run eco-own-checks
+eco-layouts: eco-gds eco-spares eco-synth eco-reports eco-paths eco-quiet-runs eco-picture
+signoff-eco: eco-layouts
 	rm -f $(BUILD)/signoff/$(ECO_NAME).failed
+	$(MAKE) eco-signoff-run eco-own-checks ECO_FAILED=$(BUILD)/signoff/$(ECO_NAME).failed
+	test ! -e $(BUILD)/signoff/$(ECO_NAME).failed
+
+ECO_FAILED ?= $(BUILD)/signoff/eco.failed
+eco-signoff-run:
+	mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(ECO_NAME) -j $(SIGNOFF_JOBS) \
-		$(SIGNOFF_ARGS) || touch $(BUILD)/signoff/$(ECO_NAME).failed
+		$(SIGNOFF_ARGS) || touch $(ECO_FAILED)
+
+eco-own-checks:
+	mkdir -p $(BUILD)/signoff
 	$(MAKE) own-checks BUILD=$(BUILD) LAYOUT_DIR=$(ECO_LAYOUT_DIR) DESIGN_DIR=$(ECO_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 		RTL_FILES="$(ECO_RTL_FILES)" OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv OWN_WORK=$(BUILD)/own/$(ECO_NAME) \
-		OWN_FLOORPLAN=$(ECO_LAYOUT_DIR)/1_floorplan.def
-	test ! -e $(BUILD)/signoff/$(ECO_NAME).failed
+		OWN_FLOORPLAN=$(ECO_LAYOUT_DIR)/1_floorplan.def || touch $(ECO_FAILED)
 
 # Setup and hold of the paths through the changed nets, with their routed lengths
 # ECO_PATHS_SPEF may name sign-off's parasitics of a run.

@@ -42,13 +42,21 @@ wide-lock: $(ECO_SOURCE)/applied
 # Sign-off of the derivative, then every own check on its layout
 WIDE_OWN_SETTINGS = BUILD=$(BUILD) $(WIDE_SETTINGS) OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv OWN_WORK=$(BUILD)/own/$(WIDE_NAME) \
 	OWN_POWER_LIMIT_MW=26.9
-.PHONY: signoff-wide wide-own-checks
+.PHONY: signoff-wide wide-own-checks wide-signoff-run wide-own-checks-run
 signoff-wide: wide-layout $(ECO_SOURCE)/applied
 	rm -f $(BUILD)/signoff/$(WIDE_NAME).failed
-	signoff run signoff/$(WIDE_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(WIDE_NAME) -j $(SIGNOFF_JOBS) \
-		$(SIGNOFF_ARGS) || touch $(BUILD)/signoff/$(WIDE_NAME).failed
-	$(MAKE) wide-own-checks || touch $(BUILD)/signoff/$(WIDE_NAME).failed
+	$(MAKE) wide-signoff-run wide-own-checks-run WIDE_FAILED=$(BUILD)/signoff/$(WIDE_NAME).failed
 	test ! -e $(BUILD)/signoff/$(WIDE_NAME).failed
+
+WIDE_FAILED ?= $(BUILD)/signoff/wide.failed
+wide-signoff-run: $(ECO_SOURCE)/applied
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(WIDE_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(WIDE_NAME) -j $(SIGNOFF_JOBS) \
+		$(SIGNOFF_ARGS) || touch $(WIDE_FAILED)
+
+wide-own-checks-run:
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) wide-own-checks || touch $(WIDE_FAILED)
 
 wide-own-checks:
 	$(MAKE) --no-print-directory own-checks $(WIDE_OWN_SETTINGS)
