@@ -62,3 +62,24 @@ clid_eco1,setup_slack_ns,0.033044
 clid_eco1,synth_cells,39792
 clid_eco1,timed_endpoints,50231
 clid_eco1,wire_length_um,343418
+clid_wide,bench_idle_begin_ns,324
+clid_wide,bench_idle_cycles,2000
+clid_wide,bench_idle_end_ns,2100
+clid_wide,bench_sustained_begin_ns,371
+clid_wide,bench_sustained_end_ns,12006
+clid_wide,bench_sustained_mrev_s,1125
+clid_wide,bench_weight_latency_cycles,18
+clid_wide,cell_area_um2,7067.6
+clid_wide,core_area_um2,21528.7
+clid_wide,die_area_um2,22176.5
+clid_wide,die_aspect,1.40086
+clid_wide,excepted_endpoints,21050
+clid_wide,exceptions,9
+clid_wide,hold_slack_ns,0.00485
+clid_wide,max_delays_ns,8.3888
+clid_wide,period_ns,0.8888
+clid_wide,power_mw,75.5415
+clid_wide,setup_slack_ns,0.033469
+clid_wide,synth_cells,39792
+clid_wide,timed_endpoints,50231
+clid_wide,wire_length_um,331558

@@ -13,8 +13,7 @@ import sys
 
 import klayout.db as db
 
-KIT_LEFS = [f"/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef"
-            for vt in ("L", "SL", "R")]
+KIT_VTS = ("L", "SL", "R")
 WINDOW = 10.0
 SHOWN = 20
 
@@ -27,9 +26,21 @@ def log(message):
     print(f"drc_windows: {message}", flush=True)
 
 
-def fail(message):
+def fail(message, status=1):
     log(f"FAIL {message}")
-    sys.exit(1)
+    sys.exit(status)
+
+
+def kit_lefs():
+    """Return the kit's cell LEFs from the platform folder that the flow uses."""
+    platform = os.environ.get("PLATFORM_DIR")
+    if not platform:
+        flow_home = os.environ.get("FLOW_HOME")
+        if not flow_home:
+            fail("neither PLATFORM_DIR nor FLOW_HOME is set, so the kit's cell LEFs can't be found "
+                 "(export FLOW_HOME as the flow does, or give --lef)", 2)
+        platform = os.path.join(flow_home, "platforms", "asap7")
+    return [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in KIT_VTS]
 
 
 def read_def(path, names=None):
@@ -71,8 +82,7 @@ def read_sizes(paths):
     sizes = {}
     for path in paths:
         if not os.path.isfile(path):
-            log(f"LEF {path} is missing, its cells are placed by their origin")
-            continue
+            fail(f"LEF {path} does not exist", 2)
         with open(path) as handle:
             text = handle.read()
         for macro, width, height in re.findall(r"^\s*MACRO\s+(\S+).*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;",
@@ -205,7 +215,9 @@ def main():
     parser.add_argument("--runs", nargs="+", required=True, help="output folders of sign-off runs")
     parser.add_argument("--instances", help="instances whose windows must be checked")
     parser.add_argument("--out", help="table of every window and the runs that checked it")
-    parser.add_argument("--lef", action="append", help="cell LEF for instance sizes (default: the kit's L, SL and R)")
+    parser.add_argument("--lef", action="append",
+                        help="cell LEF for instance sizes (default: the kit's L, SL and R under PLATFORM_DIR, "
+                        "else FLOW_HOME/platforms/asap7)")
     parser.add_argument("--ignore-layer", action="append", default=["235/0"],
                         help="GDS layer left out when placing cut-outs (default: 235/0, the die boundary)")
     parser.add_argument("--jobs", type=int, default=1, help="cut-outs read in parallel")
@@ -228,7 +240,7 @@ def main():
             log(f"instance {name} is not in the DEF")
         if missing:
             fail(f"{len(missing)} of {len(names)} instances are not in {args.def_file}")
-        sizes = read_sizes(args.lef or KIT_LEFS)
+        sizes = read_sizes(args.lef or kit_lefs())
         unsized = set()
         for name in names:
             macro, x, y, orient = placements[name]
