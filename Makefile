@@ -50,7 +50,10 @@ CHECK_TARGETS += equivalence-placed early
 early: $(LAYOUT_DIR)/5_placed.def
 	signoff run signoff/clid.toml --early $(LAYOUT_DIR)/5_placed.def
 
-check: $(CHECK_TARGETS)
+# Run the checks three at a time, which keeps CI within its time on the machine's cores
+CHECK_JOBS ?= 3
+check:
+	$(MAKE) -j $(CHECK_JOBS) --output-sync=target $(CHECK_TARGETS)
 	@echo "check: $(words $(CHECK_TARGETS)) passed, 0 failed"
 
 clean:
