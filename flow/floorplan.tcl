@@ -287,6 +287,20 @@ proc ports_matching {pattern} {
     lsort -dictionary $names
 }
 
+# List the HARQ ports with each input lane's result beside it
+proc harq_interleaved {} {
+    set ports {}
+    foreach name [ports_matching {^s_harq_}] {
+        lappend ports $name
+        set result [string map {s_harq_ m_harq_} $name]
+        if {[$::block findBTerm $result] ne "NULL"} { lappend ports $result }
+    }
+    foreach name [ports_matching {^m_harq_}] {
+        if {$name ni $ports} { lappend ports $name }
+    }
+    return $ports
+}
+
 # Move the ports other than the data lanes between the lower and upper half of the lanes
 proc middle_controls {ports lanes} {
     set data [lsearch -all -inline -regexp $ports $lanes]
@@ -304,15 +318,7 @@ if {$outline eq "portrait"} {
     spread_pins $iq_ports west [expr {$llr_top + 2}] [expr {$llr_top + 2 + 0.4 * [llength $iq_ports]}]
 
     # Interleave HARQ lanes low on the east edge
-    set harq_ports {}
-    foreach name [ports_matching {^s_harq_}] {
-        lappend harq_ports $name
-        set result [string map {s_harq_ m_harq_} $name]
-        if {[$block findBTerm $result] ne "NULL"} { lappend harq_ports $result }
-    }
-    foreach name [ports_matching {^m_harq_}] {
-        if {$name ni $harq_ports} { lappend harq_ports $name }
-    }
+    set harq_ports [harq_interleaved]
     set track_pitch [lindex [edge_tracks east] 2]
     set harq_pitch [expr {ceil($::env(HARQ_PIN_PITCH) / $track_pitch - 1e-6) * $track_pitch}]
     spread_pins $harq_ports east $margin [expr {$margin + $harq_pitch * ([llength $harq_ports] + 1)}]
@@ -333,15 +339,7 @@ if {$outline eq "portrait"} {
 } else {
     # Interleave HARQ lanes along the south edge, centred, with the handshake and tags between the halves
     # The lanes' registers spread across the strip, so the control pins stand nearest them in the middle.
-    set harq_ports {}
-    foreach name [ports_matching {^s_harq_}] {
-        lappend harq_ports $name
-        set result [string map {s_harq_ m_harq_} $name]
-        if {[$block findBTerm $result] ne "NULL"} { lappend harq_ports $result }
-    }
-    foreach name [ports_matching {^m_harq_}] {
-        if {$name ni $harq_ports} { lappend harq_ports $name }
-    }
+    set harq_ports [harq_interleaved]
     set harq_ports [middle_controls $harq_ports {_tdata\[}]
     set track_pitch [lindex [edge_tracks south] 2]
     set harq_pitch [expr {ceil($::env(HARQ_PIN_PITCH) / $track_pitch - 1e-6) * $track_pitch}]
