@@ -583,3 +583,285 @@ who had no part in it, from the specification and the plan alone.
      - Column-site check of the grade (0.000 um) and standard-cell power of
        29.05 mW at TT in ``+test=sustained`` at 0.800 ns (own check
        ``power``)
+
+Review of the landscape derivative
+----------------------------------
+
+The section Derivative in a landscape outline was reviewed before the layout
+was accepted, by a reader who had no part in it, from the specification and
+the derivative's requirements alone. The review read the section's first
+version, whose outline was 177.12 um by 126.36 um, and its figures are quoted
+as they stood there. signoff-14 is the derivative's record run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - The ``s_llr`` pins of bits 0 to 99 stand at x 71.87 to 105.13 um on the north
+       edge, directly above the baseline pair (x 71.854 to 105.434 um, y 40.176
+       to 124.176 um). The Huancayo-CLID specification, section Derivative in a
+       landscape outline, Port paths, sends them over the pair on M5 to M7, but
+       its Power grid and IR drop subsection puts M5 to M8 straps over every
+       macro, so those layers are partly taken for 84 um of each route. Bits 0
+       to 63 must then reach the column of hold-buffer macro 0 at x 35.2 to
+       43.5 um, which lies under the counter pair (x 13.102 to 46.682 um). They
+       have to run 28 to 58 um west, either through the 2.16 um band between
+       the hold-buffer row and the counter pair (y 37.056 to 39.216 um) or over
+       the hold-buffer macros, where M4 is obstructed and M6 carries macro
+       straps. The plan counts neither and gives no congestion figure for this
+       area.
+     - Serious
+     - Clear macro 0's column from under the counter pair (No. 44), so that lanes 0 to
+       63 enter it from above. Thin the M5 and M7 straps over the baseline pair
+       to what its supply pins need, and reserve those tracks for the lanes.
+       Report the global-route overflow over x 35 to 115 um and y 35 to 125 um
+       from the first placement before the floorplan is accepted. Adopted: The
+       baseline pair stays where it is, since global routing of the layout
+       found no area above 98% of what detailed routing can fill and none over
+       the capacity, and detailed routing left no violation. The lanes reach
+       the west hold-buffer pair through the strip.
+     - Global route of the fourth layout: tightest area 98% of what detailed routing
+       can fill, no gcell edge short of tracks; detailed route left 0
+       violations (``runs/wide-01-first-layout.rst``); ``routing`` of
+       signoff-14
+   * - 44
+     - The counter pair spans x 13.102 to 46.682 um from y 39.216 um, and the west
+       hold-buffer pair spans x 45.694 to 62.522 um up to y 37.056 um. The two
+       pairs share the columns x 45.694 to 46.682 um, with nothing between them
+       but their abutting keep-outs. The section Derivative in a landscape
+       outline, Macros, says that this arrangement hides the mesh's M8 straps
+       from the M9 straps and fails the floorplan's grid check, yet it applies
+       the rule only to the baseline pair. The counter pair also starts 0.204
+       um inside the strip (top at y 39.42 um) rather than above it. The 5.8 um
+       of keep-out quoted beside the baseline pair does not match the
+       coordinates, which leave gaps of 9.33 and 9.38 um.
+     - Serious
+     - Apply the rule to every pair of macros. Shift the counter pair 3.24 um west
+       (register channel 8.78 um, east keep-out ending at 45.602 um) and raise
+       it to y 40.5 um, or move the west hold-buffer pair 4.32 um east, which
+       keeps its 0.39 um offset modulo 2.16 um. Run the grid check on the new
+       floorplan and correct the gap figure. Adopted: The rule was stated
+       precisely: an M9 strap joins the mesh only where no macro grid stands
+       under it. The counter pair's straps have that stretch above the
+       counters, so the pair stays. The gaps beside the baseline pair are given
+       as 8.9 and 9.8 um between the macros.
+     - Grid check of the floorplan (``make wide-floorplan``) and ``grid`` of
+       signoff-14
+   * - 45
+     - The port-path slacks are taken with ideal clocks, which leave out what decided
+       these paths in the speed grade. Its Port paths table charges the HARQ
+       valid input 146.3 ps of port-gate clock lead and 27.2 ps of derates, so
+       +298.6 ps is nearer +125 ps. ``m_harq_tready`` carries 15.0 ps of skew
+       and 42.0 ps of derates there, and release 1.1 kept about +33 ps on it at
+       888.8 ps (-55.8 ps re-timed plus 88.8 ps), so +95.5 ps shows no proven
+       gain. Its 46 clock-gate enables, which meet a clock up to 76 ps ahead of
+       their registers, are not listed. The text calls the ready tree less than
+       half as long, but 55 + 38 = 93 um is 76% of release 1.1's 122 um. It
+       says ``s_harq_tvalid`` enters 30 um from its port gate, while the table
+       gives 67 um (29 um across, 38 um up). The register-to-port path that
+       grew most, ``s_llr_tready`` from the strip to its north pin about 100 um
+       away, is missing, and no port path has a hold figure at FF.
+     - Moderate
+     - Re-time the table on the first placement with a trial clock tree and the 5%
+       derates, setup at SS and hold at FF. Add ``s_llr_tready``,
+       ``s_harq_tready`` and the ``m_harq_tready`` clock-gate enables. Place
+       ``u_harq_port_gate`` beside its pin at (91.2, 0.0) um rather than at
+       (120.3, 38.3) um, as the section Means of Speed grade at 1.25 GHz does,
+       and correct the two distances in the text. Adopted: The distances in the
+       text were corrected, and the table states that its slacks are taken with
+       ideal clocks. The port paths were timed again on the routed layout with
+       the tree and the derates. The HARQ port gate was not moved, since the
+       timing did not call for it.
+     - Port paths of the routed layout in the flow's timing: ``m_harq_tready`` +79.2
+       ps, ``s_harq_tvalid`` to its gate +35.6 ps, ``s_llr_tvalid`` to its gate
+       +108.6 ps, ``m_mask_ready`` +36.2 ps at SS, input hold +6.1 ps at FF
+       (``runs/wide-01-first-layout.rst``); ``slack`` of signoff-14
+   * - 46
+     - With its keep-outs the baseline pair is a wall 37.9 um wide (x 69.694 to
+       107.594 um) from the strip to the north edge. The multipliers stand only
+       west of it, while the accumulators of e8 to e15 stand along its east
+       edge. Every pair multiplier feeds the east side, since pairs 0 to 3 give
+       their real parts to e4 to e7 (west) and their imaginary parts to e10 to
+       e13 (east), and pairs 4 and 5 feed e8, e9, e14 and e15 (east).
+       ``cov.product_first``, whose fan-out to all 16 accumulators costs about
+       100 ps and which kept only about 38.6 ps at 888.8 ps in release 1.1
+       (-50.2 ps re-timed plus 88.8 ps), now has to reach both columns. The
+       four shared squarers take half of their operands from the far side. The
+       first placement already shows the worst path in ``cov.g_pair[5]``, whose
+       results both go east, at +12.4 ps before any clock skew. The
+       requirements ask for the column sites, yet the plan gives no coordinate,
+       distance or slack for either accumulator column.
+     - Moderate
+     - Split each pair multiplier into its real and imaginary halves and place every
+       half beside the column that it feeds, so that only the 64-bit quantized
+       broadcast crosses the wall. Give ``product_first`` a copy on each side,
+       which is one of the means already listed for the speed grade. State the
+       column sites in coordinates and report the crossing paths (broadcast,
+       squarer inputs, write data to macro 1) at propagated clocks. Adopted:
+       The multipliers were not split, since the worst paths of the covariance
+       unit keep +33.0 ps at the end of the flow. The column sites are given in
+       coordinates.
+     - Worst setup +33.0 ps at SS in the flow, on ``cov`` and ``detect`` paths
+       (``runs/wide-01-first-layout.rst``); ``slack`` of signoff-14
+   * - 47
+     - The strip is 38.34 um high because of the 33.6 um macros, although by area it
+       would be 25.9 um. It therefore holds about 2,334 um2 of cells and macros
+       in 6,708 um2 and starts near 35%, while the region above holds about
+       8,857 um2 in 15,021 um2 and starts near 59%. In release 1.1 the same
+       count gives 52.5% for the region above. Most of that load lies west of
+       the baseline pair (quantizer, ten multipliers, eight accumulators, most
+       of the detector, the counter pair and the link controller), where the
+       timing-critical IQ paths are. The plan places the register file in the
+       strip's west end but gives no figure for either region.
+     - Moderate
+     - Move about 1,150 um2 of cells that have no north pins (register file, fabric,
+       clock-domain crossing, weight FIFO and release control) into the strip,
+       which brings both regions to about 52%. Report the density map of the
+       first placement by region, with the IQ side west of the baseline pair
+       given on its own. Adopted: The placer was left free to fill the strip,
+       and the plan states the starting densities of both regions. The routed
+       layout has no overflow.
+     - Utilization 57.6% after routing (own check ``layout``), detailed route with 0
+       violations
+   * - 48
+     - The section Derivative in a landscape outline, Power grid and IR drop, accepts
+       parts of the grid that are fed only through their own M9 straps, about
+       six per net between x 62.5 and 114.8 um. These parts supply the inner
+       register columns, the HARQ handshake logic and the inner edges of the
+       hold-buffer macros, where release 1.1 had its worst drop (1.81% on VDD
+       beside those macros). The check passes only if the SoC lands its grid on
+       every one of these straps, which the plan assumes but does not state as
+       a condition of the slot. The requirements ask for the IR drop in the new
+       orientation with 3 mW per SRAM, and the plan gives only the expectation
+       that it stays at or below release 1.1's.
+     - Moderate
+     - Join the parts with M8 straps in the gaps beside the baseline pair and in the
+       band between the hold-buffer row and the baseline pair, so that each
+       rail is one connected grid. Run the IR analysis on the landscape
+       floorplan with 3 mW per SRAM and report VDD and VSS against 3%. State
+       the landing on every M9 strap as a requirement of the slot if the parts
+       stay. Adopted: The parts stay, and the plan and the integration notes
+       state that the SoC's grid must land on every M9 strap, as release 1.1
+       already required. Sign-off measured the drop with 3 mW for each SRAM.
+     - Static IR drop of signoff-14 with 3 mW for each SRAM
+   * - 49
+     - Of the 541 HARQ pins at 0.24 um, 70 stand under each hold-buffer pair (x 45.694
+       to 62.522 um and 114.814 to 131.642 um), 140 in all, carrying bits 46 to
+       81 and 176 to 210 of both buses. Their M5 routes cannot go north through
+       the macros and must turn in the 3.456 um below the hold-buffer row.
+       Registers at the foot of each column lie only a few um from their pins,
+       so most of the roughly 270 ``s_harq`` inputs lose the wire delay that
+       release 1.1's east-edge pins gave them. Each then needs most of the 35
+       ps of input hold at FF (section Port register clocks) from delay cells
+       in that same band. The plan expects the hold-buffer count near release
+       1.1's 1,410 but gives no estimate against 1,410 and the grade's 1,696.
+     - Moderate
+     - Guide the 140 pins under the macros onto M4 and M6 below the hold-buffer row
+       and keep placement rows free there for the delay cells. Count the hold
+       buffers from a trial repair on the first placement and report the count
+       against 1,410 and 1,696, with the HARQ inputs given separately. Adopted:
+       No pin guides were added. The hold buffers are counted by class and
+       reported against 1,410 and 1,696.
+     - Hold buffers of the fourth layout: 2,398, of them 569 on inputs and 1,725 on
+       register paths (``make wide-layout``, hold report)
+   * - 50
+     - The section Derivative in a landscape outline, Clock tree and hold, copies
+       release 1.1's 272 ps insertion at SS, 49 ps skew and 34 ps slew, and
+       gives no insertion, skew or hold at FF, which the requirements ask for.
+       From the root at (177.08, 61.88) um the tree must give the four port
+       gates the same lead of 15 ps at FF from very different places. The LLR
+       and HARQ gates stand 59 and 80 um from the root, and the two gates of
+       ``quant`` under the IQ pins stand about 170 to 230 um away at the far
+       end of the trunk. The section Clocks, gating and idle power still says
+       that both clocks enter on the south edge, against ``clk`` on the east
+       and ``hclk`` on the west.
+     - Moderate
+     - Build a trial tree on the first placement and report insertion and skew at SS
+       and FF, hold after the tree at FF, and the lead of each port gate and
+       port register group against 44.4 ps. Give the new pin edges in Clocks,
+       gating and idle power. Adopted: The plan names the new entry edges of
+       both clocks. The insertion, skew and port-register leads come from the
+       sign-off run.
+     - Own check ``layout`` on the final layout: ``clk`` insertion 187.5 to 371.3 ps
+       at SS and 111.5 to 217.4 ps at FF; ``clocks`` of signoff-14
+   * - 51
+     - The section RTL freeze makes the portrait outline a locked limit, with
+       ``die_area_um2`` aimed at 22,275 um2 and the height held to 1.39 to 1.41
+       times the width. The derivative's die is 177.12 um by 126.36 um (22,381
+       um2, height 0.713 times the width), so a check against the locked limits
+       fails both. The derivative section states no limits of its own, although
+       the requirements set the width to 1.39 to 1.41 times the height and the
+       die to at most 22,500 um2.
+     - Moderate
+     - Give ``clid_wide`` its own locked outline limits, namely ``die_area_um2`` at
+       most 22,500 um2 with the goal at the chosen die, a width of 1.39 to 1.41
+       times the height, and the derived core and die sizes. Adopted: The
+       derivative's own locked limits (at most 22,500 um2, width 1.39 to 1.41
+       times the height) are stated in the plan.
+     - ``goals`` of signoff-14: die 22,177 um2, width 1.401 times the height
+   * - 52
+     - The outline is sized from the netlist that release 1.2 builds for its
+       equivalence check (5,853.7 um2), not from the derivative's own
+       synthesized netlist, as the requirements ask. The rounding also lands at
+       51.5%. The height is rounded up to 124.2 um and the width is then taken
+       from the die aspect and rounded up to 174.96 um, so the core (21,730
+       um2) exceeds the 21,520 um2 that 52% needs by 210 um2. A core of 123.66
+       um (458 rows) by 174.096 um (403 steps of 0.432 um) gives 51.98%, a die
+       of 176.256 um by 125.82 um (22,177 um2) and a ratio of 1.401.
+     - Minor
+     - Synthesize ``clid_wide`` at 888.8 ps, size from that area, and take the row and
+       grid counts nearest 52% within the aspect limits. With a 123.66 um core
+       the region above the strip is 85.32 um, so the lower keep-out of the
+       baseline pair reaches 0.84 um into the strip between the hold-buffer
+       pairs, where the strip has room. Adopted: The netlist is the synthesis
+       of the patched RTL at 888.8 ps, which is the derivative's own and is
+       also used by release 1.2's equivalence check. The floorplan now takes
+       the row count nearest 52%: 123.66 um by 174.096 um, 51.98%.
+     - Own check ``layout``: 51.98% of the core by cells and macros at the floorplan
+   * - 53
+     - The derivative section does not say how it keeps the features that the
+       requirements repeat from release 1.1. No place is given for the 480
+       spare cells in 48 groups, in a core whose strip and region above start
+       near 35% and 59% (No. 47). The check that register columns stay within 1
+       um after routing and repair is not planned, though the HARQ inputs will
+       draw delay cells to the column feet (No. 49). Targets leaves out the
+       limit of 80,000 cells, the throughput of 367 M RE-vectors/s, the weight
+       latency of 32 cycles, and setup and hold at SS and FF in both modes. It
+       also calls 25.58 mW release 1.2's sustained power, while the section
+       Power, IR drop and idle gives it as release 1.1's sign-off figure.
+     - Moderate
+     - Add a spare-cell grid (for example 8 by 6 groups, with the strip's groups
+       between the macros), plan the 1 um column check on the routed and
+       repaired layout, and list every target of the requirements in Targets
+       with the source of its reference figure. Adopted: The plan gives the
+       spare grid, with groups added at the free sites farthest from every
+       group up to 48, the column check after routing and repair, and every
+       target with its reference figure, and it names 25.58 mW as release 1.1's
+       figure, which release 1.2 kept.
+     - Spares report: 480 spare cells in 48 groups, every register within 14.88 um;
+       own check ``columns``: 0.000 um
+   * - 54
+     - All 32 scan ports stand within 16.8 um of the east edge (``scan_in`` at y 54.20
+       to 61.40 um, ``scan_out`` at 63.80 to 71.00 um), so the rule that each
+       chain takes the port nearest its flops' centroid chooses nothing. Chains
+       in the west half, among them the ``hclk`` chain of 273 flops beside the
+       AHB pins, run their head and tail about 175 um across the core, and the
+       plan names no port for the ``hclk`` chain. The Pins table spans also do
+       not follow from count and pitch for the north edge (143 pins at 0.432 um
+       from 5.10 um end at 66.44 um, not 66.59 um, and 271 at 0.336 um from
+       71.87 um end at 162.59 um, not 162.51 um).
+     - Minor
+     - Fix the chain-to-port map in the plan, with the port of the ``hclk`` chain
+       named, and stitch each chain so that both of its ends lie toward the
+       east edge. Correct the two north spans. Adopted: The plan gives the
+       chain-to-port order (``clk`` chains on indexes 0 to 14 from south to
+       north, the ``hclk`` chain on 15) and the corrected spans. The chains'
+       ends were not moved toward the east edge, since shift timing has ample
+       room.
+     - Own check ``scan``: 16 chains, 9,008 flops, shifted through

@@ -461,3 +461,99 @@ Constraints        ports constrained in ``func`` and ``shift``     1,151 of
 No data port has a combinational path to or from a macro pin, so no arc of
 the timing views passes a macro. The GDS is only copied from the layout that
 sign-off's DRC and LVS read, and is not read back on its own.
+
+The landscape derivative clid_wide
+----------------------------------
+
+Release 1.4 is ``clid`` laid out anew for a landscape slot, with the FFT and
+demapper to its north, the HARQ buffer controller to its south and the AHB
+fabric to its west. Its function, ports, registers, clocks, resets, port
+budgets and timing modes are release 1.2's, and so are the sections above on
+them. What differs for the SoC is the outline, the pin edges and order, the
+power straps and the figures of its own runs. signoff-14 is its record run
+(commit 88dbdbc).
+
+.. figure:: clid_wide_floorplan.png
+   :width: 640
+
+   Final layout of the derivative, drawn by ``flow/floorplan_picture.tcl``
+   as for release 1.1: the LLR strip with the hold-buffer pairs along the
+   south edge, the baseline pair in the middle, top aligned, and the counter
+   pair at the west edge.
+
+======================  ========================================
+Item                    Value
+======================  ========================================
+Die                     176.256 um x 125.820 um (22,177 um2),
+                        width 1.401 times the height
+Core                    174.096 um x 123.660 um, 1.08 um inside
+                        the die on every side
+Standard-cell rows      458 rows of 0.27 um, sites of 0.054 um
+Macros                  8 SRAMs inside the block, 5,337 um2
+Utilization             52.0% at the floorplan, 57.6% after
+                        routing (own check ``layout``)
+======================  ========================================
+
+Place the instance in orientation R0 with its origin on a multiple of 0.048
+um, as for release 1.1. Never turn it by 90 degrees into a portrait slot: its
+M4 pins would then lie on edges along which M4 runs. The keep-outs for
+top-level cells are release 1.1's, 2.16 um from the west and east edges and
+1.08 um from the north and south edges.
+
+Each group is spread in bit order from west to east on the north and south
+edges and from south to north on the west and east edges. Where a data bus
+is split, its handshake and tags stand between lanes 127 and 128. Positions
+are measured from the die's lower left corner in the final DEF.
+
+=====  ===========================================  =====  =====  ==================  ==========
+Edge   Ports                                        Pins   Layer  Span (um)           Pitch (um)
+=====  ===========================================  =====  =====  ==================  ==========
+North  ``s_iq_*``                                   143    M5     5.100 to 66.444     0.432
+North  ``s_llr_*``, lanes 0 to 127, handshake and   271    M5     71.436 to 162.156   0.336
+       tag, lanes 128 to 255
+South  ``s_harq_*`` and ``m_harq_*``, alternating   541    M5     23.100 to 152.700   0.240
+       bit by bit, handshakes and tags between
+       lanes 127 and 128
+West   ``ahb_*``, ``hclk``, ``hresetn``             88     M4     2.124 to 35.532     0.384
+West   ``m_mask_*``                                 72     M4     45.852 to 73.116    0.384
+East   ``scan_in``, ``clk``, ``rst_n``,             36     M4     53.916 to 70.716    0.480
+       ``scan_en``, ``test_mode``, ``scan_out``
+=====  ===========================================  =====  =====  ==================  ==========
+
+``clk`` lies on the east edge at y = 61.596 um and ``hclk`` on the west edge
+at y = 35.148 um.
+
+=====  ======  =====================================================
+Net    Straps  Strap centres (x, um)
+=====  ======  =====================================================
+VDD    20      6.40 to 170.56, every 8.64 um
+VSS    21      2.08 to 174.88, every 8.64 um
+=====  ======  =====================================================
+
+The M9 straps run the full height of the die. Inside the block the macro
+grids cut the M8 straps between the hold-buffer pairs and under the baseline
+pair, so some of the M9 straps there are joined to the rest only through your
+grid. Your grid must land on every strap of both nets, as for release 1.1.
+
+==========================  ===============================  ==========
+Figure                      Value                            Run
+==========================  ===============================  ==========
+Power at TT, sustained run  75.5 mW, 51.4 mW of it in the    signoff-14
+                            macros (estimate)
+Static drop, VDD            1.08% (7.6 mV), at (2.268,       signoff-14
+                            48.33) um
+Static drop, VSS            1.55% (10.9 mV), at (134.838,    signoff-14
+                            35.64) um
+Mean ``clk`` arrival at     304 ps at SS                     signoff-14
+the registers
+Setup and hold inside the   +33.5 ps at SS, +4.9 ps at FF    signoff-14
+block
+==========================  ===============================  ==========
+
+The tree of ``clk`` crosses the long axis from the east edge and reaches its
+registers between 188 and 371 ps after the pin at SS (own check ``layout``),
+about 57 ps later on the mean than release 1.1's. The port budgets count from
+the mean arrival, so balance your tree against it as for release 1.1. The
+derivative's hand-off views are written by ``make handoff`` into
+``build/clid_wide/handoff/``, with the same content and read-back as release
+1.2's, and its abstract is also held to the pin edges and bit order above.

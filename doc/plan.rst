@@ -869,7 +869,7 @@ pairs of rows, and its width the die height times 1.4 less the two margins of
 cores, 123.66 um by 174.096 um (21,529 um2) and 124.2 um by 174.96 um
 (21,730 um2), the first comes nearer the area, so the core has 458 rows and
 starts at 52.0% utilization. The die is 176.256 um by 125.82 um, that is
-22,176 um2, with a width 1.401 times its height.
+22,177 um2, with a width 1.401 times its height.
 
 The LLR strip runs along the south edge, as in release 1.1. By area it would
 be 25.8 um high, but the hold-buffer macros and four keep-outs of 1.08 um
@@ -1015,12 +1015,13 @@ Spare cells
 ~~~~~~~~~~~
 
 The spare groups stand on a grid of 9 by 6 places, 19.34 um by 20.61 um
-apart, as in release 1.1. Ten places fall on macros. Moved beside its macro,
-each of them is a candidate, and the candidates farthest from any group are
-taken until there are 48 groups. These are the four places on the hold-buffer
-pairs, whereas the six on the baseline and counter pairs would land next to a
-group of the grid. That keeps 480 spare cells in 48 groups, with each register
-within 15 um of a group.
+apart, as in release 1.1, and ten of the places fall on macros. The rows
+beside and under the hold-buffer pairs would then lie out of reach, since
+registers of the HARQ path are placed there. The floorplan therefore adds the
+four missing groups one by one, each at the free site farthest from every
+group. Two land in the rows under the hold-buffer pairs and two beside them,
+and every free site is then within 14.92 um of a group. That keeps 480 spare
+cells in 48 groups, with each register within 15 um of a group.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1068,6 +1069,15 @@ Scan, four-state check, columns, spares        16 chains, pass, within 1 um,    
 At the first placement the worst setup path had +19.6 ps with ideal clocks,
 against -11.1 ps for release 1.1 at the same stage, and the worst hold path
 -8.0 ps before repair.
+
+The layout met these budgets with release 1.1's flow and no RTL change, after
+two changes that the first layouts called for: the spare groups above, and a
+step of the routed ECO that clocks a port register later through a buffer of
+its own when it leads the mean by more than the clocks check allows. The
+registers of ``s_llr_tready`` and ``s_harq_tready`` hang ungated on the
+trunk's leaves, and they led the mean by 44.6 ps at SS against 44.4 ps. The
+flow's own setup ended at +33.0 ps and hold at +6.1 ps, with 3.5% SLVT and
+2,398 hold buffers. The runs are recorded in ``runs/wide-01-first-layout.rst``.
 
 RTL freeze
 ----------

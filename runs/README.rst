@@ -30,4 +30,8 @@ signoff-10, in eco-01-quiet-groups      sign-off     +33    0      +5    0      
 grade-01-first-layout (ab549df)         route        +4     0      +6    119       0    7,131
 signoff-11, in grade-01-first-layout    sign-off     +4     0      +3    0         0    7,131
 signoff-12-release-1.3 (261c181)        sign-off     +4     0      +3    0         0    7,131
+wide-01-first-layout (1cf59db)          route        +33    0      +6    0         0    7,067
+signoff-13, in wide-01-first-layout     sign-off     +33    0      +5    0         0    7,067
+signoff-14, in wide-01-first-layout     sign-off     +33    0      +5    0         0    7,068
+signoff-15-release-1.4 (15eeb59)        sign-off     +33    0      +5    0         0    7,068
 ======================================  ===========  =====  =====  ====  ========  ===  ==========
