@@ -1,6 +1,145 @@
 Huancayo-CLID releases
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 is the derivative ``clid_wide``: release 1.2's function, revision
+2 of the detector rule, laid out anew for a landscape slot at the mission
+clock of 1.125 GHz. Its die is 176.256 um by 125.82 um (22,177 um2, width
+1.401 times the height), against at most 22,500 um2 and a ratio of 1.39 to
+1.41 in its own locked limits. The IQ and LLR streams enter on the north edge,
+the HARQ ports stand on the south edge, the AHB port, ``hclk``, ``hresetn``
+and the mask on the west edge, and ``clk``, ``rst_n`` and the test ports on
+the east edge. The netlist is the synthesis of the patched RTL at 888.8 ps,
+the same that release 1.2 builds for its equivalence check, and the
+constraints, testbench, model and vectors are release 1.2's. The RTL was not
+changed. The floorplan and budgets are in the specification, section
+Derivative in a landscape outline, the review in the design review, section
+Review of the landscape derivative, and the runs in
+``runs/wide-01-first-layout.rst``. The integration guide has a section on
+the slot.
+
+.. figure:: clid_wide_routed.png
+   :width: 360px
+   :alt: Routed layout of the landscape derivative
+
+   The derivative's routed layout, drawn by ``flow/picture.tcl`` from the
+   layout of signoff-14.
+
+The record run signoff-14 (commit 88dbdbc) gave SIGNOFF PASS on the derivative
+with 28 checks passing, and every own check passed on the same layout. It
+wrote the derivative's rows of ``runs/signoff.csv``. The record run before it,
+signoff-13 on the layout without the port-register step of the ECO, failed
+only the clocks check, on one port register that led the mean by 44.6 ps
+against 44.4 ps. ``make signoff-wide SIGNOFF_ARGS=--release`` from a clean
+checkout of commit 15eeb59 with an empty build folder (signoff-15) rebuilt the
+derivative to the same final DEF, byte for byte, and gave SIGNOFF PASS under
+the release bars with 29 checks passing and ``record`` holding 23 of 23
+figures. Every own check then passed on that layout, with the same figures as
+on signoff-14's. The target took 64 minutes. ``make handoff`` in a second
+clean checkout of 15eeb59 wrote and read back the views of releases 1.2, 1.3
+and 1.4 and passed. There the grade's abstract equalled release 1.2's, and the
+derivative's held its pins on their edges in bit order, with SIZE 176.256 BY
+125.82. The record is ``runs/signoff-15-release-1.4.rst``.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make wide-layout`` runs release 1.1's flow on that netlist into
+``build/clid_wide/``, with four settings of its own: ``FLOORPLAN_OUTLINE``
+set to ``landscape``, the baseline macros at half the core width, 48 spare
+groups and an SLVT ceiling of 28% in the final check. The floorplan script
+serves both outlines and finds the macros and ports by query. In the
+landscape outline it sizes the core at the row count nearest 52%, places the
+hold-buffer pairs at 0.3 and 0.7 of the core width on the phase of the M9
+straps that reaches both of their macros, stands the baseline pair between
+them, top aligned, and the counter pair at the west edge, and spreads each
+pin group in bit order with its handshake between the halves of its lanes.
+The scan chains are numbered along the edge of their ports. The spare groups
+that the macros displace are added at the free sites farthest from every
+group. The routed ECO clocks a port register later through a buffer of its
+own when it leads the mean by more than the clocks check allows, which the
+derivative needed for ``s_llr_tready`` and ``s_harq_tready``. ``make
+signoff-wide`` signs it off with ``signoff/clid_wide.toml`` and runs every
+own check on it, with the sustained power held to 26.9 mW.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ===============================  =====================================
+Target                                         Required                         Release 1.4 (signoff-14)
+=============================================  ===============================  =====================================
+Setup, func and shift, SS to FF, 5% OCV        at least 0                       +33.5 ps at SS in func, on
+                                                                                ``s_harq_tvalid`` into its port gate
+Hold, func and shift, SS to FF                 at least 0                       +4.9 ps at FF
+SLVT share of cells                            at most 28%                      3.5% (1,608 cells)
+Standard-cell power, sustained at TT           at most 26.9 mW                  25.04 mW (release 1.2: 25.58 mW)
+Idle against sustained                         at most 15%                      4.1%
+Flops behind clock gates                       at least 90%                     95.1%
+Static IR drop, 3 mW for each SRAM             at most 3% per rail              1.08% VDD, 1.55% VSS
+Clock-pin slew at TT, every corner and mode    at most 60 ps                    34.0 ps at TT; 51.9 ps at SS and
+                                                                                33.0 ps at FF in the flow
+Port registers from the mean clock arrival     within 5% (44.4 ps) or 30 ps     35.5 ps at SS
+Hold buffers                                   reported (1,410 and 1,696)       2,398: 569 on inputs, 1,725 on
+                                                                                register paths, 104 on scan paths
+Cells                                          at most 80,000                   39,792 synthesized, 46,482 placed
+Throughput                                     at least 367 M RE-vectors/s      1,125
+Weight latency                                 at most 32 cycles                18
+Scan, four-state check, columns, spares        16 chains, pass, 1 um, 480       16 chains, pass, 0.000 um, 480 in
+                                                                                48 groups
+Equivalence (``equiv``, ``rtl``)               against the patched RTL          pass
+Die                                            at most 22,500 um2, width 1.39   22,177 um2, 1.401
+                                               to 1.41 times height
+Abstract                                       read back, SIZE of the die,      read back, SIZE 176.256 BY 125.82
+                                               pins on their edges
+=============================================  ===============================  =====================================
+
+The derivative meets 1.169 GHz at SS (888.8 ps less 33.5 ps), as release 1.1
+does. Cell leakage at TT is 0.073 mW in the flow, against 0.066 mW in release
+1.1's.
+
+Rebuilding the releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One checkout rebuilds all four. ``make signoff SIGNOFF_ARGS=--release``
+builds the layouts of releases 1.1, 1.3 and 1.4 two at a time and the ECO of
+release 1.2 on release 1.1's, then runs the four sign-off runs one at a
+time, while the own checks of each layout run beside them. ``make handoff``
+then writes and reads back the views of releases 1.2, 1.3 and 1.4. The
+changes to the common scripts leave releases 1.1 to 1.3 as they were.
+A run of ``make signoff`` over all four configurations from one clean
+checkout has not been made. The common scripts that the derivative changed
+(the floorplan, the spare cells, the stitching, the routed ECO and the
+floorplan picture) were run again for releases 1.1 and 1.3 on their stages,
+and the floorplan, scan, placement, stitch and ECO stages came out byte for
+byte. In the second checkout of signoff-15, releases 1.1, 1.2 and 1.3 were
+rebuilt to the final DEFs of signoff-08, signoff-09 and signoff-11.
+
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The derivative places 2,398 hold buffers, against 1,410 in release 1.1
+  and 1,696 in the grade. Of them, 1,420 pad the short paths from the LLR and
+  HARQ port registers, which are clocked ahead of the mean, to the registers
+  after them, about 50 ps later at FF. A lower lead of those port gates was
+  not tried. It places 45,906 cells without its spares, above release 1.1's
+  own target of 44,500.
+* DRC has drawn 105 of the 135 windows that hold the derivative's column
+  registers, spare cells and SLVT cells of the worst paths, with the default
+  draw of signoff-14 and seeds 1 to 6, none with a judged marker (``make
+  wide-drc-windows WIDE_DRC_SEEDS="1 2 3 4 5 6"``). The same draws cover 135
+  of the die's 234 windows. The 30 others of the 135 are listed in
+  ``runs/wide-01-first-layout.rst``.
+* ``make signoff SIGNOFF_ARGS=--release`` has not been run over all four
+  configurations from one clean checkout. The derivative was rebuilt from a
+  clean checkout with an empty build folder and signed off under the release
+  bars alone (signoff-15, ``make signoff-wide``), and ``make handoff`` passed for
+  releases 1.2 to 1.4 in a second clean checkout, where releases 1.1 to 1.3
+  rebuilt to the final DEFs of signoff-08, signoff-09 and signoff-11.
+* Every open item of release 1.2 on the function and the macros' views
+  stands for the derivative too.
+
 Release 1.3
 -----------
 

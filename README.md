@@ -9,8 +9,10 @@ each carrier, symbol and subband, and scales the group's LLRs by a weight from
 subbands goes to the scheduler after every symbol. The block is one flat
 level, `clid`, hardened on ASAP7 for 1.125 GHz at the SS corner with eight
 SRAM macros. Release 1.2 (`clid_eco1`) is a metal-only ECO of it that decides
-quiet groups as clean, and release 1.3 is the speed grade `clid_1250` for
-1.25 GHz in the same outline and pins.
+quiet groups as clean, release 1.3 is the speed grade `clid_1250` for
+1.25 GHz in the same outline and pins, and release 1.4 is the derivative
+`clid_wide`, release 1.2's function laid out anew in a landscape outline with
+its pins on other edges.
 
 <img src="doc/clid_routed.png" width="360" alt="Routed layout of clid">
 
@@ -22,37 +24,37 @@ layout of signoff-07.
 Each figure is the sign-off command's unless the row names an own check or a
 report of the flow.
 
-| Target | Required | Release 1.1 (`clid`) | Release 1.2 (`clid_eco1`) | Release 1.3 (`clid_1250`) |
-| --- | --- | --- | --- | --- |
-| Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) | 1,125 | 1,250 at 0.800 ns |
-| Weight latency | at most 32 cycles | 18 cycles | 18 | 18 |
-| Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on both netlists | 12 of 12 with revision 2; 24 of 24 | 12 of 12 at 0.800 ns; 24 of 24 |
-| Quiet groups | clean under revision 2 | not (revision 1) | `+test=config` passes on the patched RTL and the ECO netlist, fails on release 1.1's (`make eco-quiet-runs`) | revision 2, as release 1.2 |
-| Coverage | 90% lines and branches | 99.4% lines, 97.4% branches | 99.4%, 97.4% | 99.4%, 97.4% |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Cells | at most 80,000 | 39,826 synthesized, 45,770 placed (45,194 without the 576 spare and tie cells) | 45,770 placed | 40,547 synthesized, 47,401 placed |
-| Cells added, removed, moved, resized by the ECO | 0 | n/a | 0, 0, 0, 0 (`frozen`) | n/a |
-| Nets rerouted by the ECO | at most 150 | n/a | 56 (`frozen`) | n/a |
-| Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 | same | same; abstract's SIZE and pin shapes equal release 1.2's (`make handoff`) |
-| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +33.0 ps SS, +206 ps FF; shift +3.1 ns | +33.0 ps SS, +208 ps FF; shift +3.1 ns | +4.0 ps SS, +127 ps FF at 0.800 ns; shift +3.15 ns |
-| Fmax at SS | reported: the period less the worst setup slack | 1.168 GHz (855.8 ps) | 1.168 GHz | 1.256 GHz (796.0 ps) |
-| Hold, modes func and shift | at least 0 at SS and FF | +4.9 ps FF, +12.3 ps SS | +4.9 ps FF, +12.4 ps SS | +2.7 ps FF, +6.1 ps SS |
-| Paths the ECO does not touch | worst slack within 2 ps of release 1.1 | n/a | within 1.96 ps in every mode and corner | n/a |
-| Clock-pin slew at TT | at most 60 ps | 34 ps | 34 ps | 33.1 ps |
-| Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) | 33.6 ps | 20.4 ps at SS (bound 40.0 ps) |
-| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) | 1.81% | 2.26% VDD, 1.10% VSS, each SRAM at 3.34 mW |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) | clean in signoff-11; DRC windows of the columns and SLVT paths partly drawn (see below) |
-| SLVT share of cells | at most 6% | 2.5% (own check `vt`) | 2.5% | 7.0% (limit 28%) |
-| Flops behind clock gates | at least 90% | 95.1% (own check `gating`) | 95.1% | 95.1% |
-| Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.58 mW (own check `power`) | 25.58 mW (+0.006%) | 29.05 mW (limit 30.7 mW) |
-| Idle standard-cell power | within 15% of the sustained run at TT | 4.5%, 1.14 mW | 4.5%, 1.14 mW | 4.4%, 1.29 mW |
-| Scan shift through 16 chains | every chain passes | 16 chains, 9,008 flops (own check `scan`) | same | 16 chains, 9,008 flops |
-| Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) | same | none unknown |
-| Column registers on their sites | within 1 um | 0.000 um (own check `columns`) | 0.000 um | 0.000 um |
-| Hold buffers | at most 1,000 | 1,410, of them 1,013 on inputs (`make layout-hold-report`) | 1,410 | 1,696, of them 684 on inputs |
-| Spare cells | about 1% of cells, within 15 um of every register | 480 in 48 groups, farthest register 14.2 um (`make layout-spares`) | 22 in use, 458 tied (`make eco-spares`) | 480 in 48 groups (`make layout-spares`) |
-| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) | 76.0 mW | 85.0 mW (estimate) |
-| Clock skew and insertion (clk, SS) | reported | 48.7 ps on timed pairs; insertion 161 to 306 ps | 48.6 ps | 36.7 ps on timed pairs; mean insertion 278 ps |
+| Target | Required | Release 1.1 (`clid`) | Release 1.2 (`clid_eco1`) | Release 1.3 (`clid_1250`) | Release 1.4 (`clid_wide`) |
+| --- | --- | --- | --- | --- | --- |
+| Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) | 1,125 | 1,250 at 0.800 ns | 1,125 |
+| Weight latency | at most 32 cycles | 18 cycles | 18 | 18 | 18 |
+| Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on both netlists | 12 of 12 with revision 2; 24 of 24 | 12 of 12 at 0.800 ns; 24 of 24 | 12 of 12 with revision 2; 24 of 24 |
+| Quiet groups | clean under revision 2 | not (revision 1) | `+test=config` passes on the patched RTL and the ECO netlist, fails on release 1.1's (`make eco-quiet-runs`) | revision 2, as release 1.2 | revision 2, as release 1.2 |
+| Coverage | 90% lines and branches | 99.4% lines, 97.4% branches | 99.4%, 97.4% | 99.4%, 97.4% | 99.4%, 97.4% |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Cells | at most 80,000 | 39,826 synthesized, 45,770 placed (45,194 without the 576 spare and tie cells) | 45,770 placed | 40,547 synthesized, 47,401 placed | 39,792 synthesized, 46,482 placed |
+| Cells added, removed, moved, resized by the ECO | 0 | n/a | 0, 0, 0, 0 (`frozen`) | n/a | n/a |
+| Nets rerouted by the ECO | at most 150 | n/a | 56 (`frozen`) | n/a | n/a |
+| Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 | same | same; abstract's SIZE and pin shapes equal release 1.2's (`make handoff`) | 176.256 x 125.820 um, 22,177 um2, width 1.401 times height (its own limits: at most 22,500 um2, 1.39 to 1.41) |
+| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +33.0 ps SS, +206 ps FF; shift +3.1 ns | +33.0 ps SS, +208 ps FF; shift +3.1 ns | +4.0 ps SS, +127 ps FF at 0.800 ns; shift +3.15 ns | +33.5 ps SS, +202 ps FF; shift +2.94 ns |
+| Fmax at SS | reported: the period less the worst setup slack | 1.168 GHz (855.8 ps) | 1.168 GHz | 1.256 GHz (796.0 ps) | 1.169 GHz (855.3 ps) |
+| Hold, modes func and shift | at least 0 at SS and FF | +4.9 ps FF, +12.3 ps SS | +4.9 ps FF, +12.4 ps SS | +2.7 ps FF, +6.1 ps SS | +4.9 ps FF, +11.9 ps SS |
+| Paths the ECO does not touch | worst slack within 2 ps of release 1.1 | n/a | within 1.96 ps in every mode and corner | n/a | n/a |
+| Clock-pin slew at TT | at most 60 ps | 34 ps | 34 ps | 33.1 ps | 34.0 ps |
+| Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) | 33.6 ps | 20.4 ps at SS (bound 40.0 ps) | 35.5 ps at SS (bound 44.4 ps) |
+| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) | 1.81% | 2.26% VDD, 1.10% VSS, each SRAM at 3.34 mW | 1.08% VDD, 1.55% VSS |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) | clean in signoff-11; DRC windows of the columns and SLVT paths partly drawn (see below) | clean in signoff-14; 105 of the 135 DRC windows of the columns, spares and SLVT paths drawn with seeds 1 to 6 (see below) |
+| SLVT share of cells | at most 6% | 2.5% (own check `vt`) | 2.5% | 7.0% (limit 28%) | 3.5% (limit 28%) |
+| Flops behind clock gates | at least 90% | 95.1% (own check `gating`) | 95.1% | 95.1% | 95.1% |
+| Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.58 mW (own check `power`) | 25.58 mW (+0.006%) | 29.05 mW (limit 30.7 mW) | 25.04 mW (limit 26.9 mW) |
+| Idle standard-cell power | within 15% of the sustained run at TT | 4.5%, 1.14 mW | 4.5%, 1.14 mW | 4.4%, 1.29 mW | 4.1%, 1.02 mW |
+| Scan shift through 16 chains | every chain passes | 16 chains, 9,008 flops (own check `scan`) | same | 16 chains, 9,008 flops | 16 chains, 9,008 flops |
+| Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) | same | none unknown | none unknown |
+| Column registers on their sites | within 1 um | 0.000 um (own check `columns`) | 0.000 um | 0.000 um | 0.000 um |
+| Hold buffers | at most 1,000 | 1,410, of them 1,013 on inputs (`make layout-hold-report`) | 1,410 | 1,696, of them 684 on inputs | 2,398, of them 569 on inputs and 1,725 on register paths |
+| Spare cells | about 1% of cells, within 15 um of every register | 480 in 48 groups, farthest register 14.2 um (`make layout-spares`) | 22 in use, 458 tied (`make eco-spares`) | 480 in 48 groups (`make layout-spares`) | 480 in 48 groups, farthest register 14.88 um |
+| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) | 76.0 mW | 85.0 mW (estimate) | 75.5 mW (estimate) |
+| Clock skew and insertion (clk, SS) | reported | 48.7 ps on timed pairs; insertion 161 to 306 ps | 48.6 ps | 36.7 ps on timed pairs; mean insertion 278 ps | 88.7 ps; mean insertion 304 ps |
 
 The figures come from these runs, and `runs/signoff.csv` holds the recorded
 rows of each configuration:
@@ -62,6 +64,7 @@ rows of each configuration:
 | 1.1 | signoff-07 on commit fb3cd01 | signoff-08 on commit 484b25d, exactly |
 | 1.2 | signoff-09 on commit bde48f1 (rows `clid_eco1`) | signoff-10 on commit 0367138 |
 | 1.3 | signoff-11 on commit 81e39f9, with the own checks and `make handoff` on the same layout, at a core clock of 0.800 ns | signoff-12 on commit 261c181, the grade's layout byte for byte |
+| 1.4 | signoff-14 on commit 88dbdbc, with the own checks on the same layout | signoff-15 on commit 15eeb59, the derivative alone under the release bars, rebuilt from a clean checkout with an empty build folder to the same final DEF |
 
 Every release run rebuilt its commit from a clean checkout and gave SIGNOFF
 PASS under the release bars. How each release was built and signed off is
@@ -74,8 +77,8 @@ Closed:
 
 - the specification and the interface specification, with both revisions of
   the detector rule and the budgets of the grade
-- the design review, with the review of revision 2 and of the grade (rows 32
-  to 42)
+- the design review, with the review of revision 2, of the grade (rows 32
+  to 42) and of the derivative (rows 43 to 54)
 - the reference model, the RTL with one memory clear counter, and the
   testbench with twelve runs (locked since release 1.0)
 - the constraints for modes `func` and `shift`
@@ -84,9 +87,13 @@ Closed:
 - the release 1.2 patch (`eco/quiet_groups.patch`) and its metal-only ECO on
   the spares
 - the 1.25 GHz grade `clid_1250`
-- `make signoff` on all three configurations with their recorded figures
-- the hand-off views of releases 1.2 and 1.3, their read-back and the
-  comparison of the abstracts (`make handoff`)
+- the landscape derivative `clid_wide`, signed off by its record run
+  signoff-14 with every own check passing on the same layout
+- the `make signoff` and `make handoff` targets for all four
+  configurations, and the recorded figures of each
+- the hand-off views of releases 1.2 to 1.4, their read-back, the comparison
+  of the grade's abstract with release 1.2's and the pin edges of the
+  derivative's (`make handoff`)
 - the integration notes
 
 The items below stay open. The release notes give the figure and cause of
@@ -96,8 +103,20 @@ as open.
 
 - The grade keeps 4.0 ps of setup at SS and 2.7 ps of hold at FF, and it
   places 1,696 hold buffers and 47,401 cells.
-- On the grade, DRC has drawn 87 of the 92 windows that hold the column
-  registers and the SLVT cells of the worst paths (`make grade-drc-windows`).
+- On the grade, DRC has drawn 89 of the 92 windows that hold the column
+  registers and the SLVT cells of the worst paths, with seeds 1 to 17
+  (`make grade-drc-windows`).
+- The derivative places 2,398 hold buffers, 1,420 of them on the short paths
+  from the LLR and HARQ port registers to the registers after them. DRC has
+  drawn 105 of the 135 windows that hold its column registers, spares
+  and SLVT cells of the worst paths, with seeds 1 to 6 and no judged marker
+  (`make wide-drc-windows`).
+- `make signoff SIGNOFF_ARGS=--release` has not been run over all four
+  configurations from one clean checkout. The derivative was rebuilt from a
+  clean checkout with an empty build folder and signed off under the release
+  bars alone (signoff-15, `make signoff-wide`), and `make handoff` passed for
+  releases 1.2 to 1.4 in a second clean checkout, where releases 1.1 to 1.3
+  rebuilt to the final DEFs of signoff-08, signoff-09 and signoff-11.
 - Release 1.1 places 1,410 hold buffers against 1,000, 1,013 of them on
   inputs against 400, and 45,194 cells without the spares against 44,500.
 - With ideal inputs, hold at the pins is -4.4 ps at SS on release 1.2
@@ -125,10 +144,12 @@ of them runs each step.
 
 | Command | What it does |
 | --- | --- |
-| `make check` | the tests: model self-test, bench with coverage and mutants, synthesis, equivalence, placement, the floorplan check, the early sign-off check, the patched bench of release 1.2 (`make eco-bench`), and for the grade the lock check and the early sign-off check of its placement (`make grade-lock grade-early`); CI runs it |
-| `make signoff` | rebuilds release 1.1 to GDS and signs it off (`signoff/clid.toml`), builds the release 1.2 ECO on it and signs that off (`signoff/clid_eco1.toml`), then builds the grade and signs it off (`signoff/clid_1250.toml`), each with the own checks (about three and a half hours); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
-| `make handoff` | after `make signoff`: writes release 1.2's hand-off views into `build/clid_eco1/handoff/` and the grade's into `build/clid_1250/handoff/`, reads each back and compares the two abstracts (about 10 minutes); `HANDOFF_LAYOUT=build/clid/layout` gives release 1.1's in `build/clid/handoff/` |
+| `make check` | the tests: model self-test, bench with coverage and mutants, synthesis, equivalence, placement, the floorplan check, the early sign-off check, the patched bench of release 1.2 (`make eco-bench`), for the grade the lock check and the early sign-off check of its placement (`make grade-lock grade-early`), and for the derivative the lock check, the early sign-off check, the floorplan check and the pin edges of its placement (`make wide-lock wide-early wide-check wide-pin-sides`), three at a time; CI runs it |
+| `make signoff` | builds the layouts of release 1.1 (`build/clid/`), the grade (`build/clid_1250/`) and the derivative (`build/clid_wide/`) two at a time and the release 1.2 ECO on release 1.1's (`build/clid_eco1/`), then signs off the four one at a time (`signoff/clid.toml`, `clid_eco1.toml`, `clid_1250.toml`, `clid_wide.toml`) while the own checks of each run beside them; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make handoff` | after `make signoff`: writes the hand-off views of release 1.2 into `build/clid_eco1/handoff/`, of the grade into `build/clid_1250/handoff/` and of the derivative into `build/clid_wide/handoff/`, reads each back, compares the grade's abstract with release 1.2's and holds the derivative's to its pin edges; `HANDOFF_LAYOUT=build/clid/layout` gives release 1.1's in `build/clid/handoff/` |
 | `make grade-layout`, `make signoff-grade` | the grade's synthesis and layout into `build/clid_1250/`, and its sign-off with the own checks |
+| `make wide-layout`, `make signoff-wide` | the derivative's layout into `build/clid_wide/`, and its sign-off with the own checks |
+| `make wide-drc-windows WIDE_DRC_SEEDS="1 2"` | seeded DRC runs on the derivative and the windows that they cover, against those that hold the column registers, the spares and the SLVT cells of the worst paths |
 | `make grade-drc-windows GRADE_DRC_SEEDS="1 2"` | seeded DRC runs on the grade and the windows that they cover, against those that hold the column registers and the SLVT cells of the worst paths |
 | `make eco-rewire`, `make eco-route` | the ECO stages of release 1.2 on the rebuilt release 1.1 database, into `build/clid_eco1/layout/` |
 | `make eco-quiet-runs` | the quiet groups on release 1.1 and 1.2, as RTL and netlist, which must fail and pass |
@@ -156,5 +177,5 @@ inputs changes.
 | `scripts/` | the project's own checks and the read-back of the hand-off views |
 | `tools/` | make includes and scripts of the team's tools |
 | `eco/` | the patch of release 1.2 and its planted fault |
-| `signoff/` | sign-off configurations of releases 1.1, 1.2 and 1.3, locked limits, pending list |
+| `signoff/` | sign-off configurations of releases 1.1 to 1.4, locked limits, pending list |
 | `runs/` | table of runs, their records, excerpts and the recorded figures |
