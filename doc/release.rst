@@ -114,7 +114,12 @@ checkout has not been made. The common scripts that the derivative changed
 floorplan picture) were run again for releases 1.1 and 1.3 on their stages,
 and the floorplan, scan, placement, stitch and ECO stages came out byte for
 byte. In the second checkout of signoff-15, releases 1.1, 1.2 and 1.3 were
-rebuilt to the final DEFs of signoff-08, signoff-09 and signoff-11.
+rebuilt to the final DEFs of signoff-08, signoff-09 and signoff-11. In that
+checkout the layouts of releases 1.1, 1.3 and 1.4 took 35 minutes, two at a
+time, and in the first checkout the derivative's sign-off run and own checks
+took 64 minutes in a row (signoff-15). With the ECO of release 1.2 and the
+four sign-off runs one at a time beside the own checks, a whole run is
+therefore expected to take about three and a half hours.
 
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,6 +142,9 @@ Open items of release 1.4
   bars alone (signoff-15, ``make signoff-wide``), and ``make handoff`` passed for
   releases 1.2 to 1.4 in a second clean checkout, where releases 1.1 to 1.3
   rebuilt to the final DEFs of signoff-08, signoff-09 and signoff-11.
+* With ideal inputs in place of the drivers, flat timing of the
+  derivative's views reads hold at -2.02 ps at FF and +1.66 ps at SS
+  (signoff-15's ``make handoff``), as release 1.2's read -4.40 ps at SS.
 * Every open item of release 1.2 on the function and the macros' views
   stands for the derivative too.
 

@@ -89,8 +89,7 @@ Closed:
 - the 1.25 GHz grade `clid_1250`
 - the landscape derivative `clid_wide`, signed off by its record run
   signoff-14 with every own check passing on the same layout
-- the `make signoff` and `make handoff` targets for all four
-  configurations, and the recorded figures of each
+- the recorded figures of each configuration (`runs/signoff.csv`)
 - the hand-off views of releases 1.2 to 1.4, their read-back, the comparison
   of the grade's abstract with release 1.2's and the pin edges of the
   derivative's (`make handoff`)
@@ -121,7 +120,7 @@ as open.
   inputs against 400, and 45,194 cells without the spares against 44,500.
 - With ideal inputs, hold at the pins is -4.4 ps at SS on release 1.2
   (`make handoff`, flat timing). In the flow's timing only `scan_in[15]`
-  misses.
+  misses. On the derivative it is -2.02 ps at FF (signoff-15's hand-off).
 - DRC has checked 168 of the die's 234 windows on release 1.1 and the 35
   windows of the ECO's changes on release 1.2. The windows over the SRAMs are
   never drawn.
