@@ -130,11 +130,11 @@ Open items of release 1.4
   after them, about 50 ps later at FF. A lower lead of those port gates was
   not tried. It places 45,906 cells without its spares, above release 1.1's
   own target of 44,500.
-* DRC has drawn 105 of the 135 windows that hold the derivative's column
+* DRC has drawn 110 of the 135 windows that hold the derivative's column
   registers, spare cells and SLVT cells of the worst paths, with the default
-  draw of signoff-14 and seeds 1 to 6, none with a judged marker (``make
-  wide-drc-windows WIDE_DRC_SEEDS="1 2 3 4 5 6"``). The same draws cover 135
-  of the die's 234 windows. The 30 others of the 135 are listed in
+  draw of signoff-14 and seeds 1 to 8, none with a judged marker (``make
+  wide-drc-windows WIDE_DRC_SEEDS="1 2 3 4 5 6 7 8"``). The same draws cover
+  142 of the die's 234 windows. The 25 others of the 135 are listed in
   ``runs/wide-01-first-layout.rst``.
 * ``make signoff SIGNOFF_ARGS=--release`` has not been run over all four
   configurations from one clean checkout. The derivative was rebuilt from a

@@ -43,7 +43,7 @@ report of the flow.
 | Clock-pin slew at TT | at most 60 ps | 34 ps | 34 ps | 33.1 ps | 34.0 ps |
 | Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) | 33.6 ps | 20.4 ps at SS (bound 40.0 ps) | 35.5 ps at SS (bound 44.4 ps) |
 | Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) | 1.81% | 2.26% VDD, 1.10% VSS, each SRAM at 3.34 mW | 1.08% VDD, 1.55% VSS |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) | clean in signoff-11; DRC windows of the columns and SLVT paths partly drawn (see below) | clean in signoff-14; 105 of the 135 DRC windows of the columns, spares and SLVT paths drawn with seeds 1 to 6 (see below) |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) | clean in signoff-11; DRC windows of the columns and SLVT paths partly drawn (see below) | clean in signoff-14; 110 of the 135 DRC windows of the columns, spares and SLVT paths drawn with seeds 1 to 8 (see below) |
 | SLVT share of cells | at most 6% | 2.5% (own check `vt`) | 2.5% | 7.0% (limit 28%) | 3.5% (limit 28%) |
 | Flops behind clock gates | at least 90% | 95.1% (own check `gating`) | 95.1% | 95.1% | 95.1% |
 | Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.58 mW (own check `power`) | 25.58 mW (+0.006%) | 29.05 mW (limit 30.7 mW) | 25.04 mW (limit 26.9 mW) |
@@ -107,8 +107,8 @@ as open.
   (`make grade-drc-windows`).
 - The derivative places 2,398 hold buffers, 1,420 of them on the short paths
   from the LLR and HARQ port registers to the registers after them. DRC has
-  drawn 105 of the 135 windows that hold its column registers, spares
-  and SLVT cells of the worst paths, with seeds 1 to 6 and no judged marker
+  drawn 110 of the 135 windows that hold its column registers, spares
+  and SLVT cells of the worst paths, with seeds 1 to 8 and no judged marker
   (`make wide-drc-windows`).
 - `make signoff SIGNOFF_ARGS=--release` has not been run over all four
   configurations from one clean checkout. The derivative was rebuilt from a
