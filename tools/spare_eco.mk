@@ -42,7 +42,8 @@ ECO_RUN = mkdir -p $(ECO_LAYOUT_DIR)/logs && LAYOUT_DIR=$(ECO_LAYOUT_DIR) SPARES
 	$(LAYOUT_TOOL) -threads $(ROUTE_CORES) -no_splash -exit -log $(ECO_LAYOUT_DIR)/logs/$(basename $(@F)).log
 # The release layout is named apart from LAYOUT_DIR, which the checks of the ECO layout set to its folder.
 ECO_START_DIR = $(BUILD)/clid/layout
-$(ECO_LAYOUT_DIR)/0_start.odb: $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final.def
+# The copied DEF is named as a target too, since the rerouted-net list reads it.
+$(ECO_LAYOUT_DIR)/0_start.odb $(ECO_LAYOUT_DIR)/0_start.def &: $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final.def
 	mkdir -p $(@D)
 	cp $(ECO_START_DIR)/final.odb $@
 	cp $(ECO_START_DIR)/final.def $(ECO_LAYOUT_DIR)/0_start.def
