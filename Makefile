@@ -94,11 +94,17 @@ signoff-own-checks:
 	$(MAKE) grade-own-checks-run
 	$(MAKE) wide-own-checks-run
 
+# One configuration's sign-off run, and the own checks of its layout, each of which marks the configuration
+# failed instead of stopping make: $(1) is the configuration's name or the make target of its checks with
+# their settings, $(2) the marker
+signoff_config = signoff run signoff/$(1).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF_ARGS) || touch $(2)
+own_checks_config = $(MAKE) $(1) || touch $(2)
+
 clid-signoff-run:
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/clid.toml -D build=$(BUILD) --out $(BUILD)/signoff/clid -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-		|| touch $(BUILD)/signoff/clid.failed
+	$(call signoff_config,clid,$(BUILD)/signoff/clid.failed)
 
 clid-own-checks:
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) own-checks BUILD=$(BUILD) || touch $(BUILD)/signoff/clid.failed
+	+$(call own_checks_config,own-checks BUILD=$(BUILD),$(BUILD)/signoff/clid.failed)
