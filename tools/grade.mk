@@ -54,12 +54,11 @@ signoff-grade: grade-layout $(GRADE_SOURCE)/design.json
 GRADE_FAILED ?= $(BUILD)/signoff/grade.failed
 grade-signoff-run: $(GRADE_SOURCE)/design.json
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(GRADE_NAME) -j $(SIGNOFF_JOBS) \
-		$(SIGNOFF_ARGS) || touch $(GRADE_FAILED)
+	$(call signoff_config,$(GRADE_NAME),$(GRADE_FAILED))
 
 grade-own-checks-run:
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) grade-own-checks || touch $(GRADE_FAILED)
+	+$(call own_checks_config,grade-own-checks,$(GRADE_FAILED))
 
 grade-own-checks:
 	$(MAKE) --no-print-directory own-checks $(GRADE_OWN_SETTINGS)

@@ -130,14 +130,13 @@ signoff-eco: eco-layouts
 ECO_FAILED ?= $(BUILD)/signoff/eco.failed
 eco-signoff-run:
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(ECO_NAME) -j $(SIGNOFF_JOBS) \
-		$(SIGNOFF_ARGS) || touch $(ECO_FAILED)
+	$(call signoff_config,$(ECO_NAME),$(ECO_FAILED))
 
 eco-own-checks:
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) own-checks BUILD=$(BUILD) LAYOUT_DIR=$(ECO_LAYOUT_DIR) DESIGN_DIR=$(ECO_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-		RTL_FILES="$(ECO_RTL_FILES)" OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv OWN_WORK=$(BUILD)/own/$(ECO_NAME) \
-		OWN_FLOORPLAN=$(ECO_LAYOUT_DIR)/1_floorplan.def || touch $(ECO_FAILED)
+	+$(call own_checks_config,own-checks BUILD=$(BUILD) LAYOUT_DIR=$(ECO_LAYOUT_DIR) DESIGN_DIR=$(ECO_DIR) \
+		SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv \
+		OWN_WORK=$(BUILD)/own/$(ECO_NAME) OWN_FLOORPLAN=$(ECO_LAYOUT_DIR)/1_floorplan.def,$(ECO_FAILED))
 
 # Setup and hold of the paths through the changed nets, with their routed lengths
 # ECO_PATHS_SPEF may name sign-off's parasitics of a run.

@@ -51,12 +51,11 @@ signoff-wide: wide-layout $(ECO_SOURCE)/applied
 WIDE_FAILED ?= $(BUILD)/signoff/wide.failed
 wide-signoff-run: $(ECO_SOURCE)/applied
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(WIDE_NAME).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(WIDE_NAME) -j $(SIGNOFF_JOBS) \
-		$(SIGNOFF_ARGS) || touch $(WIDE_FAILED)
+	$(call signoff_config,$(WIDE_NAME),$(WIDE_FAILED))
 
 wide-own-checks-run:
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) wide-own-checks || touch $(WIDE_FAILED)
+	+$(call own_checks_config,wide-own-checks,$(WIDE_FAILED))
 
 wide-own-checks:
 	$(MAKE) --no-print-directory own-checks $(WIDE_OWN_SETTINGS)
