@@ -28,22 +28,21 @@ proc leading_port_registers {} {
     set bound [expr {max(0.05 * $period, 30.0) - 5.0}]
     set mean [mean_clock_arrival clk func_slow]
     set registers {}
-    set data_ports [get_ports {s_* m_*}]
-    foreach {side ports} [list from [filter_ports $data_ports input] to [filter_ports $data_ports output]] {
+    foreach {side direction} {from input to output} {
+        set ports [get_ports -filter "direction == $direction" {s_* m_*}]
         foreach path [find_timing_paths -$side $ports -scenes func_slow -group_path_count 100000 \
                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
             set pin [get_property $path [expr {$side eq "from" ? "endpoint" : "startpoint"}]]
             if {[get_property $pin is_port]} continue
-            dict set registers [get_full_name [get_property $pin instance]] 1
+            set name [get_full_name [get_property $pin instance]]
+            set master [[[ord::get_db_block] findInst $name] getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                dict set registers $name 1
+            }
         }
     }
     set leading {}
     foreach name [dict keys $registers] {
-        set master [[[ord::get_db_block] findInst $name] getMaster]
-        if {![$master isSequential] || [string match ICG* [$master getName]]} {
-            dict unset registers $name
-            continue
-        }
         set clock_pin [get_pins $name/CLK]
         set lead [expr {$mean - [clock_arrival $clock_pin func_slow]}]
         if {$lead > $bound} {
@@ -53,13 +52,6 @@ proc leading_port_registers {} {
     }
     puts "11_eco: [dict size $registers] port registers of clk, [llength $leading] leading by more than [format %.1f $bound] ps"
     return $leading
-}
-proc filter_ports {ports direction} {
-    set found {}
-    foreach port $ports {
-        if {[get_property $port direction] eq $direction} { lappend found $port }
-    }
-    return $found
 }
 
 # Time the wires as the fill stage extracted them
