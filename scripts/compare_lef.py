@@ -2,23 +2,11 @@
 """Compare the abstract of a block with a reference LEF."""
 
 import argparse
-import os
-import re
 import sys
 
-SHOWN = 20
+from lef_reader import LefReader
 
-# Statements read past without comparing them
-IGNORED_TOP = {"NAMESCASESENSITIVE", "MANUFACTURINGGRID", "CLEARANCEMEASURE", "USEMINSPACING",
-               "FIXEDMASK"}
-IGNORED_TOP_BLOCKS = {"PROPERTYDEFINITIONS", "SITE", "LAYER", "VIA", "VIARULE", "NONDEFAULTRULE",
-                      "SPACING", "MAXVIASTACK"}
-IGNORED_MACRO = {"CLASS", "FOREIGN", "SYMMETRY", "SITE", "SOURCE", "EEQ", "PROPERTY", "FIXEDMASK"}
-IGNORED_PIN = {"SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY",
-               "GROUNDSENSITIVITY", "PROPERTY", "ANTENNAPARTIALMETALAREA",
-               "ANTENNAPARTIALMETALSIDEAREA", "ANTENNAPARTIALCUTAREA", "ANTENNADIFFAREA",
-               "ANTENNAMODEL", "ANTENNAGATEAREA", "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR",
-               "ANTENNAMAXCUTCAR"}
+SHOWN = 20
 
 
 def fail(message):
@@ -30,192 +18,80 @@ def log(message):
     print(f"compare_lef: {message}")
 
 
-def tokens(path):
-    """Return (line, word) pairs, keeping quoted strings whole and dropping comments."""
-    if not os.path.isfile(path):
-        fail(f"{path} does not exist")
-    words = []
-    with open(path) as handle:
-        for line, text in enumerate(handle, 1):
-            for match in re.finditer(r'"[^"]*"|#.*|;|[^\s;]+', text):
-                if match.group(0).startswith("#"):
-                    break
-                words.append((line, match.group(0)))
-    return words
+class AbstractReader(LefReader):
+    """Read pin shapes in database units and keep VIA shapes."""
+
+    # Read strictly, because replaced bytes would let two different pin names compare equal.
+    errors = "strict"
+    top_blocks = LefReader.top_blocks | {"PROPERTYDEFINITIONS", "SPACING", "MAXVIASTACK"}
+    unnamed_blocks = {"PROPERTYDEFINITIONS", "SPACING", "MAXVIASTACK"}
+    pin_statements = {"SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
+                      "PROPERTY", "ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA",
+                      "ANTENNAPARTIALCUTAREA", "ANTENNADIFFAREA", "ANTENNAMODEL", "ANTENNAGATEAREA",
+                      "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"}
+    geometry_statements = {"PORT": {"CLASS"}}
+    unique_pins = True
+    units = 10000
+
+    # Message wording
+    port_owner = "a PORT of pin {name}"
+    layer_error = "LAYER without a name"
+    iterate_error = "{keyword} ITERATE is not supported"
+
+    def value(self, word):
+        return round(float(word) * self.units)
+
+    def unit(self, keyword, values):
+        if keyword == "DATABASE" and len(values) == 2 and values[0] == "MICRONS":
+            self.units = int(float(values[1]))
+
+    def shape(self, pin, owner, line, keyword, layer, values):
+        if pin is None:
+            return
+        if keyword == "VIA":
+            if len(values) != 3:
+                fail(f"{self.path}:{line}: VIA needs a point and a via name")
+            pin["shapes"].append(("VIA " + values[2], tuple(self.number(line, word) for word in values[:2])))
+            return
+        if layer is None:
+            fail(f"{self.path}:{line}: {keyword} before any LAYER in {owner}")
+        coords = [self.number(line, word) for word in values]
+        if keyword == "RECT":
+            if len(coords) != 4:
+                fail(f"{self.path}:{line}: RECT needs 4 numbers, has {len(coords)}")
+            x1, y1, x2, y2 = coords
+            coords = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+        elif len(coords) < 6 or len(coords) % 2:
+            fail(f"{self.path}:{line}: POLYGON needs 3 or more points")
+        pin["shapes"].append((layer, keyword, tuple(coords)))
 
 
 def read_lef(path, wanted):
     """Return the size, origin, pins and units of one macro of a LEF."""
-    words = tokens(path)
-    position = 0
-    ignored = set()
-
-    def take():
-        nonlocal position
-        if position >= len(words):
-            fail(f"{path}: the file ends inside a statement")
-        position += 1
-        return words[position - 1]
-
-    def rest():
-        """Return the words up to the next ';'."""
-        found = []
-        while True:
-            line, word = take()
-            if word == ";":
-                return found
-            found.append(word)
-
-    def close(name):
-        line, word = take()
-        if word != name:
-            fail(f"{path}:{line}: 'END {word}' where 'END {name}' was expected")
-
-    def number(line, word):
-        try:
-            return round(float(word) * units)
-        except ValueError:
-            fail(f"{path}:{line}: '{word}' is not a number")
-
-    def geometry(pin, owner):
-        """Read LAYER, RECT, POLYGON and VIA statements up to a bare END."""
-        layer = None
-        while True:
-            line, keyword = take()
-            if keyword == "END":
-                return
-            values = rest()
-            if keyword == "LAYER":
-                layer = values[0] if values else fail(f"{path}:{line}: LAYER without a name")
-                continue
-            if keyword == "CLASS" and pin is not None:
-                ignored.add("PORT CLASS")
-                continue
-            if keyword not in ("RECT", "POLYGON", "VIA"):
-                fail(f"{path}:{line}: unexpected statement '{keyword}' in {owner}")
-            if values[:1] == ["MASK"]:
-                values = values[2:]
-            if values[:1] == ["ITERATE"]:
-                fail(f"{path}:{line}: {keyword} ITERATE is not supported")
-            if pin is None:
-                continue
-            if keyword == "VIA":
-                if len(values) != 3:
-                    fail(f"{path}:{line}: VIA needs a point and a via name")
-                pin["shapes"].add(("VIA " + values[2], tuple(number(line, word) for word in values[:2])))
-                continue
-            if layer is None:
-                fail(f"{path}:{line}: {keyword} before any LAYER in {owner}")
-            coords = [number(line, word) for word in values]
-            if keyword == "RECT":
-                if len(coords) != 4:
-                    fail(f"{path}:{line}: RECT needs 4 numbers, has {len(coords)}")
-                x1, y1, x2, y2 = coords
-                coords = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
-            elif len(coords) < 6 or len(coords) % 2:
-                fail(f"{path}:{line}: POLYGON needs 3 or more points")
-            pin["shapes"].add((layer, keyword, tuple(coords)))
-
-    def read_pin(name, pins):
-        if name in pins:
-            fail(f"{path}: pin {name} is defined twice")
-        pin = {"direction": None, "use": "SIGNAL", "shapes": set(), "ports": 0}
-        pins[name] = pin
-        while True:
-            line, keyword = take()
-            if keyword == "END":
-                close(name)
-                return
-            if keyword == "PORT":
-                pin["ports"] += 1
-                geometry(pin, f"a PORT of pin {name}")
-                continue
-            values = rest()
-            if keyword == "DIRECTION" and values:
-                pin["direction"] = " ".join(values)
-            elif keyword == "USE" and len(values) == 1:
-                pin["use"] = values[0]
-            elif keyword in IGNORED_PIN:
-                ignored.add(keyword)
-            else:
-                fail(f"{path}:{line}: unexpected statement '{keyword}' in pin {name}")
-
-    def read_macro(name):
-        macro = {"name": name, "size": None, "origin": (0, 0), "pins": {}}
-        while True:
-            line, keyword = take()
-            if keyword == "END":
-                close(name)
-                return macro
-            if keyword == "PIN":
-                read_pin(take()[1], macro["pins"])
-                continue
-            if keyword == "OBS":
-                ignored.add("OBS")
-                geometry(None, f"the OBS of {name}")
-                continue
-            values = rest()
-            if keyword == "SIZE" and len(values) == 3 and values[1] == "BY":
-                macro["size"] = (number(line, values[0]), number(line, values[2]))
-            elif keyword == "ORIGIN" and len(values) == 2:
-                macro["origin"] = (number(line, values[0]), number(line, values[1]))
-            elif keyword in IGNORED_MACRO:
-                ignored.add(keyword)
-            else:
-                fail(f"{path}:{line}: unexpected statement '{keyword}' in MACRO {name}")
-
-    # Walk the top level
-    units = 10000
-    names = []
-    macro = None
-    while position < len(words):
-        line, keyword = take()
-        if keyword == "END":
-            close("LIBRARY")
-            break
-        if keyword in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR") or keyword in IGNORED_TOP:
-            rest()
-        elif keyword == "UNITS":
-            while True:
-                line, keyword = take()
-                if keyword == "END":
-                    close("UNITS")
-                    break
-                values = rest()
-                if keyword == "DATABASE" and len(values) == 2 and values[0] == "MICRONS":
-                    units = int(float(values[1]))
-        elif keyword in IGNORED_TOP_BLOCKS:
-            # Skip tech blocks up to their own END
-            ignored.add(keyword)
-            name = keyword if keyword in ("PROPERTYDEFINITIONS", "SPACING", "MAXVIASTACK") else take()[1]
-            while True:
-                if take()[1] == "END" and take()[1] == name:
-                    break
-        elif keyword == "MACRO":
-            name = take()[1]
-            names.append(name)
-            found = read_macro(name)
-            if wanted is None or name == wanted:
-                macro = macro or found
-        else:
-            fail(f"{path}:{line}: unexpected statement '{keyword}'")
+    reader = AbstractReader(path, fail)
+    macros = reader.read()
 
     # Check what was found
+    names = [macro["name"] for macro in macros]
+    chosen = [macro for macro in macros if wanted is None or macro["name"] == wanted]
     if not names:
         fail(f"{path}: no MACRO")
-    if wanted is not None and macro is None:
+    if wanted is not None and not chosen:
         fail(f"{path}: no MACRO {wanted} (macros: {' '.join(names)})")
     if wanted is None and len(names) > 1:
         fail(f"{path}: {len(names)} macros, choose one with --macro")
+    macro = chosen[0]
     if macro["size"] is None:
         fail(f"{path}: MACRO {macro['name']} has no SIZE")
     if not macro["pins"]:
         fail(f"{path}: MACRO {macro['name']} has no pins")
-    for name, pin in macro["pins"].items():
+    for pin in macro["pins"]:
         if not pin["shapes"]:
-            fail(f"{path}: pin {name} has no PORT shapes")
-    macro["units"] = units
-    macro["ignored"] = sorted(ignored)
+            fail(f"{path}: pin {pin['name']} has no PORT shapes")
+        pin["shapes"] = set(pin["shapes"])
+    macro["pins"] = {pin["name"]: pin for pin in macro["pins"]}
+    macro["units"] = reader.units
+    macro["ignored"] = sorted(reader.ignored)
     return macro
 
 

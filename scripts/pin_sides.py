@@ -7,6 +7,8 @@ import re
 import sys
 from fractions import Fraction
 
+from lef_reader import LefReader, words_of
+
 SHOWN = 20
 TOLERANCE = Fraction(1, 1000)
 EDGES = ("west", "east", "north", "south")
@@ -43,12 +45,6 @@ ORIENTATIONS = {
 }
 
 DEF_SKIPPED = {"NET", "SPECIAL", "DIRECTION", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY"}
-LEF_TOP_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "MANUFACTURINGGRID",
-                      "CLEARANCEMEASURE", "USEMINSPACING", "FIXEDMASK"}
-LEF_TOP_BLOCKS = {"SITE", "LAYER", "VIA", "VIARULE", "NONDEFAULTRULE"}
-LEF_MACRO_STATEMENTS = {"CLASS", "FOREIGN", "SYMMETRY", "SITE", "SOURCE", "EEQ", "PROPERTY", "FIXEDMASK"}
-LEF_PIN_STATEMENTS = {"DIRECTION", "SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY",
-                      "GROUNDSENSITIVITY", "PROPERTY", "ANTENNAMODEL"}
 
 
 def log(message):
@@ -64,17 +60,6 @@ def stop(message):
 def microns(value):
     text = f"{float(value):.4f}".rstrip("0").rstrip(".")
     return "0" if text == "-0" else text
-
-
-def words_of(text_lines, first_line=1):
-    """Return (line, word) pairs, keeping quoted strings whole and dropping comments."""
-    words = []
-    for line, text in enumerate(text_lines, first_line):
-        for match in re.finditer(r'"[^"]*"|#.*|;|[^\s;]+', text):
-            if match.group(0).startswith("#"):
-                break
-            words.append((line, match.group(0)))
-    return words
 
 
 def points_of(path, line, values):
@@ -239,126 +224,33 @@ def read_def_pin(path, units, words):
     return pin
 
 
+class SidesReader(LefReader):
+    """Read pin shapes as boxes in microns and stop on a VIA shape."""
+
+    top_lists = {"UNITS", "PROPERTYDEFINITIONS"}
+    macro_geometry = {"OBS", "DENSITY"}
+    pin_statements = {"DIRECTION", "SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY",
+                      "GROUNDSENSITIVITY", "PROPERTY", "ANTENNAMODEL"}
+    pin_prefixes = ("ANTENNA",)
+    geometry_statements = {kind: {"CLASS", "WIDTH"} for kind in ("PORT", "OBS", "DENSITY")}
+    reads_vias = False
+
+    def value(self, word):
+        return Fraction(word)
+
+    def shape(self, pin, owner, line, keyword, layer, values):
+        coordinates = [self.number(line, word) for word in values]
+        if (keyword == "RECT" and len(coordinates) != 4) or len(coordinates) < 4 or len(coordinates) % 2:
+            stop(f"{self.path}:{line}: cannot read the {keyword} in {owner}")
+        if layer is None:
+            stop(f"{self.path}:{line}: {keyword} before any LAYER in {owner}")
+        if pin is not None:
+            pin["shapes"].append((layer,) + bounds(list(zip(coordinates[0::2], coordinates[1::2]))))
+
+
 def read_lef(path):
     """Return the size and pins of the one MACRO of a LEF, shapes in microns."""
-    if not os.path.isfile(path):
-        stop(f"{path} does not exist")
-    with open(path, errors="replace") as handle:
-        words = words_of(handle)
-    position = 0
-
-    def take():
-        nonlocal position
-        if position >= len(words):
-            stop(f"{path}: the file ends inside a statement")
-        position += 1
-        return words[position - 1]
-
-    def rest():
-        found = []
-        while True:
-            line, word = take()
-            if word == ";":
-                return found
-            found.append(word)
-
-    def close(name):
-        line, word = take()
-        if word != name:
-            stop(f"{path}:{line}: 'END {word}' where 'END {name}' was expected")
-
-    def number(line, word):
-        try:
-            return Fraction(word)
-        except ValueError:
-            stop(f"{path}:{line}: '{word}' is not a number")
-
-    def geometry(pin, owner):
-        layer = None
-        while True:
-            line, keyword = take()
-            if keyword == "END":
-                return
-            values = rest()
-            if keyword == "LAYER":
-                layer = values[0] if values else stop(f"{path}:{line}: LAYER without a name in {owner}")
-                continue
-            if keyword in ("CLASS", "WIDTH"):
-                continue
-            if keyword == "VIA":
-                stop(f"{path}:{line}: {owner} has a VIA shape, which this check does not size")
-            if keyword not in ("RECT", "POLYGON"):
-                stop(f"{path}:{line}: unexpected statement '{keyword}' in {owner}")
-            if values[:1] == ["MASK"]:
-                values = values[2:]
-            if values[:1] == ["ITERATE"]:
-                stop(f"{path}:{line}: {keyword} ITERATE in {owner} is not read")
-            coordinates = [number(line, word) for word in values]
-            if (keyword == "RECT" and len(coordinates) != 4) or len(coordinates) < 4 or len(coordinates) % 2:
-                stop(f"{path}:{line}: cannot read the {keyword} in {owner}")
-            if layer is None:
-                stop(f"{path}:{line}: {keyword} before any LAYER in {owner}")
-            if pin is not None:
-                pin["shapes"].append((layer,) + bounds(list(zip(coordinates[0::2], coordinates[1::2]))))
-
-    def read_pin(name):
-        pin = {"name": name, "use": "SIGNAL", "shapes": [], "unplaced": 0}
-        while True:
-            line, keyword = take()
-            if keyword == "END":
-                close(name)
-                return pin
-            if keyword == "PORT":
-                geometry(pin, f"pin {name}")
-                continue
-            values = rest()
-            if keyword == "USE" and len(values) == 1:
-                pin["use"] = values[0]
-            elif keyword not in LEF_PIN_STATEMENTS and not keyword.startswith("ANTENNA"):
-                stop(f"{path}:{line}: unexpected statement '{keyword}' in pin {name}")
-
-    def read_macro(name):
-        macro = {"name": name, "size": None, "origin": (0, 0), "pins": []}
-        while True:
-            line, keyword = take()
-            if keyword == "END":
-                close(name)
-                return macro
-            if keyword == "PIN":
-                macro["pins"].append(read_pin(take()[1]))
-                continue
-            if keyword in ("OBS", "DENSITY"):
-                geometry(None, f"the {keyword} of {name}")
-                continue
-            values = rest()
-            if keyword == "SIZE" and len(values) == 3 and values[1] == "BY":
-                macro["size"] = (number(line, values[0]), number(line, values[2]))
-            elif keyword == "ORIGIN" and len(values) == 2:
-                macro["origin"] = (number(line, values[0]), number(line, values[1]))
-            elif keyword not in LEF_MACRO_STATEMENTS:
-                stop(f"{path}:{line}: unexpected statement '{keyword}' in MACRO {name}")
-
-    # Walk the top level
-    macros = []
-    while position < len(words):
-        line, keyword = take()
-        if keyword == "END":
-            close("LIBRARY")
-            break
-        if keyword in LEF_TOP_STATEMENTS:
-            rest()
-        elif keyword in ("UNITS", "PROPERTYDEFINITIONS"):
-            while take()[1] != "END":
-                rest()
-            close(keyword)
-        elif keyword in LEF_TOP_BLOCKS:
-            name = take()[1]
-            while not (take()[1] == "END" and take()[1] == name):
-                pass
-        elif keyword == "MACRO":
-            macros.append(read_macro(take()[1]))
-        else:
-            stop(f"{path}:{line}: unexpected statement '{keyword}'")
+    macros = SidesReader(path, stop).read()
 
     # Check what was found
     if len(macros) != 1:
@@ -368,6 +260,7 @@ def read_lef(path):
         stop(f"{path}: MACRO {macro['name']} has no SIZE")
     shift_x, shift_y = macro["origin"]
     for pin in macro["pins"]:
+        pin["unplaced"] = 0
         pin["shapes"] = [(layer, x0 + shift_x, y0 + shift_y, x1 + shift_x, y1 + shift_y)
                          for layer, x0, y0, x1, y1 in pin["shapes"]]
     return macro
