@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Clock-pin slew at every corner and mode
+# Clock-pin slew at every corner and mode: the SDC's clock-path limits on every clock pin, and the
+# specification's bar on registers' clock pins
 
 import argparse
 import os
@@ -68,13 +69,15 @@ def read_result(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Measure clock-pin slew where the SDC limits it")
+    parser = argparse.ArgumentParser(description="Measure clock-pin slew against a bar and the SDC's limits")
     parser.add_argument("--sdc-files", nargs="+", required=True, help="every SDC file of the project")
     parser.add_argument("--mode", action="append", required=True, help="NAME=SDC, once for each mode")
     parser.add_argument("--stage", required=True)
     parser.add_argument("--tool", required=True, help="command that runs a Tcl script of the layout tools")
     parser.add_argument("--work", required=True)
     parser.add_argument("--figures", required=True)
+    parser.add_argument("--limit-ps", type=float,
+                        help="bar on the registers' clock pins, at every corner and mode, beside the SDC's limits")
     options = parser.parse_args()
 
     modes = []
@@ -91,7 +94,11 @@ def main():
     found = find_limits(options.sdc_files)
     for entry in found["data"] + found["other"]:
         print(f"clock_slew: not a clock-path limit, left to the electrical checks: {entry}")
-    if not found["clock"]:
+    if options.limit_ps is not None:
+        if options.limit_ps <= 0:
+            fail(f"the bar of {options.limit_ps} ps is not a slew")
+        print(f"clock_slew: bar {options.limit_ps:g} ps on the registers' clock pins")
+    elif not found["clock"]:
         reason = "the SDC sets no set_max_transition -clock_path and no limit on clocks, so clock-pin slew has no limit to meet"
         print(f"clock_slew: {reason}")
         figures.write_text(f"# clock-pin slew, stage {options.stage}\nclock_path_limits\t0\n"
@@ -114,7 +121,8 @@ def main():
             log = work / f"{mode}_{corner}.log"
             out.unlink(missing_ok=True)
             environment = dict(os.environ, OWN_STAGE=options.stage, OWN_SDC=sdc, OWN_MODE=mode,
-                               OWN_CORNER=corner, OWN_OUT=str(out))
+                               OWN_CORNER=corner, OWN_OUT=str(out),
+                               OWN_SLEW_BAR="" if options.limit_ps is None else f"{options.limit_ps:g}")
             with open(log, "w") as stream:
                 status = subprocess.run(shlex.split(options.tool) + [str(script)], env=environment,
                                         stdout=stream, stderr=subprocess.STDOUT).returncode
@@ -127,23 +135,39 @@ def main():
                 continue
             pins = int(result["clock_pins"][0])
             worst = result["worst_slew"]
+            registers = int(result["register_clock_pins"][0])
+            unclocked = int(result["register_clock_pins_unclocked"][0])
+            worst_register = result["worst_register_slew"]
+            macros = int(result["macro_clock_pins"][0])
+            worst_macro = result["worst_macro_slew"]
             over = int(result["over"][0])
             rows.append(f"{mode}\t{corner}\t{len(result['limits'])}\t{pins}\t{worst[0]}\t"
-                        f"{worst[1] if len(worst) > 1 else ''}\t{over}")
+                        f"{worst[1] if len(worst) > 1 else ''}\t{registers}\t{worst_register[0]}\t"
+                        f"{worst_register[1] if len(worst_register) > 1 else ''}\t{macros}\t{worst_macro[0]}\t"
+                        f"{worst_macro[1] if len(worst_macro) > 1 else ''}\t{over}")
             if result["limits"]:
                 measured += 1
                 if pins == 0:
                     failures.append(f"mode {mode} corner {corner} limits clock slew but no clock pin was measured")
-                if over:
-                    failures.append(f"mode {mode} corner {corner}: {over} clock pin edges over their limit")
+            if options.limit_ps is not None:
+                if registers == 0:
+                    failures.append(f"mode {mode} corner {corner} measured no register clock pin against the bar")
+                if unclocked:
+                    print(f"clock_slew: mode {mode} corner {corner}: {unclocked} register clock pins on no clock, "
+                          "not measured")
+            if over:
+                failures.append(f"mode {mode} corner {corner}: {over} clock pin edges over their limit")
     if measured == 0 and not failures:
-        failures.append("the SDC text holds a clock-path limit that no mode applied, so none was measured")
+        failures.append("no mode and corner applied a limit, so no clock pin was measured")
 
     # Write the figures
     with open(figures, "w") as table:
         table.write(f"# clock-pin slew, stage {options.stage}\n")
         table.write(f"clock_path_limits\t{len(found['clock'])}\n")
-        table.write("mode\tcorner\tlimits\tclock_pins\tworst_slew_ps\tworst_pin\tover\n")
+        table.write(f"bar_ps\t{'none' if options.limit_ps is None else f'{options.limit_ps:g}'}\n")
+        table.write("mode\tcorner\tlimits\tclock_pins\tworst_slew_ps\tworst_pin\tregister_clock_pins\t"
+                    "worst_register_slew_ps\tworst_register_pin\tmemory_clock_pins\tworst_memory_slew_ps\t"
+                    "worst_memory_pin\tover\n")
         table.write("".join(row + "\n" for row in rows))
         table.write(f"result\t{'FAIL' if failures else 'PASS'}\n")
 
