@@ -127,11 +127,12 @@ own-columns:
 		$(OWN_LAYOUT_TOOL) scripts/column_sites.tcl >$(OWN_WORK)/columns.log 2>&1 || status=$$?; \
 	grep -E '^[a-z_]+: |^Error|^\[ERROR' $(OWN_WORK)/columns.log || true; exit $$status
 
-# Clock-pin slew where the constraints limit it
+# Clock-pin slew against the specification's bar at every corner and mode, and where the constraints limit it
+OWN_CLOCK_SLEW_PS = 60
 own-clock-slew:
 	@python3 scripts/clock_slew.py --sdc-files $(wildcard constraints/*.sdc) --mode func=$(OWN_FUNC_SDC) \
 		--mode shift=$(OWN_SHIFT_SDC) --stage $(OWN_DEF) --tool "$(OWN_OPENROAD)" --work $(OWN_WORK)/clock_slew \
-		--figures $(OWN_FIGURES)/clock_slew.txt
+		--figures $(OWN_FIGURES)/clock_slew.txt --limit-ps $(OWN_CLOCK_SLEW_PS)
 
 # Utilization, skew and insertion delay
 own-layout:
@@ -183,6 +184,10 @@ own-checks-selftest: $(OWN_CELL_MODELS)
 		--sdc-files $(OWN_CASES)/clock_slew_over/clock_slew.sdc --mode over=$(OWN_CASES)/clock_slew_over/clock_slew.sdc \
 		--stage $(OWN_CASES)/tiny/clid.v --tool "$(OWN_OPENROAD)" --work $(OWN_SELFTEST)/clock_slew_over \
 		--figures $(OWN_SELFTEST)/clock_slew_over.txt)
+	@$(call own_expect_failure,clock_slew_bar,python3 scripts/clock_slew.py \
+		--sdc-files $(OWN_CASES)/tiny/clock.sdc --mode bar=$(OWN_CASES)/tiny/clock.sdc --limit-ps 1 \
+		--stage $(OWN_CASES)/tiny/clid.v --tool "$(OWN_OPENROAD)" --work $(OWN_SELFTEST)/clock_slew_bar \
+		--figures $(OWN_SELFTEST)/clock_slew_bar.txt)
 	@$(call own_expect_failure,utilization_low,python3 scripts/layout_figures.py \
 		--floorplan $(OWN_CASES)/tiny/clid.def --stage $(OWN_CASES)/tiny/clid.def --sdc $(OWN_CASES)/tiny/clock.sdc \
 		--tool "$(OWN_OPENROAD)" --work $(OWN_SELFTEST)/utilization_low --figures $(OWN_SELFTEST)/utilization_low.txt)
