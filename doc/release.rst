@@ -43,6 +43,15 @@ and 1.4 and passed. There the grade's abstract equalled release 1.2's, and the
 derivative's held its pins on their edges in bit order, with SIZE 176.256 BY
 125.82. The record is ``runs/signoff-15-release-1.4.rst``.
 
+The release run of all four configurations, signoff-16, ran ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit 45890f2 with an
+empty build folder. It gave SIGNOFF PASS on ``clid``, ``clid_eco1``,
+``clid_1250`` and ``clid_wide``, and every own check passed on the four
+layouts, whose final DEFs equal those of signoff-08, signoff-09, signoff-11
+and signoff-14. The target took 3 hours 3 minutes. ``make handoff`` then passed in a
+clean checkout of commit d865603 that was given a copy of those layouts. The
+record is ``runs/signoff-16-release.rst``.
+
 How it is built
 ~~~~~~~~~~~~~~~
 
@@ -79,7 +88,7 @@ Idle against sustained                         at most 15%                      
 Flops behind clock gates                       at least 90%                     95.1%
 Static IR drop, 3 mW for each SRAM             at most 3% per rail              1.08% VDD, 1.55% VSS
 Clock-pin slew at TT, every corner and mode    at most 60 ps                    34.0 ps at TT; 51.9 ps at SS and
-                                                                                33.0 ps at FF in the flow
+                                                                                26.6 ps at FF (own check, signoff-16)
 Port registers from the mean clock arrival     within 5% (44.4 ps) or 30 ps     35.5 ps at SS
 Hold buffers                                   reported (1,410 and 1,696)       2,398: 569 on inputs, 1,725 on
                                                                                 register paths, 104 on scan paths
@@ -108,18 +117,13 @@ release 1.2 on release 1.1's, then runs the four sign-off runs one at a
 time, while the own checks of each layout run beside them. ``make handoff``
 then writes and reads back the views of releases 1.2, 1.3 and 1.4. The
 changes to the common scripts leave releases 1.1 to 1.3 as they were.
-A run of ``make signoff`` over all four configurations from one clean
-checkout has not been made. The common scripts that the derivative changed
-(the floorplan, the spare cells, the stitching, the routed ECO and the
-floorplan picture) were run again for releases 1.1 and 1.3 on their stages,
-and the floorplan, scan, placement, stitch and ECO stages came out byte for
-byte. In the second checkout of signoff-15, releases 1.1, 1.2 and 1.3 were
-rebuilt to the final DEFs of signoff-08, signoff-09 and signoff-11. In that
-checkout the layouts of releases 1.1, 1.3 and 1.4 took 35 minutes, two at a
-time, and in the first checkout the derivative's sign-off run and own checks
-took 64 minutes in a row (signoff-15). With the ECO of release 1.2 and the
-four sign-off runs one at a time beside the own checks, a whole run is
-therefore expected to take about three and a half hours.
+From a clean checkout with an empty build folder, ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` took 3 hours 3 minutes in signoff-16 on the
+machine's 15 cores: 27 minutes for the layouts and 2 hours 37 minutes for the four
+sign-off runs, most of each in its single-threaded timing audits. The own
+checks ran beside the first two sign-off runs. ``make handoff`` takes about
+half an hour more. The final DEFs of releases 1.1 to 1.4 equal those of
+signoff-08, signoff-09, signoff-11 and signoff-14.
 
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,21 +134,21 @@ Open items of release 1.4
   after them, about 50 ps later at FF. A lower lead of those port gates was
   not tried. It places 45,906 cells without its spares, above release 1.1's
   own target of 44,500.
-* DRC has drawn 110 of the 135 windows that hold the derivative's column
+* DRC has drawn 111 of the 135 windows that hold the derivative's column
   registers, spare cells and SLVT cells of the worst paths, with the default
-  draw of signoff-14 and seeds 1 to 8, none with a judged marker (``make
-  wide-drc-windows WIDE_DRC_SEEDS="1 2 3 4 5 6 7 8"``). The same draws cover
-  142 of the die's 234 windows. The 25 others of the 135 are listed in
+  draw of signoff-14 and seeds 1 to 10, none with a judged marker (``make
+  wide-drc-windows WIDE_DRC_SEEDS="1 2 3 4 5 6 7 8 9 10"``). The same draws
+  cover 146 of the die's 234 windows. The 24 others of the 135 are listed in
   ``runs/wide-01-first-layout.rst``.
-* ``make signoff SIGNOFF_ARGS=--release`` has not been run over all four
-  configurations from one clean checkout. The derivative was rebuilt from a
-  clean checkout with an empty build folder and signed off under the release
-  bars alone (signoff-15, ``make signoff-wide``), and ``make handoff`` passed for
-  releases 1.2 to 1.4 in a second clean checkout, where releases 1.1 to 1.3
-  rebuilt to the final DEFs of signoff-08, signoff-09 and signoff-11.
 * With ideal inputs in place of the drivers, flat timing of the
   derivative's views reads hold at -2.02 ps at FF and +1.66 ps at SS
-  (signoff-15's ``make handoff``), as release 1.2's read -4.40 ps at SS.
+  (signoff-15's and signoff-16's ``make handoff``), as release 1.2's read
+  -4.40 ps at SS.
+* The memories' clock pins read about 81 ps of slew at TT and 122 ps at SS
+  in all four layouts, against the 60 ps that sign-off and the own check set
+  on the registers' clock pins only. The worst are the hold-buffer memories
+  whose own clock buffer is a BUFx4f. The slew is inside the memories'
+  Liberty limits, whose views are typical only.
 * Every open item of release 1.2 on the function and the macros' views
   stands for the derivative too.
 
@@ -244,10 +248,13 @@ Open items of release 1.3
   33.0 and 4.9 ps.
 * The grade places 1,696 hold buffers and 47,401 cells, more than release
   1.1, whose own targets on both were already missed.
-* DRC has drawn 87 of the 92 windows that hold the column registers and the
-  SLVT cells of the worst paths, with the default draw and seeds 1 to 8, all
-  without a marker (``make grade-drc-windows``). The same draws cover 156 of
-  the die's 234 windows. The five others of the 92 are listed in the record.
+* DRC has drawn 89 of the 92 windows that hold the column registers and the
+  SLVT cells of the worst paths, with the default draw and seeds 1 to 17, all
+  without a judged marker (``make grade-drc-windows``). Windows (9,1), (11,8)
+  and (12,13) were never drawn.
+* With ideal inputs in place of the drivers, flat timing of the grade's
+  views reads hold at -7.81 ps at SS and -4.23 ps at FF (the hand-off of
+  signoff-16). It had not been recorded before.
 * Every open item of release 1.2 on the function and the macros' views
   stands for the grade too.
 

@@ -156,10 +156,12 @@ The column registers, the 576 spare and tie cells and the SLVT cells of the
 9.79 by 9.68 um). The default draw of signoff-14 checked 36 of them. Seeds 1
 to 6 (``make wide-drc-windows WIDE_DRC_SEEDS="1 2 3 4 5 6"``, each run with
 ``--only drc --seed N``) brought that to 105, and seeds 7 and 8 to 110,
-with 142 windows in all and no judged marker in any run::
+with 142 windows in all and no judged marker in any run. Seeds 9 and 10,
+run later on the same layout, added window (6,0), for 111 of the 135 and 146
+windows in all, again with no judged marker::
 
-    drc_windows: 142 of 234 windows checked by 9 runs
-    drc_windows: FAIL 25 needed windows not covered: (1,1) (1,5) (1,7) (1,9) (1,11) (3,11) (4,0) (6,0) (7,7) (7,9) (10,5) (10,7) (10,9) (10,11) (12,0) (13,12) (14,10) (14,11) (15,7) (15,10) (16,2) (16,3) (16,8) (16,9) (16,11)
+    drc_windows: 146 of 234 windows checked by 11 runs
+    drc_windows: FAIL 24 needed windows not covered: (1,1) (1,5) (1,7) (1,9) (1,11) (3,11) (4,0) (7,7) (7,9) (10,5) (10,7) (10,9) (10,11) (12,0) (13,12) (14,10) (14,11) (15,7) (15,10) (16,2) (16,3) (16,8) (16,9) (16,11)
 
 A seed cannot be aimed at given windows.
 

@@ -40,10 +40,10 @@ report of the flow.
 | Fmax at SS | reported: the period less the worst setup slack | 1.168 GHz (855.8 ps) | 1.168 GHz | 1.256 GHz (796.0 ps) | 1.169 GHz (855.3 ps) |
 | Hold, modes func and shift | at least 0 at SS and FF | +4.9 ps FF, +12.3 ps SS | +4.9 ps FF, +12.4 ps SS | +2.7 ps FF, +6.1 ps SS | +4.9 ps FF, +11.9 ps SS |
 | Paths the ECO does not touch | worst slack within 2 ps of release 1.1 | n/a | within 1.96 ps in every mode and corner | n/a | n/a |
-| Clock-pin slew at TT | at most 60 ps | 34 ps | 34 ps | 33.1 ps | 34.0 ps |
+| Clock-pin slew at TT | at most 60 ps | 34 ps; 50.8 ps at SS (own check `clock_slew`, worst of every corner and mode) | 34 ps; 50.8 ps at SS | 33.1 ps; 49.9 ps at SS | 34.0 ps; 51.9 ps at SS |
 | Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) | 33.6 ps | 20.4 ps at SS (bound 40.0 ps) | 35.5 ps at SS (bound 44.4 ps) |
 | Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) | 1.81% | 2.26% VDD, 1.10% VSS, each SRAM at 3.34 mW | 1.08% VDD, 1.55% VSS |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) | clean in signoff-11; DRC windows of the columns and SLVT paths partly drawn (see below) | clean in signoff-14; 110 of the 135 DRC windows of the columns, spares and SLVT paths drawn with seeds 1 to 8 (see below) |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) | clean in signoff-11; DRC windows of the columns and SLVT paths partly drawn (see below) | clean in signoff-14; 111 of the 135 DRC windows of the columns, spares and SLVT paths drawn with seeds 1 to 10 (see below) |
 | SLVT share of cells | at most 6% | 2.5% (own check `vt`) | 2.5% | 7.0% (limit 28%) | 3.5% (limit 28%) |
 | Flops behind clock gates | at least 90% | 95.1% (own check `gating`) | 95.1% | 95.1% | 95.1% |
 | Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.58 mW (own check `power`) | 25.58 mW (+0.006%) | 29.05 mW (limit 30.7 mW) | 25.04 mW (limit 26.9 mW) |
@@ -65,11 +65,13 @@ rows of each configuration:
 | 1.2 | signoff-09 on commit bde48f1 (rows `clid_eco1`) | signoff-10 on commit 0367138 |
 | 1.3 | signoff-11 on commit 81e39f9, with the own checks and `make handoff` on the same layout, at a core clock of 0.800 ns | signoff-12 on commit 261c181, the grade's layout byte for byte |
 | 1.4 | signoff-14 on commit 88dbdbc, with the own checks on the same layout | signoff-15 on commit 15eeb59, the derivative alone under the release bars, rebuilt from a clean checkout with an empty build folder to the same final DEF |
+| all four | | signoff-16 on commit 45890f2: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, SIGNOFF PASS on `clid`, `clid_eco1`, `clid_1250` and `clid_wide`, every own check passing on the four layouts, whose final DEFs equal those of signoff-08, signoff-09, signoff-11 and signoff-14; `make handoff` on commit d865603 |
 
 Every release run rebuilt its commit from a clean checkout and gave SIGNOFF
-PASS under the release bars. How each release was built and signed off is
-described in the [release notes](doc/release.rst), one section for each
-release.
+PASS under the release bars. The clock-pin slew at SS is the own check of
+commit d865603, run on the layouts of signoff-16. How each release was built
+and signed off is described in the [release notes](doc/release.rst), one
+section for each release.
 
 ## What is closed and what is open
 
@@ -89,6 +91,9 @@ Closed:
 - the 1.25 GHz grade `clid_1250`
 - the landscape derivative `clid_wide`, signed off by its record run
   signoff-14 with every own check passing on the same layout
+- `make signoff SIGNOFF_ARGS=--release` over all four configurations from
+  one clean checkout (signoff-16, 3 hours 3 minutes), and `make handoff` for
+  releases 1.2 to 1.4
 - the recorded figures of each configuration (`runs/signoff.csv`)
 - the hand-off views of releases 1.2 to 1.4, their read-back, the comparison
   of the grade's abstract with release 1.2's and the pin edges of the
@@ -107,20 +112,19 @@ as open.
   (`make grade-drc-windows`).
 - The derivative places 2,398 hold buffers, 1,420 of them on the short paths
   from the LLR and HARQ port registers to the registers after them. DRC has
-  drawn 110 of the 135 windows that hold its column registers, spares
-  and SLVT cells of the worst paths, with seeds 1 to 8 and no judged marker
+  drawn 111 of the 135 windows that hold its column registers, spares
+  and SLVT cells of the worst paths, with seeds 1 to 10 and no judged marker
   (`make wide-drc-windows`).
-- `make signoff SIGNOFF_ARGS=--release` has not been run over all four
-  configurations from one clean checkout. The derivative was rebuilt from a
-  clean checkout with an empty build folder and signed off under the release
-  bars alone (signoff-15, `make signoff-wide`), and `make handoff` passed for
-  releases 1.2 to 1.4 in a second clean checkout, where releases 1.1 to 1.3
-  rebuilt to the final DEFs of signoff-08, signoff-09 and signoff-11.
 - Release 1.1 places 1,410 hold buffers against 1,000, 1,013 of them on
   inputs against 400, and 45,194 cells without the spares against 44,500.
 - With ideal inputs, hold at the pins is -4.4 ps at SS on release 1.2
   (`make handoff`, flat timing). In the flow's timing only `scan_in[15]`
-  misses. On the derivative it is -2.02 ps at FF (signoff-15's hand-off).
+  misses. It is -7.81 ps at SS and -4.23 ps at FF on the grade, and
+  -2.02 ps at FF on the derivative (the hand-off of signoff-16).
+- The memories' clock pins are not held to the 60 ps bar, which sign-off and
+  the own check set on the registers' clock pins. They read about 81 ps at
+  TT and 122 ps at SS in all four layouts, worst on the hold-buffer
+  memories whose own clock buffer is a BUFx4f.
 - DRC has checked 168 of the die's 234 windows on release 1.1 and the 35
   windows of the ECO's changes on release 1.2. The windows over the SRAMs are
   never drawn.
@@ -159,8 +163,9 @@ of them runs each step.
 | `python3 tests/gen_vectors.py` | regenerates the testbench vectors from the model |
 
 A release is rebuilt from a clean checkout of its commit with `make signoff
-SIGNOFF_ARGS=--release` and then `make handoff`. `build/` is best a link to a
-folder outside the checkout. Every stage reruns only when the content of its
+SIGNOFF_ARGS=--release`, which took 3 hours 3 minutes for all four
+configurations in signoff-16, and then `make handoff`, which takes about
+half an hour more. `build/` is best a link to a folder outside the checkout. Every stage reruns only when the content of its
 inputs changes.
 
 ## Layout of the repository
