@@ -48,9 +48,9 @@ SIGNOFF_ARGS=--release`` from a clean checkout of commit 45890f2 with an
 empty build folder. It gave SIGNOFF PASS on ``clid``, ``clid_eco1``,
 ``clid_1250`` and ``clid_wide``, and every own check passed on the four
 layouts, whose final DEFs equal those of signoff-08, signoff-09, signoff-11
-and signoff-14. The target took 3 hours 3 minutes. ``make handoff`` then passed in a
-clean checkout of commit d865603 that was given a copy of those layouts. The
-record is ``runs/signoff-16-release.rst``.
+and signoff-14. The target took 3 hours 3 minutes. ``make handoff`` then
+passed in the same checkout, and again in a clean checkout of commit d865603
+that was given a copy of those layouts. The record is ``runs/signoff-16-release.rst``.
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -118,12 +118,13 @@ time, while the own checks of each layout run beside them. ``make handoff``
 then writes and reads back the views of releases 1.2, 1.3 and 1.4. The
 changes to the common scripts leave releases 1.1 to 1.3 as they were.
 From a clean checkout with an empty build folder, ``make signoff
-SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` took 3 hours 3 minutes in signoff-16 on the
-machine's 15 cores: 27 minutes for the layouts and 2 hours 37 minutes for the four
-sign-off runs, most of each in its single-threaded timing audits. The own
-checks ran beside the first two sign-off runs. ``make handoff`` takes about
-half an hour more. The final DEFs of releases 1.1 to 1.4 equal those of
-signoff-08, signoff-09, signoff-11 and signoff-14.
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` took 3 hours 3 minutes in
+signoff-16 on the machine's 15 cores. The layouts took 27 minutes and the
+four sign-off runs 2 hours 37 minutes, most of each in its single-threaded
+timing audits. The own checks ran beside the first two sign-off runs.
+``make handoff`` then took 15 minutes in the same checkout. The final DEFs
+of releases 1.1 to 1.4 equal those of signoff-08, signoff-09, signoff-11 and
+signoff-14.
 
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -65,7 +65,7 @@ rows of each configuration:
 | 1.2 | signoff-09 on commit bde48f1 (rows `clid_eco1`) | signoff-10 on commit 0367138 |
 | 1.3 | signoff-11 on commit 81e39f9, with the own checks and `make handoff` on the same layout, at a core clock of 0.800 ns | signoff-12 on commit 261c181, the grade's layout byte for byte |
 | 1.4 | signoff-14 on commit 88dbdbc, with the own checks on the same layout | signoff-15 on commit 15eeb59, the derivative alone under the release bars, rebuilt from a clean checkout with an empty build folder to the same final DEF |
-| all four | | signoff-16 on commit 45890f2: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, SIGNOFF PASS on `clid`, `clid_eco1`, `clid_1250` and `clid_wide`, every own check passing on the four layouts, whose final DEFs equal those of signoff-08, signoff-09, signoff-11 and signoff-14; `make handoff` on commit d865603 |
+| all four | | signoff-16 on commit 45890f2: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, SIGNOFF PASS on `clid`, `clid_eco1`, `clid_1250` and `clid_wide`, every own check passing on the four layouts, whose final DEFs equal those of signoff-08, signoff-09, signoff-11 and signoff-14; `make handoff` in the same checkout, and again on commit d865603 |
 
 Every release run rebuilt its commit from a clean checkout and gave SIGNOFF
 PASS under the release bars. The clock-pin slew at SS is the own check of
@@ -164,8 +164,8 @@ of them runs each step.
 
 A release is rebuilt from a clean checkout of its commit with `make signoff
 SIGNOFF_ARGS=--release`, which took 3 hours 3 minutes for all four
-configurations in signoff-16, and then `make handoff`, which takes about
-half an hour more. `build/` is best a link to a folder outside the checkout. Every stage reruns only when the content of its
+configurations in signoff-16, and then `make handoff`, which took 15
+minutes more. `build/` is best a link to a folder outside the checkout. Every stage reruns only when the content of its
 inputs changes.
 
 ## Layout of the repository
