@@ -93,14 +93,14 @@ Hand-off
 
 After the run, ``make handoff`` in the same checkout of 45890f2 wrote and
 read back the views of releases 1.2, 1.3 and 1.4 in 15 minutes, with no
-layout stage run again, and passed. A second clean checkout, of commit d865603, was given a copy of the release
+layout stage run again, and passed.
+
+A second clean checkout, of commit d865603, was given a copy of the release
 run's layouts (stages, netlists and parasitics, without the sign-off and
 own-check folders) and ran ``make handoff`` in 29 minutes, beside the
-sign-off runs. The ECO stage of
-releases 1.1, 1.3 and 1.4 ran again, since its script had changed after
-45890f2, and wrote the same DEFs, so no later stage ran. The views of
-releases 1.2, 1.3 and 1.4 were written and read back in both, with the same
-lines::
+sign-off runs. The ECO stage of releases 1.1, 1.3 and 1.4 ran again, since
+its script had changed after 45890f2, and wrote the same DEFs, so no later
+stage ran. Both hand-off runs printed the same lines::
 
     handoff: PASS views in build/clid_1250/handoff
     compare_lef: PASS build/clid_1250/handoff/clid.lef matches build/clid_eco1/handoff/clid.lef: size 126.144 BY 176.58, 1153 pins, 1238 shapes
