@@ -68,6 +68,11 @@ def read_result(path):
     return result
 
 
+def slew_and_pin(fields):
+    """Return the slew and pin of a worst-slew line, whose pin is empty where no pin was measured."""
+    return fields[0], fields[1] if len(fields) > 1 else ""
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure clock-pin slew against a bar and the SDC's limits")
     parser.add_argument("--sdc-files", nargs="+", required=True, help="every SDC file of the project")
@@ -141,10 +146,9 @@ def main():
             macros = int(result["macro_clock_pins"][0])
             worst_macro = result["worst_macro_slew"]
             over = int(result["over"][0])
-            rows.append(f"{mode}\t{corner}\t{len(result['limits'])}\t{pins}\t{worst[0]}\t"
-                        f"{worst[1] if len(worst) > 1 else ''}\t{registers}\t{worst_register[0]}\t"
-                        f"{worst_register[1] if len(worst_register) > 1 else ''}\t{macros}\t{worst_macro[0]}\t"
-                        f"{worst_macro[1] if len(worst_macro) > 1 else ''}\t{over}")
+            rows.append("\t".join([mode, corner, str(len(result["limits"])), str(pins), *slew_and_pin(worst),
+                                   str(registers), *slew_and_pin(worst_register), str(macros),
+                                   *slew_and_pin(worst_macro), str(over)]))
             if result["limits"]:
                 measured += 1
                 if pins == 0:
