@@ -34,6 +34,7 @@ wide-01-first-layout (1cf59db)          route        +33    0      +6    0      
 signoff-13, in wide-01-first-layout     sign-off     +33    0      +5    0         0    7,067
 signoff-14, in wide-01-first-layout     sign-off     +33    0      +5    0         0    7,068
 signoff-15-release-1.4 (15eeb59)        sign-off     +33    0      +5    0         0    7,068
+signoff-16-release, stopped (cfba287)   make         n/a    n/a    n/a   n/a       n/a  n/a
 signoff-16-release, clid (45890f2)      sign-off     +33    0      +5    0         0    7,007
 signoff-16-release, clid_eco1           sign-off     +33    0      +5    0         0    7,007
 signoff-16-release, clid_1250           sign-off     +4     0      +3    0         0    7,131

@@ -173,6 +173,8 @@ ce70b52     One LEF reader for two checks               Same output and exit cod
                                                         in the hand-off
 e726391,    The clock-slew bar                          Its bad case, and the four
 d865603                                                 layouts above
+1911628     One function formats the clock-slew rows    The bad cases' and the
+                                                        derivative's tables are the same
 ==========  ==========================================  ==============================
 
 CI (``.ci/run`` on a clean clone of d865603, empty HOME) passed its 14
