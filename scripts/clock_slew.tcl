@@ -1,4 +1,4 @@
-# Clock-pin slew against the SDC's clock-path limits and a bar on registers' clock pins, one mode and corner
+# Clock-tree slew at one mode and corner
 
 source [file join [file dirname [info script]] layout_load.tcl]
 
@@ -61,8 +61,8 @@ read_sdc $sdc
 set parasitics [own_parasitics]
 
 # Tell the memories' pins apart by their masters
-# The timer counts a memory among the registers by its clocked checks. The bar holds at the clock pins of
-# the flip-flops and latches alone, as the specification states it, so a memory's pins are kept off it.
+# The timer counts a memory among the registers by its clocked checks, so the memories are found by
+# their masters (blocks) and kept out of the registers' figures.
 set ::block_masters {}
 proc memory_pin {pin} {
     if {[get_property $pin is_port]} {
@@ -80,17 +80,45 @@ proc memory_pin {pin} {
     dict get $::block_masters $cell
 }
 
-# Collect the registers' clock pins, and read the bar
+# Collect the registers' clock pins
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
     if {![memory_pin $pin]} {
         dict set register_pins [get_full_name $pin] 1
     }
 }
+
+# Sort the clock-tree pins by class
+set clock_pins {}
+set memory_pins {}
+foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} continue
+    set name [get_full_name $pin]
+    if {[memory_pin $pin]} {
+        set class memory
+        lappend memory_pins $pin
+    } elseif {[dict exists $register_pins $name]} {
+        set class register
+    } else {
+        set class tree
+    }
+    lappend clock_pins [list $pin $name $class]
+}
+
+# Mark the memories' clock nets: each memory clock pin and the output that drives it
+set memory_net {}
+foreach pin $memory_pins {
+    dict set memory_net [get_full_name $pin] 1
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set memory_net [get_full_name $driver] 1
+    }
+}
+
+# Read the bar
 set bar ""
 if {[info exists ::env(OWN_SLEW_BAR)] && $::env(OWN_SLEW_BAR) ne ""} {
     set bar $::env(OWN_SLEW_BAR)
-    puts "clock_slew: bar $bar on the clock pins of [dict size $register_pins] registers"
+    puts "clock_slew: bar $bar on [llength $clock_pins] clock-tree pins, [llength $memory_pins] of them memory clock pins"
 }
 
 # Measure every pin of every clock network
@@ -105,56 +133,39 @@ foreach limit $::limits {
     puts $file "limit\t$clock\t$edges\t$value"
 }
 if {$bar ne ""} {
-    puts $file "limit\tregisters\trise fall\t$bar"
+    puts $file "limit\tbar\trise fall\t$bar"
 }
-set pins 0
-set over 0
-set worst 0.0
-set worst_pin ""
-set registers 0
-set worst_register 0.0
-set worst_register_pin ""
-set macros 0
-set worst_macro 0.0
-set worst_macro_pin ""
-foreach pin [get_pins -hierarchical *] {
-    if {![sta::is_clock $pin]} continue
-    incr pins
-    set name [get_full_name $pin]
+foreach class {all tree register memory} {
+    set count($class) 0
+    set worst($class) 0.0
+    set worst_pin($class) ""
+}
+set over_limit 0
+foreach entry $clock_pins {
+    lassign $entry pin name class
+    incr count(all)
+    incr count($class)
     set clocks [lmap clock [get_property $pin clocks] { get_property $clock full_name }]
-    set register [dict exists $register_pins $name]
-    incr registers $register
-    set macro [memory_pin $pin]
-    incr macros $macro
     foreach edge {rise fall} {
         set slew [get_property $pin slew_max_$edge]
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin "$name $edge"
-        }
-        if {$macro && $slew > $worst_macro} {
-            set worst_macro $slew
-            set worst_macro_pin "$name $edge"
-        }
-        if {$register} {
-            if {$slew > $worst_register} {
-                set worst_register $slew
-                set worst_register_pin "$name $edge"
+        foreach group [list all $class] {
+            if {$slew > $worst($group)} {
+                set worst($group) $slew
+                set worst_pin($group) "$name $edge"
             }
-            if {$bar ne "" && $slew > $bar} {
-                incr over
-                if {$over <= 10} {
-                    puts [format "clock_slew: register clock pin %s %s slew %.1f over the bar %s" $name $edge $slew $bar]
-                }
-                puts $file [format "violation\t%s\t%s\t%.2f\t%s\tregisters" $name $edge $slew $bar]
-            }
+        }
+        if {[dict exists $memory_net $name]} {
+            puts $file [format "memory_net\t%s\t%s\t%.2f\t%s" $name $edge $slew $class]
+        }
+        if {$bar ne "" && $slew > $bar} {
+            puts $file [format "bar\t%s\t%s\t%.2f\t%s\t%d" $name $edge $slew $class [dict exists $memory_net $name]]
         }
         foreach limit $::limits {
             lassign $limit clock edges value
             if {$edge ni $edges || ($clock ne "*" && $clock ni $clocks)} continue
             if {$slew > $value} {
-                incr over
-                if {$over <= 10} {
+                incr over_limit
+                if {$over_limit <= 10} {
                     puts [format "clock_slew: %s %s slew %.1f over the limit %s of clock %s" $name $edge $slew $value $clock]
                 }
                 puts $file [format "violation\t%s\t%s\t%.2f\t%s\t%s" $name $edge $slew $value $clock]
@@ -162,15 +173,21 @@ foreach pin [get_pins -hierarchical *] {
         }
     }
 }
-puts $file "clock_pins\t$pins"
-puts $file [format "worst_slew\t%.2f\t%s" $worst $worst_pin]
-puts $file "register_clock_pins\t$registers"
-puts $file "register_clock_pins_unclocked\t[expr {[dict size $register_pins] - $registers}]"
-puts $file [format "worst_register_slew\t%.2f\t%s" $worst_register $worst_register_pin]
-puts $file "macro_clock_pins\t$macros"
-puts $file [format "worst_macro_slew\t%.2f\t%s" $worst_macro $worst_macro_pin]
-puts $file "over\t$over"
+
+# Write the worst slew of each class
+puts $file "clock_pins\t$count(all)"
+puts $file [format "worst_slew\t%.2f\t%s" $worst(all) $worst_pin(all)]
+puts $file "tree_cell_pins\t$count(tree)"
+puts $file [format "worst_tree_slew\t%.2f\t%s" $worst(tree) $worst_pin(tree)]
+puts $file "register_clock_pins\t$count(register)"
+puts $file "register_clock_pins_unclocked\t[expr {[dict size $register_pins] - $count(register)}]"
+puts $file [format "worst_register_slew\t%.2f\t%s" $worst(register) $worst_pin(register)]
+puts $file "memory_clock_pins\t$count(memory)"
+puts $file [format "worst_memory_slew\t%.2f\t%s" $worst(memory) $worst_pin(memory)]
+puts $file "memory_net_pins\t[dict size $memory_net]"
+puts $file "over_limit\t$over_limit"
 close $file
-puts [format "clock_slew: %d clock pins, worst slew %.1f at %s; %d register clock pins, worst slew %.1f at %s;\
-    %d memory clock pins, worst slew %.1f at %s; %d over a limit" $pins $worst $worst_pin $registers $worst_register \
-    $worst_register_pin $macros $worst_macro $worst_macro_pin $over]
+puts [format "clock_slew: %d clock pins, worst slew %.1f at %s; %d tree cell pins, worst %.1f at %s;\
+    %d register clock pins, worst %.1f at %s; %d memory clock pins, worst %.1f at %s" \
+    $count(all) $worst(all) $worst_pin(all) $count(tree) $worst(tree) $worst_pin(tree) \
+    $count(register) $worst(register) $worst_pin(register) $count(memory) $worst(memory) $worst_pin(memory)]
