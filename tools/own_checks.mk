@@ -127,12 +127,16 @@ own-columns:
 		$(OWN_LAYOUT_TOOL) scripts/column_sites.tcl >$(OWN_WORK)/columns.log 2>&1 || status=$$?; \
 	grep -E '^[a-z_]+: |^Error|^\[ERROR' $(OWN_WORK)/columns.log || true; exit $$status
 
-# Clock-pin slew against the specification's bar at every corner and mode, and where the constraints limit it
+# Clock-tree slew against the specification's bar at every corner and mode, and where the constraints limit it
+# A release with frozen base layers may keep its memories' clock nets over the bar: OWN_CLOCK_SLEW_OPEN then
+# names its row of signoff/pending and the ceiling at each corner (KEY slow=PS typical=PS fast=PS).
 OWN_CLOCK_SLEW_PS = 60
+OWN_CLOCK_SLEW_OPEN ?=
 own-clock-slew:
 	@python3 scripts/clock_slew.py --sdc-files $(wildcard constraints/*.sdc) --mode func=$(OWN_FUNC_SDC) \
 		--mode shift=$(OWN_SHIFT_SDC) --stage $(OWN_DEF) --tool "$(OWN_OPENROAD)" --work $(OWN_WORK)/clock_slew \
-		--figures $(OWN_FIGURES)/clock_slew.txt --limit-ps $(OWN_CLOCK_SLEW_PS)
+		--figures $(OWN_FIGURES)/clock_slew.txt --limit-ps $(OWN_CLOCK_SLEW_PS) \
+		$(if $(OWN_CLOCK_SLEW_OPEN),--open $(OWN_CLOCK_SLEW_OPEN) --pending signoff/pending)
 
 # Utilization, skew and insertion delay
 own-layout:
@@ -188,6 +192,19 @@ own-checks-selftest: $(OWN_CELL_MODELS)
 		--sdc-files $(OWN_CASES)/tiny/clock.sdc --mode bar=$(OWN_CASES)/tiny/clock.sdc --limit-ps 1 \
 		--stage $(OWN_CASES)/tiny/clid.v --tool "$(OWN_OPENROAD)" --work $(OWN_SELFTEST)/clock_slew_bar \
 		--figures $(OWN_SELFTEST)/clock_slew_bar.txt)
+	@$(call own_expect_failure,clock_slew_memory,python3 scripts/clock_slew.py \
+		--sdc-files $(OWN_CASES)/clock_slew_memory/clock.sdc --mode bar=$(OWN_CASES)/clock_slew_memory/clock.sdc \
+		--limit-ps 60 --stage $(OWN_CASES)/clock_slew_memory/clid.v --tool "$(OWN_OPENROAD)" \
+		--work $(OWN_SELFTEST)/clock_slew_memory --figures $(OWN_SELFTEST)/clock_slew_memory.txt)
+	@$(call own_expect_failure,clock_slew_buffer,python3 scripts/clock_slew.py \
+		--sdc-files $(OWN_CASES)/tiny/clock.sdc --mode bar=$(OWN_CASES)/tiny/clock.sdc --limit-ps 60 \
+		--stage $(OWN_CASES)/clock_slew_buffer/clid.v --tool "$(OWN_OPENROAD)" --work $(OWN_SELFTEST)/clock_slew_buffer \
+		--figures $(OWN_SELFTEST)/clock_slew_buffer.txt)
+	@$(call own_expect_failure,clock_slew_unlisted,python3 scripts/clock_slew.py \
+		--sdc-files $(OWN_CASES)/clock_slew_memory/clock.sdc --mode bar=$(OWN_CASES)/clock_slew_memory/clock.sdc \
+		--limit-ps 60 --open clock_slew_tiny slow=80 typical=80 fast=80 --pending $(OWN_CASES)/clock_slew_unlisted/pending \
+		--stage $(OWN_CASES)/clock_slew_memory/clid.v --tool "$(OWN_OPENROAD)" \
+		--work $(OWN_SELFTEST)/clock_slew_unlisted --figures $(OWN_SELFTEST)/clock_slew_unlisted.txt)
 	@$(call own_expect_failure,utilization_low,python3 scripts/layout_figures.py \
 		--floorplan $(OWN_CASES)/tiny/clid.def --stage $(OWN_CASES)/tiny/clid.def --sdc $(OWN_CASES)/tiny/clock.sdc \
 		--tool "$(OWN_OPENROAD)" --work $(OWN_SELFTEST)/utilization_low --figures $(OWN_SELFTEST)/utilization_low.txt)
