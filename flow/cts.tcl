@@ -80,11 +80,14 @@ proc branch_top {net} {
 # Hang clock pins on a buffer of their own, fed from a net of a branch, at the place and of the size
 # that bring the first pin's clock nearest the target arrival at the fast corner
 # At FF a buffer takes about 20 ps, and the wire to the pins about 0.35 ps a micron.
-proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_floor ""}} {
+proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_floor ""} \
+        {cells ""} {tries 10} {locations {pin driver}}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     lassign $beside_pin x y
-    make_instance $buffer_name [lindex $::env(MEMORY_CLOCK_BUFFERS) 0]
+    if {$cells eq ""} { set cells $::env(MEMORY_CLOCK_BUFFERS) }
+    set slew_target [clock_slew_target]
+    make_instance $buffer_name [lindex $cells 0]
     make_net $net_name
     connect_pin $net_name $buffer_name/Y
     foreach pin $pins {
@@ -98,6 +101,7 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_f
     set ranked {}
     foreach net [branch_nets $branch] {
         if {[catch {driver_pin $net} driver]} continue
+        if {$slew_target ne "" && [regexp {^(memory|port|capture|unit)_clock_} [$net getName]]} continue
         set box [[$block findInst [file dirname $driver]] getBBox]
         set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -107,22 +111,27 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_f
         lappend ranked [list [expr {abs($foretold - $target)}] [$net getName] $beside_driver]
     }
 
-    # Try the best ten, the buffer at either end and in each size, and keep the nearest to the target
+    # Try the best few, the buffer at either end and in each size, and keep the nearest to the target
+    # Where a slew target is set, a choice that misses it at the slow corner ranks below every other.
     set best ""
     set input ""
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
         lassign $entry score net beside_driver
         if {$input ne ""} { disconnect_pin $input $buffer_name/A }
         connect_pin $net $buffer_name/A
         set input $net
-        foreach location [list $beside_pin $beside_driver] {
+        foreach location [lmap place $locations { expr {$place eq "pin" ? $beside_pin : $beside_driver} }] {
             place_inst -name $buffer_name -location $location
-            foreach cell $::env(MEMORY_CLOCK_BUFFERS) {
+            foreach cell $cells {
                 replace_cell $buffer_name $cell
                 estimate_parasitics -placement
                 set arrival [clock_arrival [lindex $pins 0] func_fast]
                 set slow [expr {$slow_floor eq "" ? 0 : [clock_arrival [lindex $pins 0] func_slow] - $slow_floor}]
                 set score [expr {$slow < 0 ? 1e6 - $slow : abs($arrival - $target)}]
+                if {$slew_target ne ""} {
+                    set slew [worst_slow_slew [concat $buffer_name/A $buffer_name/Y $pins]]
+                    if {$slew > $slew_target} { set score [expr {$score + 1e4 + $slew}] }
+                }
                 if {$best eq "" || $score < [lindex $best 4]} {
                     set best [list $net $arrival $location $cell $score]
                 }
@@ -136,6 +145,24 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_f
     replace_cell $buffer_name $cell
     set_dont_touch [get_cells $buffer_name]
     return [list $net $arrival $cell]
+}
+
+# Read the slew target of the hung clock pins, empty where none is set
+proc clock_slew_target {} {
+    if {[info exists ::env(CLOCK_SLEW_TARGET)]} { return $::env(CLOCK_SLEW_TARGET) }
+    return ""
+}
+
+# Worst rising or falling slew of some pins at the slow corner
+proc worst_slow_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        foreach edge {rise fall} {
+            set slew [get_property [get_pins $pin] slew_max_$edge]
+            if {$slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
 }
 
 # Find the register clock pins below a clock net, through buffers and clock gates
@@ -166,9 +193,46 @@ proc mean_below {gate {scene func_fast}} {
     expr {$total / [llength $pins]}
 }
 
+# Hang each gate that matches an entry (pattern:lead) on a buffer of its own, so that its registers
+# lead the mean at FF by the entry's lead, and at SS by no more than PORT_CLOCK_SLOW_LEAD
+proc hang_gates {entries prefix} {
+    global mean slow_mean
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set cells ""
+    if {[info exists ::env(GATE_CLOCK_BUFFERS)]} { set cells $::env(GATE_CLOCK_BUFFERS) }
+    set index 0
+    foreach entry [regexp -all -inline {\S+} $entries] {
+        regexp {^(.*):(-?[0-9.]+)$} $entry -> pattern lead
+        foreach inst [$block getInsts] {
+            if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+            set gate [$inst getName]
+            set shift [expr {[mean_below $gate] - ($mean - $lead)}]
+            set target [expr {[clock_arrival $gate/CLK func_fast] - $shift}]
+            set slow_shift [expr {[mean_below $gate func_slow] - ($slow_mean - $::env(PORT_CLOCK_SLOW_LEAD))}]
+            set slow_floor [expr {[clock_arrival $gate/CLK func_slow] - $slow_shift}]
+            set box [$inst getBBox]
+            set beside_pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            lassign [hang_clock_pins [list $gate/CLK] [branch_top [[$inst findITerm CLK] getNet]] $target \
+                $beside_pin ${prefix}_buffer_$index ${prefix}_$index $slow_floor $cells] net arrival cell
+            incr index
+            puts [format "%s: clock from %s by %s, registers %.1f ps ahead of the mean at func_fast, %.1f ps at func_slow" \
+                $gate $net $cell [expr {$mean - [mean_below $gate]}] [expr {$slow_mean - [mean_below $gate func_slow]}]]
+        }
+    }
+}
+
+# Hang whole units first, where a layout asks for it, and take the mean again
+set mean [mean_clock_arrival clk func_fast]
+if {[info exists ::env(UNIT_CLOCK_GATES)] && $::env(UNIT_CLOCK_GATES) ne ""} {
+    set slow_mean [mean_clock_arrival clk func_slow]
+    hang_gates $::env(UNIT_CLOCK_GATES) unit_clock
+    set mean [mean_clock_arrival clk func_fast]
+}
+
 # Hang each memory on a buffer of its own, fed from the branch net, with the planned lead over the
 # mean register arrival at the fast corner
-set mean [mean_clock_arrival clk func_fast]
 set target [expr {$mean - $::env(MEMORY_CLOCK_LEAD)}]
 puts [format "memory clock target %.1f ps at func_fast" $target]
 set halo [expr {round(($::env(MACRO_ROWS_HALO_X) + 1.0) * $dbu)}]
@@ -197,24 +261,105 @@ dict for {name pins} $memories {
 # A lead grows from FF to SS, and the clocks check bounds it at SS, so no buffer may take the
 # registers further ahead at SS than PORT_CLOCK_SLOW_LEAD.
 set slow_mean [mean_clock_arrival clk func_slow]
-set index 0
-foreach entry [regexp -all -inline {\S+} $::env(PORT_CLOCK_GATES)] {
-    regexp {^(.*):([0-9.]+)$} $entry -> pattern lead
+hang_gates $::env(PORT_CLOCK_GATES) port_clock
+
+# Clock the registers that take the port registers' data just ahead of them, where a layout asks for it
+# Their gates hang deep in their unit's tree, so the short paths from the port registers would need hold
+# buffers. Each group of their clock gates moves to a buffer of its own, fed higher in the same gated branch.
+if {[info exists ::env(CAPTURE_CLOCK_REGISTERS)] && $::env(CAPTURE_CLOCK_REGISTERS) ne ""} {
+    set pattern $::env(CAPTURE_CLOCK_REGISTERS)
+
+    # Take the target from the port registers' mean arrival
+    set total 0.0
+    set count 0
     foreach inst [$block getInsts] {
-        if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
-        set gate [$inst getName]
-        set shift [expr {[mean_below $gate] - ($mean - $lead)}]
-        set target [expr {[clock_arrival $gate/CLK func_fast] - $shift}]
-        set slow_shift [expr {[mean_below $gate func_slow] - ($slow_mean - $::env(PORT_CLOCK_SLOW_LEAD))}]
-        set slow_floor [expr {[clock_arrival $gate/CLK func_slow] - $slow_shift}]
+        if {![regexp $::env(CAPTURE_CLOCK_REFERENCE) [string map {\\ {}} [$inst getName]]]} continue
+        foreach pin [registers_below [[$inst findITerm GCLK] getNet]] {
+            set total [expr {$total + [clock_arrival $pin func_fast]}]
+            incr count
+        }
+    }
+    if {!$count} { error "no port register below $::env(CAPTURE_CLOCK_REFERENCE)" }
+    set target [expr {$total / $count - $::env(CAPTURE_CLOCK_LEAD)}]
+    puts [format "capture clock target %.1f ps at func_fast, %s ps ahead of %d port registers" \
+        $target $::env(CAPTURE_CLOCK_LEAD) $count]
+
+    # Collect the clock gates whose registers all match, by the top net of their branch
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set registers [registers_below [[$inst findITerm GCLK] getNet]]
+        if {![llength $registers]} continue
+        set matched 1
+        foreach pin $registers {
+            if {![regexp $pattern [string map {\\ {}} $pin]]} { set matched 0; break }
+        }
+        if {!$matched} continue
         set box [$inst getBBox]
-        set beside_pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        lassign [hang_clock_pins [list $gate/CLK] [branch_top [[$inst findITerm CLK] getNet]] $target \
-            $beside_pin port_clock_buffer_$index port_clock_$index $slow_floor] net arrival cell
-        incr index
-        puts [format "%s: clock from %s by %s, registers %.1f ps ahead of the mean at func_fast, %.1f ps at func_slow" \
-            $gate $net $cell [expr {$mean - [mean_below $gate]}] [expr {$slow_mean - [mean_below $gate func_slow]}]]
+        set top [[branch_top [[$inst findITerm CLK] getNet]] getName]
+        dict lappend gates $top [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    # Hang the gates in groups along the rows, one buffer each at the group's centre
+    set index 0
+    dict for {top members} $gates {
+        set members [lsort -integer -index 1 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $::env(CAPTURE_CLOCK_GROUP)} {
+            set group [lrange $members $first [expr {$first + $::env(CAPTURE_CLOCK_GROUP) - 1}]]
+            set x 0.0
+            set y 0.0
+            foreach member $group {
+                set x [expr {$x + [lindex $member 1]}]
+                set y [expr {$y + [lindex $member 2]}]
+            }
+            set centre [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+            set pins [lmap member $group { string cat [lindex $member 0] /CLK }]
+
+            # Aim the gates' clock pins ahead of the target by the delay from them to their registers
+            set offset 0.0
+            foreach member $group {
+                set offset [expr {$offset + [mean_below [lindex $member 0]] - [clock_arrival [lindex $member 0]/CLK func_fast]}]
+            }
+            set offset [expr {$offset / [llength $group]}]
+            lassign [hang_clock_pins $pins [$block findNet $top] [expr {$target - $offset}] $centre capture_clock_buffer_$index \
+                capture_clock_$index "" $::env(CAPTURE_CLOCK_BUFFERS) 2 pin] net arrival cell
+            set registers 0.0
+            foreach member $group { set registers [expr {$registers + [mean_below [lindex $member 0]]}] }
+            puts [format "capture group %d: %d gates from %s by %s, registers at %.1f ps at func_fast" $index \
+                [llength $group] $net $cell [expr {$registers / [llength $group]}]]
+            incr index
+        }
+    }
+}
+
+# Size up the tree's buffers and gates whose output misses the slew target at SS, where one is set
+# The tree builder sizes by its own wire estimate, and the hung buffers load the nets that feed them.
+if {[clock_slew_target] ne ""} {
+    estimate_parasitics -placement
+    set ladders [list [lmap cell {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} { string cat $cell _ASAP7_75t_L }] \
+        $::env(CTS_BUFFERS)]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+        if {$output eq "Y" && ![regexp {^(clkbuf|(memory|port|capture|unit)_clock_buffer)} $name]} continue
+        foreach ladder $ladders {
+            set step [lsearch $ladder $master]
+            if {$step < 0} continue
+            set net [[$inst findITerm $output] getNet]
+            if {$net eq "NULL"} continue
+            set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+            while {$step < [llength $ladder] - 1 && [worst_slow_slew $pins] > [clock_slew_target]} {
+                incr step
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                replace_cell $name [lindex $ladder $step]
+                $inst setDoNotTouch $held
+                estimate_parasitics -placement
+                puts [format "%s: sized to %s for its output slew at SS" $name [lindex $ladder $step]]
+            }
+        }
     }
 }
 

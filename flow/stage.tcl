@@ -19,6 +19,21 @@ proc read_modes {} {
         }
     }
 
+    # Time the functional constraints with ideal inputs too, where a layout asks for it
+    # The driving cell adds its delay to every input path, and an integrator may drive a pin with less.
+    set ideal [expr {[info exists ::env(IDEAL_INPUT_MODE)] && $::env(IDEAL_INPUT_MODE) ne ""}]
+    if {$ideal} {
+        set ::clid_skip_driving_cell 1
+        with_output_to_variable messages { read_sdc -mode ideal $::env(LAYOUT_SDC) }
+        unset ::clid_skip_driving_cell
+        puts -nonewline $messages
+
+        # Hold the ideal mode to less uncertainty than the constraints, so that repair with the flow's
+        # margin leaves the inputs a few picoseconds over the constraints' own hold and pads no further
+        set_mode ideal
+        set_clock_uncertainty -hold $::env(IDEAL_HOLD_UNCERTAINTY) [all_clocks]
+    }
+
     # Time each mode at the slow and the fast corner
     if {![info exists ::scenes]} {
         set ::scenes {func_slow func_fast shift_slow shift_fast}
@@ -26,6 +41,11 @@ proc read_modes {} {
         define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
         define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
         define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+        if {$ideal} {
+            lappend ::scenes ideal_slow ideal_fast
+            define_scene ideal_slow -mode ideal -liberty $::env(LIB_FILES)
+            define_scene ideal_fast -mode ideal -liberty $::env(FAST_LIB_FILES)
+        }
     }
     set_mode func
 }
