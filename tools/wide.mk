@@ -7,12 +7,17 @@ WIDE_LAYOUT_DIR = $(WIDE_DIR)/layout
 # Baseline macros centred at this share of the core width, midway between the hold buffer pairs
 WIDE_BASELINE_CENTER = 0.5
 
+# Port and unit gates hang on the memories' strong buffers here, which clocked the port registers further
+# ahead at FF than the grade's smaller ones, for fewer input hold buffers
+WIDE_GATE_CLOCK_BUFFERS =
+
 # Settings of the derivative's flow, beside those of flow/config.mk
 # The netlist is the patched RTL's synthesis at release 1.1's clock, which release 1.2 builds for equivalence.
 WIDE_SETTINGS = DESIGN_DIR=$(WIDE_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) LAYOUT_DIR=$(WIDE_LAYOUT_DIR) \
 	LAYOUT_NETLIST=$(ECO_SYNTH_DIR)/clid.v RTL_FILES="$(ECO_RTL_FILES)" \
 	LAYOUT_SDC=constraints/clid_func.sdc LAYOUT_SHIFT_SDC=constraints/clid_shift.sdc \
-	FLOORPLAN_OUTLINE=landscape BASELINE_CENTER=$(WIDE_BASELINE_CENTER) SPARE_GROUPS=48 SLVT_SHARE_LIMIT=28 $(WIDE_EXTRA)
+	FLOORPLAN_OUTLINE=landscape BASELINE_CENTER=$(WIDE_BASELINE_CENTER) SPARE_GROUPS=48 SLVT_SHARE_LIMIT=28 CLOCK_REVISION=2 \
+	GATE_CLOCK_BUFFERS="$(WIDE_GATE_CLOCK_BUFFERS)" $(WIDE_EXTRA)
 WIDE_EXTRA ?=
 WIDE_MAKE = $(MAKE) --no-print-directory $(WIDE_SETTINGS)
 
