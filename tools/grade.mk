@@ -11,12 +11,16 @@ GRADE_SDC = constraints/clid_1250_func.sdc
 # Release 1.1's core, 123.984 x 174.420 um with a 38.34 um LLR strip, which gives its outline, pins and macros
 GRADE_FLOORPLAN_CORE = 123.984 174.420 38.34
 
+# The routed ECO pads hold to 8 ps here, since sign-off read the grade's input hold 6.6 ps below the flow's
+GRADE_ECO_HOLD_MARGIN = 8
+
 # Settings of the grade's flow, beside those of flow/config.mk
 GRADE_SETTINGS = DESIGN_DIR=$(GRADE_DIR) SYNTH_DIR=$(GRADE_SYNTH_DIR) LAYOUT_DIR=$(GRADE_LAYOUT_DIR) \
 	LAYOUT_NETLIST=$(GRADE_SYNTH_DIR)/clid.v \
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC="$(GRADE_SDC) constraints/clid_common.sdc" \
 	LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SHIFT_SDC=constraints/clid_shift.sdc \
-	FLOORPLAN_CORE="$(GRADE_FLOORPLAN_CORE)" SLVT_SHARE_LIMIT=28 CLOCK_REVISION=2 $(GRADE_EXTRA)
+	FLOORPLAN_CORE="$(GRADE_FLOORPLAN_CORE)" SLVT_SHARE_LIMIT=28 CLOCK_REVISION=2 \
+	ECO_HOLD_MARGIN=$(GRADE_ECO_HOLD_MARGIN) $(GRADE_EXTRA)
 GRADE_EXTRA ?=
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
@@ -100,8 +104,8 @@ grade-lef-compare: grade-handoff handoff-views scripts/compare_lef.py
 		--reference tests/cases/lef_compare/reference.lef --candidate tests/cases/lef_compare/candidate.lef,\
 		$(GRADE_DIR)/handoff_work/compare_lef_bad.txt,tests/cases/lef_compare/expected)
 
-# DRC windows of the grade that hold column registers or SLVT cells of the worst paths, each drawn by the
-# full sign-off run or by a seeded DRC run of its own
+# DRC windows of the grade that hold column registers, spare cells, SLVT cells of the worst paths or clock
+# cells that the tree step hung or sized, each drawn by the full sign-off run or by a seeded DRC run of its own
 GRADE_DRC_SEEDS ?=
 GRADE_DRC_RUNS = $(BUILD)/signoff/$(GRADE_NAME) $(foreach seed,$(GRADE_DRC_SEEDS),$(BUILD)/signoff/$(GRADE_NAME)-drc-$(seed))
 .PHONY: grade-drc-seeds grade-drc-windows
@@ -109,9 +113,11 @@ grade-drc-seeds: $(foreach seed,$(GRADE_DRC_SEEDS),$(BUILD)/signoff/$(GRADE_NAME
 $(BUILD)/signoff/$(GRADE_NAME)-drc-%/report.json: $(GRADE_LAYOUT_DIR)/final.gds $(GRADE_SOURCE)/design.json
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --only drc --seed $* --out $(@D) -j $(SIGNOFF_JOBS)
 
-$(GRADE_LAYOUT_DIR)/reports/drc_instances.txt: $(GRADE_LAYOUT_DIR)/columns.tsv $(GRADE_LAYOUT_DIR)/reports/final_slvt_cells.txt
-	{ echo "# column registers and SLVT cells of the worst paths, from columns.tsv and final_slvt_cells.txt"; \
-		tail -n +2 $(GRADE_LAYOUT_DIR)/columns.tsv | cut -f1; grep -v '^#' $(GRADE_LAYOUT_DIR)/reports/final_slvt_cells.txt; } >$@
+$(GRADE_LAYOUT_DIR)/reports/drc_instances.txt: $(GRADE_LAYOUT_DIR)/columns.tsv $(GRADE_LAYOUT_DIR)/spares.tsv \
+		$(GRADE_LAYOUT_DIR)/reports/final_slvt_cells.txt $(GRADE_LAYOUT_DIR)/final.def
+	{ echo "# column registers, spare cells, SLVT cells of the worst paths and the clock cells that the tree step hung or sized"; \
+		tail -n +2 $(GRADE_LAYOUT_DIR)/columns.tsv | cut -f1; tail -n +2 $(GRADE_LAYOUT_DIR)/spares.tsv | cut -f1; \
+		grep -v '^#' $(GRADE_LAYOUT_DIR)/reports/final_slvt_cells.txt; $(call changed_clock_cells,$(GRADE_LAYOUT_DIR)); } >$@
 
 grade-drc-windows: $(GRADE_LAYOUT_DIR)/reports/drc_instances.txt grade-drc-seeds
 	python3 scripts/drc_windows.py --def $(GRADE_LAYOUT_DIR)/final.def --runs $(GRADE_DRC_RUNS) \

@@ -102,8 +102,9 @@ wide-lef-sides: wide-handoff scripts/pin_sides.py
 	python3 scripts/pin_sides.py --lef $(WIDE_DIR)/handoff/clid.lef --outline landscape \
 		--def-die $(WIDE_LAYOUT_DIR)/final.def --expect-ports $(WIDE_PORTS) | tee $(WIDE_DIR)/handoff_work/lef_sides.txt
 
-# DRC windows of the derivative that hold column registers, spare cells or SLVT cells of the worst paths,
-# each drawn by the full sign-off run or by a seeded DRC run of its own
+# DRC windows of the derivative that hold column registers, spare cells, SLVT cells of the worst paths or
+# clock cells that the tree step hung or sized, each drawn by the full sign-off run or by a seeded DRC run of
+# its own
 WIDE_DRC_SEEDS ?=
 WIDE_DRC_RUNS = $(BUILD)/signoff/$(WIDE_NAME) $(foreach seed,$(WIDE_DRC_SEEDS),$(BUILD)/signoff/$(WIDE_NAME)-drc-$(seed))
 .PHONY: wide-drc-seeds wide-drc-windows
@@ -112,10 +113,10 @@ $(BUILD)/signoff/$(WIDE_NAME)-drc-%/report.json: $(WIDE_LAYOUT_DIR)/final.gds
 	signoff run signoff/$(WIDE_NAME).toml -D build=$(BUILD) --only drc --seed $* --out $(@D) -j $(SIGNOFF_JOBS)
 
 $(WIDE_LAYOUT_DIR)/reports/drc_instances.txt: $(WIDE_LAYOUT_DIR)/columns.tsv $(WIDE_LAYOUT_DIR)/spares.tsv \
-		$(WIDE_LAYOUT_DIR)/reports/final_slvt_cells.txt
-	{ echo "# column registers, spare cells and SLVT cells of the worst paths, from columns.tsv, spares.tsv and final_slvt_cells.txt"; \
+		$(WIDE_LAYOUT_DIR)/reports/final_slvt_cells.txt $(WIDE_LAYOUT_DIR)/final.def
+	{ echo "# column registers, spare cells, SLVT cells of the worst paths and the clock cells that the tree step hung or sized"; \
 		tail -n +2 $(WIDE_LAYOUT_DIR)/columns.tsv | cut -f1; tail -n +2 $(WIDE_LAYOUT_DIR)/spares.tsv | cut -f1; \
-		grep -v '^#' $(WIDE_LAYOUT_DIR)/reports/final_slvt_cells.txt; } >$@
+		grep -v '^#' $(WIDE_LAYOUT_DIR)/reports/final_slvt_cells.txt; $(call changed_clock_cells,$(WIDE_LAYOUT_DIR)); } >$@
 
 wide-drc-windows: $(WIDE_LAYOUT_DIR)/reports/drc_instances.txt wide-drc-seeds
 	python3 scripts/drc_windows.py --def $(WIDE_LAYOUT_DIR)/final.def --runs $(WIDE_DRC_RUNS) \
