@@ -865,3 +865,174 @@ as they stood there. signoff-14 is the derivative's record run.
        ends were not moved toward the east edge, since shift timing has ample
        room.
      - Own check ``scan``: 16 chains, 9,008 flops, shifted through
+
+Review of the release 1.5 clock tree
+------------------------------------
+
+The section Clock tree of release 1.5 was reviewed in its first version, by a
+reader who had no part in it, from the specification and the release targets
+alone. The figures of each failing case are quoted as the review gave them.
+The layouts named under Covered by are recorded in ``runs/clock-02-grade.rst``
+and ``runs/clock-02-wide.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 55
+     - The capture step clocks ``llr_skid_data0`` about 10 ps after the
+       register files' ``wclk`` rather than 25 ps, so the write data get about
+       44 ps against the macros' 50 ps hold plus uncertainty, derate and
+       margin (69 ps), and all 256 bits need one or two delay cells.
+     - Serious
+     - Aim the register files' clocks about 35 ps ahead of the skid registers.
+       Not adopted: the memories keep one lead for all eight macros. The
+       release layouts place 206 (derivative) and 209 (grade) delay cells on
+       write data, which stand as the class memory pin.
+     - Grade and derivative layouts, class memory pin
+   * - 56
+     - The plan's class ranges add up to 800 to 1,260 hold buffers, and its
+       inputs range lies over the cap of 400. No step of the plan reduces the
+       input padding, and the ideal mode takes the driving cell's 8 to 12 ps
+       from every input.
+     - Serious
+     - Count each class from trials. Adopted: every layout of the release was
+       split by class after the tree and at the end, and the ideal mode's
+       hold uncertainty was lowered so that it pads inputs only to the
+       constraints' own hold (No. 70).
+     - Class tables of every layout
+   * - 57
+     - The ideal mode times only the functional constraints, so it misses the
+       scan inputs in shift mode and ``scan_en``.
+     - Serious
+     - Add a shift scene without driving cells. Not adopted: the hand-off's
+       flat timing and the target are in mode ``func``, where the scan inputs
+       are constrained too, and ``scan_in[6]``, the grade's worst ideal-input
+       case, is a functional path there. Hold of the scan inputs in shift mode
+       with ideal inputs is not checked.
+     - Hand-off flat timing (func)
+   * - 58
+     - The grade keeps +4.0 ps of setup on ``s_harq_tvalid`` into
+       ``llr.u_harq_port_gate``, 0.18 ps over 1.256 GHz, and a delay cell
+       on its stem for hold in the ideal mode would cost 31 to 43 ps at SS.
+     - Serious
+     - Repair hold with the setup scenes active. Adopted: hold repair runs
+       with every scene loaded, so it leaves setup in place, and the port
+       gates are hung with BUFx4f to BUFx12f, since the strong memory cells
+       clocked the HARQ port gate 7.5 ps earlier at SS and took its enable to
+       -55 ps after the tree.
+     - Grade layouts, setup at SS
+   * - 59
+     - The capture gates move 36 to 45 ps earlier at FF and their enables lose
+       that much at SS against a 52 ps enable setup.
+     - Serious
+     - Time the enables before moving a gate. Adopted in effect: setup is
+       repaired after the tree with the gates moved, and met at SS on every
+       routed layout of the release.
+     - Grade and derivative layouts, setup at SS
+   * - 60
+     - Hanging ``llr_gate`` at the mean moves the ``m_harq`` output registers
+       earlier, which costs output hold and the ``m_harq_tready`` path.
+     - Serious
+     - Keep the output registers where they are. Not adopted: a trial that
+       clocked the unit 5 ps after the mean (derivative) placed more hold
+       buffers in all (1,557 against 1,183), so the unit stays at the mean.
+       Output hold costs delay cells, listed as the class output port.
+     - Derivative layouts 2 and 3
+   * - 61
+     - Port gates aimed at 20 ps at SS and leads that grow by 20 to 30 ps to
+       routing land on the bound of 40.0 or 44.4 ps, and the routed ECO can
+       only delay a register.
+     - Serious
+     - Count the cost of either aim. Adopted: the aim stays at 20 ps, and the
+       routed ECO found no port register over the bound less 5 ps on the
+       layouts of the release. A trial with 26 ps on the derivative placed
+       more hold buffers and was dropped.
+     - Sign-off check ``clocks``
+   * - 62
+     - Hanging ``llr_gate`` moves the mean by 7 to 14 ps, and every later aim
+       counts from it.
+     - Moderate
+     - Fix the order. Adopted: the unit is hung first, the mean is taken
+       again, and the memories, port gates and capture gates are aimed
+       against the new mean in that order.
+     - CTS logs
+   * - 63
+     - At SS a gate drives only about 0.62 of its TT load at 60 ps, the hung
+       buffers load the nets that feed them, and no step repairs clock nets
+       after the tree.
+     - Serious
+     - Build the tree to a tighter slew and size by the SS load. Adopted: the
+       tree is built to 40 ps, a hung buffer's choice counts the slew at its
+       input as well as at its pins, and after the hanging every tree buffer
+       and gate whose loads exceed 50 ps at SS is sized up.
+     - Own check ``clock_slew`` on every corner and mode
+   * - 64
+     - The new buffers may add 0.1 to 0.25 mW over the grade's 29.05 mW.
+     - Serious
+     - Balance the power and report leakage. Partly adopted: the own power
+       check and the flow report the sustained run, the idle run and leakage
+       on the layouts of the release. The sustained run reads 0.48 mW
+       (derivative) and 0.49 mW (grade) over the releases' own figures, which
+       stays open.
+     - Own check ``power``
+   * - 65
+     - A memory buffer may be fed from a net outside the macro's own gate,
+       which would change its gating.
+     - Moderate
+     - Feed only from the gate's own fan-out. No change: the candidates are
+       the nets of the branch that clocked the memory before the tree, and
+       the capture buffers are fed from the branch of their own gates, so no
+       sink changes gate. Equivalence is proved on the routed netlist.
+     - Sign-off check ``equiv``
+   * - 66
+     - The memories' lead is set at FF and comes out 5 to 7 ps larger at SS,
+       which costs the write setup of the baseline and counter macros.
+     - Minor
+     - Aim and report the lead at SS too. Partly adopted: setup into the
+       macros is met at SS on every layout, and the lead is reported at FF.
+     - Grade and derivative layouts, setup at SS
+   * - 67
+     - The +10 ps budget of a port-to-capture path takes the SDFHx1 hold
+       time (5.0 to 5.6 ps at FF) as zero.
+     - Minor
+     - Redo the budget. Adopted: the plan counts the hold time.
+     - Plan, Port registers and their capture registers
+   * - 68
+     - Scan links that leave a moved capture gate for a later gate become
+       hold paths with an early launch.
+     - Moderate
+     - Order the chains around the moved gates. Not adopted: the class scan
+       shift grew from 104 to 172 on the derivative and from 114 to 232 on
+       the grade.
+     - Class scan shift
+   * - 69
+     - The plan's offsets come from the derivative, and the grade column of
+       its table has no source.
+     - Moderate
+     - Measure the grade's own arrivals. Adopted: the grade's layouts were
+       measured on their own.
+     - Grade layouts
+   * - 70
+     - The ideal mode is repaired after the tree on estimates that read hold
+       up to 27 ps off, and the routed ECO states no margin for it.
+     - Moderate
+     - Repair only where hold misses. Adopted: the ideal mode is timed with
+       5 ps of hold uncertainty in place of 8, so that repair with the
+       flow's margins leaves its inputs a few picoseconds over the
+       constraints' own hold. The hand-off's flat timing with ideal inputs
+       reads +1.77 ps at FF and +4.75 ps at SS on the grade, and +2.33 and
+       +2.70 ps on the derivative.
+     - Hand-off flat timing with ideal inputs
+   * - 71
+     - The new cells land beside the column registers, which may then move
+       past 1 um.
+     - Minor
+     - Reserve sites. No change: the own column check passes on the layouts
+       of the release.
+     - Own check ``columns``

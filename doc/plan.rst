@@ -1079,6 +1079,174 @@ trunk's leaves, and they led the mean by 44.6 ps at SS against 44.4 ps. The
 flow's own setup ended at +33.0 ps and hold at +6.1 ps, with 3.5% SLVT and
 2,398 hold buffers. The runs are recorded in ``runs/wide-01-first-layout.rst``.
 
+Clock tree of release 1.5
+-------------------------
+
+Release 1.5 gives the grade ``clid_1250`` and the derivative ``clid_wide`` a
+new clock tree on their own base layers. Their outlines, pins and LEF
+abstracts stay those of releases 1.3 and 1.4, and the RTL and netlists are
+unchanged. Releases 1.1 and 1.2 keep their tree, since a tree needs new base
+layers and 1.2 is a metal-only change of 1.1. Every setting below is made
+through ``CLOCK_REVISION``, which only the grade and the derivative set.
+
+Every pin of the clock tree is held to 60 ps of slew at SS, TT and FF in both
+modes: buffer and inverter pins, clock-gate pins, register and latch clock
+pins, and the memories' clock pins.
+
+Memory clock drivers
+~~~~~~~~~~~~~~~~~~~~
+
+Each memory's clock pins are taken off the tree before it is built and hung
+afterwards on a buffer of their own, placed beside the pins outside the
+macro's halo, so that the macro's planned lead of 35 ps at FF can be set by
+choosing the net that feeds the buffer. Each pin presents 25 fF, and the
+register files' ``rclk`` and ``wclk`` share one net of 50 fF. On release 1.4
+the buffer was chosen for arrival alone, so six of eight were BUFx4f, and at
+SS a BUFx4f reads 83 ps on 25 fF and 162 ps on 50 fF at its output, while a
+BUFx12f reads 38 ps and 63 to 66 ps.
+
+The buffer is therefore chosen from BUFx12f, BUFx16f and BUFx24, and a
+choice whose input, output or pins exceed 50 ps at SS ranks below every
+other. It is fed only from nets of the tree itself, never from another hung
+buffer, because a chain of hung buffers adds its input slew (120 ps at one
+buffer on release 1.4).
+
+==================================  ======  =======  ===========  ================  ===============
+Memory                              Pins    Load     Wire         Release 1.4 cell   Planned cell
+==================================  ======  =======  ===========  ================  ===============
+``detect.u_baseline_high``          clk     25 fF    4 to 45 um   BUFx4f, BUFx12f    BUFx12f to BUFx24
+``detect.u_baseline_low``           clk     25 fF    3 to 10 um   BUFx4f             BUFx12f to BUFx24
+``link.u_counter_high``             clk     25 fF    4 um         BUFx4f             BUFx12f to BUFx24
+``link.u_counter_low``              clk     25 fF    3 um         BUFx4f             BUFx12f to BUFx24
+``llr.gen_hold[0]`` to ``[3]``      rclk,   50 fF    3 to 6 um    BUFx4f, BUFx12f    BUFx16f or BUFx24
+                                    wclk
+==================================  ======  =======  ===========  ================  ===============
+
+The wire runs from the buffer to the pin on the macro's left edge (M4). Where
+the chosen net lies far from the macro, the buffer stands at the pin and the
+wire to it is on the buffer's input side, which the tree's own slew limit of
+50 ps covers.
+
+The rest of the tree is built to 40 ps in place of 50, since the routed
+wires added up to 30 ps at SS on release 1.4. After the hanging, every tree
+buffer and clock gate whose loads read over 50 ps at SS is sized up, the
+gates from ICGx1 to ICGx5 and the buffers along the tree's own cells. On the
+grade the port and unit gates hang on BUFx4f to BUFx12f, because a stronger
+buffer clocks a gate earlier at SS than at FF and takes setup from the HARQ
+port gate's enable, the grade's worst path. The derivative, with 30 ps more
+setup there, hangs them on the memories' strong buffers, which lead the port
+registers further at FF and save input padding.
+
+Port registers and their capture registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LLR and HARQ port registers sit on leaf gates below ``u_llr_port_gate``
+and ``u_harq_port_gate``, which hang high on the trunk on buffers of their
+own, aimed at 15 ps ahead of the mean at FF and at most 20 ps at SS. Their
+data go straight to the skid registers (``llr_skid_data0``,
+``llr_skid_data1``) and to the HARQ registers (``harq_data0``, ``harq_data1``,
+``harq_tag0``, ``harq_tag1``), and from ``harq_data0`` to ``pick_old`` and
+``scale_old``. Those sit on leaf gates below the LLR unit's gate
+(``llr_gate``), at the bottom of a tree of 4,170 registers. On release 1.4
+they were clocked 26 ps after the port registers at FF on average and up to
+35 ps, which cost 1,420 hold buffers.
+
+A direct path between two leaf gates at FF keeps about 34 ps of clock to
+output (SDFHx1, LVT), less 8 ps of uncertainty, about 10 ps of derate on the
+unshared clock branches, 6 ps of margin and the library hold time of 5.0 to
+5.6 ps. That is about +4 ps when both ends are clocked together, so every
+picosecond that the capture lags costs hold padding, and at 26 ps each bit
+needs one or two delay cells of 17 to 22 ps.
+
+The release therefore moves the capture registers ahead of the port registers
+in two steps, after which the mean is taken again and the memories and the
+port gates are aimed against it:
+
+* ``llr_gate`` hangs on a buffer of its own, aimed at the mean at FF, so that
+  the LLR unit, which lagged the mean by 15 ps on the derivative, no longer
+  drags the capture registers late. The entry is held to the same 20 ps at
+  SS as the port gates, because the unit holds the ``m_harq`` output
+  registers.
+* The leaf gates whose registers are all capture registers move, eight at a
+  time in the order of their rows, to a buffer each, fed higher up in the
+  same branch below ``llr_gate`` and aimed so that their registers lead the
+  port registers' mean by 10 ps at FF. The gates stay below ``llr_gate``, so
+  every register keeps its gate and enable, and only the tree's buffering
+  changes.
+
+Hold on the port-to-capture paths is then about +14 ps at FF before the
+margin. The memories that take ``llr_skid_data0`` keep their own lead of 35
+ps and their 50 ps input hold. Because the skid registers now launch only
+about 10 ps after the memories' clock, rather than 46 to 55 ps, write-data
+bits are expected to need padding where a layout cannot clock the skid
+registers that far ahead. The ``m_harq`` output registers move with the unit
+toward the mean, so some outputs, whose minimum delay outside is 0, are
+expected to need padding as well.
+
+The clocks check holds each port register to 5% of the period or 30 ps of
+the mean at SS, whichever is larger: 40.0 ps on the grade and 44.4 ps on the
+derivative. The leads grew by 20 to 30 ps at SS from the tree to the routed
+layout on the earlier releases, so the gates stay aimed at 20 ps at SS, and
+the routed ECO clocks any port register that leads by more than the bound
+less 5 ps later through a buffer of its own.
+
+Insertion delay and hold at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input's budget counts from the mean arrival of the registers, which is
+about 180 ps at FF and 290 ps at SS (the registers' clock pins). With the
+minimum delay outside of 0, hold at a port register is met when the path
+from the pin to its D input outlasts the register's lag behind the mean plus
+the hold time, the uncertainty and the derates. The BUFx2 driving cell of
+the constraints adds 8 to 12 ps to every input at FF, which an integrator
+that drives a pin directly does not give. The hand-off's views are timed
+with ideal inputs, and there the grade read -7.81 ps at SS and -4.23 ps at
+FF (``scan_in[6]`` into a chain's first flip-flop, 55 ps behind the mean at
+SS) and the derivative -2.02 ps at FF.
+
+The flow therefore times a third mode, ``ideal``, with the functional
+constraints and no driving cell, at SS and FF, and repairs hold in it after
+the tree and in the routed ECO, with every other scene loaded, so that no
+repair takes setup. The mode's hold uncertainty is 5 ps in place of 8, so
+that repair with the flow's margins of 5 and 6 ps stops 2 to 3 ps over the
+constraints' own hold rather than padding every input by the full margin.
+Setup stays judged with the driving cell. Shift mode is not timed with ideal
+inputs, because the hand-off's views are functional. On the grade, sign-off
+read the LLR inputs' hold 6.6 ps below the flow's, because its extraction
+puts the port gate's branch later, so the grade's routed ECO pads hold to
+8 ps in place of 6.
+
+Hold buffers by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The expected count follows the classes of release 1.4 (derivative, 2,398)
+and the grade (1,696):
+
+======================================  ===========  ===========  ==================
+Class                                   Derivative   Grade        Expected
+======================================  ===========  ===========  ==================
+Port to capture registers (clk logic)   1,420        about 810    under 100
+Other clk logic                         305          about 90     300 to 400
+Inputs to port registers                569          684          400 to 450
+Scan shift                              104          114          100 to 160
+Outputs, memory pins                    0            0            up to 150
+======================================  ===========  ===========  ==================
+
+The inputs stay near 400 because the port registers' lead at FF is bounded by
+their lead at SS, and the ideal mode adds its own padding. The release
+target is at most 1,000 in all and at most 400 on inputs.
+
+Power of the stronger tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new buffers are about 30 BUFx8 to BUFx12f on the capture gates, eight
+BUFx12f to BUFx24 on the memories and one on ``llr_gate``, against eight
+BUFx4f and BUFx12f before. All but the one on ``llr_gate`` sit below gates,
+so the idle run sees only that buffer and its net. The sustained run pays
+their switching, which the removed delay cells partly offset. The target is
+the release's own sustained figure (grade 29.05 mW, derivative 25.04 mW),
+which leaves the new buffers no more than the delay cells that they save.
+
 RTL freeze
 ----------
 
