@@ -39,4 +39,15 @@ signoff-16-release, clid (45890f2)      sign-off     +33    0      +5    0      
 signoff-16-release, clid_eco1           sign-off     +33    0      +5    0         0    7,007
 signoff-16-release, clid_1250           sign-off     +4     0      +3    0         0    7,131
 signoff-16-release, clid_wide           sign-off     +33    0      +5    0         0    7,068
+clock-02-wide (layout 2)                route        +33    0      +6    0         0    6,983
+clock-02-wide (layout 3)                route        +33    0      +6    0         0    7,058
+clock-02-wide (layout 4)                route        +33    0      +6    0         0    7,030
+clock-02-wide (layout 5, c6b118e)       route        +33    0      +5    0         0    7,017
+signoff-17, in clock-02-wide            sign-off     +37    0      +3    0         0    7,017
+clock-02-grade (layout 3)               route        +30    0      +6    0         0    7,159
+clock-02-grade (layout 4, c6b118e)      route        +21    0      +6    0         0    7,163
+clock-02-grade (layout 5)               route        +18    0      +6    0         0    7,169
+signoff-18, in clock-02-grade           sign-off     +26    0      -1    0         0    7,145
+clock-02-grade (layout 6, 9ccac77)      route        +21    0      +8    0         0    7,174
+signoff-19, in clock-02-grade           sign-off     +25    0      +2    0         0    7,157
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

@@ -27,20 +27,20 @@ clid_1250,bench_sustained_begin_ns,340
 clid_1250,bench_sustained_end_ns,10822
 clid_1250,bench_sustained_mrev_s,1250
 clid_1250,bench_weight_latency_cycles,18
-clid_1250,cell_area_um2,7131.22
+clid_1250,cell_area_um2,7156.7
 clid_1250,core_area_um2,21625.3
 clid_1250,die_area_um2,22274.5
 clid_1250,die_aspect,1.39983
 clid_1250,excepted_endpoints,21050
 clid_1250,exceptions,9
-clid_1250,hold_slack_ns,0.002675
+clid_1250,hold_slack_ns,0.001865
 clid_1250,max_delays_ns,8.3
 clid_1250,period_ns,0.8
-clid_1250,power_mw,84.9908
-clid_1250,setup_slack_ns,0.004032
+clid_1250,power_mw,85.4589
+clid_1250,setup_slack_ns,0.025432
 clid_1250,synth_cells,40547
 clid_1250,timed_endpoints,50231
-clid_1250,wire_length_um,338307
+clid_1250,wire_length_um,339696
 clid_eco1,bench_idle_begin_ns,324
 clid_eco1,bench_idle_cycles,2000
 clid_eco1,bench_idle_end_ns,2100
@@ -69,17 +69,17 @@ clid_wide,bench_sustained_begin_ns,371
 clid_wide,bench_sustained_end_ns,12006
 clid_wide,bench_sustained_mrev_s,1125
 clid_wide,bench_weight_latency_cycles,18
-clid_wide,cell_area_um2,7067.6
+clid_wide,cell_area_um2,7017.11
 clid_wide,core_area_um2,21528.7
 clid_wide,die_area_um2,22176.5
 clid_wide,die_aspect,1.40086
 clid_wide,excepted_endpoints,21050
 clid_wide,exceptions,9
-clid_wide,hold_slack_ns,0.00485
+clid_wide,hold_slack_ns,0.00313
 clid_wide,max_delays_ns,8.3888
 clid_wide,period_ns,0.8888
-clid_wide,power_mw,75.5415
-clid_wide,setup_slack_ns,0.033469
+clid_wide,power_mw,76.0191
+clid_wide,setup_slack_ns,0.036834
 clid_wide,synth_cells,39792
 clid_wide,timed_endpoints,50231
-clid_wide,wire_length_um,331558
+clid_wide,wire_length_um,333570
