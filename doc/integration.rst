@@ -557,3 +557,46 @@ the mean arrival, so balance your tree against it as for release 1.1. The
 derivative's hand-off views are written by ``make handoff`` into
 ``build/clid_wide/handoff/``, with the same content and read-back as release
 1.2's, and its abstract is also held to the pin edges and bit order above.
+
+Clock tree of release 1.5
+-------------------------
+
+Release 1.5 gives the grade ``clid_1250`` and the derivative ``clid_wide`` a
+new clock tree on the same outlines, pins and abstracts as releases 1.3 and
+1.4, so either drops into its slot unchanged. What changes for the SoC is
+the timing at the pins and the slew at the memories. Releases 1.1 and 1.2
+keep their tree.
+
+Every pin of the tree, the memories' clock pins included, stays at or under
+60 ps of slew at SS, TT and FF in both modes, and you can rely on that inside
+the block. The memories' clock pins are each driven by a BUFx12f, BUFx16f or
+BUFx24 of their own beside the macro. On releases 1.1 and 1.2 the memories'
+clock pins read up to 122 ps at SS and 81 ps at TT, which the macros' typical
+views accept but the 60 ps bar does not.
+
+With ideal inputs in place of the BUFx2 driving cell, flat timing of the
+hand-off netlist and parasitics reads the hold at the pins below. Drive each
+input through at least a wire, and give the scan inputs of releases 1.1 and
+1.2 the delay of a BUFx2 as before.
+
+=======================================  ======================  ======================  ======================
+Figure                                   Releases 1.1 and 1.2    Grade, release 1.5      Derivative, release 1.5
+=======================================  ======================  ======================  ======================
+Memory clock pins, worst slew at SS      122.3 ps                36.8 ps                 36.8 ps
+Every tree pin, worst slew at SS         162.2 ps (memory        56.2 ps                 51.2 ps
+                                         clock buffer)
+Hold at the pins, ideal inputs, SS       -4.60, -4.40 ps         +4.75 ps                +2.70 ps
+Hold at the pins, ideal inputs, FF       +0.2, +0.49 ps          +1.77 ps                +2.33 ps
+Mean ``clk`` arrival at the registers,   272, 205, 167 ps        266, 201, 164 ps        298, 226, 184 ps
+SS, TT and FF
+Setup and hold inside the block          +33.0 ps at SS, +4.9    +25.4 ps at SS, +1.9    +36.8 ps at SS, +3.1
+                                         ps at FF                ps at FF                ps at FF
+=======================================  ======================  ======================  ======================
+
+The slews are the own check ``clock_slew`` on the record layouts. The hold at
+the pins comes from ``make handoff`` (``make grade-handoff`` and ``make
+wide-handoff`` for release 1.5), and the arrivals and slacks from the record runs, signoff-07
+and signoff-09 for releases 1.1 and 1.2, signoff-19 for the grade and
+signoff-17 for the derivative. The port budgets still count from the mean
+arrival, which moved with the new tree, so balance your tree against the
+figures of the release that you integrate.

@@ -1,6 +1,134 @@
 Huancayo-CLID releases
 ======================
 
+Release 1.5
+-----------
+
+Release 1.5 gives the grade ``clid_1250`` and the derivative ``clid_wide`` a
+new clock tree. Their netlists, outlines, pins, floorplans and placements are
+those of releases 1.3 and 1.4, and the RTL was not changed. The tree is
+rebuilt from the placed database, so the base layers are new. Releases 1.1
+and 1.2 keep their tree, because a tree needs new base layers and 1.2 is a
+metal-only change of 1.1, and their final DEFs stay those of signoff-08 and
+signoff-09. The plan is in the specification, section Clock tree of release
+1.5, the review in the design review, section Review of the release 1.5 clock
+tree, and the layouts in ``runs/clock-02-grade.rst`` and
+``runs/clock-02-wide.rst``.
+
+.. figure:: clid_1250_release_1.5.png
+   :width: 300px
+   :alt: Routed layout of the grade, release 1.5
+
+   The grade's routed layout of signoff-19, drawn by ``flow/picture.tcl``.
+
+.. figure:: clid_wide_release_1.5.png
+   :width: 360px
+   :alt: Routed layout of the derivative, release 1.5
+
+   The derivative's routed layout of signoff-17, drawn by ``flow/picture.tcl``.
+
+Three faults of the earlier tree are mended:
+
+* Each memory's clock pins hang on a BUFx12f, BUFx16f or BUFx24 of their own,
+  chosen for 50 ps of slew at SS before arrival, and fed only from the tree.
+  The memory clock pins read at most 36.8 ps at SS, against 122.7 ps before.
+* The LLR unit's gate hangs at the mean, and the leaf gates of the registers
+  that take the LLR and HARQ port registers' data hang higher in the same
+  branch, about 10 ps ahead of the port registers at FF. The gates stay below
+  ``llr_gate``, so every register keeps its gate and enable.
+* Hold is also repaired in a mode with ideal inputs, without the driving cell
+  of the constraints.
+
+The tree is built to 40 ps, and every tree buffer and clock gate whose loads
+read over 50 ps at SS is sized up. The own check ``clock_slew`` now holds every
+pin of the clock tree to 60 ps at SS, TT and FF in both modes: buffers,
+inverters, gates, register and latch clock pins and the memories' clock pins.
+
+The record run of the derivative, signoff-17 (commit c6b118e), gave SIGNOFF
+PASS with 28 checks passing and wrote its rows of ``runs/signoff.csv``, and
+every own check passed on the same layout. The grade's first record run,
+signoff-18 (commit c6b118e), failed only on hold at FF, by 0.53 ps on five LLR
+inputs, and the grade's routed ECO now pads hold to 8 ps. Its record run
+signoff-19 (commit 9ccac77) gave SIGNOFF PASS with 28 checks, wrote its rows,
+and every own check passed on the same layout. ``make grade-handoff`` and
+``make wide-handoff`` wrote and read back both layouts' views, and each
+abstract equals that of release 1.3 or 1.4 in SIZE and every pin shape. The
+release run of all four configurations from a clean checkout, and ``make
+handoff`` after it, were not run for release 1.5.
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  =============================  ==============================  ==============================
+Target                                         Required                       Grade (signoff-19)              Derivative (signoff-17)
+=============================================  =============================  ==============================  ==============================
+Sign-off                                       SIGNOFF PASS                   PASS, 28 checks                 PASS, 28 checks
+Clock-tree slew, every pin, corner and mode    at most 60 ps                  56.2 ps at SS, 45.3 at TT,      51.2 ps at SS, 48.5 at TT,
+                                                                              44.0 at FF (own check)          48.2 at FF (own check)
+Memory clock pins                              at most 60 ps                  36.8 ps at SS                   36.8 ps at SS
+Hold buffers                                   at most 1,000, 400 on inputs   1,592, 812 on inputs            1,296, 610 on inputs
+                                               (1,696 and 2,398 before)
+Hold at the pins with ideal inputs             at least 0 at SS and FF        +4.75 ps at SS, +1.77 ps at FF  +2.70 ps at SS, +2.33 ps at FF
+Setup, func and shift, SS and FF               at least 0                     +25.4 ps at SS, +143.5 ps at    +36.8 ps at SS, +197.5 ps at
+                                                                              FF; shift +3.10 ns              FF; shift +3.03 ns
+Hold, func and shift, SS and FF                at least 0                     +1.9 ps at FF, +4.6 ps at SS    +3.1 ps at FF, +8.6 ps at SS
+Fmax at SS                                     reported against 1.256 GHz     1.291 GHz (774.6 ps)            1.175 GHz (852.0 ps)
+Standard-cell power, sustained run at TT       at most 29.05 and 25.04 mW     29.54 mW (missed)               25.51 mW (missed)
+Cell leakage at TT                             reported                       0.095 mW (flow)                 0.078 mW (flow)
+Idle against sustained, gated flops            at most 15%, at least 90%      4.3%, 95.1%                     4.6%, 95.1%
+Port registers from the mean at SS             within 40.0 and 44.4 ps        28.0 ps (``s_iq_tready``)       38.8 ps (``llr_skid_data1``)
+Static IR drop, 3 mW (3.34 mW) for each SRAM   at most 3% per rail            2.07% VDD, 1.15% VSS            1.08% VDD, 1.77% VSS
+SLVT share of cells                            at most 28%                    5.5%                            3.3%
+Cells                                          at most 80,000                 47,176 placed (47,401 before)   45,502 placed (46,482 before)
+Throughput, weight latency                     367 M RE-vectors/s, 32 cycles  1,250, 18                       1,125, 18
+Function, equivalence                          bench passes, proved           pass (``bench``, ``gatesim``,   pass (``bench``, ``gatesim``,
+                                                                              ``equiv``, ``rtl``)             ``equiv``, ``rtl``)
+Scan, columns, spares                          16 chains, 1 um, 480 in 48     16 chains, 0.000 um, 480        16 chains, 0.000 um, 480
+=============================================  =============================  ==============================  ==============================
+
+The own checks' figures are from the record layouts. The hold-buffer counts
+are the flow's (``make layout-hold-report``), split by class in the run
+records.
+
+What stays open in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold buffers: the grade places 1,592 (812 on inputs) and the derivative
+  1,296 (610 on inputs), against at most 1,000 and 400. Six layouts of the
+  grade and five of the derivative were tried. The inputs need padding at FF
+  because the port registers lead the mean there by only 4 to 11 ps, while the
+  clocks check bounds their lead at SS. The skid registers must launch about
+  45 ps after the register files' clock for the macros' 50 ps hold, which the
+  single memory lead of 35 ps cannot give together with an early capture. The
+  scan links that leave the moved gates add 68 cells on the derivative and
+  118 on the grade.
+* Standard-cell power: the sustained run reads 29.54 mW on the grade and 25.51
+  mW on the derivative, 0.49 and 0.48 mW over the releases' own figures. The
+  clock's share grew by 0.54 and 0.57 mW, from the tree built to 40 ps (643
+  tree cells on the derivative against 501) and the 29 new hung buffers, while
+  the removed delay cells saved 0.1 to 0.2 mW.
+* The release run of all four configurations (``make signoff
+  SIGNOFF_ARGS=--release`` from a clean checkout) and ``make handoff`` after
+  it were not run. The hand-off views of the two new layouts were written in
+  the working build by ``make grade-handoff`` and ``make wide-handoff``, and
+  their abstracts were compared with those of the hand-off of signoff-16.
+* DRC has drawn 93 of the 149 windows that hold the grade's column
+  registers, spares, SLVT cells of the worst paths and changed clock cells,
+  with the record run's draw and seeds 1 and 2, and 111 of the derivative's
+  143 with seeds 1 to 6, none with a judged marker (``make grade-drc-windows
+  GRADE_DRC_SEEDS="1 2"``, ``make wide-drc-windows WIDE_DRC_SEEDS="1 2 3 4 5
+  6"``). The windows never drawn are listed in the run records.
+* The grade's hold at FF is +1.9 ps, 0.8 ps under release 1.3's +2.7 ps.
+
+Releases 1.1 and 1.2 keep their memory clock nets over the bar, as the rows
+``clock_slew_clid`` and ``clock_slew_clid_eco1`` of ``signoff/pending`` state.
+A later metal-only change on the spares could not bring them in. The
+strongest spare cell is a BUFx2, which reads 148 ps at SS on one memory clock
+pin (25 fF) and 293 ps on a register file's pair (50 fF), against 77 and 150
+ps for the BUFx4f that drives them now. 60 ps at SS needs about a BUFx8 on
+25 fF (46 ps) and a BUFx12f on 50 fF (58 ps), which only new base layers can
+place.
+
 Release 1.4
 -----------
 

@@ -12,7 +12,10 @@ SRAM macros. Release 1.2 (`clid_eco1`) is a metal-only ECO of it that decides
 quiet groups as clean, release 1.3 is the speed grade `clid_1250` for
 1.25 GHz in the same outline and pins, and release 1.4 is the derivative
 `clid_wide`, release 1.2's function laid out anew in a landscape outline with
-its pins on other edges.
+its pins on other edges. Release 1.5 gives the grade and the derivative a new
+clock tree, with their outlines, pins and abstracts unchanged. The table
+shows each configuration at its latest release, and the release notes keep
+the earlier figures.
 
 <img src="doc/clid_routed.png" width="360" alt="Routed layout of clid">
 
@@ -24,7 +27,7 @@ layout of signoff-07.
 Each figure is the sign-off command's unless the row names an own check or a
 report of the flow.
 
-| Target | Required | Release 1.1 (`clid`) | Release 1.2 (`clid_eco1`) | Release 1.3 (`clid_1250`) | Release 1.4 (`clid_wide`) |
+| Target | Required | Release 1.1 (`clid`) | Release 1.2 (`clid_eco1`) | Release 1.5 grade (`clid_1250`) | Release 1.5 derivative (`clid_wide`) |
 | --- | --- | --- | --- | --- | --- |
 | Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) | 1,125 | 1,250 at 0.800 ns | 1,125 |
 | Weight latency | at most 32 cycles | 18 cycles | 18 | 18 | 18 |
@@ -32,29 +35,30 @@ report of the flow.
 | Quiet groups | clean under revision 2 | not (revision 1) | `+test=config` passes on the patched RTL and the ECO netlist, fails on release 1.1's (`make eco-quiet-runs`) | revision 2, as release 1.2 | revision 2, as release 1.2 |
 | Coverage | 90% lines and branches | 99.4% lines, 97.4% branches | 99.4%, 97.4% | 99.4%, 97.4% | 99.4%, 97.4% |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Cells | at most 80,000 | 39,826 synthesized, 45,770 placed (45,194 without the 576 spare and tie cells) | 45,770 placed | 40,547 synthesized, 47,401 placed | 39,792 synthesized, 46,482 placed |
+| Cells | at most 80,000 | 39,826 synthesized, 45,770 placed (45,194 without the 576 spare and tie cells) | 45,770 placed | 40,547 synthesized, 47,176 placed | 39,792 synthesized, 45,502 placed |
 | Cells added, removed, moved, resized by the ECO | 0 | n/a | 0, 0, 0, 0 (`frozen`) | n/a | n/a |
 | Nets rerouted by the ECO | at most 150 | n/a | 56 (`frozen`) | n/a | n/a |
-| Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 | same | same; abstract's SIZE and pin shapes equal release 1.2's (`make handoff`) | 176.256 x 125.820 um, 22,177 um2, width 1.401 times height (its own limits: at most 22,500 um2, 1.39 to 1.41) |
-| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +33.0 ps SS, +206 ps FF; shift +3.1 ns | +33.0 ps SS, +208 ps FF; shift +3.1 ns | +4.0 ps SS, +127 ps FF at 0.800 ns; shift +3.15 ns | +33.5 ps SS, +202 ps FF; shift +2.94 ns |
-| Fmax at SS | reported: the period less the worst setup slack | 1.168 GHz (855.8 ps) | 1.168 GHz | 1.256 GHz (796.0 ps) | 1.169 GHz (855.3 ps) |
-| Hold, modes func and shift | at least 0 at SS and FF | +4.9 ps FF, +12.3 ps SS | +4.9 ps FF, +12.4 ps SS | +2.7 ps FF, +6.1 ps SS | +4.9 ps FF, +11.9 ps SS |
+| Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40 | same | same as release 1.1; abstract's SIZE and pin shapes equal release 1.3's (`make grade-handoff`) | 176.256 x 125.820 um, 22,177 um2, width 1.401 times height; abstract's SIZE and pin shapes equal release 1.4's (`make wide-handoff`) |
+| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +33.0 ps SS, +206 ps FF; shift +3.1 ns | +33.0 ps SS, +208 ps FF; shift +3.1 ns | +25.4 ps SS, +143.5 ps FF at 0.800 ns; shift +3.10 ns | +36.8 ps SS, +197.5 ps FF; shift +3.03 ns |
+| Fmax at SS | reported: the period less the worst setup slack | 1.168 GHz (855.8 ps) | 1.168 GHz | 1.291 GHz (774.6 ps), against 1.256 GHz in release 1.3 | 1.175 GHz (852.0 ps) |
+| Hold, modes func and shift | at least 0 at SS and FF | +4.9 ps FF, +12.3 ps SS | +4.9 ps FF, +12.4 ps SS | +1.9 ps FF, +4.6 ps SS | +3.1 ps FF, +8.6 ps SS |
 | Paths the ECO does not touch | worst slack within 2 ps of release 1.1 | n/a | within 1.96 ps in every mode and corner | n/a | n/a |
-| Clock-pin slew at TT | at most 60 ps | 34 ps; 50.8 ps at SS (own check `clock_slew`, worst of every corner and mode) | 34 ps; 50.8 ps at SS | 33.1 ps; 49.9 ps at SS | 34.0 ps; 51.9 ps at SS |
-| Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) | 33.6 ps | 20.4 ps at SS (bound 40.0 ps) | 35.5 ps at SS (bound 44.4 ps) |
-| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) | 1.81% | 2.26% VDD, 1.10% VSS, each SRAM at 3.34 mW | 1.08% VDD, 1.55% VSS |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) | clean in signoff-11; DRC windows of the columns and SLVT paths partly drawn (see below) | clean in signoff-14; 111 of the 135 DRC windows of the columns, spares and SLVT paths drawn with seeds 1 to 10 (see below) |
-| SLVT share of cells | at most 6% | 2.5% (own check `vt`) | 2.5% | 7.0% (limit 28%) | 3.5% (limit 28%) |
+| Clock-tree slew | at most 60 ps at every pin of the tree, every corner and mode | 34 ps at TT on the register clock pins; memory clock nets up to 162.2 ps at SS, open (`signoff/pending`) | same | 26.5 ps at TT on the register clock pins; every tree pin at most 56.2 ps at SS, 45.3 at TT, 44.0 at FF, memory pins 36.8 ps at SS | 28.0 ps at TT on the register clock pins; every tree pin at most 51.2 ps at SS, 48.5 at TT, 48.2 at FF, memory pins 36.8 ps at SS |
+| Port registers against the mean clock arrival | within 5% or 30 ps | 33.8 ps at SS (bound 44.4 ps) | 33.6 ps | 28.0 ps at SS (bound 40.0 ps) | 38.8 ps at SS (bound 44.4 ps) |
+| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.81% VDD (12.6 mV) | 1.81% | 2.07% VDD, 1.15% VSS, each SRAM at 3.34 mW | 1.08% VDD, 1.77% VSS |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean; DRC on all 35 windows of the ECO's changes (`runs/eco-01-quiet-groups.rst`) | clean in signoff-19; DRC windows of the columns, spares, SLVT paths and changed clock cells partly drawn (see below) | clean in signoff-17; DRC windows of the columns, spares, SLVT paths and changed clock cells partly drawn (see below) |
+| SLVT share of cells | at most 6% | 2.5% (own check `vt`) | 2.5% | 5.5% (limit 28%) | 3.3% (limit 28%) |
 | Flops behind clock gates | at least 90% | 95.1% (own check `gating`) | 95.1% | 95.1% | 95.1% |
-| Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.58 mW (own check `power`) | 25.58 mW (+0.006%) | 29.05 mW (limit 30.7 mW) | 25.04 mW (limit 26.9 mW) |
-| Idle standard-cell power | within 15% of the sustained run at TT | 4.5%, 1.14 mW | 4.5%, 1.14 mW | 4.4%, 1.29 mW | 4.1%, 1.02 mW |
+| Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.58 mW (own check `power`) | 25.58 mW (+0.006%) | 29.54 mW, over release 1.3's 29.05 mW | 25.51 mW, over release 1.4's 25.04 mW |
+| Idle standard-cell power | within 15% of the sustained run at TT | 4.5%, 1.14 mW | 4.5%, 1.14 mW | 4.3%, 1.28 mW | 4.6%, 1.17 mW |
 | Scan shift through 16 chains | every chain passes | 16 chains, 9,008 flops (own check `scan`) | same | 16 chains, 9,008 flops | 16 chains, 9,008 flops |
 | Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) | same | none unknown | none unknown |
 | Column registers on their sites | within 1 um | 0.000 um (own check `columns`) | 0.000 um | 0.000 um | 0.000 um |
-| Hold buffers | at most 1,000 | 1,410, of them 1,013 on inputs (`make layout-hold-report`) | 1,410 | 1,696, of them 684 on inputs | 2,398, of them 569 on inputs and 1,725 on register paths |
+| Hold buffers | at most 1,000 | 1,410, of them 1,013 on inputs (`make layout-hold-report`) | 1,410 | 1,592, of them 812 on inputs | 1,296, of them 610 on inputs |
+| Hold at the pins with ideal inputs | at least 0 at SS and FF (hand-off views) | -4.60 ps SS, +0.2 ps FF | -4.40 ps SS, +0.49 ps FF | +1.77 ps FF, +4.75 ps SS (`make grade-handoff`) | +2.33 ps FF, +2.70 ps SS (`make wide-handoff`) |
 | Spare cells | about 1% of cells, within 15 um of every register | 480 in 48 groups, farthest register 14.2 um (`make layout-spares`) | 22 in use, 458 tied (`make eco-spares`) | 480 in 48 groups (`make layout-spares`) | 480 in 48 groups, farthest register 14.88 um |
-| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) | 76.0 mW | 85.0 mW (estimate) | 75.5 mW (estimate) |
-| Clock skew and insertion (clk, SS) | reported | 48.7 ps on timed pairs; insertion 161 to 306 ps | 48.6 ps | 36.7 ps on timed pairs; mean insertion 278 ps | 88.7 ps; mean insertion 304 ps |
+| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) | 76.0 mW | 85.5 mW (estimate) | 76.0 mW (estimate) |
+| Clock skew and insertion (clk, SS) | reported | 48.7 ps on timed pairs; insertion 161 to 306 ps | 48.6 ps | 62.4 ps on timed pairs; mean insertion 266 ps | 86.2 ps; mean insertion 298 ps |
 
 The figures come from these runs, and `runs/signoff.csv` holds the recorded
 rows of each configuration:
@@ -65,11 +69,17 @@ rows of each configuration:
 | 1.2 | signoff-09 on commit bde48f1 (rows `clid_eco1`) | signoff-10 on commit 0367138 |
 | 1.3 | signoff-11 on commit 81e39f9, with the own checks and `make handoff` on the same layout, at a core clock of 0.800 ns | signoff-12 on commit 261c181, the grade's layout byte for byte |
 | 1.4 | signoff-14 on commit 88dbdbc, with the own checks on the same layout | signoff-15 on commit 15eeb59, the derivative alone under the release bars, rebuilt from a clean checkout with an empty build folder to the same final DEF |
+| 1.5, grade | signoff-19 on commit 9ccac77, with the own checks and `make grade-handoff` on the same layout (signoff-18 on commit c6b118e failed on hold at FF by 0.53 ps) | not yet |
+| 1.5, derivative | signoff-17 on commit c6b118e, with the own checks and `make wide-handoff` on the same layout | not yet |
 | all four | | signoff-16 on commit 45890f2: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, SIGNOFF PASS on `clid`, `clid_eco1`, `clid_1250` and `clid_wide`, every own check passing on the four layouts, whose final DEFs equal those of signoff-08, signoff-09, signoff-11 and signoff-14; `make handoff` in the same checkout, and again on commit d865603 |
 
 Every release run rebuilt its commit from a clean checkout and gave SIGNOFF
-PASS under the release bars. The clock-pin slew at SS is the own check of
-commit d865603, run on the layouts of signoff-16. How each release was built
+PASS under the release bars. Release 1.5 has its record runs but no release
+run yet, so the last two columns are the record layouts' figures, and the
+grade's and derivative's figures of releases 1.3 and 1.4 are in the release
+notes. The clock-tree slew of releases 1.1 and 1.2 is the own check of
+commit d865603 on the layouts of signoff-16, and that of release 1.5 the own
+check on the record layouts. How each release was built
 and signed off is described in the [release notes](doc/release.rst), one
 section for each release.
 
@@ -91,6 +101,12 @@ Closed:
 - the 1.25 GHz grade `clid_1250`
 - the landscape derivative `clid_wide`, signed off by its record run
   signoff-14 with every own check passing on the same layout
+- the clock tree of release 1.5 on the grade and the derivative, with the
+  plan, its review (rows 55 to 71) and the record runs signoff-19 and
+  signoff-17, and every own check passing on both layouts: every clock-tree
+  pin, the memories' included, at or under 60 ps at every corner and mode
+- the own check `clock_slew` on every pin of the tree, with bad cases for a
+  memory pin and a buffer output over the bar
 - `make signoff SIGNOFF_ARGS=--release` over all four configurations from
   one clean checkout (signoff-16, 3 hours 3 minutes), and `make handoff` for
   releases 1.2 to 1.4
@@ -105,26 +121,28 @@ each, under Open items of its release. The misses of release 1.1's own
 targets are also rows of `signoff/pending`, which `--release` does not count
 as open.
 
-- The grade keeps 4.0 ps of setup at SS and 2.7 ps of hold at FF, and it
-  places 1,696 hold buffers and 47,401 cells.
-- On the grade, DRC has drawn 89 of the 92 windows that hold the column
-  registers and the SLVT cells of the worst paths, with seeds 1 to 17
-  (`make grade-drc-windows`).
-- The derivative places 2,398 hold buffers, 1,420 of them on the short paths
-  from the LLR and HARQ port registers to the registers after them. DRC has
-  drawn 111 of the 135 windows that hold its column registers, spares
-  and SLVT cells of the worst paths, with seeds 1 to 10 and no judged marker
-  (`make wide-drc-windows`).
+- Release 1.5 is not yet rebuilt by `make signoff SIGNOFF_ARGS=--release`
+  over all four configurations from a clean checkout, and `make handoff` was
+  run on its layouts in the working build only.
+- The grade places 1,592 hold buffers and the derivative 1,296
+  (812 and 610 on inputs), against at most 1,000 and 400.
+- The sustained standard-cell power is 29.54 mW on the grade and 25.51 mW
+  on the derivative, over the releases' own 29.05 and 25.04 mW, because the
+  tree built to 40 ps has more and larger buffers.
+- DRC has drawn 93 of the 149 windows that hold the grade's column
+  registers, spares, SLVT cells of the worst paths and changed clock cells
+  (seeds 1 and 2), and 111 of the derivative's 143 (seeds 1 to 6), none
+  with a judged marker (`make grade-drc-windows`, `make wide-drc-windows`).
 - Release 1.1 places 1,410 hold buffers against 1,000, 1,013 of them on
   inputs against 400, and 45,194 cells without the spares against 44,500.
 - With ideal inputs, hold at the pins is -4.4 ps at SS on release 1.2
   (`make handoff`, flat timing). In the flow's timing only `scan_in[15]`
-  misses. It is -7.81 ps at SS and -4.23 ps at FF on the grade, and
-  -2.02 ps at FF on the derivative (the hand-off of signoff-16).
-- The memories' clock pins are not held to the 60 ps bar, which sign-off and
-  the own check set on the registers' clock pins. They read about 81 ps at
-  TT and 122 ps at SS in all four layouts, worst on the hold-buffer
-  memories whose own clock buffer is a BUFx4f.
+  misses.
+- Releases 1.1 and 1.2 keep their memory clock nets over the 60 ps bar, up
+  to 122.3 ps at the memory pins and 162.2 ps at their buffers at SS
+  (`signoff/pending` rows `clock_slew_clid` and `clock_slew_clid_eco1`).
+  Their base layers are frozen, and no spare cell is strong enough to bring
+  them in.
 - DRC has checked 168 of the die's 234 windows on release 1.1 and the 35
   windows of the ECO's changes on release 1.2. The windows over the SRAMs are
   never drawn.
@@ -152,8 +170,8 @@ of them runs each step.
 | `make handoff` | after `make signoff`: writes the hand-off views of release 1.2 into `build/clid_eco1/handoff/`, of the grade into `build/clid_1250/handoff/` and of the derivative into `build/clid_wide/handoff/`, reads each back, compares the grade's abstract with release 1.2's and holds the derivative's to its pin edges; `HANDOFF_LAYOUT=build/clid/layout` gives release 1.1's in `build/clid/handoff/` |
 | `make grade-layout`, `make signoff-grade` | the grade's synthesis and layout into `build/clid_1250/`, and its sign-off with the own checks |
 | `make wide-layout`, `make signoff-wide` | the derivative's layout into `build/clid_wide/`, and its sign-off with the own checks |
-| `make wide-drc-windows WIDE_DRC_SEEDS="1 2"` | seeded DRC runs on the derivative and the windows that they cover, against those that hold the column registers, the spares and the SLVT cells of the worst paths |
-| `make grade-drc-windows GRADE_DRC_SEEDS="1 2"` | seeded DRC runs on the grade and the windows that they cover, against those that hold the column registers and the SLVT cells of the worst paths |
+| `make wide-drc-windows WIDE_DRC_SEEDS="1 2"` | seeded DRC runs on the derivative and the windows that they cover, against those that hold the column registers, the spares, the SLVT cells of the worst paths and the clock cells that the tree step hung or sized |
+| `make grade-drc-windows GRADE_DRC_SEEDS="1 2"` | seeded DRC runs on the grade and the windows that they cover, against those that hold the column registers, the spares, the SLVT cells of the worst paths and the clock cells that the tree step hung or sized |
 | `make eco-rewire`, `make eco-route` | the ECO stages of release 1.2 on the rebuilt release 1.1 database, into `build/clid_eco1/layout/` |
 | `make eco-quiet-runs` | the quiet groups on release 1.1 and 1.2, as RTL and netlist, which must fail and pass |
 | `make synth` | synthesis into `build/clid/synth/clid.v` |
