@@ -52,9 +52,13 @@ inputs, and the grade's routed ECO now pads hold to 8 ps. Its record run
 signoff-19 (commit 9ccac77) gave SIGNOFF PASS with 28 checks, wrote its rows,
 and every own check passed on the same layout. ``make grade-handoff`` and
 ``make wide-handoff`` wrote and read back both layouts' views, and each
-abstract equals that of release 1.3 or 1.4 in SIZE and every pin shape. The
-release run of all four configurations from a clean checkout, and ``make
-handoff`` after it, were not run for release 1.5.
+abstract equals that of release 1.3 or 1.4 in SIZE and every pin shape.
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+6442d99 with an empty build folder rebuilt the four layouts in 31 minutes.
+Their final DEFs equal those of signoff-08 and signoff-09 for releases 1.1
+and 1.2, and those of signoff-19 and signoff-17 for the grade and the
+derivative. Its sign-off runs and ``make handoff`` had not ended when this
+section was written, so release 1.5 has no release run yet.
 
 Targets of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -108,8 +112,9 @@ What stays open in release 1.5
   tree cells on the derivative against 501) and the 29 new hung buffers, while
   the removed delay cells saved 0.1 to 0.2 mW.
 * The release run of all four configurations (``make signoff
-  SIGNOFF_ARGS=--release`` from a clean checkout) and ``make handoff`` after
-  it were not run. The hand-off views of the two new layouts were written in
+  SIGNOFF_ARGS=--release`` from a clean checkout) has rebuilt the layouts to
+  the recorded DEFs, but its sign-off runs and ``make handoff`` after it have
+  not ended. The hand-off views of the two new layouts were written in
   the working build by ``make grade-handoff`` and ``make wide-handoff``, and
   their abstracts were compared with those of the hand-off of signoff-16.
 * DRC has drawn 93 of the 149 windows that hold the grade's column

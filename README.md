@@ -121,9 +121,12 @@ each, under Open items of its release. The misses of release 1.1's own
 targets are also rows of `signoff/pending`, which `--release` does not count
 as open.
 
-- Release 1.5 is not yet rebuilt by `make signoff SIGNOFF_ARGS=--release`
-  over all four configurations from a clean checkout, and `make handoff` was
-  run on its layouts in the working build only.
+- Release 1.5 has no completed release run yet. A clean checkout of commit
+  6442d99 with an empty build folder rebuilt all four layouts in 31 minutes,
+  with final DEFs equal to those of signoff-08, signoff-09, signoff-19 and
+  signoff-17, but its sign-off runs and `make handoff` had not ended when
+  these figures were written. `make handoff` ran on the new layouts in the
+  working build only.
 - The grade places 1,592 hold buffers and the derivative 1,296
   (812 and 610 on inputs), against at most 1,000 and 400.
 - The sustained standard-cell power is 29.54 mW on the grade and 25.51 mW
