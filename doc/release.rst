@@ -54,7 +54,7 @@ and every own check passed on the same layout. ``make grade-handoff`` and
 ``make wide-handoff`` wrote and read back both layouts' views, and each
 abstract equals that of release 1.3 or 1.4 in SIZE and every pin shape.
 ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
-6442d99 with an empty build folder rebuilt the four layouts in 31 minutes.
+6442d99 with an empty build folder rebuilt the four layouts in 28 minutes.
 Their final DEFs equal those of signoff-08 and signoff-09 for releases 1.1
 and 1.2, and those of signoff-19 and signoff-17 for the grade and the
 derivative. Its sign-off runs and ``make handoff`` had not ended when this

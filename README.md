@@ -122,7 +122,7 @@ targets are also rows of `signoff/pending`, which `--release` does not count
 as open.
 
 - Release 1.5 has no completed release run yet. A clean checkout of commit
-  6442d99 with an empty build folder rebuilt all four layouts in 31 minutes,
+  6442d99 with an empty build folder rebuilt all four layouts in 28 minutes,
   with final DEFs equal to those of signoff-08, signoff-09, signoff-19 and
   signoff-17, but its sign-off runs and `make handoff` had not ended when
   these figures were written. `make handoff` ran on the new layouts in the
