@@ -115,9 +115,7 @@ $(BUILD)/signoff/$(GRADE_NAME)-drc-%/report.json: $(GRADE_LAYOUT_DIR)/final.gds 
 
 $(GRADE_LAYOUT_DIR)/reports/drc_instances.txt: $(GRADE_LAYOUT_DIR)/columns.tsv $(GRADE_LAYOUT_DIR)/spares.tsv \
 		$(GRADE_LAYOUT_DIR)/reports/final_slvt_cells.txt $(GRADE_LAYOUT_DIR)/final.def
-	{ echo "# column registers, spare cells, SLVT cells of the worst paths and the clock cells that the tree step hung or sized"; \
-		tail -n +2 $(GRADE_LAYOUT_DIR)/columns.tsv | cut -f1; tail -n +2 $(GRADE_LAYOUT_DIR)/spares.tsv | cut -f1; \
-		grep -v '^#' $(GRADE_LAYOUT_DIR)/reports/final_slvt_cells.txt; $(call changed_clock_cells,$(GRADE_LAYOUT_DIR)); } >$@
+	$(call drc_instances,$(GRADE_LAYOUT_DIR)) >$@
 
 grade-drc-windows: $(GRADE_LAYOUT_DIR)/reports/drc_instances.txt grade-drc-seeds
 	python3 scripts/drc_windows.py --def $(GRADE_LAYOUT_DIR)/final.def --runs $(GRADE_DRC_RUNS) \

@@ -223,9 +223,12 @@ $(LAYOUT_DIR)/reports/final_worst_paths.txt: $(LAYOUT_DIR)/final.odb flow/worst_
 	grep -A8 '^scene ' $(LAYOUT_DIR)/logs/final_worst_paths.log >$@
 	cat $@
 
-# Clock cells that the tree step hung or sized, from the final DEF and the tree's log (1: layout folder)
-changed_clock_cells = grep -oE '^ *- (memory|port|unit|capture)_clock_buffer_[0-9]+ ' $(1)/final.def | awk '{print $$2}'; \
-	grep -E ': sized to ' $(1)/logs/6_cts.log | cut -d: -f1 | sort -u
+# Instances whose DRC windows must be drawn (1: layout folder): column registers, spare cells, SLVT cells of
+# the worst paths, and the clock cells that the tree step hung or sized, from the final DEF and the tree's log
+drc_instances = { echo "\# column registers, spare cells, SLVT cells of the worst paths and the clock cells that the tree step hung or sized"; \
+	tail -n +2 $(1)/columns.tsv | cut -f1; tail -n +2 $(1)/spares.tsv | cut -f1; grep -v '^\#' $(1)/reports/final_slvt_cells.txt; \
+	grep -oE '^ *- (memory|port|unit|capture)_clock_buffer_[0-9]+ ' $(1)/final.def | awk '{print $$2}'; \
+	grep -E ': sized to ' $(1)/logs/6_cts.log | cut -d: -f1 | sort -u; }
 
 # Hold buffers of the final layout by path class, with the stage that added each
 .PHONY: layout-hold-report

@@ -114,9 +114,7 @@ $(BUILD)/signoff/$(WIDE_NAME)-drc-%/report.json: $(WIDE_LAYOUT_DIR)/final.gds
 
 $(WIDE_LAYOUT_DIR)/reports/drc_instances.txt: $(WIDE_LAYOUT_DIR)/columns.tsv $(WIDE_LAYOUT_DIR)/spares.tsv \
 		$(WIDE_LAYOUT_DIR)/reports/final_slvt_cells.txt $(WIDE_LAYOUT_DIR)/final.def
-	{ echo "# column registers, spare cells, SLVT cells of the worst paths and the clock cells that the tree step hung or sized"; \
-		tail -n +2 $(WIDE_LAYOUT_DIR)/columns.tsv | cut -f1; tail -n +2 $(WIDE_LAYOUT_DIR)/spares.tsv | cut -f1; \
-		grep -v '^#' $(WIDE_LAYOUT_DIR)/reports/final_slvt_cells.txt; $(call changed_clock_cells,$(WIDE_LAYOUT_DIR)); } >$@
+	$(call drc_instances,$(WIDE_LAYOUT_DIR)) >$@
 
 wide-drc-windows: $(WIDE_LAYOUT_DIR)/reports/drc_instances.txt wide-drc-seeds
 	python3 scripts/drc_windows.py --def $(WIDE_LAYOUT_DIR)/final.def --runs $(WIDE_DRC_RUNS) \
