@@ -19,3 +19,12 @@ export CAPTURE_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export IDEAL_INPUT_MODE = 1
 export IDEAL_HOLD_UNCERTAINTY = 5
 endif
+
+# Trials on the sustained power of the revised tree, off unless a layout sets them
+# CLOCK_TREE_PRUNE=1 takes out the tree's buffers that the hanging leaves with no load (flow/cts.tcl).
+# POWER_RECOVERY gives the spare setup slack of that share of paths, in percent, for power at global
+# route, keeping POWER_RECOVERY_MARGIN ps on the flow's timing (flow/groute.tcl).
+CLOCK_TREE_PRUNE ?=
+POWER_RECOVERY ?=
+POWER_RECOVERY_MARGIN ?= 5
+export CLOCK_TREE_PRUNE POWER_RECOVERY POWER_RECOVERY_MARGIN

@@ -333,6 +333,28 @@ if {[info exists ::env(CAPTURE_CLOCK_REGISTERS)] && $::env(CAPTURE_CLOCK_REGISTE
     }
 }
 
+# Take out the tree's buffers that drive nothing, from the leaves up, where a layout asks for it
+# Hanging the gates and the memories leaves some leaf buffers of the tree with no load, and each
+# still switches with the clock.
+if {[info exists ::env(CLOCK_TREE_PRUNE)] && $::env(CLOCK_TREE_PRUNE) ne ""} {
+    set removed {}
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf* [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            set name [$inst getName]
+            delete_instance $name
+            if {$net ne "NULL"} { delete_net [$net getName] }
+            lappend removed $name
+            set found 1
+        }
+    }
+    puts "took out [llength $removed] clock buffers that drove nothing: [join $removed]"
+}
+
 # Size up the tree's buffers and gates whose output misses the slew target at SS, where one is set
 # The tree builder sizes by its own wire estimate, and the hung buffers load the nets that feed them.
 if {[clock_slew_target] ne ""} {

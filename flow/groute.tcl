@@ -32,6 +32,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Recover power on the paths that keep slack over a margin, where a layout asks for it
+# Cells on those paths are sized down or set to a higher threshold voltage, as long as each path keeps
+# the margin. The margin is the flow's, on the global routes, which read setup lower than sign-off.
+if {[info exists ::env(POWER_RECOVERY)] && $::env(POWER_RECOVERY) ne ""} {
+    estimate_parasitics -global_routing
+    repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(POWER_RECOVERY_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "7_groute: worst setup slack %.2f ps after power recovery" [worst_slack -max]]
+}
+
 # Check
 check_placement -verbose
 check_columns
