@@ -66,6 +66,17 @@ foreach name {Sequential Combinational Clock Macro Pad Total} {
 puts $file [format "standard_cell_mw\t%.6f" $cells_mw]
 close $file
 
+# Write the power of every cell, where a run asks for it, so that the clock tree's share can be split
+if {[info exists ::env(OWN_POWER_INSTANCES)] && $::env(OWN_POWER_INSTANCES) ne ""} {
+    set file [open $::env(OWN_POWER_INSTANCES) w]
+    puts $file "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [get_cells *] {
+        puts $file "[get_full_name $inst]\t[get_property $inst ref_name]\t[join [sta::instance_power $inst [sta::cmd_scene]] \t]"
+    }
+    close $file
+    puts "power: cell figures in $::env(OWN_POWER_INSTANCES)"
+}
+
 if {$share < 95.0} {
     own_fail power [format "the VCD reaches only %.1f%% of the pins, below 95%%" $share]
 }
