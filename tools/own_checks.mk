@@ -23,6 +23,8 @@ OWN_CASES = tests/cases/own_checks
 OWN_SIM = poppy sim --seed 1 -nospecify --threads 4
 # Plusargs of the power runs, where a speed grade sets its clock period
 OWN_BENCH_ARGS ?=
+# Set to 1 for a table of every cell's power beside each run's figures (scripts/clock_power.py splits it)
+OWN_POWER_CELLS ?=
 # Most sustained standard-cell power in mW, where a release states one
 OWN_POWER_LIMIT_MW ?=
 OWN_CELL_MODELS = $(BUILD)/own/cells/asap7_cells.v
@@ -103,7 +105,8 @@ own-power: $(OWN_CELL_MODELS)
 		($(call own_tcl,scripts/power_report.tcl,$(OWN_WORK)/power/$${run}_power.log,OWN_STAGE=$(OWN_WORK)/power/stage.def \
 			OWN_SPEF=$(if $(OWN_SPEF),$(OWN_WORK)/power/stage.spef) \
 			OWN_VCD=$(OWN_WORK)/power/$${run}_pins.vcd OWN_RUN=$$run OWN_SDC=$(OWN_FUNC_SDC) \
-			OWN_OUT=$(OWN_WORK)/power/$$run.tsv)) || exit 1; \
+			OWN_OUT=$(OWN_WORK)/power/$$run.tsv \
+			OWN_POWER_INSTANCES=$(if $(OWN_POWER_CELLS),$(OWN_WORK)/power/$${run}_cells.tsv))) || exit 1; \
 		rm -f $(OWN_WORK)/power/$${run}_pins.vcd; \
 	done
 	@python3 scripts/idle_power.py judge --idle $(OWN_WORK)/power/idle.tsv --sustained $(OWN_WORK)/power/sustained.tsv \
@@ -177,6 +180,8 @@ own-checks-selftest: $(OWN_CELL_MODELS)
 	@$(call own_expect_failure,power_over,python3 scripts/idle_power.py judge \
 		--idle $(OWN_CASES)/power_over/idle.tsv --sustained $(OWN_CASES)/power_over/sustained.tsv \
 		--sustained-limit 26.9 --figures $(OWN_SELFTEST)/power_over.txt)
+	@$(call own_expect_failure,power_cells_short,python3 scripts/clock_power.py \
+		--cells $(OWN_CASES)/power_cells_short/sustained_cells.tsv)
 	@$(call own_expect_failure,gating_low,OWN_STAGE=$(OWN_CASES)/tiny/clid.v OWN_OUT=$(OWN_SELFTEST)/gating_low.txt \
 		$(OWN_OPENROAD) scripts/clock_gating.tcl)
 	@$(call own_expect_failure,vt_slvt,python3 scripts/vt_share.py $(OWN_CASES)/vt_slvt/clid.v \
