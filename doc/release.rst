@@ -53,12 +53,13 @@ signoff-19 (commit 9ccac77) gave SIGNOFF PASS with 28 checks, wrote its rows,
 and every own check passed on the same layout. ``make grade-handoff`` and
 ``make wide-handoff`` wrote and read back both layouts' views, and each
 abstract equals that of release 1.3 or 1.4 in SIZE and every pin shape.
-``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
-6442d99 with an empty build folder rebuilt the four layouts in 28 minutes.
-Their final DEFs equal those of signoff-08 and signoff-09 for releases 1.1
-and 1.2, and those of signoff-19 and signoff-17 for the grade and the
-derivative. Its sign-off runs and ``make handoff`` had not ended when this
-section was written, so release 1.5 has no release run yet.
+The release run signoff-20 ran ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of commit 42b8b46 with an empty build folder, in 2 hours 52
+minutes. It gave SIGNOFF PASS on all four configurations, every own check
+passed on all four layouts, and the final DEFs equal those of signoff-08 and
+signoff-09 for releases 1.1 and 1.2, and those of signoff-19 and signoff-17
+for the grade and the derivative. ``make handoff`` then passed in the same
+checkout (``runs/signoff-20-release.rst``).
 
 Targets of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -94,6 +95,20 @@ The own checks' figures are from the record layouts. The hold-buffer counts
 are the flow's (``make layout-hold-report``), split by class in the run
 records.
 
+Rebuilding release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+One checkout rebuilds all four configurations at their latest release: 1.1,
+1.2 and release 1.5 of the grade and the derivative. From a clean checkout
+of commit 42b8b46 with an empty build folder, ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` took 2 hours 52 minutes in
+signoff-20 on the machine's 15 cores, beside trial layouts. The layouts took
+32 minutes and the four sign-off runs 2 hours 20 minutes. ``make handoff``
+then took 19 minutes in the same checkout. Later commits add only
+settings that are off by default, the power check's cell table and records:
+the grade and the derivative, rebuilt from their placements on commit
+f512bda, gave every stage's DEF byte for byte.
+
 What stays open in release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -108,15 +123,17 @@ What stays open in release 1.5
   118 on the grade.
 * Standard-cell power: the sustained run reads 29.54 mW on the grade and 25.51
   mW on the derivative, 0.49 and 0.48 mW over the releases' own figures. The
-  clock's share grew by 0.54 and 0.57 mW, from the tree built to 40 ps (643
-  tree cells on the derivative against 501) and the 29 new hung buffers, while
-  the removed delay cells saved 0.1 to 0.2 mW.
-* The release run of all four configurations (``make signoff
-  SIGNOFF_ARGS=--release`` from a clean checkout) has rebuilt the layouts to
-  the recorded DEFs, but its sign-off runs and ``make handoff`` after it have
-  not ended. The hand-off views of the two new layouts were written in
-  the working build by ``make grade-handoff`` and ``make wide-handoff``, and
-  their abstracts were compared with those of the hand-off of signoff-16.
+  clock's share grew by 0.55 and 0.57 mW. The 28 buffers that clock the
+  capture registers take 0.64 and 0.49 mW, and the leaf buffers that the
+  hanging leaves with no load 0.12 and 0.06 mW, while the removed delay cells
+  saved 0.1 to 0.2 mW. Five trial layouts of the grade and three of the
+  derivative (``runs/power-01-clock-tree.rst``) tried power recovery on the
+  global routes, taking out the unloaded tree buffers, a tree built to 45 ps
+  and smaller capture buffers. The best came to 29.08 mW on the grade (4.7 ps
+  of setup given up) and 25.23 mW on the derivative, both still over. Taking
+  out the unloaded buffers (``CLOCK_TREE_PRUNE=1``) saves 0.32 and 0.28 mW
+  and pads fewer inputs, at 3.2 and 3.9 ps of setup. The flow has it, off by
+  default, and it waits for record runs and a release run of its own.
 * DRC has drawn 93 of the 149 windows that hold the grade's column
   registers, spares, SLVT cells of the worst paths and changed clock cells,
   with the record run's draw and seeds 1 and 2, and 111 of the derivative's

@@ -50,4 +50,20 @@ clock-02-grade (layout 5)               route        +18    0      +6    0      
 signoff-18, in clock-02-grade           sign-off     +26    0      -1    0         0    7,145
 clock-02-grade (layout 6, 9ccac77)      route        +21    0      +8    0         0    7,174
 signoff-19, in clock-02-grade           sign-off     +25    0      +2    0         0    7,157
+power-01-clock-tree (grade A)           route        +13    0      +8    0         0    7,145
+power-01-clock-tree (grade B)           route        +23    0      +7    0         0    7,137
+power-01-clock-tree (grade B, slack)    sign-off     +22    0      +3    n/a       n/a  7,137
+power-01-clock-tree (grade C)           route        +28    0      +8    0         0    7,210
+power-01-clock-tree (grade D)           route        +15    0      +8    0         0    7,128
+power-01-clock-tree (grade D, slack)    sign-off     +21    0      +2    n/a       n/a  7,128
+power-01-clock-tree (grade E)           route        +14    0      +8    0         0    7,152
+power-01-clock-tree (grade E, slack)    sign-off     +20    0      -0.3  n/a       n/a  7,152
+power-01-clock-tree (wide A)            route        +33    0      +6    0         0    7,011
+power-01-clock-tree (wide B)            route        +33    0      +6    0         0    6,984
+power-01-clock-tree (wide B, slack)     sign-off     +33    0      +3    n/a       n/a  6,984
+power-01-clock-tree (wide C)            route        +33    0      +6    0         0    7,039
+signoff-20-release, clid (42b8b46)      sign-off     +33    0      +5    0         0    7,007
+signoff-20-release, clid_eco1           sign-off     +33    0      +5    0         0    7,007
+signoff-20-release, clid_1250           sign-off     +25    0      +2    0         0    7,157
+signoff-20-release, clid_wide           sign-off     +37    0      +3    0         0    7,017
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

@@ -69,17 +69,18 @@ rows of each configuration:
 | 1.2 | signoff-09 on commit bde48f1 (rows `clid_eco1`) | signoff-10 on commit 0367138 |
 | 1.3 | signoff-11 on commit 81e39f9, with the own checks and `make handoff` on the same layout, at a core clock of 0.800 ns | signoff-12 on commit 261c181, the grade's layout byte for byte |
 | 1.4 | signoff-14 on commit 88dbdbc, with the own checks on the same layout | signoff-15 on commit 15eeb59, the derivative alone under the release bars, rebuilt from a clean checkout with an empty build folder to the same final DEF |
-| 1.5, grade | signoff-19 on commit 9ccac77, with the own checks and `make grade-handoff` on the same layout (signoff-18 on commit c6b118e failed on hold at FF by 0.53 ps) | not yet |
-| 1.5, derivative | signoff-17 on commit c6b118e, with the own checks and `make wide-handoff` on the same layout | not yet |
+| 1.5, grade | signoff-19 on commit 9ccac77, with the own checks and `make grade-handoff` on the same layout (signoff-18 on commit c6b118e failed on hold at FF by 0.53 ps) | signoff-20 on commit 42b8b46, the grade's layout byte for byte |
+| 1.5, derivative | signoff-17 on commit c6b118e, with the own checks and `make wide-handoff` on the same layout | signoff-20 on commit 42b8b46, the derivative's layout byte for byte |
 | all four | | signoff-16 on commit 45890f2: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, SIGNOFF PASS on `clid`, `clid_eco1`, `clid_1250` and `clid_wide`, every own check passing on the four layouts, whose final DEFs equal those of signoff-08, signoff-09, signoff-11 and signoff-14; `make handoff` in the same checkout, and again on commit d865603 |
+| all four, release 1.5 | | signoff-20 on commit 42b8b46: `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, SIGNOFF PASS on `clid`, `clid_eco1`, `clid_1250` and `clid_wide`, every own check passing on the four layouts, whose final DEFs equal those of signoff-08, signoff-09, signoff-19 and signoff-17; `make handoff` in the same checkout |
 
 Every release run rebuilt its commit from a clean checkout and gave SIGNOFF
-PASS under the release bars. Release 1.5 has its record runs but no release
-run yet, so the last two columns are the record layouts' figures, and the
-grade's and derivative's figures of releases 1.3 and 1.4 are in the release
-notes. The clock-tree slew of releases 1.1 and 1.2 is the own check of
-commit d865603 on the layouts of signoff-16, and that of release 1.5 the own
-check on the record layouts. How each release was built
+PASS under the release bars. The last two columns are the figures of the
+record runs signoff-19 and signoff-17, which signoff-20 repeated on the same
+layouts, and the grade's and derivative's figures of releases 1.3 and 1.4 are
+in the release notes. The clock-tree slew of releases 1.1 and 1.2 is the own
+check of commit d865603 on the layouts of signoff-16, and that of release 1.5
+the own check on the record layouts, repeated in signoff-20. How each release was built
 and signed off is described in the [release notes](doc/release.rst), one
 section for each release.
 
@@ -107,9 +108,9 @@ Closed:
   pin, the memories' included, at or under 60 ps at every corner and mode
 - the own check `clock_slew` on every pin of the tree, with bad cases for a
   memory pin and a buffer output over the bar
-- `make signoff SIGNOFF_ARGS=--release` over all four configurations from
-  one clean checkout (signoff-16, 3 hours 3 minutes), and `make handoff` for
-  releases 1.2 to 1.4
+- `make signoff SIGNOFF_ARGS=--release` over all four configurations of
+  release 1.5 from one clean checkout (signoff-20 on commit 42b8b46, 2 hours
+  52 minutes), and `make handoff` after it for releases 1.2 and 1.5
 - the recorded figures of each configuration (`runs/signoff.csv`)
 - the hand-off views of releases 1.2 to 1.4, their read-back, the comparison
   of the grade's abstract with release 1.2's and the pin edges of the
@@ -121,17 +122,16 @@ each, under Open items of its release. The misses of release 1.1's own
 targets are also rows of `signoff/pending`, which `--release` does not count
 as open.
 
-- Release 1.5 has no completed release run yet. A clean checkout of commit
-  6442d99 with an empty build folder rebuilt all four layouts in 28 minutes,
-  with final DEFs equal to those of signoff-08, signoff-09, signoff-19 and
-  signoff-17, but its sign-off runs and `make handoff` had not ended when
-  these figures were written. `make handoff` ran on the new layouts in the
-  working build only.
 - The grade places 1,592 hold buffers and the derivative 1,296
   (812 and 610 on inputs), against at most 1,000 and 400.
 - The sustained standard-cell power is 29.54 mW on the grade and 25.51 mW
-  on the derivative, over the releases' own 29.05 and 25.04 mW, because the
-  tree built to 40 ps has more and larger buffers.
+  on the derivative, over the releases' own 29.05 and 25.04 mW. The capture
+  registers' clock buffers take 0.64 and 0.49 mW of it. Five trial layouts
+  (`runs/power-01-clock-tree.rst`) came to 29.08 mW on the grade, at 4.7 ps of
+  setup, and 25.23 mW on the derivative, still over. Taking out the tree
+  buffers that drive nothing (`CLOCK_TREE_PRUNE=1`, off by default) saves 0.32
+  and 0.28 mW, and is not adopted until it has record runs and a release run
+  of its own.
 - DRC has drawn 93 of the 149 windows that hold the grade's column
   registers, spares, SLVT cells of the worst paths and changed clock cells
   (seeds 1 and 2), and 111 of the derivative's 143 (seeds 1 to 6), none
@@ -184,8 +184,8 @@ of them runs each step.
 | `python3 tests/gen_vectors.py` | regenerates the testbench vectors from the model |
 
 A release is rebuilt from a clean checkout of its commit with `make signoff
-SIGNOFF_ARGS=--release`, which took 3 hours 3 minutes for all four
-configurations in signoff-16, and then `make handoff`, which took 15
+SIGNOFF_ARGS=--release`, which took 2 hours 52 minutes for all four
+configurations in signoff-20, and then `make handoff`, which took 19
 minutes more. `build/` is best a link to a folder outside the checkout. Every stage reruns only when the content of its
 inputs changes.
 
