@@ -27,20 +27,20 @@ clid_1250,bench_sustained_begin_ns,340
 clid_1250,bench_sustained_end_ns,10822
 clid_1250,bench_sustained_mrev_s,1250
 clid_1250,bench_weight_latency_cycles,18
-clid_1250,cell_area_um2,7156.7
+clid_1250,cell_area_um2,7119.59
 clid_1250,core_area_um2,21625.3
 clid_1250,die_area_um2,22274.5
 clid_1250,die_aspect,1.39983
 clid_1250,excepted_endpoints,21050
 clid_1250,exceptions,9
-clid_1250,hold_slack_ns,0.001865
+clid_1250,hold_slack_ns,0.002821
 clid_1250,max_delays_ns,8.3
 clid_1250,period_ns,0.8
-clid_1250,power_mw,85.4589
-clid_1250,setup_slack_ns,0.025432
+clid_1250,power_mw,85.1555
+clid_1250,setup_slack_ns,0.022167
 clid_1250,synth_cells,40547
 clid_1250,timed_endpoints,50231
-clid_1250,wire_length_um,339696
+clid_1250,wire_length_um,338097
 clid_eco1,bench_idle_begin_ns,324
 clid_eco1,bench_idle_cycles,2000
 clid_eco1,bench_idle_end_ns,2100
