@@ -582,21 +582,21 @@ input through at least a wire, and give the scan inputs of releases 1.1 and
 =======================================  ======================  ======================  ======================
 Figure                                   Releases 1.1 and 1.2    Grade, release 1.5      Derivative, release 1.5
 =======================================  ======================  ======================  ======================
-Memory clock pins, worst slew at SS      122.3 ps                36.8 ps                 36.8 ps
-Every tree pin, worst slew at SS         162.2 ps (memory        56.2 ps                 51.2 ps
+Memory clock pins, worst slew at SS      122.3 ps                36.9 ps                 36.8 ps
+Every tree pin, worst slew at SS         162.2 ps (memory        56.9 ps                 51.2 ps
                                          clock buffer)
-Hold at the pins, ideal inputs, SS       -4.60, -4.40 ps         +4.75 ps                +2.70 ps
-Hold at the pins, ideal inputs, FF       +0.2, +0.49 ps          +1.77 ps                +2.33 ps
-Mean ``clk`` arrival at the registers,   272, 205, 167 ps        266, 201, 164 ps        298, 226, 184 ps
+Hold at the pins, ideal inputs, SS       -4.60, -4.40 ps         +7.00 ps                +2.70 ps
+Hold at the pins, ideal inputs, FF       +0.2, +0.49 ps          +2.61 ps                +2.33 ps
+Mean ``clk`` arrival at the registers,   272, 205, 167 ps        262, 198, 162 ps        298, 226, 184 ps
 SS, TT and FF
-Setup and hold inside the block          +33.0 ps at SS, +4.9    +25.4 ps at SS, +1.9    +36.8 ps at SS, +3.1
+Setup and hold inside the block          +33.0 ps at SS, +4.9    +22.2 ps at SS, +2.8    +36.8 ps at SS, +3.1
                                          ps at FF                ps at FF                ps at FF
 =======================================  ======================  ======================  ======================
 
 The slews are the own check ``clock_slew`` on the record layouts. The hold at
 the pins comes from ``make handoff`` (``make grade-handoff`` and ``make
 wide-handoff`` for release 1.5), and the arrivals and slacks from the record runs, signoff-07
-and signoff-09 for releases 1.1 and 1.2, signoff-19 for the grade and
+and signoff-09 for releases 1.1 and 1.2, signoff-21 for the grade and
 signoff-17 for the derivative. The port budgets still count from the mean
 arrival, which moved with the new tree, so balance your tree against the
 figures of the release that you integrate.

@@ -1130,8 +1130,12 @@ wire to it is on the buffer's input side, which the tree's own slew limit of
 The rest of the tree is built to 40 ps in place of 50, since the routed
 wires added up to 30 ps at SS on release 1.4. After the hanging, every tree
 buffer and clock gate whose loads read over 50 ps at SS is sized up, the
-gates from ICGx1 to ICGx5 and the buffers along the tree's own cells. On the
-grade the port and unit gates hang on BUFx4f to BUFx12f, because a stronger
+gates from ICGx1 to ICGx5 and the buffers along the tree's own cells. On
+the grade, the tree buffers that the hanging leaves with no load are taken
+out before that step, from the leaves up; each would still switch with the
+clock (19 buffers, 0.12 mW at TT in the sustained run; see the run record
+Sustained power of the release 1.5 clock tree). On the grade the port and
+unit gates hang on BUFx4f to BUFx12f, because a stronger
 buffer clocks a gate earlier at SS than at FF and takes setup from the HARQ
 port gate's enable, the grade's worst path. The derivative, with 30 ps more
 setup there, hangs them on the memories' strong buffers, which lead the port

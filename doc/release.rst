@@ -19,7 +19,7 @@ tree, and the layouts in ``runs/clock-02-grade.rst`` and
    :width: 300px
    :alt: Routed layout of the grade, release 1.5
 
-   The grade's routed layout of signoff-19, drawn by ``flow/picture.tcl``.
+   The grade's routed layout of signoff-21, drawn by ``flow/picture.tcl``.
 
 .. figure:: clid_wide_release_1.5.png
    :width: 360px
@@ -61,37 +61,57 @@ signoff-09 for releases 1.1 and 1.2, and those of signoff-19 and signoff-17
 for the grade and the derivative. ``make handoff`` then passed in the same
 checkout (``runs/signoff-20-release.rst``).
 
+After signoff-20, the grade's tree step also takes out the tree buffers that
+the hanging leaves with no load (``CLOCK_TREE_PRUNE=1``, commit 1e7ff1b): 19
+buffers that drew 0.12 mW. It was the best of the power trials in
+``runs/power-01-clock-tree.rst`` that gives no margin away against release
+1.3: the sustained power fell from 29.54 to 29.22 mW, hold at FF rose from
++1.9 to +2.8 ps (release 1.3: +2.7 ps), and the inputs take 164 fewer hold
+cells, for 3.2 ps of setup at SS on the same path (+22.2 ps, release 1.3:
++4.0 ps). Its record run signoff-21 (commit 1e7ff1b) gave SIGNOFF PASS with
+28 checks and wrote the grade's rows, every own check passed on the same
+layout, and ``make grade-handoff`` passed, its abstract equal to release
+1.3's. The grade's column below holds its figures. A release run of the four
+configurations with this layout (commit 45b4890) had not ended when this
+section was written. The derivative keeps the layout of signoff-17, since
+the same step would take its setup at SS 0.6 ps under release 1.4's.
+
 Targets of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
 =============================================  =============================  ==============================  ==============================
-Target                                         Required                       Grade (signoff-19)              Derivative (signoff-17)
+Target                                         Required                       Grade (signoff-21)              Derivative (signoff-17)
 =============================================  =============================  ==============================  ==============================
 Sign-off                                       SIGNOFF PASS                   PASS, 28 checks                 PASS, 28 checks
-Clock-tree slew, every pin, corner and mode    at most 60 ps                  56.2 ps at SS, 45.3 at TT,      51.2 ps at SS, 48.5 at TT,
-                                                                              44.0 at FF (own check)          48.2 at FF (own check)
-Memory clock pins                              at most 60 ps                  36.8 ps at SS                   36.8 ps at SS
-Hold buffers                                   at most 1,000, 400 on inputs   1,592, 812 on inputs            1,296, 610 on inputs
+Clock-tree slew, every pin, corner and mode    at most 60 ps                  56.9 ps at SS, 52.5 at TT,      51.2 ps at SS, 48.5 at TT,
+                                                                              51.2 at FF (own check)          48.2 at FF (own check)
+Memory clock pins                              at most 60 ps                  36.9 ps at SS                   36.8 ps at SS
+Hold buffers                                   at most 1,000, 400 on inputs   1,619, 648 on inputs            1,296, 610 on inputs
                                                (1,696 and 2,398 before)
-Hold at the pins with ideal inputs             at least 0 at SS and FF        +4.75 ps at SS, +1.77 ps at FF  +2.70 ps at SS, +2.33 ps at FF
-Setup, func and shift, SS and FF               at least 0                     +25.4 ps at SS, +143.5 ps at    +36.8 ps at SS, +197.5 ps at
-                                                                              FF; shift +3.10 ns              FF; shift +3.03 ns
-Hold, func and shift, SS and FF                at least 0                     +1.9 ps at FF, +4.6 ps at SS    +3.1 ps at FF, +8.6 ps at SS
-Fmax at SS                                     reported against 1.256 GHz     1.291 GHz (774.6 ps)            1.175 GHz (852.0 ps)
-Standard-cell power, sustained run at TT       at most 29.05 and 25.04 mW     29.54 mW (missed)               25.51 mW (missed)
-Cell leakage at TT                             reported                       0.095 mW (flow)                 0.078 mW (flow)
-Idle against sustained, gated flops            at most 15%, at least 90%      4.3%, 95.1%                     4.6%, 95.1%
-Port registers from the mean at SS             within 40.0 and 44.4 ps        28.0 ps (``s_iq_tready``)       38.8 ps (``llr_skid_data1``)
-Static IR drop, 3 mW (3.34 mW) for each SRAM   at most 3% per rail            2.07% VDD, 1.15% VSS            1.08% VDD, 1.77% VSS
-SLVT share of cells                            at most 28%                    5.5%                            3.3%
-Cells                                          at most 80,000                 47,176 placed (47,401 before)   45,502 placed (46,482 before)
+Hold at the pins with ideal inputs             at least 0 at SS and FF        +7.00 ps at SS, +2.61 ps at FF  +2.70 ps at SS, +2.33 ps at FF
+Setup, func and shift, SS and FF               at least 0                     +22.2 ps at SS, +142.5 ps at    +36.8 ps at SS, +197.5 ps at
+                                                                              FF; shift +3.07 ns              FF; shift +3.03 ns
+Hold, func and shift, SS and FF                at least 0                     +2.8 ps at FF, +5.8 ps at SS    +3.1 ps at FF, +8.6 ps at SS
+Fmax at SS                                     reported against 1.256 GHz     1.286 GHz (777.8 ps)            1.175 GHz (852.0 ps)
+Standard-cell power, sustained run at TT       at most 29.05 and 25.04 mW     29.22 mW (missed)               25.51 mW (missed)
+Cell leakage at TT                             reported                       0.093 mW (flow)                 0.078 mW (flow)
+Idle against sustained, gated flops            at most 15%, at least 90%      4.2%, 95.1%                     4.6%, 95.1%
+Port registers from the mean at SS             within 40.0 and 44.4 ps        25.8 ps (``port_tag``)          38.8 ps (``llr_skid_data1``)
+Static IR drop, 3 mW (3.34 mW) for each SRAM   at most 3% per rail            2.02% VDD, 1.16% VSS            1.08% VDD, 1.77% VSS
+SLVT share of cells                            at most 28%                    5.6%                            3.3%
+Cells                                          at most 80,000                 47,118 placed (47,401 before)   45,502 placed (46,482 before)
 Throughput, weight latency                     367 M RE-vectors/s, 32 cycles  1,250, 18                       1,125, 18
 Function, equivalence                          bench passes, proved           pass (``bench``, ``gatesim``,   pass (``bench``, ``gatesim``,
                                                                               ``equiv``, ``rtl``)             ``equiv``, ``rtl``)
 Scan, columns, spares                          16 chains, 1 um, 480 in 48     16 chains, 0.000 um, 480        16 chains, 0.000 um, 480
 =============================================  =============================  ==============================  ==============================
 
-The own checks' figures are from the record layouts. The hold-buffer counts
+The own checks' figures are from the record layouts. Release 1.5's grade
+layout of signoff-19, repeated by signoff-20, read: setup +25.4 ps at SS and
+hold +1.9 ps at FF, 29.54 mW sustained (4.3% idle), clock-tree pins at most
+56.2, 45.3 and 44.0 ps at SS, TT and FF, 1,592 hold buffers (812 on inputs),
+ideal-input hold +4.75 and +1.77 ps, port registers 28.0 ps from the mean and
+47,176 placed cells. The hold-buffer counts
 are the flow's (``make layout-hold-report``), split by class in the run
 records.
 
@@ -112,35 +132,49 @@ f512bda, gave every stage's DEF byte for byte.
 What stays open in release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Hold buffers: the grade places 1,592 (812 on inputs) and the derivative
+* The release run of the grade's layout of signoff-21 (commit 45b4890) had
+  not ended when this section was written; signoff-20 covers the layout of
+  signoff-19.
+* Hold buffers: the grade places 1,619 (648 on inputs) and the derivative
   1,296 (610 on inputs), against at most 1,000 and 400. Six layouts of the
-  grade and five of the derivative were tried. The inputs need padding at FF
+  grade and five of the derivative were tried in ``runs/clock-02-*.rst``,
+  and five and three more in ``runs/power-01-clock-tree.rst``. The inputs need padding at FF
   because the port registers lead the mean there by only 4 to 11 ps, while the
   clocks check bounds their lead at SS. The skid registers must launch about
   45 ps after the register files' clock for the macros' 50 ps hold, which the
   single memory lead of 35 ps cannot give together with an early capture. The
   scan links that leave the moved gates add 68 cells on the derivative and
   118 on the grade.
-* Standard-cell power: the sustained run reads 29.54 mW on the grade and 25.51
-  mW on the derivative, 0.49 and 0.48 mW over the releases' own figures. The
-  clock's share grew by 0.55 and 0.57 mW. The 28 buffers that clock the
+* Standard-cell power: the sustained run reads 29.22 mW on the grade and 25.51
+  mW on the derivative, 0.17 and 0.48 mW over the releases' own figures. On
+  the layouts of signoff-19 and signoff-17 the clock's share had grown by 0.55
+  and 0.57 mW. The 28 buffers that clock the
   capture registers take 0.64 and 0.49 mW, and the leaf buffers that the
   hanging leaves with no load 0.12 and 0.06 mW, while the removed delay cells
   saved 0.1 to 0.2 mW. Five trial layouts of the grade and three of the
   derivative (``runs/power-01-clock-tree.rst``) tried power recovery on the
   global routes, taking out the unloaded tree buffers, a tree built to 45 ps
   and smaller capture buffers. The best came to 29.08 mW on the grade (4.7 ps
-  of setup given up) and 25.23 mW on the derivative, both still over. Taking
-  out the unloaded buffers (``CLOCK_TREE_PRUNE=1``) saves 0.32 and 0.28 mW
-  and pads fewer inputs, at 3.2 and 3.9 ps of setup. The flow has it, off by
-  default, and it waits for record runs and a release run of its own.
-* DRC has drawn 93 of the 149 windows that hold the grade's column
+  of setup given up against signoff-19) and 25.23 mW on the derivative, both
+  still over. Taking out the unloaded buffers (``CLOCK_TREE_PRUNE=1``) saves
+  0.32 and 0.28 mW and pads fewer inputs, at 3.2 and 3.9 ps of setup. The
+  grade takes it; the derivative does not, since its setup would fall 0.6 ps
+  under release 1.4's.
+* DRC has drawn 89 of the 145 windows that hold the grade's column
   registers, spares, SLVT cells of the worst paths and changed clock cells,
   with the record run's draw and seeds 1 and 2, and 111 of the derivative's
   143 with seeds 1 to 6, none with a judged marker (``make grade-drc-windows
   GRADE_DRC_SEEDS="1 2"``, ``make wide-drc-windows WIDE_DRC_SEEDS="1 2 3 4 5
   6"``). The windows never drawn are listed in the run records.
-* The grade's hold at FF is +1.9 ps, 0.8 ps under release 1.3's +2.7 ps.
+* The derivative's hold at FF is +3.1 ps, 1.8 ps under release 1.4's +4.9 ps,
+  on ``llr.llr_skid_data0[252]`` into a register file's write data. Trial B
+  of ``runs/power-01-clock-tree.rst`` read +3.5 ps there, but its setup at SS
+  fell to +32.9 ps, 0.6 ps under release 1.4's, so it was not taken.
+* Sign-off's ``equiv`` check passes on all four configurations, but notes in
+  signoff-20 that 629 to 634 of its 28,422 compare points
+  (``cov.pair_imag[0][10]`` and kin) rest on 20,000 random cycles rather than
+  a proof. The project's own proofs cover release 1.1's synthesized and
+  placed netlists only.
 
 Releases 1.1 and 1.2 keep their memory clock nets over the bar, as the rows
 ``clock_slew_clid`` and ``clock_slew_clid_eco1`` of ``signoff/pending`` state.

@@ -66,4 +66,5 @@ signoff-20-release, clid (42b8b46)      sign-off     +33    0      +5    0      
 signoff-20-release, clid_eco1           sign-off     +33    0      +5    0         0    7,007
 signoff-20-release, clid_1250           sign-off     +25    0      +2    0         0    7,157
 signoff-20-release, clid_wide           sign-off     +37    0      +3    0         0    7,017
+signoff-21, in power-01-clock-tree      sign-off     +22    0      +3    0         0    7,120
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

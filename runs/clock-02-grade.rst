@@ -144,4 +144,8 @@ marker. Never drawn: (0,10) (1,1) (1,4) (1,5) (1,6) (1,7) (1,9) (1,10) (1,14)
 (11,11) (11,13) (11,14) (11,15) (11,16) (11,17) (12,4) (12,6) (12,7) (12,12)
 (12,13).
 
-Not run: the release run of the four configurations from a clean checkout.
+Not run here: the release run of the four configurations from a clean
+checkout. signoff-20 (commit 42b8b46, ``runs/signoff-20-release.rst``) later
+repeated layout 6 under the release bars. The grade's layout was then rebuilt
+with the tree buffers that drive nothing taken out, and signed off again as
+signoff-21 (``runs/power-01-clock-tree.rst``).

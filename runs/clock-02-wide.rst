@@ -125,4 +125,6 @@ judged marker. Never drawn: (1,1) (1,5) (1,7) (1,9) (1,11) (2,8) (3,0) (3,11)
 (12,0) (13,12) (14,10) (14,11) (15,7) (15,10) (16,2) (16,3) (16,8) (16,9)
 (16,11) (17,1).
 
-Not run: the release run of the four configurations from a clean checkout.
+Not run here: the release run of the four configurations from a clean
+checkout. signoff-20 (commit 42b8b46, ``runs/signoff-20-release.rst``) later
+repeated layout 5 under the release bars.

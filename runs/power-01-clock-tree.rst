@@ -1,13 +1,12 @@
 Sustained power of the release 1.5 clock tree
 =============================================
 
-Release 1.5's record layouts miss each release's own figure for the
-sustained standard-cell power at TT: the grade reads 29.54 mW against
+Release 1.5's record layouts missed each release's own figure for the
+sustained standard-cell power at TT: the grade read 29.54 mW against
 29.05 mW (signoff-19's layout), and the derivative 25.51 mW against
 25.04 mW (signoff-17's). This record splits the clock tree's share by part,
-and gives each attempt to bring the figure in, failed ones too. None of the
-attempts is adopted in this release: each needs its own record run, own
-checks and release run.
+and gives each attempt to bring the figure in, failed ones too. The grade
+takes attempt B, with its own record run signoff-21; the figures still miss.
 
 Every power figure below is the own check's ``power`` run on that layout's
 final stage (``sustained`` and ``idle`` testbench runs, SPEF of the stage),
@@ -134,17 +133,71 @@ setup margin.
 
 B is the better database on both layouts apart from setup. On the grade it
 saves 0.32 mW, keeps hold at FF at +2.8 ps (over release 1.3's +2.7 ps, where
-the release layout has +1.9) and pads 164 fewer inputs, for 3.2 ps of setup
+signoff-19's layout has +1.9) and pads 164 fewer inputs, for 3.2 ps of setup
 (+22.2 ps against release 1.3's +4.0). On the derivative it saves 0.28 mW and
 83 hold buffers, but its setup at SS of +32.9 ps is 0.6 ps under release
-1.4's +33.5 ps. Adopting it needs a record run of each configuration, their
-own checks and a release run of all four, about 4 hours 30 minutes, which did
-not fit beside the release run of this release's layouts (signoff-20), so
-the release keeps the layouts of signoff-19 and signoff-17.
+1.4's +33.5 ps, so the derivative keeps the layout of signoff-17.
 
-Not run on the trial layouts: the full sign-off, the own checks other than
-``power``, DRC and the hand-off. The flow's code for B and A is committed
-and off by default. On commit f512bda, ``make grade-layout`` and ``make
+The grade's layout
+------------------
+
+The grade takes B (``CLOCK_TREE_PRUNE=1`` in its settings, commit 1e7ff1b).
+``make grade-layout`` rebuilt it from the placed database in the working
+build, and every stage's DEF equals trial B's (final DEF ``c79b3108``). Its
+record run signoff-21 (commit 1e7ff1b, ``make signoff-grade
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``, 02:09 to 02:43 UTC) gave SIGNOFF PASS
+with 28 checks and wrote the grade's rows of ``runs/signoff.csv``, and every
+own check passed on the same layout. The lines below are from
+``runs/excerpts/signoff-21-grade.txt``::
+
+    SIGNOFF PASS clid_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slack setup/func/SS: 0.022167 ns (at least 0), s_harq_tvalid to llr.u_harq_port_gate.gate/ENA
+    slack hold/func/FF: 0.002821 ns (at least 0), s_llr_tdata[191] to llr.llr_port_data[191]$_DFFE_PP_/D
+    clocks port_skew/func/SS/clk: 0.025845 ns (at most 0.04), quant.port_tag[4]$_DFF_P_/CLK at 0.2363, mean 0.2622; 0 of 1076 port registers over
+
+=========================================  ===============================  ===============================
+Figure                                     signoff-19                       signoff-21
+=========================================  ===============================  ===============================
+Worst clock-tree pin, SS, TT, FF (own)     56.2, 45.3, 44.0 ps              56.9, 52.5, 51.2 ps
+Worst memory clock pin, SS (own)           36.8 ps                          36.9 ps
+Hold buffers (inputs)                      1,592 (812)                      1,619 (648)
+Hold at the pins with ideal inputs         +4.75 ps SS, +1.77 ps FF         +7.00 ps SS, +2.61 ps FF
+Setup at SS, hold at FF (sign-off)         +25.4 ps, +1.9 ps                +22.2 ps, +2.8 ps
+Fmax at SS                                 1.291 GHz                        1.286 GHz
+Standard-cell power, sustained at TT       29.54 mW, 7.56 mW of clock       29.22 mW, 7.39 mW of clock
+Idle against sustained                     4.3%                             4.2%
+Port registers from the mean at SS         28.0 ps                          25.8 ps (bound 40.0 ps)
+Static IR drop, VDD                        2.07%                            2.02%
+SLVT cells                                 5.5%                             5.6%
+Placed cells                               47,176                           47,118
+=========================================  ===============================  ===============================
+
+The tree's worst pin at TT and FF is now ``clkbuf_leaf_2__10019_/A``, whose
+slew barely changes from corner to corner (52.5 ps at TT, 51.2 ps at FF), as
+on a net that its wire rather than its driver slows; it stays under the
+60 ps bar with 7.5 ps to spare. ``make grade-handoff`` wrote and read back
+the views, and ``scripts/compare_lef.py`` finds the abstract equal to
+release 1.3's in SIZE and all 1,238 pin shapes.
+
+DRC drew 89 of the 145 windows that hold column registers, spare cells, SLVT
+cells of the worst paths or clock cells that the tree step hung or sized,
+with the record run's draw and seeds 1 and 2 (``make grade-drc-windows
+GRADE_DRC_SEEDS="1 2"``), 106 of the die's 234 in all, none with a judged
+marker. Never drawn: (0,8) (0,10) (1,1) (1,3) (1,4) (1,5) (1,6) (1,7) (1,9)
+(1,10) (1,14) (1,16) (1,17) (2,8) (2,9) (2,12) (2,13) (3,2) (3,3) (3,4)
+(3,11) (4,3) (4,14) (5,0) (5,2) (5,5) (5,9) (5,10) (7,0) (7,12) (8,0) (8,12)
+(9,1) (9,4) (9,5) (9,7) (9,8) (9,11) (9,12) (10,7) (10,9) (11,6) (11,8)
+(11,9) (11,10) (11,11) (11,13) (11,14) (11,15) (11,16) (11,17) (12,4) (12,6)
+(12,7) (12,12) (12,13).
+
+The release run signoff-20 (commit 42b8b46) passed on signoff-19's layout. A
+release run of commit 45b4890, with this layout, was started from a clean
+checkout and had not ended when this record was written.
+
+Not run on the other trial layouts: the full sign-off, the own checks other
+than ``power``, DRC and the hand-off. The flow's code for A and B is off by
+default, and only the grade's settings turn B on (commit 1e7ff1b). Before
+that, on commit f512bda, ``make grade-layout`` and ``make
 wide-layout`` rebuilt both release layouts from their placements, and every
 stage's DEF equals that of layout 6 of ``clock-02-grade`` and layout 5 of
 ``clock-02-wide``.
