@@ -160,11 +160,11 @@ What stays open in release 1.5
   0.32 and 0.28 mW and pads fewer inputs, at 3.2 and 3.9 ps of setup. The
   grade takes it; the derivative does not, since its setup would fall 0.6 ps
   under release 1.4's.
-* DRC has drawn 89 of the 145 windows that hold the grade's column
+* DRC has drawn 99 of the 145 windows that hold the grade's column
   registers, spares, SLVT cells of the worst paths and changed clock cells,
-  with the record run's draw and seeds 1 and 2, and 111 of the derivative's
+  with the record run's draw and seeds 1 to 3, and 111 of the derivative's
   143 with seeds 1 to 6, none with a judged marker (``make grade-drc-windows
-  GRADE_DRC_SEEDS="1 2"``, ``make wide-drc-windows WIDE_DRC_SEEDS="1 2 3 4 5
+  GRADE_DRC_SEEDS="1 2 3"``, ``make wide-drc-windows WIDE_DRC_SEEDS="1 2 3 4 5
   6"``). The windows never drawn are listed in the run records.
 * The derivative's hold at FF is +3.1 ps, 1.8 ps under release 1.4's +4.9 ps,
   on ``llr.llr_skid_data0[252]`` into a register file's write data. Trial B

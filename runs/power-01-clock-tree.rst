@@ -179,16 +179,15 @@ on a net that its wire rather than its driver slows; it stays under the
 the views, and ``scripts/compare_lef.py`` finds the abstract equal to
 release 1.3's in SIZE and all 1,238 pin shapes.
 
-DRC drew 89 of the 145 windows that hold column registers, spare cells, SLVT
-cells of the worst paths or clock cells that the tree step hung or sized,
-with the record run's draw and seeds 1 and 2 (``make grade-drc-windows
-GRADE_DRC_SEEDS="1 2"``), 106 of the die's 234 in all, none with a judged
-marker. Never drawn: (0,8) (0,10) (1,1) (1,3) (1,4) (1,5) (1,6) (1,7) (1,9)
-(1,10) (1,14) (1,16) (1,17) (2,8) (2,9) (2,12) (2,13) (3,2) (3,3) (3,4)
-(3,11) (4,3) (4,14) (5,0) (5,2) (5,5) (5,9) (5,10) (7,0) (7,12) (8,0) (8,12)
-(9,1) (9,4) (9,5) (9,7) (9,8) (9,11) (9,12) (10,7) (10,9) (11,6) (11,8)
-(11,9) (11,10) (11,11) (11,13) (11,14) (11,15) (11,16) (11,17) (12,4) (12,6)
-(12,7) (12,12) (12,13).
+DRC drew 99 of the 145 windows that hold column registers, spare cells, SLVT
+cells of the worst paths or clock cells that the tree step hung or sized, with
+the record run's draw and seeds 1 to 3 (``make grade-drc-windows
+GRADE_DRC_SEEDS="1 2 3"``), 121 of the die's 234 in all, none with a judged
+marker. Never drawn: (0,8) (0,10) (1,1) (1,3) (1,4) (1,6) (1,7) (1,9) (1,10)
+(1,14) (1,16) (1,17) (2,12) (2,13) (3,2) (3,3) (3,4) (4,3) (4,14) (5,0) (5,2)
+(5,5) (5,10) (7,0) (8,0) (8,12) (9,1) (9,5) (9,7) (9,11) (9,12) (10,9) (11,6)
+(11,8) (11,9) (11,10) (11,11) (11,13) (11,14) (11,15) (11,16) (11,17) (12,4)
+(12,6) (12,12) (12,13).
 
 The release run signoff-20 (commit 42b8b46) passed on signoff-19's layout. A
 release run of commit 45b4890, with this layout, was started from a clean

@@ -138,9 +138,9 @@ as open.
   on the grade, at 1.5 ps more setup, and 25.23 mW on the derivative, at
   3.9 ps of setup, still over.
 - The derivative's hold at FF is +3.1 ps, 1.8 ps under release 1.4's +4.9 ps.
-- DRC has drawn 89 of the 145 windows that hold the grade's column
+- DRC has drawn 99 of the 145 windows that hold the grade's column
   registers, spares, SLVT cells of the worst paths and changed clock cells
-  (record run and seeds 1 and 2), and 111 of the derivative's 143 (seeds 1
+  (record run and seeds 1 to 3), and 111 of the derivative's 143 (seeds 1
   to 6), none with a judged marker (`make grade-drc-windows`, `make
   wide-drc-windows`).
 - Release 1.1 places 1,410 hold buffers against 1,000, 1,013 of them on
