@@ -34,8 +34,8 @@ Port                 Dir    Width  Meaning
 ``s_llr_tlast``      in     1      last LLR beat of the group
 ``s_harq_tvalid``    in     1      old-LLR beat valid
 ``s_harq_tready``    out    1      low in reset and memory clear, and
-                                   while two old-LLR beats wait for their
-                                   release
+                                   while three old-LLR beats wait for
+                                   their release
 ``s_harq_tdata``     in     256    32 int8 old LLRs, lanes as ``s_llr``
 ``s_harq_tuser``     in     12     tag of the LLR beat that it belongs to
 ``m_harq_tvalid``    out    1      result beat valid
@@ -160,7 +160,7 @@ weights of later groups.
 
 ``STATUS.CORE_READY`` is high when the core is out of reset and its memory
 clear is done. It follows the core with a delay of two or three ``hclk``
-cycles.
+cycles. After ``hresetn`` it reads 0 for up to two ``hclk`` cycles.
 
 The counter registers hold the last snapshot (``CTRL.SNAPSHOT``). Each counter
 stops at 65,535 and is cleared only by ``rst_n``.
@@ -181,8 +181,8 @@ Configuration write while a commit is in   waits with ``ahb_hreadyout`` low
 flight and the core is out of reset        until ``COMMIT_BUSY`` clears
 Configuration write during a core reset    completes at once; the automatic
                                            commit carries it
-``CTRL.COMMIT`` while a commit is in       runs after the one in flight
-flight
+``CTRL.COMMIT`` while a commit is in       completes at once; runs after the
+flight                                     one in flight
 ``CTRL.COMMIT`` and ``CTRL.SNAPSHOT`` in   both run, on their own handshakes
 one write
 Commit arriving in mid-group               takes effect at the next group

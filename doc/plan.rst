@@ -233,7 +233,7 @@ oldest held beat, with tag *H*, is released as follows:
 
 1. If a FIFO entry has tag *H*, every older entry is removed, and the beat is
    released with that entry's weight. The entry stays for the group's
-   further beats.
+   further beats. If two entries have tag *H*, the older one is taken.
 2. Else, if a group with tag *H* has started at the IQ input and is not yet
    decided, the beat waits.
 3. Else the beat is released with weight 0 and counted in ``COUNT_LATE``. This
@@ -256,7 +256,8 @@ Stall limits
 ~~~~~~~~~~~~
 
 A release is blocked in any cycle in which a beat could leave but
-``m_harq_tready`` or ``s_harq_tvalid`` holds it. Blocked cycles add up over a
+``m_harq_tready`` or ``s_harq_tvalid`` holds it, or in which an old-LLR beat of
+another tag is discarded. Blocked cycles add up over a
 burst, and over back-to-back bursts, because at full rate one beat arrives
 for each beat that leaves. They are paid back only by cycles in which no LLR
 beat arrives.
@@ -269,11 +270,11 @@ beat arrives.
   demapper waits. Nothing is lost.
 * The hold buffer keeps the tags of its beats as runs of one tag, one run
   for each group, in a list of eight. ``s_llr_tready`` also falls while the
-  held beats belong to seven groups, which within the limits above never
-  happens, because a group's beats leave within one group time of its
-  decision.
-* ``s_harq_tready`` falls while two old-LLR beats wait for their release, so
-  the HARQ controller is paced by the releases.
+  held beats belong to seven groups, which never happens with well-formed
+  groups within the limits above. Short malformed groups that carry LLR
+  beats can reach it.
+* ``s_harq_tready`` falls while three old-LLR beats wait for their release,
+  so the HARQ controller is paced by the releases.
 * A beat is released with weight 0 only when its weight has been removed from
   the FIFO, which takes eight later decisions. At full IQ rate that is a
   continuous block of about 8 x 72 - 90 = 486 cycles.
@@ -349,10 +350,10 @@ Access order:
   previous burst is decided, the read goes first and the write follows in the
   next cycle, which is always free because reads are at least 36 cycles
   apart.
-* One entry recurs only after a whole burst, so a read never sees an entry
-  whose update is still in flight. A source that repeats a tag within one
-  burst breaks this: the later group then reads the entry as it was before
-  the earlier group's write-back, and both write back in decision order.
+* A group that reads its entry before an earlier group's write-back of it
+  has landed, from a tag repeated within a burst or from bursts of one
+  group, reads the entry as it was before that write-back, and both write
+  back in decision order.
 * The link controller reads a group's counter word after the group is
   decided and writes it two cycles later. Consecutive subbands share a word;
   the previous group's write has landed by then because groups are at least
@@ -396,8 +397,8 @@ memory clear.
 The status counters live in the core, are 16 bits wide, stop at 65,535 and
 are cleared only by ``rst_n``. ``CTRL.SNAPSHOT`` copies all eight of them to
 the counter registers by a second handshake. ``STATUS.SNAPSHOT_BUSY`` is high
-until the copy is complete; until then the counter registers hold the previous
-snapshot.
+until the handshake is complete. The counter registers take all eight new
+counts at once while it is high, so read them after it clears.
 
 Resets
 ------
@@ -428,7 +429,9 @@ A reset of the core alone:
 
 AHB accesses during a core reset complete as usual. ``STATUS.CORE_READY`` is
 0, a commit waits until the core leaves reset, and a snapshot waits until
-the memory clear is done.
+the memory clear is done. A snapshot in flight when ``rst_n`` falls copies
+the counts from before the reset or, if the core has not taken them yet,
+those after the memory clear.
 
 ``hresetn`` resets the fabric. It is synchronous to ``hclk``, as AHB-Lite
 defines it, and is used directly as the fabric's synchronous reset, so that
@@ -436,6 +439,10 @@ a transfer in the first cycle after it ends is served. It must stay low for
 at least 2 ``hclk`` cycles. A reset of the fabric alone returns the registers
 to their reset values, ends a handshake in flight, and then commits the reset
 values to the core. The core keeps running.
+
+``SNAPSHOT_BUSY`` can read 1 for up to two ``hclk`` cycles after ``hresetn``
+ends, while the core drops its acknowledge. The ended snapshot is not copied,
+and the counter registers read 0 until the next one.
 
 Clocks, gating and idle power
 -----------------------------
@@ -484,14 +491,16 @@ FF, while neighbours on one leaf gate share its clock net. The scan ports stand 
 until the chains are stitched.
 
 ``scan_en`` drives the SE pin of every scan flip-flop and the test enable of
-every clock gate, 9,994 pins in all. After stitching, the buffers that
-placement put on the net are taken out and a balanced tree is built in their
-place. Each buffer drives at most 16 pins and stands at their centroid,
-which gives four levels below the port. The later repairs may add a buffer
-on a few of its nets for slew. The tree must meet hold at FF without hold
-buffers. Its minimum input delay of 0 counts from the mean clock
-arrival, while the latest registers are clocked about 40 ps after the mean at
-FF, so the tree's own delay has to cover that skew and the hold margin.
+every clock gate. After stitching, the buffers that placement put on the net
+are taken out and a balanced tree is built in their place. Each buffer drives
+at most 32 pins and stands at their centroid. The leaves are BUFx4f, the
+level above them BUFx8 and any higher level BUFx12f. For the 9,984 pins of
+signoff-07 that gave 312, 10 and 1 buffers, three levels below the port.
+The later repairs may add a buffer on a few of its nets for slew. The tree
+must meet hold at FF without hold buffers. Its minimum input delay of 0
+counts from the mean clock arrival, while the latest registers are clocked
+about 40 ps after the mean at FF, so the tree's own delay has to cover that
+skew and the hold margin.
 
 Timing modes
 ------------
