@@ -22,7 +22,9 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 1.08
 # Core width, core height and LLR strip height in um, empty to size the core from the netlist
-export FLOORPLAN_CORE ?=
+# The outline was sized from the netlist at RTL freeze and is part of the integration, so later
+# netlists keep release 1.1's core.
+export FLOORPLAN_CORE ?= 123.984 174.420 38.34
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export HOLD_BUFFERS_PER_INPUT = 5
