@@ -89,6 +89,8 @@ module clid #(
   logic [31:0]  grp_weights;
   logic         start_valid;
   logic [11:0]  start_tag;
+  logic         group_start;
+  logic [11:0]  group_start_tag;
 
   logic         hand_valid;
   logic [383:0] hand_sum;
@@ -123,12 +125,12 @@ module clid #(
   logic         count_harq_discard;
 
   logic         commit_request;
-  logic [15:0]  reg_shift;
-  logic [31:0]  reg_dist_threshold;
-  logic [31:0]  reg_energy_threshold;
-  logic [2:0]   reg_learn_shift;
-  logic [31:0]  reg_weights;
-  logic [3:0]   reg_relearn;
+  logic [15:0]  commit_shift;
+  logic [31:0]  commit_dist_threshold;
+  logic [31:0]  commit_energy_threshold;
+  logic [2:0]   commit_learn_shift;
+  logic [31:0]  commit_weights;
+  logic [3:0]   commit_relearn;
   logic         commit_acknowledge;
   logic         snapshot_request;
   logic         snapshot_acknowledge;
@@ -212,6 +214,8 @@ module clid #(
     .grp_weights          (grp_weights),
     .start_valid          (start_valid),
     .start_tag            (start_tag),
+    .group_start          (group_start),
+    .group_start_tag      (group_start_tag),
     .wake                 (quant_wake)
   );
 
@@ -327,6 +331,8 @@ module clid #(
     .m_harq_tlast       (m_harq_tlast),
     .start_valid        (start_valid),
     .start_tag          (start_tag),
+    .group_start        (group_start),
+    .group_start_tag    (group_start_tag),
     .weight_valid       (weight_valid),
     .weight_tag         (weight_tag),
     .weight_value       (weight_value),
@@ -359,12 +365,12 @@ module clid #(
     .count_llr_discard    (count_llr_discard),
     .count_harq_discard   (count_harq_discard),
     .commit_request       (commit_request),
-    .reg_shift            (reg_shift),
-    .reg_dist_threshold   (reg_dist_threshold),
-    .reg_energy_threshold (reg_energy_threshold),
-    .reg_learn_shift      (reg_learn_shift),
-    .reg_weights          (reg_weights),
-    .reg_relearn          (reg_relearn),
+    .reg_shift            (commit_shift),
+    .reg_dist_threshold   (commit_dist_threshold),
+    .reg_energy_threshold (commit_energy_threshold),
+    .reg_learn_shift      (commit_learn_shift),
+    .reg_weights          (commit_weights),
+    .reg_relearn          (commit_relearn),
     .commit_acknowledge   (commit_acknowledge),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
@@ -377,34 +383,34 @@ module clid #(
   clid_regs #(
     .NUM_CMUL (NUM_CMUL)
   ) regs (
-    .hclk                 (hclk),
-    .gclk                 (regs_clk),
-    .hrst                 (hrst),
-    .scan_en              (scan_en),
-    .ahb_hsel             (ahb_hsel),
-    .ahb_haddr            (ahb_haddr),
-    .ahb_htrans           (ahb_htrans),
-    .ahb_hwrite           (ahb_hwrite),
-    .ahb_hsize            (ahb_hsize),
-    .ahb_hwdata           (ahb_hwdata),
-    .ahb_hready           (ahb_hready),
-    .ahb_hreadyout        (ahb_hreadyout),
-    .ahb_hrdata           (ahb_hrdata),
-    .ahb_hresp            (ahb_hresp),
-    .commit_request       (commit_request),
-    .reg_shift            (reg_shift),
-    .reg_dist_threshold   (reg_dist_threshold),
-    .reg_energy_threshold (reg_energy_threshold),
-    .reg_learn_shift      (reg_learn_shift),
-    .reg_weights          (reg_weights),
-    .reg_relearn          (reg_relearn),
-    .commit_acknowledge   (commit_acknowledge),
-    .snapshot_request     (snapshot_request),
-    .snapshot_acknowledge (snapshot_acknowledge),
-    .snapshot_counts      (snapshot_counts),
-    .fabric_core_active   (fabric_core_active),
-    .fabric_core_ready    (fabric_core_ready),
-    .wake                 (regs_wake)
+    .hclk                    (hclk),
+    .gclk                    (regs_clk),
+    .hrst                    (hrst),
+    .scan_en                 (scan_en),
+    .ahb_hsel                (ahb_hsel),
+    .ahb_haddr               (ahb_haddr),
+    .ahb_htrans              (ahb_htrans),
+    .ahb_hwrite              (ahb_hwrite),
+    .ahb_hsize               (ahb_hsize),
+    .ahb_hwdata              (ahb_hwdata),
+    .ahb_hready              (ahb_hready),
+    .ahb_hreadyout           (ahb_hreadyout),
+    .ahb_hrdata              (ahb_hrdata),
+    .ahb_hresp               (ahb_hresp),
+    .commit_request          (commit_request),
+    .commit_shift            (commit_shift),
+    .commit_dist_threshold   (commit_dist_threshold),
+    .commit_energy_threshold (commit_energy_threshold),
+    .commit_learn_shift      (commit_learn_shift),
+    .commit_weights          (commit_weights),
+    .commit_relearn          (commit_relearn),
+    .commit_acknowledge      (commit_acknowledge),
+    .snapshot_request        (snapshot_request),
+    .snapshot_acknowledge    (snapshot_acknowledge),
+    .snapshot_counts         (snapshot_counts),
+    .fabric_core_active      (fabric_core_active),
+    .fabric_core_ready       (fabric_core_ready),
+    .wake                    (regs_wake)
   );
 
   // Tie off scan until the chains are stitched

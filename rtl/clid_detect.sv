@@ -246,28 +246,31 @@ module clid_detect (
   end
 
   // Keep the record of the next group to decide
-  logic               current_valid;
   logic [255:0]       current_base;
   logic [7:0]         current_entry;
   logic [3:0]         current_sequence;
   logic               current_trace_zero;
   logic signed [25:0] current_energy_product;
   logic [43:0]        current_dist_product;
-  logic [3:0]         current_ahead;
   logic               current_needed;
+  logic [3:0]         next_ahead;
   logic [7:0]         phase;
   logic               busy;
 
-  assign current_ahead = current_sequence - hand_count;
-  assign current_needed = current_valid & ~current_ahead[3];
+  assign next_ahead = next_sequence - hand_count;
   assign busy = hand_valid | (|phase);
   assign move = next_valid & ~(|next_stage) & ~current_needed & ~busy;
 
+  // Hold the record until its own group is handed over
+  // The record waiting to move is always of the newest read, so at most its
+  // own hand-over can have passed it, and the difference cannot wrap.
   always_ff @(posedge gclk) begin
     if (rst)
-      current_valid <= 1'b0;
+      current_needed <= 1'b0;
     else if (move)
-      current_valid <= 1'b1;
+      current_needed <= ~next_ahead[3];
+    else if (hand_valid & current_sequence == hand_count)
+      current_needed <= 1'b0;
   end
 
   always_ff @(posedge gclk) begin

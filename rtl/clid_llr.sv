@@ -22,6 +22,8 @@ module clid_llr (
     output logic         m_harq_tlast,
     input  logic         start_valid,
     input  logic [11:0]  start_tag,
+    input  logic         group_start,
+    input  logic [11:0]  group_start_tag,
     input  logic         weight_valid,
     input  logic [11:0]  weight_tag,
     input  logic [3:0]   weight_value,
@@ -34,7 +36,8 @@ module clid_llr (
 
     localparam int SEGMENTS = 8;
     localparam int WEIGHTS = 8;
-    localparam int INFLIGHT = 4;
+    localparam int INFLIGHT = 16;
+    localparam int RECENT = 4;
 
     // Multiply one LLR by its weight
     function automatic logic [9:0] multiply_lane(input logic signed [7:0] llr, input logic [3:0] weight);
@@ -125,28 +128,46 @@ module clid_llr (
 
     // Discard after reset
 
+    logic [11:0] recent_tag [RECENT];
+    logic [RECENT-1:0] recent_valid;
+    logic llr_started;
     logic discard_armed;
-    logic discard_tag_valid;
-    logic [11:0] discard_tag;
 
-    // Drop beats of the group cut by the reset
-    assign llr_discard = llr_port_valid & discard_armed & (~discard_tag_valid | llr_port_tag == discard_tag);
-
+    // Note the latest group starts at the IQ port
+    // A beat arrives at most three groups after its own, so four starts and
+    // the one in the port register cover every group that a beat can belong to.
     always_ff @(posedge gclk) begin
         if (rst) begin
-            discard_armed <= 1'b1;
-            discard_tag_valid <= 1'b0;
-        end else if (llr_discard) begin
-            discard_tag_valid <= 1'b1;
-        end else if (llr_port_leave) begin
-            discard_armed <= 1'b0;
-            discard_tag_valid <= 1'b0;
+            recent_valid <= '0;
+        end else if (group_start) begin
+            recent_valid <= {recent_valid[RECENT-2:0], 1'b1};
         end
     end
 
     always_ff @(posedge gclk) begin
-        if (llr_discard) begin
-            discard_tag <= llr_port_tag;
+        if (group_start) begin
+            recent_tag[0] <= group_start_tag;
+            for (int i = 1; i < RECENT; i++) begin
+                recent_tag[i] <= recent_tag[i - 1];
+            end
+        end
+    end
+
+    always_comb begin
+        llr_started = group_start & group_start_tag == llr_port_tag;
+        for (int i = 0; i < RECENT; i++) begin
+            llr_started = llr_started | (recent_valid[i] & recent_tag[i] == llr_port_tag);
+        end
+    end
+
+    // Drop beats of groups cut by the reset until the first beat of a group started since
+    assign llr_discard = llr_port_valid & discard_armed & ~llr_started;
+
+    always_ff @(posedge gclk) begin
+        if (rst) begin
+            discard_armed <= 1'b1;
+        end else if (llr_skid_enter) begin
+            discard_armed <= 1'b0;
         end
     end
 
@@ -363,47 +384,37 @@ module clid_llr (
     end
 
     // Track started groups without a weight
+    // Groups are decided in the order they start, so the list is a FIFO. It
+    // holds a group from the cycle after start_valid to its weight, 15 cycles
+    // for a group of one RE-vector, so at most 15 groups at full rate.
 
     logic [11:0] inflight_tag [INFLIGHT];
     logic [INFLIGHT-1:0] inflight_valid;
-    logic [11:0] inflight_tag_next [INFLIGHT];
-    logic [INFLIGHT-1:0] inflight_valid_next;
+    logic [$clog2(INFLIGHT)-1:0] inflight_head;
+    logic [$clog2(INFLIGHT)-1:0] inflight_tail;
     logic inflight_hit;
 
-    // Pop on a weight, then append a start
-    always_comb begin
-        for (int i = 0; i < INFLIGHT; i++) begin
-            inflight_tag_next[i] = inflight_tag[i];
-            inflight_valid_next[i] = inflight_valid[i];
-        end
-        if (weight_valid) begin
-            for (int i = 0; i < INFLIGHT - 1; i++) begin
-                inflight_tag_next[i] = inflight_tag[i + 1];
-                inflight_valid_next[i] = inflight_valid[i + 1];
-            end
-            inflight_valid_next[INFLIGHT - 1] = 1'b0;
-        end
-        for (int i = INFLIGHT - 1; i >= 0; i--) begin
-            if (start_valid & ~inflight_valid_next[i] & (i == 0 ? 1'b1 : inflight_valid_next[(i + INFLIGHT - 1) % INFLIGHT])) begin
-                inflight_tag_next[i] = start_tag;
-                inflight_valid_next[i] = 1'b1;
-            end
-        end
-    end
-
+    // Pop the oldest on a weight, append a start
     always_ff @(posedge gclk) begin
         if (rst) begin
             inflight_valid <= '0;
+            inflight_head <= '0;
+            inflight_tail <= '0;
         end else begin
-            inflight_valid <= inflight_valid_next;
+            if (weight_valid) begin
+                inflight_valid[inflight_head] <= 1'b0;
+                inflight_head <= inflight_head + 1'b1;
+            end
+            if (start_valid) begin
+                inflight_valid[inflight_tail] <= 1'b1;
+                inflight_tail <= inflight_tail + 1'b1;
+            end
         end
     end
 
     always_ff @(posedge gclk) begin
-        for (int i = 0; i < INFLIGHT; i++) begin
-            if (inflight_valid_next[i]) begin
-                inflight_tag[i] <= inflight_tag_next[i];
-            end
+        if (start_valid) begin
+            inflight_tag[inflight_tail] <= start_tag;
         end
     end
 
@@ -758,9 +769,8 @@ module clid_llr (
     // start_valid, weight_valid or a release, so they need no clock at rest.
     assign wake = llr_port_valid | harq_port_valid | (|llr_skid_valid) | (|harq_valid)
                 | ~hold_empty | read_pending | (|prefetch_valid)
-                | (|segment_valid) | start_valid | weight_valid
+                | (|segment_valid) | group_start | start_valid | weight_valid
                 | pick_valid | scale_valid | m_harq_tvalid | output_skid_valid
-                | count_late | count_weight_drop | count_llr_discard | count_harq_discard
-                | (discard_armed & discard_tag_valid);
+                | count_late | count_weight_drop | count_llr_discard | count_harq_discard;
 
 endmodule

@@ -38,6 +38,8 @@ module clid_quant #(
 
   output logic         start_valid,
   output logic [11:0]  start_tag,
+  output logic         group_start,
+  output logic [11:0]  group_start_tag,
 
   output logic         wake
 );
@@ -182,6 +184,10 @@ module clid_quant #(
   assign last       = port_tlast | full_group;
   assign wellformed = (full_group | (port_tlast & (count == HALF_GROUP_SIZE)))
                     & (symbol <= 4'd13) & (subband <= 6'd45);
+
+  // Show a group start from the port register
+  assign group_start     = port_valid & first;
+  assign group_start_tag = port_tag;
 
   // Take the shift at the first RE-vector of a group
   assign shift = first ? port_shift : group_shift;

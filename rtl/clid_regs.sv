@@ -20,12 +20,12 @@ module clid_regs #(
   output logic         ahb_hresp,
 
   output logic         commit_request,
-  output logic [15:0]  reg_shift,
-  output logic [31:0]  reg_dist_threshold,
-  output logic [31:0]  reg_energy_threshold,
-  output logic [2:0]   reg_learn_shift,
-  output logic [31:0]  reg_weights,
-  output logic [3:0]   reg_relearn,
+  output logic [15:0]  commit_shift,
+  output logic [31:0]  commit_dist_threshold,
+  output logic [31:0]  commit_energy_threshold,
+  output logic [2:0]   commit_learn_shift,
+  output logic [31:0]  commit_weights,
+  output logic [3:0]   commit_relearn,
   input  logic         commit_acknowledge,
 
   output logic         snapshot_request,
@@ -56,6 +56,11 @@ module clid_regs #(
   localparam logic [7:0] CMUL_COUNT = 8'(NUM_CMUL);
 
   logic         address_enable;
+  logic [15:0]  reg_shift;
+  logic [31:0]  reg_dist_threshold;
+  logic [31:0]  reg_energy_threshold;
+  logic [2:0]   reg_learn_shift;
+  logic [31:0]  reg_weights;
   logic         address_clk;
   logic         address_listed;
   logic         access_valid;
@@ -217,12 +222,19 @@ module clid_regs #(
     end
   end
 
-  // Move relearn marks into the commit
+  // Copy the configuration into the commit
+  // The copy has no reset, because hresetn can end a request that the core
+  // has already seen, and the core must then take the copy whole. It changes
+  // only when a request starts, which waits for the core's acknowledge of the
+  // previous one to fall.
   always_ff @(posedge gclk) begin
-    if (hrst) begin
-      reg_relearn <= 4'd0;
-    end else if (commit_start) begin
-      reg_relearn <= learn_relearn;
+    if (commit_start) begin
+      commit_shift <= reg_shift;
+      commit_dist_threshold <= reg_dist_threshold;
+      commit_energy_threshold <= reg_energy_threshold;
+      commit_learn_shift <= reg_learn_shift;
+      commit_weights <= reg_weights;
+      commit_relearn <= learn_relearn;
     end
   end
 

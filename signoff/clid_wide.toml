@@ -61,8 +61,8 @@ reason = "the levels of the two four-phase handshakes and the core's status, eac
 
 [[crossing]]
 scheme = "qualified"
-from = ["regs.reg_shift", "regs.reg_dist_threshold", "regs.reg_energy_threshold", "regs.reg_weights", "regs.reg_learn_shift", "regs.reg_relearn"]
-reason = "the configuration is held still while the commit request is high, and the core takes it when the synchronized request rises"
+from = ["regs.commit_shift", "regs.commit_dist_threshold", "regs.commit_energy_threshold", "regs.commit_weights", "regs.commit_learn_shift", "regs.commit_relearn"]
+reason = "the fabric copies the configuration when a commit request rises, which waits until the core has dropped its acknowledge of the previous one, and keeps the copy through hresetn, so the copy is still from the rise until the core takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
