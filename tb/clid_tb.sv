@@ -1,5 +1,10 @@
 // CLID testbench
 
+// Messages from checkers bound inside the design
+package clid_tb_report;
+  string errors [$];
+endpackage
+
 module clid_tb;
 
   timeunit 1ns;
@@ -9,9 +14,9 @@ module clid_tb;
   localparam int MAX_IQ = 16384;
   localparam int MAX_LLR = 16384;
   localparam int MAX_GROUPS = 1024;
-  localparam int MAX_MASKS = 256;
-  localparam int MAX_CHECKS = 256;
-  localparam int MAX_OPS = 4096;
+  localparam int MAX_MASKS = 512;
+  localparam int MAX_CHECKS = 512;
+  localparam int MAX_OPS = 8192;
   localparam logic [31:0] HEADER_MAGIC = 32'hC11D0001;
   localparam logic [31:0] TRAILER_MAGIC = 32'hC11D00FF;
   localparam int NO_GROUP = 'hFFFF;
@@ -41,6 +46,7 @@ module clid_tb;
   localparam int OP_IDLE_TRANSFER = 'h15;
   localparam int OP_PHASE = 'h16;
   localparam int OP_WAIT_IDLE = 'h17;
+  localparam int OP_COMMIT_RESET = 'h18;
 
   // Modes
   localparam int MODE_HARQ_READY = 1;
@@ -53,6 +59,7 @@ module clid_tb;
   localparam int MODE_PHASE_STATS = 8;
   localparam int MODE_LATENCY = 9;
   localparam int MODE_IDLE_NOISE = 10;
+  localparam int MODE_HARQ_EARLY = 11;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -102,6 +109,7 @@ module clid_tb;
   localparam int HOLD_ENTRIES = 128;
   localparam int HOLD_MARGIN = 8;
   localparam int HOLD_RUNS = 7;
+  localparam int PHASE_STEPS = 6;
 
   // Ports
   logic         clk = 1'b0;
@@ -259,6 +267,28 @@ module clid_tb;
     $display("%s run %s: %0d RE-vectors, %0d LLR beats, %0d groups, %0d masks,"
              , now(), test_name, iq_count, llr_count, group_count, mask_count);
     $display("    %0d snapshots, %0d operations", check_count, op_count);
+    load_phase_titles();
+  endtask
+
+  // Take the phase titles from the comments of ops.hex
+  string phase_title [int];
+  string phase_now = "";
+
+  task automatic load_phase_titles();
+    int file;
+    int number;
+    int position;
+    string line;
+    file = $fopen({case_dir, "ops.hex"}, "r");
+    if (file == 0) return;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 10 || line.substr(0, 8) != "// phase ") continue;
+      if ($sscanf(line.substr(9, line.len() - 1), "%d", number) != 1) continue;
+      position = 9;
+      while (position < line.len() && line[position] != ":") position++;
+      phase_title[number] = line.substr(position + 2, line.len() - 2);
+    end
+    $fclose(file);
   endtask
 
   `undef CLID_LOAD
@@ -341,8 +371,7 @@ module clid_tb;
   bit llr_peak = 1'b0;
   longint llr_cycle_of [MAX_LLR];
   bit discard_armed = 1'b1;
-  bit discard_tag_valid = 1'b0;
-  logic [11:0] discard_tag = '0;
+  bit tag_started [4096];
   bit llr_never_falls = 1'b1;
 
   // HARQ source
@@ -352,6 +381,7 @@ module clid_tb;
   int harq_accepted [$];
   int harq_offer = 0;
   bit harq_offering = 1'b0;
+  int harq_early_end = 0;
 
   // Sinks
   int harq_ready_kind = READY_HIGH;
@@ -441,7 +471,8 @@ module clid_tb;
 
   function automatic void fail(input string message);
     errors++;
-    $display("%s ERROR %s", now(), message);
+    if (phase_now.len() > 0) $display("%s ERROR in %s: %s", now(), phase_now, message);
+    else $display("%s ERROR %s", now(), message);
     if (errors >= ERROR_LIMIT) finish_run("too many errors");
   endfunction
 
@@ -518,7 +549,7 @@ module clid_tb;
     llr_discard_count = 0;
     harq_discard_count = 0;
     discard_armed = 1'b1;
-    discard_tag_valid = 1'b0;
+    foreach (tag_started[tag]) tag_started[tag] = 1'b0;
   endtask
 
   task automatic track_core();
@@ -610,6 +641,7 @@ module clid_tb;
     if (!(iq_offering && s_iq_tready === 1'b1)) return;
     word = iq_mem[iq_next + 1];
     iq_cycle_of[iq_next] = cycle;
+    tag_started[word[139:128]] = 1'b1;
     if (word[142]) begin
       if (measured_count == 0) begin
         measured_first = cycle;
@@ -629,31 +661,29 @@ module clid_tb;
                results_checked);
   endtask
 
-  // Take LLR beats, discarding after reset
+  // Take LLR beats, discarding after reset those of groups that have not
+  // started since the clear. take_iq runs first, so a group whose first
+  // RE-vector is taken in this cycle counts as started.
   task automatic take_llr();
     int index;
     logic [11:0] tag;
+    bit early;
     if (!(llr_offering && s_llr_tready === 1'b1)) return;
     index = llr_next;
     tag = llr_tag(index);
     llr_cycle_of[index] = cycle;
     llr_next++;
     llr_offering = 1'b0;
-    if (harq_kind == SOURCE_INDEPENDENT) harq_queue.push_back(index);
+    early = index < harq_early_end;
+    if (harq_kind == SOURCE_INDEPENDENT && !early) harq_queue.push_back(index);
+    if (discard_armed && tag_started[tag]) discard_armed = 1'b0;
     if (discard_armed) begin
-      if (!discard_tag_valid) begin
-        discard_tag_valid = 1'b1;
-        discard_tag = tag;
-      end
-      if (tag == discard_tag) begin
-        llr_discard_count++;
-        llr_discards_in_phase++;
-        return;
-      end
-      discard_armed = 1'b0;
+      llr_discard_count++;
+      llr_discards_in_phase++;
+      return;
     end
     expected_queue.push_back(index);
-    if (harq_kind != SOURCE_INDEPENDENT) harq_queue.push_back(index);
+    if (harq_kind != SOURCE_INDEPENDENT && !early) harq_queue.push_back(index);
   endtask
 
   task automatic take_harq();
@@ -677,6 +707,7 @@ module clid_tb;
       fail($sformatf("unexpected m_harq beat, tag %03h", m_harq_tuser));
       return;
     end
+    skip_missing_results();
     index = expected_queue.pop_front();
     expected = expected_mem[index + 1];
     nomatch = expected[269];
@@ -744,6 +775,22 @@ module clid_tb;
       end
       group_last_result[ordinal] = cycle;
     end
+  endtask
+
+  // Report beats that the block never returned, when the result carries
+  // the tag of a later held beat, and go on from that beat
+  task automatic skip_missing_results();
+    int found;
+    found = -1;
+    if (m_harq_tuser === llr_tag(expected_queue[0])) return;
+    foreach (expected_queue[position])
+      if (found < 0 && position > 0 && llr_tag(expected_queue[position]) === m_harq_tuser)
+        found = position;
+    if (found < 0) return;
+    fail($sformatf("results of LLR beats %0d to %0d (tag %03h) missing, the next result carries tag %03h",
+                   expected_queue[0], expected_queue[found - 1],
+                   llr_tag(expected_queue[0]), m_harq_tuser));
+    repeat (found) void'(expected_queue.pop_front());
   endtask
 
   task automatic report_result_mismatch(input int index,
@@ -1265,6 +1312,37 @@ module clid_tb;
     end
   endtask
 
+  // Write CTRL.COMMIT and assert hresetn at the given hclk cycle, counted
+  // from the negedge that drives the write's address phase. The write starts
+  // at an hclk edge that follows a clk edge by the given share of a clk
+  // period, in steps of 1/PHASE_STEPS.
+  realtime clk_rise_ns = 0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+
+  task automatic commit_with_reset(input int offset, input int cycles, input int phase);
+    int guard;
+    guard = 0;
+    forever begin
+      @(posedge hclk);
+      if (int'($floor(($realtime - clk_rise_ns) * PHASE_STEPS / clk_period_ns)) == phase) break;
+      guard++;
+      if (guard > 1000) begin
+        fail($sformatf("hclk never reached clk phase %0d of %0d", phase, PHASE_STEPS));
+        break;
+      end
+    end
+    $display("%s CTRL.COMMIT with hresetn low for %0d cycles from hclk cycle %0d, clk phase %0d of %0d",
+             now(), cycles, offset, phase, PHASE_STEPS);
+    fork
+      ahb_write(REG_CTRL, 32'h1);
+      begin
+        repeat (offset) @(negedge hclk);
+        fabric_reset(cycles);
+      end
+    join
+  endtask
+
   task automatic idle_check(input int cycles);
     realtime begin_ns;
     begin_ns = $realtime;
@@ -1333,6 +1411,11 @@ module clid_tb;
       end
       MODE_LATENCY: measure_latency = value[0];
       MODE_IDLE_NOISE: idle_noise = value[0];
+      MODE_HARQ_EARLY: begin
+        for (int index = llr_next; index < llr_next + int'(value) && index < llr_count; index++)
+          harq_queue.push_back(index);
+        harq_early_end = llr_next + int'(value);
+      end
       default: fail($sformatf("unknown mode %0d", selector));
     endcase
   endtask
@@ -1464,6 +1547,7 @@ module clid_tb;
         OP_MODE: set_mode(a, b);
         OP_DELAY: wait_edges(a);
         OP_CROSS: cross_handshake(a, int'(b));
+        OP_COMMIT_RESET: commit_with_reset(a, int'(b), int'(c));
         OP_CHECK: run_check(a, b);
         OP_IDLE: idle_check(a);
         OP_WAIT_READY: wait_ready();
@@ -1474,13 +1558,21 @@ module clid_tb;
             fail($sformatf("write to %03h during a commit got no wait state", a[11:0]));
         end
         OP_IDLE_TRANSFER: idle_transfer(a[11:0], b);
-        OP_PHASE: $display("%s phase %0d", now(), a);
+        OP_PHASE: begin
+          phase_now = phase_title.exists(a) ? $sformatf("phase %0d (%s)", a, phase_title[a])
+                                            : $sformatf("phase %0d", a);
+          $display("%s %s", now(), phase_now);
+        end
         OP_WAIT_IDLE: wait_not_busy(32'h3, 1'b0);
         default: fail($sformatf("unknown operation %02h at %0d", code, index));
       endcase
     end
     fail("operations end without OP_END");
   endtask
+
+  // Report what the checkers inside the design found
+  always @(posedge clk)
+    while (clid_tb_report::errors.size() > 0) fail(clid_tb_report::errors.pop_front());
 
   // Bring up, run and check
   initial begin : control

@@ -62,6 +62,7 @@ OP_WRITE_WAIT = 0x14
 OP_IDLE_TRANSFER = 0x15
 OP_PHASE = 0x16
 OP_WAIT_IDLE = 0x17
+OP_COMMIT_RESET = 0x18
 
 # Bench modes
 MODE_HARQ_READY = 1
@@ -74,6 +75,7 @@ MODE_MASK_DROPS = 7
 MODE_PHASE_STATS = 8
 MODE_LATENCY = 9
 MODE_IDLE_NOISE = 10
+MODE_HARQ_EARLY = 11
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -96,6 +98,9 @@ CHECK_FIGURES = 6
 CHECK_HELD = 7
 AT_LEAST_ONE = 0xFFFFFFFF
 
+# Phases of clk against hclk swept by the crossing run
+PHASE_STEPS = 6
+
 # Handshakes swept by the crossing run
 CROSS_COMMIT_FABRIC = 0
 CROSS_COMMIT_CORE = 1
@@ -111,8 +116,8 @@ FULL = -1
 BIG = 64 * 256
 
 # Array limits of the bench
-LIMITS = {"iq": 16384, "llr": 16384, "groups": 1024, "masks": 256,
-          "counters": 256, "ops": 4096}
+LIMITS = {"iq": 16384, "llr": 16384, "groups": 1024, "masks": 512,
+          "counters": 512, "ops": 8192}
 HEADER_MAGIC = 0xC11D0001
 TRAILER_MAGIC = 0xC11D00FF
 
@@ -211,7 +216,7 @@ class Run:
         self.decisions = []
         self.drops_bounded = False
         self.discard_armed = True
-        self.discard_tag = None
+        self.started = {}
         self.either_mode = False
         self.deferred = None
         self.commit_log = []
@@ -273,6 +278,7 @@ class Run:
         stop = self.stop_pending
         self.stop_pending = False
         self.iq.append((data, tag, last, gap, stop, measure))
+        self.started.setdefault(tag, index)
 
         # Mirror the framing
         if self.open is not None and self.open.tag != tag:
@@ -322,14 +328,15 @@ class Run:
         beat = Beat(self.llr_data(), self.llr_data(), tag, link, group,
                     nomatch)
 
-        # Mirror the discard after a core reset
+        # Mirror the discard after a core reset. A beat is taken with its
+        # linked RE-vector or later, so its group counts as started when
+        # that RE-vector or an earlier one since the clear carries its tag.
+        # Beats are discarded until the first beat of a started group.
         if self.discard_armed:
-            if self.discard_tag is None:
-                self.discard_tag = tag
-            if tag == self.discard_tag:
-                beat.discarded = True
-            else:
+            if self.started.get(tag, link + 1) <= link:
                 self.discard_armed = False
+            else:
+                beat.discarded = True
         if self.beats:
             assert link >= self.beats[-1].link
         self.beats.append(beat)
@@ -364,19 +371,28 @@ class Run:
 
     def group(self, carrier, symbol, subband, length=GROUP_LENGTH, last=False,
               llr=8, gap=0, measure=False, interferer=None, sigma=None,
-              extreme=None, hook=None, data=None, pauses=None):
-        """Send one group, with LLR beats in step with its first REs.
+              extreme=None, hook=None, data=None, pauses=None, llr_start=0,
+              cut=None):
+        """Send one group, with LLR beats in step with its REs from llr_start.
 
-        pauses maps positions in the group to idle cycles before them.
+        pauses maps positions in the group to idle cycles before them. With
+        cut, the group ends at that position after its hook, and its
+        remaining LLR beats go with the next RE-vector sent.
         """
         pauses = pauses or {}
         tag = tag_of(carrier, symbol, subband)
         assert tag not in self.foreign_tags
         self.iq_tags.add(tag)
-        llr = min(llr, length)
+        llr_end = min(length, llr_start + llr)
+        group = None
         for position in range(length):
             if hook is not None and position == hook[0]:
                 hook[1]()
+            if position == cut:
+                for rest in range(max(position, llr_start), llr_end):
+                    beat = self.beat(tag, len(self.iq), group)
+                    beat.last = rest == llr_end - 1
+                break
             if data is not None:
                 word = data[position % len(data)]
             else:
@@ -384,9 +400,9 @@ class Run:
             group = self.re(tag, word, last and position == length - 1,
                             gap if position == 0 else pauses.get(position, 0),
                             measure)
-            if position < llr:
+            if llr_start <= position < llr_end:
                 beat = self.beat(tag, len(self.iq) - 1, group)
-                beat.last = position == llr - 1
+                beat.last = position == llr_end - 1
         return tag
 
     def burst(self, carrier, symbol, subbands, llr=8, gap=0, measure=False,
@@ -477,7 +493,7 @@ class Run:
         self.model.commit(self.take_commit())
         self.decisions = []
         self.discard_armed = True
-        self.discard_tag = None
+        self.started = {}
 
     def core_reset(self, cycles=8, during=()):
         """Reset the core at a stop, with reads while it is held."""
@@ -679,13 +695,15 @@ def resets():
     def loud(carrier, subbands):
         return {subband: 3 * run.sigma[carrier] for subband in subbands}
 
-    # Reset the core in mid-group
+    # Reset the core in mid-group. The traffic after each core reset up to
+    # phase 5 starts with a beat of a foreign tag for the discard to take.
     def core_reset_mid_group():
         run.pause()
         run.phase(1, "rst_n alone in mid-group")
         run.core_reset(8, [(STATUS, 0x0, 0x4),
                            (SHIFT, run.fabric["SHIFT"], 0xFFFFFFFF)])
         run.resume()
+        run.nomatch(1)
 
     run.burst(1, 1, SIX, llr=12, hooks={2: (30, core_reset_mid_group)},
               sigmas=loud(1, (3, 4, 5)))
@@ -712,6 +730,7 @@ def resets():
         run.phase(3, "rst_n alone at a group boundary")
         run.core_reset(8, [(STATUS, 0x0, 0x4)])
         run.resume()
+        run.nomatch(1)
 
     run.burst(2, 1, SIX, llr=12, hooks={3: (0, core_reset_boundary)},
               sigmas=loud(2, (3, 4, 5)))
@@ -727,6 +746,7 @@ def resets():
         run.fabric_registers_reset()
         run.model_core_reset()
         run.resume()
+        run.nomatch(1)
 
     run.burst(3, 0, SIX, llr=12, hooks={1: (20, both_resets)})
     run.pause()
@@ -736,7 +756,70 @@ def resets():
     run.resume()
     run.burst(3, 1, SIX, llr=12, sigmas=loud(3, SIX))
     run.burst(0, 3, SIX, llr=12, interfered=(4,))
-    run.finish([(CHECK_LLR_DISCARDS, 1), (CHECK_HARQ_DISCARDS, 1)])
+    run.pause()
+    run.op(OP_DRAIN)
+    run.check(CHECK_LLR_DISCARDS, 1)
+    run.check(CHECK_HARQ_DISCARDS, 1)
+
+    # Send three groups with eight LLR and old-LLR beats each, none of a
+    # foreign tag ahead of them
+    def burst_after_clear(symbol, llr_start):
+        for subband in range(3):
+            final = subband == 2
+            run.group(1, symbol, subband,
+                      LAST_LENGTH if final else GROUP_LENGTH, final, 8,
+                      llr_start=llr_start)
+            group = run.groups[-1]
+            assert group.decision.weight == 5, (run.name, symbol)
+            assert not any(run.beats[index].discarded
+                           for index in group.beats), (run.name, symbol)
+
+    def expect_no_discards():
+        run.pause()
+        run.checkpoint()
+        run.read(COUNT_DISCARDS, 0)
+
+    run.phase(6, "bring-up, then a burst with no beat of a lost group")
+    run.op(OP_BOTH_RESET, 8, 2)
+    run.fabric_registers_reset()
+    run.model_core_reset()
+    run.op(OP_WAIT_READY)
+    run.program({"DIST_THRESHOLD": 0xFFFFFFFF,
+                 "ENERGY_THRESHOLD": 0xFFFFFFFF, "WEIGHT_TABLE": 0x55555555})
+    run.commit()
+    run.resume()
+    burst_after_clear(3, 1)
+    expect_no_discards()
+
+    run.phase(7, "rst_n alone with nothing in flight, then a burst")
+    run.core_reset(8)
+    run.op(OP_WAIT_READY)
+    run.resume()
+    burst_after_clear(4, 1)
+    expect_no_discards()
+
+    # Start the source in the clear, so that the first beat is taken with
+    # its group's first RE-vector as the readies rise
+    run.phase(8, "rst_n, then a beat with its group's first RE-vector")
+    run.core_reset(8)
+    run.resume()
+    burst_after_clear(5, 0)
+    expect_no_discards()
+
+    # Beats of two lost groups, whose tags never start again, are all
+    # discarded, and the first beat of a started group ends the discard
+    run.phase(9, "rst_n, then beats of two lost groups ahead of a burst")
+    run.core_reset(8)
+    run.op(OP_WAIT_READY)
+    run.resume()
+    run.nomatch(3, 0xFFE)
+    run.nomatch(2, 0xFFD)
+    assert all(beat.discarded for beat in run.beats[-5:]), run.name
+    burst_after_clear(6, 1)
+    run.pause()
+    run.checkpoint()
+    run.read(COUNT_DISCARDS, 0x00050005)
+    run.op(OP_END)
     return run
 
 
@@ -805,6 +888,43 @@ def crossings():
         run.pause()
         run.checkpoint()
         run.program(random_values())
+        run.commit()
+        run.resume()
+        probe(carrier, 1, subband, data)
+        run.pause()
+        run.checkpoint()
+
+    # Every field differs from its reset value in as many bits as its range
+    # allows, so that a load across the reset shows in each of them
+    distant = {"SHIFT": 0x7777, "DIST_THRESHOLD": 0xBFBFBFBF,
+               "ENERGY_THRESHOLD": 0xCFCFCFCF, "WEIGHT_TABLE": 0x76543177,
+               "LEARN": 0x4}
+
+    # Assert hresetn in each hclk cycle of a commit, counted from the CTRL
+    # write's address phase, at six phases of clk against hclk
+    sweep = [(offset, phase) for offset in range(12)
+             for phase in range(PHASE_STEPS)]
+    for index, (offset, phase) in enumerate(sweep):
+        number = len(trials) + index
+        carrier = number % 4
+        subband = number % 45
+        data = [run.vector(carrier) for _ in range(LAST_LENGTH)]
+        run.phase(number + 1, f"hresetn {offset} hclk cycles into a commit, "
+                  f"clk phase {phase}")
+        run.program(distant)
+        run.take_commit()
+        run.op(OP_COMMIT_RESET, offset, 2, phase)
+        run.fabric_registers_reset()
+        run.model.commit(Config())
+        run.op(OP_WAIT_READY)
+        run.read_config()
+        for address in COUNTER_ADDRESSES:
+            run.read(address, 0)
+        run.resume()
+        probe(carrier, 0, subband, data)
+        run.pause()
+        run.checkpoint()
+        run.program(distant)
         run.commit()
         run.resume()
         probe(carrier, 1, subband, data)
@@ -1152,7 +1272,10 @@ def harqsync():
 
     run.group(1, 0, 0, llr=GROUP_LENGTH)
     run.group(1, 0, 1, llr=GROUP_LENGTH, gap=150, hook=(1, hold))
-    run.group(1, 0, 2, llr=GROUP_LENGTH, hook=(18, reset))
+
+    # Send no more of the cut group at the IQ input, so that its later LLR
+    # beats carry a tag that has not started since the clear
+    run.group(1, 0, 2, llr=GROUP_LENGTH, hook=(18, reset), cut=18)
     run.group(1, 0, 3, llr=GROUP_LENGTH)
     run.group(1, 0, 4, llr=GROUP_LENGTH)
     run.group(1, 0, 5, LAST_LENGTH, True, LAST_LENGTH)
@@ -1201,6 +1324,32 @@ def framing():
     run.group(3, 0, 11, 6)
     run.group(3, 0, 12)
     run.group(3, 0, 13, LAST_LENGTH, last=True)
+    run.pause()
+    run.checkpoint()
+
+    # Offer the old LLRs before the beats, so that only the weight holds them
+    run.phase(4, "beats of a group started behind four undecided groups")
+    run.program({"DIST_THRESHOLD": 0xFFFFFFFF,
+                 "ENERGY_THRESHOLD": 0xFFFFFFFF, "WEIGHT_TABLE": 0x55555555})
+    run.commit()
+    run.mode(MODE_HARQ_EARLY, 4)
+    run.resume()
+    run.group(2, 0, 0, llr=0)
+    for subband in (1, 2, 3):
+        run.group(2, 0, subband, 1, llr=0)
+    run.group(2, 0, 4, last=True, llr=4, llr_start=1)
+    assert run.groups[-1].decision.weight == 5, run.name
+    run.pause()
+    run.checkpoint()
+
+    # Fill the decision latency with groups of one RE-vector each
+    run.phase(5, "beats of a group started behind 40 one-RE-vector groups")
+    run.mode(MODE_HARQ_EARLY, 4)
+    run.resume()
+    for subband in range(40):
+        run.group(2, 1, subband, 1, llr=0)
+    run.group(2, 1, 40, last=True, llr=4, llr_start=1)
+    assert run.groups[-1].decision.weight == 5, run.name
     run.finish()
     return run
 
@@ -1388,12 +1537,66 @@ def detector():
                 else:
                     data.append(flagged if position % 2 else clean)
             burst(carrier, 1, data)
-    run.finish()
+    run.pause()
+    run.checkpoint()
+    run.boundaries_end = len(run.iq)
+
+    # Draw I and Q from -256 to 256 in steps of 64, exact at shift 6
+    def coarse(count):
+        words = []
+        for _ in range(count):
+            word = 0
+            for half in range(8):
+                value = 64 * (run.random.below(9) - 4)
+                word |= (value & 0xFFFF) << (16 * half)
+            words.append(word)
+        return words
+
+    # Judge a repeat of a group's data after a run of short groups. Its
+    # entry must hold the group's own sums, so that 16 T >= 16 TB flags it.
+    # Each form starts from a core reset, as after bring-up, with a leading
+    # beat of a foreign tag for the discard.
+    short_runs = ((9, False), (9, True), (12, False), (30, False))
+    for number, (count, long_form) in enumerate(short_runs):
+        run.phase(number + 1, f"repeat judged after {count} short groups"
+                  + (" and 5000 idle cycles" if long_form else ""))
+        run.core_reset(8)
+        run.op(OP_WAIT_READY)
+        run.program({"SHIFT": 0x6666, "DIST_THRESHOLD": 0xFFFFFFFF,
+                     "ENERGY_THRESHOLD": 0xFFFFFFFF,
+                     "WEIGHT_TABLE": 0x12345678})
+        run.commit()
+        run.resume()
+        run.nomatch(1)
+        words = coarse(GROUP_LENGTH)
+        run.group(1, 0, 31, llr=0, data=words)
+        for subband in range(count):
+            run.group(2, 14 + subband % 2, subband, 1, llr=0)
+        run.group(1, 0, 32, LAST_LENGTH, True, 0, data=coarse(LAST_LENGTH))
+        if long_form:
+            words = coarse(GROUP_LENGTH)
+            run.group(3, 0, 5, llr=0, gap=5000, data=words)
+            run.group(3, 0, 45, LAST_LENGTH, True, 0,
+                      data=coarse(LAST_LENGTH))
+        run.pause()
+        run.op(OP_DRAIN)
+        run.write("ENERGY_THRESHOLD", 0x10FFFFFF if long_form else 0x10101010)
+        run.commit()
+        run.resume()
+        if long_form:
+            run.group(3, 1, 5, last=True, llr=2, data=words)
+        else:
+            run.group(1, 1, 31, last=True, llr=2, data=words)
+        decision = run.groups[-1].decision
+        assert decision.flagged and decision.weight == 6, (run.name, number)
+        run.pause()
+        run.checkpoint()
+    run.op(OP_END)
     return run
 
 
 def sensitivity(run):
-    """Count the groups whose weight changes with each configuration field."""
+    """Count the boundary groups whose weight changes with each field."""
     def moved(field, carrier, delta):
         def change(config):
             config = copy.deepcopy(config)
@@ -1426,7 +1629,8 @@ def sensitivity(run):
         commits = list(run.commit_log)
         changed = 0
         ordinal = 0
-        for index, (data, tag, last, *_) in enumerate(run.iq):
+        for index, (data, tag, last, *_) in enumerate(
+                run.iq[:run.boundaries_end]):
             while commits and commits[0][0] <= index:
                 model.commit(change(commits.pop(0)[1]))
             for event in model.re_vector(data, tag, last):
