@@ -231,3 +231,24 @@ own-checks:
 	mv $$summary.new $$summary; cat $$summary; \
 	if [ $$failed -ne 0 ]; then echo "own-checks: FAIL $$failed of $(words $(OWN_CHECKS)) checks"; exit 1; fi; \
 	echo "own-checks: PASS"
+
+# Configuration at the core and fabric crossing, held from the commit request's rise to the core's load,
+# over the runs that reset either side during commits; the bad case resets the fabric's copy with hresetn
+COMMIT_CHECK_WORK = $(BUILD)/own/commit
+COMMIT_CHECK_RUNS = crossings resets
+own_commit = status=0; $(OWN_SIM) $(OWN_CELL_MODELS) $(1) $(OWN_MACRO_MODELS) tb/clid_tb.sv tb/clid_commit_check.sv \
+	--top clid_tb +test=$(2) >$(3) 2>&1 || status=$$?; \
+	grep -E 'ERROR|^BENCH' $(3) | head -5; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(3); then echo "commit-check: FAIL $(2)"; exit 1; fi; \
+	echo "commit-check: $(2) PASS"
+COMMIT_BAD_FILES = $(filter-out rtl/clid_regs.sv,$(RTL_FILES)) $(OWN_CASES)/commit_copy_reset/clid_regs.sv
+
+CHECK_TARGETS += commit-check
+.PHONY: commit-check
+commit-check: $(OWN_CELL_MODELS)
+	@mkdir -p $(COMMIT_CHECK_WORK) $(OWN_SELFTEST)
+	@for run in $(COMMIT_CHECK_RUNS); do \
+		($(call own_commit,$(RTL_FILES),$$run,$(COMMIT_CHECK_WORK)/$$run.log)) || exit 1; \
+	done
+	@$(call own_expect_failure,commit_copy_reset,($(call own_commit,$(COMMIT_BAD_FILES),crossings,\
+		$(OWN_SELFTEST)/commit_copy_reset_simulation.log)))
