@@ -251,27 +251,49 @@ for {set one -1} {$one < 18} {incr one} {
 puts "eco: [$busy getName] is 0 on a zero trace and 1 on each of its 18 bits alone"
 
 # Decision and write-back: gate phase 7 by the busy trace
-# The inverted phase 7 reaches the decision through an OR, and its inverse enables the write-back.
+# Phase 7 reaches the decision and the write-back on its inverted output, or on the inverter
+# after it, through a few cells each. Find the one load on either net that leads to each.
 set decision_data [pin [register detect.decision_flagged] D]
 set write_data [pin [register detect.write_pending] D]
 set phase_inverted [pin_net [register "detect.phase\[7\]"] QN]
-set decision_loads [loads_leading_to $phase_inverted $decision_data 3]
 set phase [inverter_output $phase_inverted]
 if {$phase eq ""} { error "eco: phase 7 has no inverter" }
-set write_loads [loads_leading_to $phase $write_data 1]
+set decision_loads {}
+set write_loads {}
+foreach net [list $phase_inverted $phase] sense {inverted true} {
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] isSequential]} continue
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] eq $phase} continue
+        set to_decision [leads_to $load $decision_data 3]
+        set to_write [leads_to $load $write_data 3]
+        if {$to_decision && $to_write} {
+            error "eco: [$inst getName] leads to both the decision and the write-back"
+        }
+        if {$to_decision} { lappend decision_loads [list $load $sense] }
+        if {$to_write} { lappend write_loads [list $load $sense] }
+    }
+}
 foreach {what loads} [list decision $decision_loads write-back $write_loads] {
     if {[llength $loads] != 1} { error "eco: phase 7 reaches the $what through [llength $loads] pins" }
 }
-foreach load [concat $decision_loads $write_loads] {
-    if {[leads_to $load $decision_data 3] && [leads_to $load $write_data 3]} {
-        error "eco: [[$load getInst] getName] leads to both the decision and the write-back"
-    }
-}
-set target [place_of [lindex $decision_loads 0]]
+
+# Move each load to the gated phase of its sense
+set target [place_of [lindex $decision_loads 0 0]]
 set gated_inverted [take_spare NAND2x1 $target [list A $phase B $busy] eco_quiet_phase_n]
-set gated [take_spare INVx1 [place_of [lindex $write_loads 0]] [list A $gated_inverted] eco_quiet_phase]
-move_load [lindex $decision_loads 0] $gated_inverted
-move_load [lindex $write_loads 0] $gated
+set gated ""
+foreach entry [concat $decision_loads $write_loads] {
+    lassign $entry load sense
+    if {$sense eq "inverted"} {
+        move_load $load $gated_inverted
+        continue
+    }
+    if {$gated eq ""} {
+        set gated [take_spare INVx1 [place_of $load] [list A $gated_inverted] eco_quiet_phase]
+    }
+    move_load $load $gated
+}
 
 # VERSION revision 2: find the word decode and the read qualifier by case analysis
 set word_pins {}
