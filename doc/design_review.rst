@@ -1036,3 +1036,105 @@ and ``runs/clock-02-wide.rst``.
      - Reserve sites. No change: the own column check passes on the layouts
        of the release.
      - Own check ``columns``
+
+Review of the release 1.6 repairs
+---------------------------------
+
+Release 1.6 repairs four function defects: the list of undecided groups in
+the release rule, the detector's baseline record after short groups, the
+discard after a core reset, and a commit that ``hresetn`` ends. The changed
+sections of the specification (Release rule, Memories, Configuration and
+counters, Resets) were reviewed by a reader who had no part in them, from the
+requirements and the specification alone, before the layouts of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 72
+     - Read from the Latency table, a one-RE-vector group stays undecided for
+       18 cycles, so at full rate 18 groups can be undecided against a list
+       of 16, and a group dropped from the list at its compare, four cycles
+       before its weight enters the FIFO, would release its beats late.
+     - Serious
+     - The specification now counts a group as decided when its weight
+       enters the FIFO and states the list: a group is listed from the third
+       cycle after its first RE-vector to that cycle, 15 cycles for a group
+       of one RE-vector, so at most 15 are listed. A change that lengthens
+       the pipeline must lengthen the list.
+     - ``framing`` (40 one-RE-vector groups ahead of a group with beats)
+   * - 73
+     - Behind a clean group of 72, eight one-RE-vector groups remove its
+       weight from the 8-entry FIFO within eight cycles, and its later beats
+       leave with weight 0.
+     - Serious
+     - Not adopted: the FIFO's overflow rule is the specified one and this
+       release adds no feature. The Stall limits bullet now says that short
+       malformed groups can make eight decisions in eight cycles. Listed as
+       open.
+     - None
+   * - 74
+     - Two one-group bursts with one tag: the second group's beats match the
+       first group's FIFO entry by step 1 while the second is undecided.
+     - Minor
+     - No change: step 1 takes the older entry of a tag, as the Release
+       rule states.
+     - None
+   * - 75
+     - One-RE-vector groups read the baseline every cycle, so a write-back
+       is not "in the next cycle", and a later group of the same entry reads
+       it before the write-back lands.
+     - Serious
+     - The Access order now says that a run of short malformed groups can
+       hold the write-back until it ends, and the stale read is the one that
+       the next bullet gives. The write-back keeps its place behind reads.
+     - ``detector`` (9, 12 and 30 short groups)
+   * - 76
+     - The discard ended at the first beat with another tag, so after a
+       reset with LLR beats lagging by up to three groups, the beats of the
+       older lost groups left with weight 0 instead of being discarded.
+     - Moderate
+     - Adopted: every beat whose tag has not started since the clear is
+       discarded, up to the first beat of a started group.
+     - ``resets`` (beats of two lost groups)
+   * - 77
+     - A source that resumes the cut group after the clear starts a new
+       group with its tag. Its remaining beats are kept and pair with old
+       LLRs that the reset shifted.
+     - Moderate
+     - The Resets section now states this case and that the sources should
+       restart at a group boundary after a core reset. No change to the
+       block.
+     - ``harqsync`` (the source restarts at the next group)
+   * - 78
+     - The specification's wait rule for configuration writes left out the
+       core reset, where the interface lets them complete.
+     - Minor
+     - The specification now says "while ``COMMIT_BUSY`` is high and the core
+       is out of reset".
+     - ``config``
+   * - 79
+     - The arrival bound of 4 ``hclk`` and 6 ``clk`` cycles is too short for
+       a commit queued behind one in flight.
+     - Minor
+     - The bound now applies to a commit written while none is in flight.
+     - ``config``
+   * - 80
+     - A commit in flight when ``rst_n`` falls reaches the core after the
+       reset, ahead of the automatic commit, against "until the fabric's
+       automatic commit arrives".
+     - Minor
+     - The Resets bullet now says "until the next commit arrives".
+     - ``crossings``
+   * - 81
+     - The cycle in which the automatic commit starts after ``hresetn`` is not
+       given, so a write in the first data phase after it either waits or
+       lands before the copy.
+     - Minor
+     - Not adopted: either way the core takes one configuration whole.
+     - ``resets``, ``make commit-check``

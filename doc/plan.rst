@@ -235,7 +235,8 @@ oldest held beat, with tag *H*, is released as follows:
    released with that entry's weight. The entry stays for the group's
    further beats. If two entries have tag *H*, the older one is taken.
 2. Else, if a group with tag *H* has started at the IQ input and is not yet
-   decided, the beat waits.
+   decided, the beat waits. A group counts as decided from the cycle in
+   which its weight enters the FIFO.
 3. Else the beat is released with weight 0 and counted in ``COUNT_LATE``. This
    covers a beat whose weight has been removed and a beat whose tag matches no
    group.
@@ -247,6 +248,13 @@ release then waits for the next one. A release needs room in the
 
 When a weight arrives and the FIFO is full, the oldest entry is removed and
 counted in ``COUNT_WEIGHT_DROP``. In a slot with no LLR beats this is normal.
+
+For step 2 the block lists the started groups that are not yet decided, in
+decision order, in 16 entries. A group is listed from the third cycle after
+its first RE-vector is taken until its weight enters the FIFO. For a group of
+one RE-vector that is 15 cycles, so at most 15 groups are listed at the full
+input rate, and the list never fills. A change that lengthens the pipeline
+must lengthen the list with it.
 
 LLR beats of a group arrive in the same group order as the IQ, from the
 group's first RE-vector on, and at most three groups after their own. A group
@@ -276,8 +284,9 @@ beat arrives.
 * ``s_harq_tready`` falls while three old-LLR beats wait for their release,
   so the HARQ controller is paced by the releases.
 * A beat is released with weight 0 only when its weight has been removed from
-  the FIFO, which takes eight later decisions. At full IQ rate that is a
-  continuous block of about 8 x 72 - 90 = 486 cycles.
+  the FIFO, which takes eight later decisions. At full IQ rate with
+  well-formed groups that is a continuous block of about 8 x 72 - 90 = 486
+  cycles. Short malformed groups can make eight decisions in eight cycles.
 
 The mask output buffer holds two masks. A mask is complete at most once per
 burst, which lasts at least 3,276 cycles, so a stall of ``m_mask_ready`` of up
@@ -348,8 +357,9 @@ Access order:
   taken, and writes it back when it is decided. If a read and a write-back
   fall in one cycle, as when a burst starts just as the last group of the
   previous burst is decided, the read goes first and the write follows in the
-  next cycle, which is always free because reads are at least 36 cycles
-  apart.
+  next cycle without a read. Reads of well-formed groups are at least 36
+  cycles apart, so that is the next cycle, but a run of short malformed
+  groups, which read every cycle, can hold the write back until the run ends.
 * A group that reads its entry before an earlier group's write-back of it
   has landed, from a tag repeated within a burst or from bursts of one
   group, reads the entry as it was before that write-back, and both write
@@ -378,7 +388,8 @@ Software writes the configuration registers in the fabric domain and then
 ``CTRL.COMMIT``. The commit carries all of them to the core by a four-phase
 request and acknowledge handshake. ``STATUS.COMMIT_BUSY`` is high until the
 handshake is complete. A write to a configuration register while
-``COMMIT_BUSY`` is high waits, with ``ahb_hreadyout`` low, until it is clear.
+``COMMIT_BUSY`` is high and the core is out of reset waits, with
+``ahb_hreadyout`` low, until it is clear.
 A commit written while one is in flight runs after it.
 
 The core holds the configuration that arrived last. Each group takes all of
@@ -387,7 +398,7 @@ its carrier, its thresholds, the learning shift and the weight table. A
 commit therefore takes effect at the first group that starts after the
 configuration arrives, and never changes a group in progress. The
 configuration arrives at most 4 ``hclk`` and 6 ``clk`` cycles after the
-``CTRL.COMMIT`` write's data phase.
+data phase of a ``CTRL.COMMIT`` write made while no commit is in flight.
 
 The fabric starts a commit on its own after ``hresetn`` ends, and when it
 sees the core leave reset, so that the core always works with the
@@ -418,14 +429,27 @@ A reset of the core alone:
 * sets every port handshake output low (``s_iq_tready``, ``s_llr_tready``,
   ``s_harq_tready``, ``m_harq_tvalid``, ``m_mask_valid``) until the memory
   clear is done,
-* returns the core's configuration to the reset values until the fabric's
-  automatic commit arrives,
+* returns the core's configuration to the reset values until the next
+  commit arrives, which is a commit that was in flight at the reset or the
+  fabric's automatic commit,
 * clears the status counters,
-* after the clear, discards LLR beats that carry the tag of the first beat
-  seen, up to the first beat with another tag, and counts them in
-  ``COUNT_LLR_DISCARD``. The group in progress at the reset is lost at the
-  IQ input too. Old-LLR beats of the lost groups are then discarded by the
-  release rule, because their tags differ from that of the next group.
+* after the clear, discards the LLR beats of the groups that the reset cut
+  and counts them in ``COUNT_LLR_DISCARD``. Each beat taken after the clear
+  is discarded while no group with its tag has started at the IQ input since
+  the clear. The first beat of a group that has started since then, with its
+  first RE-vector taken in the same cycle as the beat or earlier, ends the
+  discard, and no later beat is discarded. After a reset with nothing in
+  flight, as at bring-up, no beat is discarded. Old-LLR beats of the lost
+  groups are then discarded by the release rule, because their tags differ
+  from that of the next group.
+
+The group in progress at the reset is lost at the IQ input too. If the
+sources resume it after the clear, its remaining RE-vectors start a new
+group, which is malformed, and its remaining LLR beats are kept and released
+with weight 0, each with the next old-LLR beat of its tag. The old-LLR beats
+that the reset lost then shift this pairing, so after a core reset the
+sources should restart at a group boundary, with a tag other than those of
+the cut groups.
 
 AHB accesses during a core reset complete as usual. ``STATUS.CORE_READY`` is
 0, a commit waits until the core leaves reset, and a snapshot waits until
@@ -438,7 +462,11 @@ defines it, and is used directly as the fabric's synchronous reset, so that
 a transfer in the first cycle after it ends is served. It must stay low for
 at least 2 ``hclk`` cycles. A reset of the fabric alone returns the registers
 to their reset values, ends a handshake in flight, and then commits the reset
-values to the core. The core keeps running.
+values to the core. The core keeps running. A commit that ``hresetn`` ends
+reaches the core whole or not at all, and the automatic commit then carries
+the reset values. The fabric keeps a copy of the configuration for this,
+taken when a commit request rises and outside the fabric reset, and the core
+loads the copy.
 
 ``SNAPSHOT_BUSY`` can read 1 for up to two ``hclk`` cycles after ``hresetn``
 ends, while the core drops its acknowledge. The ended snapshot is not copied,
