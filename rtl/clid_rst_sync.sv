@@ -25,6 +25,14 @@ module clid_rst_sync (
   end
 
   // Pass rst_n through in test
-  assign rst = test_mode ? ~rst_n : ~release_done;
+  // The select is a kit cell of its own. Mapped as logic, the mux took a
+  // redundant term in which rst_n reaches the tree even with test_mode at 0.
+  AO22x1_ASAP7_75t_L bypass (
+    .A1 (test_mode),
+    .A2 (~rst_n),
+    .B1 (~test_mode),
+    .B2 (~release_done),
+    .Y  (rst)
+  );
 
 endmodule
