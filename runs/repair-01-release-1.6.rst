@@ -1,0 +1,143 @@
+repair-01: layouts of the repaired RTL, release 1.6
+====================================================
+
+Release 1.6 repairs four function defects of the core (commit 0a99a5b): the
+list of undecided groups that the release rule reads, the detector's record
+of the next group after eight or more short groups, the discard of LLR beats
+after a core reset, and a commit that ``hresetn`` ends. Every configuration
+carries the core, so the four layouts were built anew from the repaired RTL
+with the flow of release 1.5 and signed off again. This record covers what
+the first builds found and what was changed before the record runs.
+
+Outline
+-------
+
+The first layout of release 1.1 from the repaired RTL stopped in the
+floorplan::
+
+    [WARNING PSM-0039] Unconnected instance llr.gen_hold\[2\].u_hold.u_macro/VDD at location (80.450um, 20.400um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The floorplan sized the core from the netlist at 52% utilization. The
+repairs add about 200 um2 of cells (6,053.5 against 5,853.0 um2), which grew
+the die to 127.440 x 178.200 um, 22,710 um2, over the 22,275 um2 of the
+frozen outline. The hold-buffer macros then moved by 0.86 um, and one of them
+missed the M9 straps. The outline belongs to the integration, so the flow now
+keeps release 1.1's core (123.984 x 174.420 um, LLR strip 38.34 um) for every
+later netlist (commit ed934a7) and the derivative's (174.096 x 123.660 um) for
+its own (commit 5f8c222). With the netlist of release 1.5 both floorplan DEFs
+came out byte for byte. The repaired netlist starts at 52.7% utilization.
+
+ECO of release 1.2
+------------------
+
+The ECO script of release 1.2 found the decision's load of phase 7 but not
+the write-back's::
+
+    Error: eco_rewire.tcl, 264 eco: phase 7 reaches the write-back through 0 pins
+
+In the repaired netlist, the write-back takes phase 7 through a repair
+inverter (``rebuffer355``) and two more cells, where the release 1.1 netlist
+had one. The script now looks for the one load of each on either sense of
+phase 7 within three cells and gates it by the busy trace with the gate of
+its sense (commit 9097097). On the final layout below it used 24 spare cells
+and one tie cell and changed 56 nets, against 22 spare cells and 56 nets on
+release 1.1's earlier layout.
+
+Reset crossing
+--------------
+
+The first record run of the grade, on commit 14cd1da, failed one check::
+
+    FAIL  crossings    7 of 8 items passed, 224 s
+            fail reset/rst_n: rst_n reaches decide_gate.gate.ENA, which is no flip-flop, rst_n reaches front_gate.gate.ENA, which is no flip-flop, rst_n reaches llr_gate.gate.ENA, which is no flip-flop and 2113 more
+
+The derivative's failed the same way (2,437 endpoints). Synthesis had mapped
+the test-mode bypass of the reset synchronizer as one OA222 cell whose third
+OR term joins ``rst_n`` and the synchronized release. With ``test_mode`` at 0
+that term is redundant and ``rst_n`` is masked only by absorption, so no
+input at a constant blocks it, and it reaches the reset tree. The bypass is
+now a kit cell of its own, ``AO22x1_ASAP7_75t_L``, in which ``test_mode`` at
+0 holds the AND term of ``rst_n`` low (commit d3c8d7a). The four layouts were
+built again on that commit.
+
+Clock tree of release 1.1
+-------------------------
+
+Release 1.1's layout keeps the tree of releases 1.1 to 1.4. On the first
+build of the repaired RTL the own check ``clock_slew`` failed on one buffer
+input outside the memories' clock nets::
+
+    clock_slew: mode shift corner slow: tree cell pin memory_clock_buffer_6/A rise 63.1 ps over the bar 60
+
+A trial with the tree of release 1.5 (``CLOCK_REVISION=2``,
+``CLOCK_TREE_PRUNE=1``, as on the grade) met the bar on the memory pins but
+not on the capture buffers' net. The root buffer of the LLR unit's branch,
+``clkbuf_0__09973_`` (BUFx24 at 52 um, 58 um), drives 11 loads, six of them
+capture buffers 63 to 68 um east of it, and its wire read 88.8 ps at SS and
+84.9 ps at FF at ``capture_clock_buffer_17/A``. The hanging step takes the
+root of the branch for the capture buffers at this period, and no step puts
+a repeater on such a wire. The trial was not taken, and release 1.1 and 1.2
+keep their tree. On the layout of commit d3c8d7a below, release 1.1's own
+check reads every pin outside the memories' clock nets under the bar, and
+those nets within the ceilings of their pending row (``result OPEN``). The
+grade and the derivative, which build the tree of release 1.5, show the same
+fault as the trial at their capture buffers.
+
+Record runs
+-----------
+
+On commit d3c8d7a the four layouts took 18 minutes, two at a time, and
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` then signed them off
+one at a time, with the own checks of each layout beside them (12:27 to
+14:10 UTC)::
+
+    SIGNOFF PASS clid: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS clid_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF FAIL clid_1250 (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL clid_wide (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  =============  =============  =============  =============
+Figure                                 ``clid``       ``clid_eco1``  ``clid_1250``  ``clid_wide``
+                                       signoff-22     signoff-23     signoff-24     signoff-25
+=====================================  =============  =============  =============  =============
+Setup, func, SS                        +36.5 ps       +36.5 ps       +9.2 ps        +10.6 ps
+Hold, func, FF                         +0.8 ps        +1.7 ps        +6.2 ps        +4.1 ps
+Port registers from the mean, SS       24.4 ps        24.4 ps        54.5 ps        74.5 ps
+                                                                     (bound 40.0)   (bound 44.4)
+Clock skew on timed pairs, SS          45.7 ps        45.9 ps        124.7 ps       125.3 ps
+Own check ``clock_slew``, worst at SS  OPEN, 103.8    OPEN, 103.8    FAIL, 81.0     FAIL, 108.3
+                                       ps (pending)   ps (pending)   ps             ps
+Sustained standard-cell power          25.50 mW       25.50 mW       29.78 mW       26.27 mW
+Hold buffers (on inputs)               1,042 (824)    1,042 (824)    2,575 (981)    3,305 (868)
+Placed cells                           45,724         45,724         48,427         48,195
+=====================================  =============  =============  =============  =============
+
+Release 1.5 read, for the grade (signoff-21) and the derivative (signoff-17):
+setup +22.2 and +36.8 ps, hold +2.8 and +3.1 ps, port registers 25.8 and
+38.8 ps, skew 62.7 and 86.2 ps, worst tree pin 56.9 and 51.2 ps, 29.22 and
+25.51 mW, and 1,619 and 1,296 hold buffers. The ECO of release 1.2 added,
+removed, moved and resized no cell and rerouted 58 nets (``frozen``), and
+every worst slack moved by at most 1.86 ps against release 1.1. The grade's
+electrical failure is ``s_llr_tvalid``, whose buffer the setup repair at
+global route took off: from 7_groute on, the port's net holds a buffer and
+the remapped OR gate ``remap10357`` of the LLR port gate's enable. The
+worst port registers of the grade and the derivative are LLR registers
+clocked 55 and 75 ps after the mean, the grade's the head of scan chain 5.
+The lines are in ``runs/excerpts/signoff-22-25-verdicts.txt``.
+
+``make handoff`` then wrote and read back the views of release 1.2, the grade
+and the derivative. The grade's abstract equals release 1.2's (1,153 pins,
+1,238 shapes) and the derivative's pins hold their edges (6 of 6). With ideal
+inputs, flat hold at the pins reads -13.10 ps at SS and -8.58 ps at FF on
+release 1.2, +11.17 and +6.18 ps on the grade, and +4.85 and +4.11 ps on the
+derivative.
+
+What was not run
+----------------
+
+No release run from a clean checkout was made, and the grade and the
+derivative need new layouts before one can pass. The seeded DRC window runs
+were not repeated on the new layouts. A release run of commit 45b4890,
+started before this work on release 1.5's layouts, was lost with its machine
+and is not counted.
