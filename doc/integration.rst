@@ -172,8 +172,11 @@ Reset        Assertion               Release                              Minimu
 ===========  ======================  ===================================  =================
 
 Either reset can be asserted alone. A core reset loses the groups and LLR
-beats in flight, and a fabric reset returns the registers to their reset
-values and commits them to the core. With ``test_mode`` high, ``rst_n``
+beats in flight, and the sources should then restart at the next group
+boundary, since old-LLR beats lost in the reset would otherwise shift the
+pairing of a resumed group. A fabric reset returns the registers to their
+reset values and commits them to the core, and a commit that it ends reaches
+the core whole or not at all. With ``test_mode`` high, ``rst_n``
 passes straight to the core, and the synchronizer is bypassed.
 
 Port budgets
@@ -600,3 +603,31 @@ and signoff-09 for releases 1.1 and 1.2, signoff-21 for the grade and
 signoff-17 for the derivative. The port budgets still count from the mean
 arrival, which moved with the new tree, so balance your tree against the
 figures of the release that you integrate.
+
+Release 1.6
+-----------
+
+Release 1.6 repairs four function defects of the core in every
+configuration. The outlines, pins and abstracts stay those of release 1.5,
+so each configuration drops into its slot unchanged. The grade and the
+derivative of release 1.6 are not signed off yet (see the README), so
+integrate their release 1.5 views until they are. For the SoC, the discard
+after a core reset and a fabric reset during a commit now behave as the
+Resets section of the specification states, and the timing at the pins
+moves with the new layouts:
+
+=======================================  ======================  ======================  ======================
+Figure                                   Releases 1.1 and 1.2    Grade                   Derivative
+=======================================  ======================  ======================  ======================
+Hold at the pins, ideal inputs, SS       -13.10 ps (1.2)         +11.17 ps               +4.85 ps
+Hold at the pins, ideal inputs, FF       -8.58 ps (1.2)          +6.18 ps                +4.11 ps
+Mean ``clk`` arrival at the registers,   277, 208, 169 ps        292, 221, 181 ps        299, 225, 183 ps
+SS, TT and FF
+Setup and hold inside the block          +36.5 ps at SS, +0.8    +9.2 ps at SS, +6.2     +10.6 ps at SS, +4.1
+                                         ps at FF (1.1)          ps at FF                ps at FF
+=======================================  ======================  ======================  ======================
+
+The hold at the pins comes from ``make handoff`` and the arrivals and slacks
+from the record runs signoff-22 to signoff-25. Give every input of releases
+1.1 and 1.2 at least the delay of a BUFx2, since their hold at the pins with
+ideal inputs is negative.

@@ -574,6 +574,10 @@ that is 124.1 um by 173.7 um. Rounded to the rows and tracks, it is
 123.984 um by 174.420 um (21,625 um2), and the die, with a margin of
 1.08 um, is 126.144 um by 176.580 um, that is 22,275 um2.
 
+The outline is part of the integration, so later netlists keep this core
+and the derivative keeps its own. The repaired RTL of release 1.6 has 6,053
+um2 of cells and starts at 52.7% utilization in the same core.
+
 A strip along the south edge carries the LLR path from the west pins to the
 east pins. The four hold-buffer macros stand in one row in its middle, in
 pairs back to back with their pin edges facing outward, and the LLR lane

@@ -1,6 +1,117 @@
 Huancayo-CLID releases
 ======================
 
+Release 1.6
+-----------
+
+Release 1.6 repairs four function defects of the core in every
+configuration: release 1.1 ``clid``, its metal-only ECO release 1.2
+``clid_eco1``, the grade ``clid_1250`` and the derivative ``clid_wide``.
+The outlines, pins, floorplans and flows are those of release 1.5, and each
+layout is built anew from the repaired RTL. Release 1.2 is again the
+metal-only ECO of release 1.1's new layout on its spare cells. The rules are
+in the specification (Release rule, Memories, Resets), the review in the
+design review, section Review of the release 1.6 repairs, and the builds in
+``runs/repair-01-release-1.6.rst``.
+
+.. figure:: clid_routed.png
+   :width: 300px
+   :alt: Routed layout of release 1.1, release 1.6
+
+   Release 1.1's routed layout of signoff-22, drawn by ``flow/picture.tcl``.
+
+What changes
+~~~~~~~~~~~~
+
+* A group that starts while four or more groups are undecided keeps its LLR
+  beats waiting for its weight. The block lists the undecided groups in 16
+  entries, enough for groups of one RE-vector at the full input rate.
+* The detector judges every group against its own entry after any number of
+  short groups. Before, eight or more short groups left a stale record in
+  place, and every later group was compared with it and wrote into its entry.
+* After the memory clear, only the LLR beats of groups that the reset cut are
+  discarded. Bring-up and a reset with nothing in flight lose no group.
+* A commit that ``hresetn`` ends reaches the core whole or not at all. The
+  fabric copies the configuration when a commit request rises, outside its
+  reset, and the core loads the copy.
+
+The registers, ports, latency and throughput are unchanged. For software,
+the discard after a core reset and the configuration after a fabric reset
+during a commit now follow the specification's Resets section. The
+testbench has a case for each defect, and ``make commit-check`` holds the
+configuration at the crossing from the request's rise to the core's load.
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+The repaired netlist has about 200 um2 more cells, so the flow now keeps
+release 1.1's core for every later netlist, and the derivative its own,
+instead of sizing the core from the netlist (``runs/repair-01-release-1.6.rst``).
+Release 1.1's layout starts at 52.7% utilization. The ECO script of release
+1.2 now finds the loads of the decision and the write-back on either sense of
+phase 7, and uses 24 spare cells and a tie cell. The test-mode bypass of the reset
+synchronizer is a kit cell, because the mux that synthesis built let
+``rst_n`` reach the reset tree with ``test_mode`` at 0, which failed the
+reset crossing.
+
+The record runs of commit d3c8d7a wrote the rows of ``runs/signoff.csv``.
+Release 1.1 (signoff-22) and release 1.2 (signoff-23) gave SIGNOFF PASS with
+28 and 30 checks, every own check passed on both layouts, and the ECO changed
+no cell and rerouted 58 nets. The grade (signoff-24) failed the ``clocks`` and
+``electrical`` checks, and the derivative (signoff-25) the ``clocks`` check. Every own check passed on releases 1.1 and 1.2, and on the grade and the derivative every one but ``clock_slew``. ``make handoff`` wrote and read back the
+views of release 1.2, the grade and the derivative. The README's table holds
+the figures of all four layouts.
+
+.. figure:: clid_1250_release_1.6.png
+   :width: 300px
+   :alt: Routed layout of the grade, release 1.6
+
+   The grade's routed layout of signoff-24, drawn by ``flow/picture.tcl``.
+
+.. figure:: clid_wide_release_1.6.png
+   :width: 360px
+   :alt: Routed layout of the derivative, release 1.6
+
+   The derivative's routed layout of signoff-25, drawn by ``flow/picture.tcl``.
+
+What stays open in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The grade is not signed off. Its port registers read up to 54.5 ps from
+  the mean clock arrival at SS, against 40.0 ps, on 254 of 1,073 (the worst
+  ``llr.scale_product[57]``, the head of scan chain 5, at 346 ps against a
+  mean of 292 ps), and the clock skew on timed pairs rose from 62.7 to
+  124.7 ps. The setup repair at global route remapped the logic behind
+  ``s_llr_tvalid`` onto the port's net, which leaves that port without its
+  buffer (``electrical``).
+* The capture clock buffers of the grade and the derivative hang on the root
+  of the LLR branch, whose wire runs 63 to 68 um to them, and their inputs
+  read 81.0 and 108.3 ps at SS against the 60 ps bar of the own check
+  ``clock_slew``. Release 1.5's layouts met it with the same flow. The
+  repaired core has more registers in the LLR unit, which moves the branch.
+* The derivative is not signed off. Its port registers read up to 74.5 ps
+  from the mean clock arrival at SS, against 44.4 ps, on 281 of 1,077 (the
+  worst ``llr.pick_llr[193]``), and its clock skew rose from 86.2 to
+  125.3 ps.
+* Sustained standard-cell power: 29.78 mW on the grade and 26.27 mW on the
+  derivative, against 29.05 and 25.04 mW. Release 1.1 reads 25.50 mW against
+  25.59 mW and release 1.2 25.50 mW, within 1% of 25.58 mW.
+* Hold buffers: 1,042 on releases 1.1 and 1.2 (824 on inputs), 2,575 on the
+  grade (981) and 3,305 on the derivative (868), against 1,000 and 400.
+* Releases 1.1 and 1.2 keep the tree of release 1.1. Their memory clock nets
+  read up to 88.4 ps at the memory pins and 103.8 ps at the buffers at SS,
+  under the pending rows, and hold at the pins with ideal inputs reads
+  -13.10 ps at SS and -8.58 ps at FF on release 1.2. The tree of release 1.5
+  on release 1.1's new layout left the capture buffers' net at 88.8 ps at
+  SS, so it was not taken (``runs/repair-01-release-1.6.rst``).
+* Release 1.1's hold at FF is +0.8 ps, on ``s_harq_tdata[8]`` into its port
+  register.
+* DRC drew 47 of the die's 234 windows in each record run. The seeded runs
+  of the earlier releases were not repeated.
+* No release run from a clean checkout has been made for release 1.6.
+* ``rtl/clid_llr.sv`` reads ``llr_skid_enter`` ahead of its declaration,
+  which synthesis reports as warning SV-003.
+
 Release 1.5
 -----------
 
@@ -72,8 +183,8 @@ cells, for 3.2 ps of setup at SS on the same path (+22.2 ps, release 1.3:
 28 checks and wrote the grade's rows, every own check passed on the same
 layout, and ``make grade-handoff`` passed, its abstract equal to release
 1.3's. The grade's column below holds its figures. A release run of the four
-configurations with this layout (commit 45b4890) had not ended when this
-section was written. The derivative keeps the layout of signoff-17, since
+configurations with this layout (commit 45b4890) was lost with its machine
+before it ended. The derivative keeps the layout of signoff-17, since
 the same step would take its setup at SS 0.6 ps under release 1.4's.
 
 Targets of release 1.5
@@ -132,9 +243,9 @@ f512bda, gave every stage's DEF byte for byte.
 What stays open in release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The release run of the grade's layout of signoff-21 (commit 45b4890) had
-  not ended when this section was written; signoff-20 covers the layout of
-  signoff-19.
+* The release run of the grade's layout of signoff-21 (commit 45b4890) was
+  lost with its machine before it ended, and release 1.6 builds the grade
+  anew; signoff-20 covers the layout of signoff-19.
 * Hold buffers: the grade places 1,619 (648 on inputs) and the derivative
   1,296 (610 on inputs), against at most 1,000 and 400. Six layouts of the
   grade and five of the derivative were tried in ``runs/clock-02-*.rst``,
