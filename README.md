@@ -94,7 +94,7 @@ Closed:
   and the Vt recovery, keeping the frozen outlines for later netlists
 - the release 1.2 patch (`eco/quiet_groups.patch`) and its metal-only ECO on
   the spares of release 1.1's new layout
-- release 1.1 and release 1.2 of release 1.6: record runs signoff-22 and
+- releases 1.1 and 1.2 in release 1.6: record runs signoff-22 and
   signoff-23 on commit d3c8d7a, SIGNOFF PASS with 28 and 30 checks, and every
   own check passing on the same layouts
 - the hand-off views of release 1.2, the grade and the derivative of release
@@ -115,14 +115,15 @@ as open.
   driving an OR gate without its port buffer.
 - The grade and the derivative miss the 60 ps bar of the own check
   `clock_slew` at the inputs of their capture clock buffers, 81.0 ps and
-  108.3 ps at SS. The hanging step takes the root of the LLR branch as the tap
-  of those buffers, and its wire runs 63 to 68 um to them
-  (`runs/repair-01-release-1.6.rst`).
+  108.3 ps at SS. On a trial of release 1.1 with the same tree, the hanging
+  step took the root of the LLR branch as their tap, whose wire ran 63 to
+  68 um to them (`runs/repair-01-release-1.6.rst`).
 - The derivative's record run signoff-25 fails on `clocks`: its port
   registers read up to 74.5 ps from the mean clock arrival at SS against
   44.4 ps (281 of 1,077, the worst `llr.pick_llr[193]`).
 - No release run of release 1.6 from a clean checkout has been made, and
-  `make signoff SIGNOFF_ARGS=--release` would fail on the grade.
+  `make signoff SIGNOFF_ARGS=--release` would fail on the grade and the
+  derivative.
 - Hold buffers: release 1.1 and 1.2 place 1,042 (824 on inputs), the grade
   2,575 (981) and the derivative 3,305 (868), against at most 1,000 and 400.
 - The sustained standard-cell power is 29.78 mW on the grade and 26.27 mW on
