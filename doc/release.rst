@@ -84,10 +84,10 @@ What stays open in release 1.6
   124.7 ps. The setup repair at global route remapped the logic behind
   ``s_llr_tvalid`` onto the port's net, which leaves that port without its
   buffer (``electrical``).
-* The capture clock buffers of the grade and the derivative hang on the root
-  of the LLR branch, whose wire runs 63 to 68 um to them, and their inputs
+* The inputs of the capture clock buffers of the grade and the derivative
   read 81.0 and 108.3 ps at SS against the 60 ps bar of the own check
-  ``clock_slew``. Release 1.5's layouts met it with the same flow. The
+  ``clock_slew``. On a trial of release 1.1 with the same tree they hung on
+  the root of the LLR branch, whose wire ran 63 to 68 um to them. Release 1.5's layouts met it with the same flow. The
   repaired core has more registers in the LLR unit, which moves the branch.
 * The derivative is not signed off. Its port registers read up to 74.5 ps
   from the mean clock arrival at SS, against 44.4 ps, on 281 of 1,077 (the
