@@ -6,6 +6,7 @@
 CLOCK_REVISION ?=
 UNIT_CLOCK_LEAD ?= 0
 ifneq ($(CLOCK_REVISION),)
+export CLOCK_REVISION
 export CLOCK_SLEW_TARGET = 50
 export CTS_MAX_SLEW = 40
 export UNIT_CLOCK_GATES = ^llr_gate[./]gate:$(UNIT_CLOCK_LEAD)

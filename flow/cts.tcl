@@ -113,6 +113,7 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_f
 
     # Try the best few, the buffer at either end and in each size, and keep the nearest to the target
     # Where a slew target is set, a choice that misses it at the slow corner ranks below every other.
+    # The tap net's own pins count too, because a long branch to the new buffer slows every load already on it.
     set best ""
     set input ""
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
@@ -129,7 +130,10 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_f
                 set slow [expr {$slow_floor eq "" ? 0 : [clock_arrival [lindex $pins 0] func_slow] - $slow_floor}]
                 set score [expr {$slow < 0 ? 1e6 - $slow : abs($arrival - $target)}]
                 if {$slew_target ne ""} {
-                    set slew [worst_slow_slew [concat $buffer_name/A $buffer_name/Y $pins]]
+                    set tap_pins [lmap iterm [[$block findNet $net] getITerms] {
+                        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+                    }]
+                    set slew [worst_slow_slew [concat $buffer_name/A $buffer_name/Y $pins $tap_pins]]
                     if {$slew > $slew_target} { set score [expr {$score + 1e4 + $slew}] }
                 }
                 if {$best eq "" || $score < [lindex $best 4]} {
@@ -301,7 +305,9 @@ if {[info exists ::env(CAPTURE_CLOCK_REGISTERS)] && $::env(CAPTURE_CLOCK_REGISTE
             [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
 
-    # Hang the gates in groups along the rows, one buffer each at the group's centre
+    # Hang the gates in groups along the rows, one buffer each at the group's centre or beside its tap
+    # The buffer may stand at the tap's driver, so that a long wire to the group hangs on a net of its own
+    # rather than on a tree net, where it slowed the tree's other loads past the slew bar.
     set index 0
     dict for {top members} $gates {
         set members [lsort -integer -index 1 $members]
@@ -323,7 +329,7 @@ if {[info exists ::env(CAPTURE_CLOCK_REGISTERS)] && $::env(CAPTURE_CLOCK_REGISTE
             }
             set offset [expr {$offset / [llength $group]}]
             lassign [hang_clock_pins $pins [$block findNet $top] [expr {$target - $offset}] $centre capture_clock_buffer_$index \
-                capture_clock_$index "" $::env(CAPTURE_CLOCK_BUFFERS) 2 pin] net arrival cell
+                capture_clock_$index "" $::env(CAPTURE_CLOCK_BUFFERS) 6] net arrival cell
             set registers 0.0
             foreach member $group { set registers [expr {$registers + [mean_below [lindex $member 0]]}] }
             puts [format "capture group %d: %d gates from %s by %s, registers at %.1f ps at func_fast" $index \

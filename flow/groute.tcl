@@ -19,6 +19,23 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Keep the cells on the port nets through the setup repair, where a layout asks for it
+# The repair otherwise takes out a port's buffer and rebuilds the logic behind it onto the port net.
+if {[info exists ::env(CLOCK_REVISION)] && $::env(CLOCK_REVISION) ne ""} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch]} continue
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "7_groute: kept $kept more cells on the port nets"
+}
+
 # Repair setup on the global routes, only where it misses the margin
 # The repair also mends every end that misses hold on this estimate, which reads hold up to
 # 14 ps below sign-off on some ends, so hold is left to the ECO on the extracted wires.
