@@ -72,4 +72,5 @@ signoff-22, in repair-01 (d3c8d7a)      sign-off     +36    0      +1    0      
 signoff-23, in repair-01, clid_eco1     sign-off     +36    0      +2    0         0    7,076
 signoff-24, in repair-01, clid_1250     sign-off     +9     0      +6    0         0    7,337
 signoff-25, in repair-01, clid_wide     sign-off     +11    0      +4    0         0    7,319
+signoff-26, in repair-01 (bde1cc9)      sign-off     +8     0      +5    0         0    7,338
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

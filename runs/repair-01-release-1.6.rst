@@ -124,7 +124,7 @@ global route took off: from 7_groute on, the port's net holds a buffer and
 the remapped OR gate ``remap10357`` of the LLR port gate's enable. The
 worst port registers of the grade and the derivative are LLR registers
 clocked 55 and 75 ps after the mean, the grade's the head of scan chain 5.
-The lines are in ``runs/excerpts/signoff-22-25-verdicts.txt``.
+The lines are in ``runs/excerpts/signoff-22-26-verdicts.txt``.
 
 ``make handoff`` then wrote and read back the views of release 1.2, the grade
 and the derivative. The grade's abstract equals release 1.2's (1,153 pins,
@@ -133,11 +133,79 @@ inputs, flat hold at the pins reads -13.10 ps at SS and -8.58 ps at FF on
 release 1.2, +11.17 and +6.18 ps on the grade, and +4.85 and +4.11 ps on the
 derivative.
 
+Tree of the grade and the derivative
+------------------------------------
+
+The faults of the grade and the derivative come from the capture buffers of
+the revised tree. The hanging step picked each capture group's tap by the
+arrival that it predicts, which counts little for wire, so an early net high
+in the LLR branch won even when it stood far away. It tried only two taps and
+placed the buffer at the group's centre, so the whole wire hung on the tree
+net, and its slew test judged only the new buffer's own pins. On the grade,
+``clknet_0__09973_`` fed five capture buffers 75 to 115 um away, and
+``clknet_2_0__f__09973_`` carried eight hung buffers over 11 to 60 um. That
+net also clocks ``llr.scale_product[57]``, the head of scan chain 5, which
+read 58.3 ps after the mean at SS at the tree stage, the port-skew failure
+of sign-off. The electrical failure began at global route: ``s_llr_tvalid``
+drove only an inverter that the tree stage's repair had put in, and the setup
+repair removed that pair and rebuilt the port gate's enable as an OR3 on the
+port net.
+
+Commit bde1cc9 makes each capture group try six taps, with its buffer at the
+group's centre or beside the tap's driver, counts the slew of every pin
+already on the tap net in each choice, and keeps the cells on the port nets
+through the setup repair at global route. All three run only with the revised
+tree, so release 1.1's tree is unchanged. Rebuilt from the tree stage:
+
+=====================================  ===============  ===============  ===============  ===============
+Figure                                 Grade before     Grade after      Derivative       Derivative
+                                                                         before           after
+=====================================  ===============  ===============  ===============  ===============
+Own ``clock_slew``, worst at SS        81.0 ps, 46      51.9 ps, PASS    108.3 ps, 83     66.4 ps, 10
+                                       pins over                         pins over        pins over
+Longest wire from a tap to a capture   115 um           60 um            n/a              57 um
+buffer
+Port registers from the mean, SS       54.5 ps          32.6 ps          74.5 ps          not run
+Clock skew on timed pairs, SS          124.7 ps         73.0 ps          125.3 ps         not run
+``electrical``                         FAIL             PASS             PASS             not run
+Setup SS, hold FF (sign-off)           +9.2, +6.2 ps    +7.9, +4.7 ps    +10.6, +4.1 ps   not run
+Hold buffers                           2,575            2,557            3,305            2,887
+=====================================  ===============  ===============  ===============  ===============
+
+The derivative's ten pins over the bar are on the outputs of
+``clockgate$_45`` and ``clockgate$_217``, ICGx5 gates at the top of the
+sizing ladder that each drive four leaf BUFx4f at 61.8 to 66.4 ps; no hung
+buffer is involved, and a buffer after such a gate was not tried. On the
+grade, inputs now take 1,530 of the hold buffers (981 before), and those
+placed at global route rose from 119 to 893; the cause was not traced.
+
+Record run of the grade on commit bde1cc9
+-----------------------------------------
+
+The grade's layout of the trial above, built by the committed flow, was
+signed off with ``make signoff-grade SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``
+(signoff-26, 14:42 to 15:05 UTC), and its own checks ran after it::
+
+    SIGNOFF PASS clid_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +7.9 ps at SS and +136.0 ps at FF, hold +4.7 ps at FF and +10.4 ps
+at SS, the port registers 32.6 ps from the mean (``llr.m_harq_tdata[13]``),
+the skew on timed pairs 73.0 ps and the static drop 2.17% on VDD. Every own
+check passed: every tree pin at most 51.9 ps at SS, 42.7 ps at TT and 39.4 ps
+at FF (``clockgate$_639/CLK``), the memory pins 37.4 ps, 29.96 mW sustained
+(4.3% idle) and 4.7% SLVT. ``make grade-handoff`` passed, and
+``scripts/compare_lef.py`` finds its abstract equal to release 1.2's (1,153
+pins, 1,238 shapes). With ideal inputs, hold at the pins reads +10.59 ps at SS
+and +4.71 ps at FF. Release 1.1's layout, rebuilt from the tree stage on the
+same commit in a scratch build, gave every stage's DEF byte for byte (final
+DEF ``7efaad15``), so signoff-22 and signoff-23 hold for commit bde1cc9.
+
 What was not run
 ----------------
 
-No release run from a clean checkout was made, and the grade and the
-derivative need new layouts before one can pass. The seeded DRC window runs
+No release run from a clean checkout was made, and the derivative needs a
+new layout before one can pass. Its layout of commit bde1cc9 was not signed
+off. The seeded DRC window runs
 were not repeated on the new layouts. A release run of commit 45b4890,
 started before this work on release 1.5's layouts, was lost with its machine
 and is not counted.

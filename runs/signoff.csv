@@ -27,20 +27,20 @@ clid_1250,bench_sustained_begin_ns,340
 clid_1250,bench_sustained_end_ns,10822
 clid_1250,bench_sustained_mrev_s,1250
 clid_1250,bench_weight_latency_cycles,18
-clid_1250,cell_area_um2,7337.24
+clid_1250,cell_area_um2,7338.25
 clid_1250,core_area_um2,21625.3
 clid_1250,die_area_um2,22274.5
 clid_1250,die_aspect,1.39983
 clid_1250,excepted_endpoints,21776
 clid_1250,exceptions,9
-clid_1250,hold_slack_ns,0.006182
+clid_1250,hold_slack_ns,0.004709
 clid_1250,max_delays_ns,8.3
 clid_1250,period_ns,0.8
-clid_1250,power_mw,85.6841
-clid_1250,setup_slack_ns,0.009213
+clid_1250,power_mw,85.8545
+clid_1250,setup_slack_ns,0.007949
 clid_1250,synth_cells,40964
 clid_1250,timed_endpoints,51956
-clid_1250,wire_length_um,344282
+clid_1250,wire_length_um,342503
 clid_eco1,bench_idle_begin_ns,324
 clid_eco1,bench_idle_cycles,2000
 clid_eco1,bench_idle_end_ns,2100
