@@ -57,16 +57,25 @@ reset crossing.
 The record runs of commit d3c8d7a wrote the rows of ``runs/signoff.csv``.
 Release 1.1 (signoff-22) and release 1.2 (signoff-23) gave SIGNOFF PASS with
 28 and 30 checks, every own check passed on both layouts, and the ECO changed
-no cell and rerouted 58 nets. The grade (signoff-24) failed the ``clocks`` and
-``electrical`` checks, and the derivative (signoff-25) the ``clocks`` check. Every own check passed on releases 1.1 and 1.2, and on the grade and the derivative every one but ``clock_slew``. ``make handoff`` wrote and read back the
-views of release 1.2, the grade and the derivative. The README's table holds
-the figures of all four layouts.
+no cell and rerouted 58 nets. The grade (signoff-24) failed the ``clocks``
+and ``electrical`` checks and the derivative (signoff-25) the ``clocks``
+check, and both missed the slew bar of the own check ``clock_slew``. The
+revised tree hung the capture buffers on far taps, so their wires loaded the
+tree's nets. Commit bde1cc9 lets each capture group take a nearer tap or a
+buffer beside the tap's driver, counts the slew of the tap net's own pins,
+and keeps the cells on the port nets through the setup repair at global
+route. Release 1.1's layout comes out byte for byte on that commit. The
+grade's record run signoff-26 on it gave SIGNOFF PASS with 28 checks, every
+own check passed on the same layout, and ``make grade-handoff`` passed with
+the abstract equal to release 1.2's. ``make handoff`` on commit d3c8d7a wrote
+and read back the views of release 1.2 and the derivative. The README's
+table holds the figures of the four layouts.
 
 .. figure:: clid_1250_release_1.6.png
    :width: 300px
    :alt: Routed layout of the grade, release 1.6
 
-   The grade's routed layout of signoff-24, drawn by ``flow/picture.tcl``.
+   The grade's routed layout of signoff-26, drawn by ``flow/picture.tcl``.
 
 .. figure:: clid_wide_release_1.6.png
    :width: 360px
@@ -77,27 +86,20 @@ the figures of all four layouts.
 What stays open in release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The grade is not signed off. Its port registers read up to 54.5 ps from
-  the mean clock arrival at SS, against 40.0 ps, on 254 of 1,073 (the worst
-  ``llr.scale_product[57]``, the head of scan chain 5, at 346 ps against a
-  mean of 292 ps), and the clock skew on timed pairs rose from 62.7 to
-  124.7 ps. The setup repair at global route remapped the logic behind
-  ``s_llr_tvalid`` onto the port's net, which leaves that port without its
-  buffer (``electrical``).
-* The inputs of the capture clock buffers of the grade and the derivative
-  read 81.0 and 108.3 ps at SS against the 60 ps bar of the own check
-  ``clock_slew``. On a trial of release 1.1 with the same tree they hung on
-  the root of the LLR branch, whose wire ran 63 to 68 um to them. Release 1.5's layouts met it with the same flow. The
-  repaired core has more registers in the LLR unit, which moves the branch.
-* The derivative is not signed off. Its port registers read up to 74.5 ps
-  from the mean clock arrival at SS, against 44.4 ps, on 281 of 1,077 (the
-  worst ``llr.pick_llr[193]``), and its clock skew rose from 86.2 to
-  125.3 ps.
-* Sustained standard-cell power: 29.78 mW on the grade and 26.27 mW on the
+* The derivative is not signed off. On the layout of commit d3c8d7a its port
+  registers read up to 74.5 ps from the mean clock arrival at SS, against
+  44.4 ps, on 281 of 1,077 (the worst ``llr.pick_llr[193]``), its clock skew
+  rose from 86.2 to 125.3 ps, and its own check ``clock_slew`` reads
+  108.3 ps at SS at a capture buffer's input. The flow of commit bde1cc9
+  brings the worst pin to 66.4 ps, on ten pins of two ICGx5 gates at the top
+  of the sizing ladder, and its sign-off checks were not run on that layout.
+* Sustained standard-cell power: 29.96 mW on the grade and 26.27 mW on the
   derivative, against 29.05 and 25.04 mW. Release 1.1 reads 25.50 mW against
   25.59 mW and release 1.2 25.50 mW, within 1% of 25.58 mW.
-* Hold buffers: 1,042 on releases 1.1 and 1.2 (824 on inputs), 2,575 on the
-  grade (981) and 3,305 on the derivative (868), against 1,000 and 400.
+* Hold buffers: 1,042 on releases 1.1 and 1.2 (824 on inputs), 2,557 on the
+  grade (1,530) and 3,305 on the derivative (868), against 1,000 and 400.
+* The grade's setup at SS is +7.9 ps (release 1.5: +22.2 ps), on
+  ``s_harq_tvalid`` into the HARQ port gate.
 * Releases 1.1 and 1.2 keep the tree of release 1.1. Their memory clock nets
   read up to 88.4 ps at the memory pins and 103.8 ps at the buffers at SS,
   under the pending rows, and hold at the pins with ideal inputs reads
