@@ -68,8 +68,9 @@ the own checks and flow reports of the same layouts and `make handoff` and
 `make grade-handoff` after them; `runs/signoff.csv` holds the recorded rows
 of each configuration. Commit bde1cc9 rebuilds release 1.1's layout byte for
 byte, so signoff-22 and signoff-23 hold for it. The derivative's column is
-its layout of commit d3c8d7a; the flow of commit bde1cc9 builds it anew. The earlier releases' runs and figures
-are in the [release notes](doc/release.rst), one section for each release.
+its layout of commit d3c8d7a; the flow of commit bde1cc9 builds it anew. The
+earlier releases' runs and figures are in the [release notes](doc/release.rst),
+one section for each release.
 
 ## What is closed and what is open
 
@@ -101,9 +102,9 @@ Closed:
   signoff-23 on commit d3c8d7a, SIGNOFF PASS with 28 and 30 checks, and every
   own check passing on the same layouts
 - the grade in release 1.6: record run signoff-26 on commit bde1cc9, SIGNOFF
-  PASS with 28 checks, every own check passing on the same layout, the tree
-  of every pin at most 51.9 ps, and `make grade-handoff` with its abstract
-  equal to release 1.2's
+  PASS with 28 checks, every own check passing on the same layout, every pin
+  of the tree at most 51.9 ps at SS, and `make grade-handoff` with its
+  abstract equal to release 1.2's
 - the hand-off views of release 1.2, the grade and the derivative of release
   1.6, their read-back, the comparison of the grade's abstract with release
   1.2's and the pin edges of the derivative's (`make handoff`)
@@ -138,7 +139,8 @@ as open.
   88.4 ps at the memory pins and 103.8 ps at their buffers at SS
   (`signoff/pending` rows `clock_slew_clid` and `clock_slew_clid_eco1`). The
   tree of release 1.5 on release 1.1's layout left the capture buffers' net
-  at 88.8 ps, so it was not taken.
+  at 88.8 ps, so it was not taken; that trial came before the tree fix of
+  commit bde1cc9 and was not repeated.
 - Release 1.1's hold at FF is +0.8 ps in sign-off, on `s_harq_tdata[8]` into
   its port register, against +4.9 ps in release 1.1's earlier layout.
 - DRC drew 47 of the die's 234 windows in each record run of release 1.6,
