@@ -112,7 +112,7 @@ What stays open in release 1.6
   of the earlier releases were not repeated.
 * No release run from a clean checkout has been made for release 1.6.
 * ``rtl/clid_llr.sv`` reads ``llr_skid_enter`` ahead of its declaration,
-  which synthesis reports as warning SV-003.
+  which synthesis reports as a warning.
 
 Release 1.5
 -----------

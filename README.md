@@ -147,7 +147,7 @@ as open.
   none with a judged marker. The seeded window runs of the earlier releases
   were not repeated on the new layouts.
 - `rtl/clid_llr.sv` reads `llr_skid_enter` in the discard logic ahead of its
-  declaration, which synthesis reports as a warning (SV-003). The netlists
+  declaration, which synthesis reports as a warning. The netlists
   are proved equal to the RTL, and the order is to be mended with the next
   change of the RTL.
 - The macros' Liberty views are typical only, so paths through them, the
