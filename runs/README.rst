@@ -68,9 +68,11 @@ signoff-20-release, clid_1250           sign-off     +25    0      +2    0      
 signoff-20-release, clid_wide           sign-off     +37    0      +3    0         0    7,017
 signoff-21, in power-01-clock-tree      sign-off     +22    0      +3    0         0    7,120
 repair-01, clid_1250 (14cd1da)          sign-off     +25    0      +5    0         0    7,342
+repair-01, clid with the 1.5 tree        route        +33    0      +6    0         0    n/a
 signoff-22, in repair-01 (d3c8d7a)      sign-off     +36    0      +1    0         0    7,076
 signoff-23, in repair-01, clid_eco1     sign-off     +36    0      +2    0         0    7,076
 signoff-24, in repair-01, clid_1250     sign-off     +9     0      +6    0         0    7,337
 signoff-25, in repair-01, clid_wide     sign-off     +11    0      +4    0         0    7,319
 signoff-26, in repair-01 (bde1cc9)      sign-off     +8     0      +5    0         0    7,338
+repair-01, clid_wide (bde1cc9 flow)      route        +32    0      +6    0         0    n/a
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

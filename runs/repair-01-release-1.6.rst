@@ -179,6 +179,16 @@ buffer is involved, and a buffer after such a gate was not tried. On the
 grade, inputs now take 1,530 of the hold buffers (981 before), and those
 placed at global route rose from 119 to 893; the cause was not traced.
 
+The port-net step is a second mechanism beside the port buffers that the
+tree stage already inserts and holds with dont_touch. ``s_llr_tvalid`` slipped
+past that one: by the end of the tree stage its net held only an inverter of
+the stage's own repair (``rebuffer6524``), which was not held; why its port
+buffer was not the cell on the net was not traced. The step is keyed on ``CLOCK_REVISION`` only so that
+release 1.1's signed-off layout stays as it is, and it leaves the port-net
+cells dont_touch for every later stage. Holding every port net's first cell
+in the tree stage, for all configurations, is the general form; it changes
+release 1.1's layout and is left for its next rebuild.
+
 Record run of the grade on commit bde1cc9
 -----------------------------------------
 
