@@ -119,6 +119,19 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_f
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
         lassign $entry score net beside_driver
         if {$input ne ""} { disconnect_pin $input $buffer_name/A }
+
+        # Allow the tap net a small rise over its own slew, where a layout asks for it
+        # A tree net at the top of its ladder can stand over the target by the placement estimate
+        # already, and the target then bars every gate from it: on the derivative the tap near the root
+        # that the LLR unit needs read 55 ps by the estimate, and no pin of the routed tree passed 49.6 ps.
+        set tap_limit $slew_target
+        if {$slew_target ne "" && [info exists ::env(CLOCK_TAP_SLEW_RISE)] && $::env(CLOCK_TAP_SLEW_RISE) ne ""} {
+            estimate_parasitics -placement
+            set tap_pins [lmap iterm [[$block findNet $net] getITerms] {
+                string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+            }]
+            set tap_limit [expr {max($slew_target, [worst_slow_slew $tap_pins] + $::env(CLOCK_TAP_SLEW_RISE))}]
+        }
         connect_pin $net $buffer_name/A
         set input $net
         foreach location [lmap place $locations { expr {$place eq "pin" ? $beside_pin : $beside_driver} }] {
@@ -133,8 +146,10 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_f
                     set tap_pins [lmap iterm [[$block findNet $net] getITerms] {
                         string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
                     }]
-                    set slew [worst_slow_slew [concat $buffer_name/A $buffer_name/Y $pins $tap_pins]]
-                    if {$slew > $slew_target} { set score [expr {$score + 1e4 + $slew}] }
+                    set own_slew [worst_slow_slew [concat $buffer_name/A $buffer_name/Y $pins]]
+                    set tap_slew [worst_slow_slew $tap_pins]
+                    set slew [expr {max($own_slew, $tap_slew)}]
+                    if {$own_slew > $slew_target || $tap_slew > $tap_limit} { set score [expr {$score + 1e4 + $slew}] }
                 }
                 if {$best eq "" || $score < [lindex $best 4]} {
                     set best [list $net $arrival $location $cell $score]
@@ -225,6 +240,45 @@ proc hang_gates {entries prefix} {
                 $gate $net $cell [expr {$mean - [mean_below $gate]}] [expr {$slow_mean - [mean_below $gate func_slow]}]]
         }
     }
+}
+
+# Size clock cells up their ladder until their output meets the slew target at SS: the clock gates
+# where gates is 1, and the buffers whose names match a pattern
+set clock_ladders [list [lmap cell {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} { string cat $cell _ASAP7_75t_L }] \
+    $::env(CTS_BUFFERS)]
+proc size_for_slew {gates pattern} {
+    estimate_parasitics -placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+        if {$output eq "GCLK" && !$gates} continue
+        if {$output eq "Y" && ![regexp $pattern $name]} continue
+        foreach ladder $::clock_ladders {
+            set step [lsearch $ladder $master]
+            if {$step < 0} continue
+            set net [[$inst findITerm $output] getNet]
+            if {$net eq "NULL"} continue
+            set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+            while {$step < [llength $ladder] - 1 && [worst_slow_slew $pins] > [clock_slew_target]} {
+                incr step
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                replace_cell $name [lindex $ladder $step]
+                $inst setDoNotTouch $held
+                estimate_parasitics -placement
+                puts [format "%s: sized to %s for its output slew at SS" $name [lindex $ladder $step]]
+            }
+        }
+    }
+}
+
+# Size the tree builder's buffers before any gate hangs, where a layout asks for it
+# A gate hangs only on a tap whose net meets the slew target, so a tap that the sizing below would
+# mend was passed over: on the derivative the LLR unit then took a later tap, and its port registers
+# came 48 ps late at SS.
+if {[clock_slew_target] ne "" && [info exists ::env(CLOCK_SIZE_FIRST)] && $::env(CLOCK_SIZE_FIRST) ne ""} {
+    size_for_slew 0 {^clkbuf}
 }
 
 # Hang whole units first, where a layout asks for it, and take the mean again
@@ -364,30 +418,49 @@ if {[info exists ::env(CLOCK_TREE_PRUNE)] && $::env(CLOCK_TREE_PRUNE) ne ""} {
 # Size up the tree's buffers and gates whose output misses the slew target at SS, where one is set
 # The tree builder sizes by its own wire estimate, and the hung buffers load the nets that feed them.
 if {[clock_slew_target] ne ""} {
-    estimate_parasitics -placement
-    set ladders [list [lmap cell {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} { string cat $cell _ASAP7_75t_L }] \
-        $::env(CTS_BUFFERS)]
+    size_for_slew 1 {^(clkbuf|(memory|port|capture|unit)_clock_buffer)}
+
+    # Drive the loads of a clock gate that still misses the target at the top of its ladder from a
+    # buffer beside it, of the smallest tree size that meets the target
+    # The tree builder can leave a gate driving leaf buffers in clusters far apart: on the derivative,
+    # two gates drove nets spanning 95 and 112 um, which the largest gate brings only to 56 and 65 ps.
+    set top_gate [lindex $::clock_ladders 0 end]
+    set index 0
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
-        if {$output eq "Y" && ![regexp {^(clkbuf|(memory|port|capture|unit)_clock_buffer)} $name]} continue
-        foreach ladder $ladders {
-            set step [lsearch $ladder $master]
-            if {$step < 0} continue
-            set net [[$inst findITerm $output] getNet]
-            if {$net eq "NULL"} continue
-            set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-            while {$step < [llength $ladder] - 1 && [worst_slow_slew $pins] > [clock_slew_target]} {
-                incr step
-                set held [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                replace_cell $name [lindex $ladder $step]
-                $inst setDoNotTouch $held
-                estimate_parasitics -placement
-                puts [format "%s: sized to %s for its output slew at SS" $name [lindex $ladder $step]]
+        if {[[$inst getMaster] getName] ne $top_gate} continue
+        set gate [$inst getName]
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
             }
         }
+        if {[worst_slow_slew [concat $gate/GCLK $loads]] <= [clock_slew_target]} continue
+        set buffer_name gate_clock_buffer_$index
+        set net_name gate_clock_$index
+        incr index
+        make_instance $buffer_name [lindex $::env(CTS_BUFFERS) 0]
+        make_net $net_name
+        connect_pin $net_name $buffer_name/Y
+        foreach pin $loads {
+            [$block findITerm $pin] disconnect
+            connect_pin $net_name $pin
+        }
+        [$block findNet $net_name] setSigType CLOCK
+        connect_pin [$net getName] $buffer_name/A
+        set box [$inst getBBox]
+        place_inst -name $buffer_name -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        foreach cell $::env(CTS_BUFFERS) {
+            replace_cell $buffer_name $cell
+            estimate_parasitics -placement
+            set slew [worst_slow_slew [concat $gate/GCLK $buffer_name/A $buffer_name/Y $loads]]
+            if {$slew <= [clock_slew_target]} break
+        }
+        set_dont_touch [get_cells $buffer_name]
+        puts [format "%s: %d loads moved to %s, a %s, %.1f ps at SS" $gate [llength $loads] $buffer_name $cell $slew]
     }
 }
 

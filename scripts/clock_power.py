@@ -36,6 +36,8 @@ def role(name, cell):
             return prefix
     if cell.startswith("ICG"):
         return "clock gate"
+    if name.startswith("gate_clock_buffer"):
+        return "gate buffer"
     if name.startswith("clkbuf") or name.startswith("clkload"):
         return "tree " + cell.split("_")[0]
     return None
