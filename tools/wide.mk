@@ -14,12 +14,17 @@ WIDE_BASELINE_CENTER = 0.5
 # ahead at FF than the grade's smaller ones, for fewer input hold buffers
 WIDE_GATE_CLOCK_BUFFERS =
 
+# The tree's buffers are sized for slew before the gates hang, and a tap net may rise 4 ps over its own
+# slew, so that the LLR unit hangs on the early tap near the root that it needs: its port registers read
+# 48 ps late at SS on a later tap
+WIDE_CLOCK_SETTINGS = CLOCK_SIZE_FIRST=1 CLOCK_TAP_SLEW_RISE=4
+
 # Settings of the derivative's flow, beside those of flow/config.mk
 # The netlist is the patched RTL's synthesis at release 1.1's clock, which release 1.2 builds for equivalence.
 WIDE_SETTINGS = DESIGN_DIR=$(WIDE_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) LAYOUT_DIR=$(WIDE_LAYOUT_DIR) \
 	LAYOUT_NETLIST=$(ECO_SYNTH_DIR)/clid.v RTL_FILES="$(ECO_RTL_FILES)" \
 	LAYOUT_SDC=constraints/clid_func.sdc LAYOUT_SHIFT_SDC=constraints/clid_shift.sdc \
-	FLOORPLAN_OUTLINE=landscape FLOORPLAN_CORE="$(WIDE_FLOORPLAN_CORE)" BASELINE_CENTER=$(WIDE_BASELINE_CENTER) SPARE_GROUPS=48 SLVT_SHARE_LIMIT=28 CLOCK_REVISION=2 \
+	FLOORPLAN_OUTLINE=landscape FLOORPLAN_CORE="$(WIDE_FLOORPLAN_CORE)" BASELINE_CENTER=$(WIDE_BASELINE_CENTER) SPARE_GROUPS=48 SLVT_SHARE_LIMIT=28 CLOCK_REVISION=2 $(WIDE_CLOCK_SETTINGS) \
 	GATE_CLOCK_BUFFERS="$(WIDE_GATE_CLOCK_BUFFERS)" $(WIDE_EXTRA)
 WIDE_EXTRA ?=
 WIDE_MAKE = $(MAKE) --no-print-directory $(WIDE_SETTINGS)
