@@ -609,9 +609,7 @@ Release 1.6
 
 Release 1.6 repairs four function defects of the core in every
 configuration. The outlines, pins and abstracts stay those of release 1.5,
-so each configuration drops into its slot unchanged. The derivative of
-release 1.6 is not signed off yet (see the README), so integrate its release
-1.5 views until it is. For the SoC, the discard
+so each configuration drops into its slot unchanged. For the SoC, the discard
 after a core reset and a fabric reset during a commit now behave as the
 Resets section of the specification states, and the timing at the pins
 moves with the new layouts:
@@ -619,16 +617,17 @@ moves with the new layouts:
 =======================================  ======================  ======================  ======================
 Figure                                   Releases 1.1 and 1.2    Grade                   Derivative
 =======================================  ======================  ======================  ======================
-Hold at the pins, ideal inputs, SS       -13.10 ps (1.2)         +10.59 ps               +4.85 ps
-Hold at the pins, ideal inputs, FF       -8.58 ps (1.2)          +4.71 ps                +4.11 ps
-Mean ``clk`` arrival at the registers,   277, 208, 169 ps        291, 220, 179 ps        299, 225, 183 ps
+Hold at the pins, ideal inputs, SS       -13.10 ps (1.2)         +10.59 ps               +9.73 ps
+Hold at the pins, ideal inputs, FF       -8.58 ps (1.2)          +4.71 ps                +3.66 ps
+Mean ``clk`` arrival at the registers,   277, 208, 169 ps        291, 220, 179 ps        288, 219, 179 ps
 SS, TT and FF
-Setup and hold inside the block          +36.5 ps at SS, +0.8    +7.9 ps at SS, +4.7     +10.6 ps at SS, +4.1
+Setup and hold inside the block          +36.5 ps at SS, +0.8    +7.9 ps at SS, +4.7     +25.4 ps at SS, +3.7
                                          ps at FF (1.1)          ps at FF                ps at FF
 =======================================  ======================  ======================  ======================
 
-The hold at the pins comes from ``make handoff`` and ``make grade-handoff``,
-and the arrivals and slacks from the record runs signoff-22, signoff-23,
-signoff-25 and, for the grade, signoff-26. Give every input of releases
+The hold at the pins comes from ``make handoff``, ``make grade-handoff`` and
+``make wide-handoff``, and the arrivals and slacks from the record runs
+signoff-22 and signoff-23, signoff-26 for the grade and signoff-27 for the
+derivative. Give every input of releases
 1.1 and 1.2 at least the delay of a BUFx2, since their hold at the pins with
 ideal inputs is negative.

@@ -68,8 +68,20 @@ route. Release 1.1's layout comes out byte for byte on that commit. The
 grade's record run signoff-26 on it gave SIGNOFF PASS with 28 checks, every
 own check passed on the same layout, and ``make grade-handoff`` passed with
 the abstract equal to release 1.2's. ``make handoff`` on commit d3c8d7a wrote
-and read back the views of release 1.2 and the derivative. The README's
-table holds the figures of the four layouts.
+and read back the views of release 1.2.
+
+The derivative needed two more changes of the tree stage. The tree builder
+left two clock gates driving leaf buffers 95 and 112 um apart, beyond what
+the largest gate drives within the slew target, and the stage now puts a
+buffer after such a gate. The LLR unit's registers came 48 ps late at SS,
+because the tap near the root that the unit needs was over the target by
+the placement estimate and so barred. The derivative therefore sizes its
+tree before the gates hang and lets a tap net end up to 4 ps over its own
+slew. Release 1.1 and the grade come out byte for byte. The derivative's
+record run signoff-27 on commit a184e68 gave SIGNOFF PASS with 28 checks,
+every own check passed on the same layout, and ``make wide-handoff`` passed
+with the pins on their edges. The README's table holds the figures of the
+four layouts.
 
 .. figure:: clid_1250_release_1.6.png
    :width: 300px
@@ -81,23 +93,16 @@ table holds the figures of the four layouts.
    :width: 360px
    :alt: Routed layout of the derivative, release 1.6
 
-   The derivative's routed layout of signoff-25, drawn by ``flow/picture.tcl``.
+   The derivative's routed layout of signoff-27, drawn by ``flow/picture.tcl``.
 
 What stays open in release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The derivative is not signed off. On the layout of commit d3c8d7a its port
-  registers read up to 74.5 ps from the mean clock arrival at SS, against
-  44.4 ps, on 281 of 1,077 (the worst ``llr.pick_llr[193]``), its clock skew
-  rose from 86.2 to 125.3 ps, and its own check ``clock_slew`` reads
-  108.3 ps at SS at a capture buffer's input. The flow of commit bde1cc9
-  brings the worst pin to 66.4 ps, on ten pins of two ICGx5 gates at the top
-  of the sizing ladder, and its sign-off checks were not run on that layout.
-* Sustained standard-cell power: 29.96 mW on the grade and 26.27 mW on the
+* Sustained standard-cell power: 29.96 mW on the grade and 25.52 mW on the
   derivative, against 29.05 and 25.04 mW. Release 1.1 reads 25.50 mW against
   25.59 mW and release 1.2 25.50 mW, within 1% of 25.58 mW.
 * Hold buffers: 1,042 on releases 1.1 and 1.2 (824 on inputs), 2,557 on the
-  grade (1,530) and 3,305 on the derivative (868), against 1,000 and 400.
+  grade (1,530) and 1,886 on the derivative (947), against 1,000 and 400.
 * The grade's setup at SS is +7.9 ps (release 1.5: +22.2 ps), on
   ``s_harq_tvalid`` into the HARQ port gate.
 * Releases 1.1 and 1.2 keep the tree of release 1.1. Their memory clock nets
@@ -108,6 +113,10 @@ What stays open in release 1.6
   SS, so it was not taken (``runs/repair-01-release-1.6.rst``).
 * Release 1.1's hold at FF is +0.8 ps, on ``s_harq_tdata[8]`` into its port
   register.
+* The derivative's worst tree pin is 57.4 ps at SS, 2.6 ps under the bar, at
+  the input of an LLR memory's clock buffer on the unit's root net. Its tap
+  allowance lets a tap net end over the 50 ps target of the placement
+  estimate, which holds margin for routing.
 * DRC drew 47 of the die's 234 windows in each record run. The seeded runs
   of the earlier releases were not repeated.
 * No release run from a clean checkout has been made for release 1.6.

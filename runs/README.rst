@@ -75,4 +75,6 @@ signoff-24, in repair-01, clid_1250     sign-off     +9     0      +6    0      
 signoff-25, in repair-01, clid_wide     sign-off     +11    0      +4    0         0    7,319
 signoff-26, in repair-01 (bde1cc9)      sign-off     +8     0      +5    0         0    7,338
 repair-01, clid_wide (bde1cc9 flow)      route        +32    0      +6    0         0    n/a
+repair-01, clid_wide (gate buffers)      sign-off     +23    0      +3    n/a       n/a  n/a
+signoff-27, in repair-01 (a184e68)      sign-off     +25    0      +4    0         0    7,152
 ======================================  ===========  =====  =====  ====  ========  ===  ==========

@@ -210,12 +210,96 @@ and +4.71 ps at FF. Release 1.1's layout, rebuilt from the tree stage on the
 same commit in a scratch build, gave every stage's DEF byte for byte (final
 DEF ``7efaad15``), so signoff-22 and signoff-23 hold for commit bde1cc9.
 
+Tree of the derivative
+----------------------
+
+On the derivative's layout of commit bde1cc9 two faults were left, each read
+from the layout rather than tried by setting.
+
+**Gates at the top of the ladder.** The tree builder moved
+``clockgate$_45`` and sized it and ``clockgate$_217`` to ICGx5, each driving
+four leaf BUFx4f in two clusters 95 and 112 um apart (half-perimeter of the
+net). By the estimate at the tree stage those nets read 55.9 and 64.5 ps at
+SS with no larger gate to take, and 61.8 to 66.4 ps once routed. A buffer
+beside the gate that drives its loads, tried on the tree stage's database,
+brought them to 31 and 38 ps (BUFx12f) for 5 to 6 ps more latency at FF. The
+tree stage now puts such a buffer, of the smallest tree size that meets the
+target, after any gate that still misses it at the top of its ladder
+(``gate_clock_buffer_*``): a BUFx6f and a BUFx8 here, 46.4 and 48.9 ps by the
+estimate. A sign-off run of the clocks, electrical and slack checks on that
+layout then read 48.6 ps for the port registers at SS against 44.4, on 124 of
+1,077, the worst ``llr.m_harq_tdata[127]`` at 349.4 ps against a mean of
+300.8 ps, while the own ``clock_slew`` check passed at 49.6 ps.
+
+**The LLR unit on a late tap.** The port registers over the bound were
+output registers in the LLR unit's tree, which hangs on a buffer of its own
+with no lead (``UNIT_CLOCK_GATES``). The tree stage's log read its registers
+29.5 ps behind the mean at FF and 48.3 ps at SS, against 8.6 and 17.4 ps on
+the layout of commit d3c8d7a. Each tap candidate was printed with its slews:
+the tap near the root that the unit needs, ``clknet_leaf_0_clk``, driven by
+a BUFx24 at the top of its ladder, read 55.0 ps by the estimate with the
+unit's buffer off it and 52.3 ps with the buffer beside its driver. Either
+way it is over the 50 ps target, so the slew test that commit bde1cc9 added
+for tap nets barred it, and the unit took ``clknet_leaf_1_clk``, 25 ps later
+at FF. Sizing the tree's buffers before
+the gates hang alone did not change the choice. The derivative therefore
+sets two options of the tree stage (``tools/wide.mk``): its buffers are
+sized for slew before any gate hangs (``CLOCK_SIZE_FIRST``), and a tap net
+may end at most 4 ps over the slew that it had before the buffer hung on
+it, or at the target where that is higher (``CLOCK_TAP_SLEW_RISE``). The unit then takes
+``clknet_leaf_0_clk``, its registers 7.7 ps behind the mean at FF and 15.8 ps
+at SS. Neither option is set on the grade or release 1.1, whose tree-stage
+DEFs came out byte for byte on the new flow in a scratch build.
+
+=====================================  ===============  ===============  ===============
+Figure                                 Commit bde1cc9   Gate buffers     Both options
+                                       (trial)          only (trial)     (record layout)
+=====================================  ===============  ===============  ===============
+Own ``clock_slew``, worst at SS        66.4 ps, 10      49.6 ps, PASS    57.4 ps, PASS
+                                       pins over
+Port registers from the mean, SS       not run          48.6 ps, FAIL    36.8 ps, PASS
+LLR unit behind the mean, FF / SS      29.5 / 48.3 ps   29.3 / 48.1 ps   7.7 / 15.8 ps
+Setup SS, hold FF (sign-off)           not run          +23.0, +3.1 ps   +25.4, +3.7 ps
+Hold buffers (inputs)                  2,887            not counted      1,886 (947)
+Sustained standard-cell power          not run          not run          25.52 mW
+=====================================  ===============  ===============  ===============
+
+The worst tree pin of the record layout is ``memory_clock_buffer_4/A`` at
+57.4 ps at SS: with the unit on the early tap the LLR memories hang on its
+root net ``clknet_0__09973_`` to keep their lead. The layout, rebuilt in the
+working build from the floorplan, gave every stage's DEF byte for byte
+against the scratch build (final DEF ``c97fc775``).
+
+Record run of the derivative on commit a184e68
+----------------------------------------------
+
+The layout above was signed off with ``make signoff-wide
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` (signoff-27, 16:37 to 17:03 UTC), and
+its own checks ran after it::
+
+    SIGNOFF PASS clid_wide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +25.4 ps at SS (``m_harq_tready`` into ``llr.m_harq_tdata[99]``)
+and +204.0 ps at FF, hold +3.7 ps at FF (``link.weight_tag[5]`` into
+``llr.weight_entry_tag[0][5]``) and +12.7 ps at SS, the port registers
+36.8 ps from the mean at SS (``llr.m_harq_tdata[14]``), the skew on timed
+pairs 79.6 ps (125.3 ps in signoff-25) and the static drop 2.52% on VSS.
+Every own check passed: every tree pin at most 57.4 ps at SS, 49.8 ps at TT
+and 47.7 ps at FF, the memory pins 36.7 ps, 25.52 mW sustained (5.0% idle)
+and 2.8% SLVT. ``make wide-handoff`` passed, with hold at the pins with
+ideal inputs +9.73 ps at SS and +3.66 ps at FF, and ``make wide-lef-sides``
+finds the pins on their edges (6 of 6). The lines are in
+``runs/excerpts/signoff-27-verdicts.txt``. The same commit gives release 1.1
+and the grade the tree-stage DEFs of their record layouts byte for byte, and
+no later stage's inputs change, so signoff-22, signoff-23 and signoff-26
+hold for it.
+
 What was not run
 ----------------
 
-No release run from a clean checkout was made, and the derivative needs a
-new layout before one can pass. Its layout of commit bde1cc9 was not signed
-off. The seeded DRC window runs
+No release run from a clean checkout was made before signoff-27. The
+derivative's layouts of commit bde1cc9 and of the gate buffers alone were
+not signed off, only checked as the table above says. The seeded DRC window runs
 were not repeated on the new layouts. A release run of commit 45b4890,
 started before this work on release 1.5's layouts, was lost with its machine
 and is not counted.

@@ -69,17 +69,17 @@ clid_wide,bench_sustained_begin_ns,371
 clid_wide,bench_sustained_end_ns,12006
 clid_wide,bench_sustained_mrev_s,1125
 clid_wide,bench_weight_latency_cycles,18
-clid_wide,cell_area_um2,7318.78
+clid_wide,cell_area_um2,7152.1
 clid_wide,core_area_um2,21528.7
 clid_wide,die_area_um2,22176.5
 clid_wide,die_aspect,1.40086
 clid_wide,excepted_endpoints,21776
 clid_wide,exceptions,9
-clid_wide,hold_slack_ns,0.004113
+clid_wide,hold_slack_ns,0.003663
 clid_wide,max_delays_ns,8.3888
 clid_wide,period_ns,0.8888
-clid_wide,power_mw,76.745
-clid_wide,setup_slack_ns,0.010637
+clid_wide,power_mw,76.0311
+clid_wide,setup_slack_ns,0.025423
 clid_wide,synth_cells,39949
 clid_wide,timed_endpoints,51956
-clid_wide,wire_length_um,342204
+clid_wide,wire_length_um,337161

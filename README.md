@@ -27,57 +27,57 @@ from the final layout of signoff-22.
 
 | Target | Required | Release 1.1 (`clid`) | Release 1.2 (`clid_eco1`) | Grade (`clid_1250`) | Derivative (`clid_wide`) |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | PASS, 28 checks (signoff-22) | PASS, 30 checks (signoff-23) | PASS, 28 checks (signoff-26) | **FAIL** on `clocks`, 27 passed (signoff-25) |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks (signoff-22) | PASS, 30 checks (signoff-23) | PASS, 28 checks (signoff-26) | PASS, 28 checks (signoff-27) |
 | Sustained IQ rate | at least 367 M RE-vectors/s | 1,125 M RE-vectors/s (bench `+test=sustained`) | 1,125 | 1,250 at 0.800 ns | 1,125 |
 | Weight latency | at most 32 cycles | 18 cycles | 18 | 18 | 18 |
 | Function against the model | every run passes | 12 of 12 runs on the RTL; 24 of 24 on both netlists | 12 of 12 with revision 2; 24 of 24 | 12 of 12 at 0.800 ns; 24 of 24 | 12 of 12 with revision 2; 24 of 24 |
 | Quiet groups | clean under revision 2 | not (revision 1) | `+test=config` passes on the patched RTL and the ECO netlist, fails on release 1.1's (`make eco-quiet-runs`) | revision 2, as release 1.2 | revision 2, as release 1.2 |
 | Coverage | 90% lines and branches | 99.4% lines, 97.6% branches | 99.4%, 97.6% | 99.4%, 97.6% | 99.4%, 97.6% |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Cells | at most 80,000 | 40,003 synthesized, 45,724 placed (45,148 without the 576 spare and tie cells) | 45,724 placed | 40,964 synthesized, 48,314 placed | 39,949 synthesized, 48,195 placed |
+| Cells | at most 80,000 | 40,003 synthesized, 45,724 placed (45,148 without the 576 spare and tie cells) | 45,724 placed | 40,964 synthesized, 48,314 placed | 39,949 synthesized, 46,450 placed (45,874 without the 576 spare and tie cells) |
 | Cells added, removed, moved, resized by the ECO | 0 | n/a | 0, 0, 0, 0 (`frozen`) | n/a | n/a |
 | Nets rerouted by the ECO | at most 150 | n/a | 58 (`frozen`) | n/a | n/a |
 | Outline | at most 22,275 um2, height 1.39 to 1.41 times width | 126.144 x 176.580 um, 22,275 um2, 1.40; the repaired netlist starts at 52.7% | same | same as release 1.1; abstract's SIZE and pin shapes equal release 1.2's (`make handoff`) | 176.256 x 125.820 um, 22,177 um2, width 1.401 times height; pins on their edges (`make handoff`, 6 of 6) |
-| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +36.5 ps SS, +195.7 ps FF; shift +3.10 ns | +36.5 ps SS, +196.7 ps FF; shift +3.10 ns | +7.9 ps SS, +136.0 ps FF at 0.800 ns; shift +3.11 ns | +10.6 ps SS, +187.5 ps FF; shift +2.93 ns |
-| Fmax at SS | reported: the period less the worst setup slack | 1.173 GHz (852.3 ps) | 1.173 GHz | 1.263 GHz (792.1 ps) | 1.139 GHz (878.2 ps) |
-| Hold, modes func and shift | at least 0 at SS and FF | +0.8 ps FF, +5.8 ps SS | +1.7 ps FF, +7.4 ps SS | +4.7 ps FF, +10.4 ps SS | +4.1 ps FF, +4.9 ps SS |
+| Setup, modes func and shift | at least 0 at SS and FF, 5% OCV | +36.5 ps SS, +195.7 ps FF; shift +3.10 ns | +36.5 ps SS, +196.7 ps FF; shift +3.10 ns | +7.9 ps SS, +136.0 ps FF at 0.800 ns; shift +3.11 ns | +25.4 ps SS, +204.0 ps FF; shift +2.94 ns |
+| Fmax at SS | reported: the period less the worst setup slack | 1.173 GHz (852.3 ps) | 1.173 GHz | 1.263 GHz (792.1 ps) | 1.158 GHz (863.4 ps) |
+| Hold, modes func and shift | at least 0 at SS and FF | +0.8 ps FF, +5.8 ps SS | +1.7 ps FF, +7.4 ps SS | +4.7 ps FF, +10.4 ps SS | +3.7 ps FF, +12.7 ps SS |
 | Paths the ECO does not touch | worst slack within 2 ps of release 1.1 | n/a | within 1.86 ps in every mode and corner | n/a | n/a |
-| Clock-tree slew | at most 60 ps at every pin of the tree, every corner and mode | 33.9 ps at TT on the register clock pins; memory clock nets up to 103.8 ps at SS, open (`signoff/pending`) | same | 27.3 ps at TT on the register clock pins; every tree pin at most 51.9 ps at SS, 42.7 at TT, 39.4 at FF, memory pins 37.4 ps at SS (own check `clock_slew`) | 27.7 ps at TT on the register clock pins; **108.3 ps** at SS at a capture buffer's input (own check `clock_slew`) |
-| Port registers against the mean clock arrival | within 5% or 30 ps | 24.4 ps at SS (bound 44.4 ps) | 24.4 ps | 32.6 ps at SS (bound 40.0 ps) | **74.5 ps** at SS (bound 44.4 ps) |
-| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.44% VDD (10.1 mV), 1.00% VSS | 1.44%, 1.00% | 2.17% VDD, 1.34% VSS, each SRAM at 3.34 mW | 1.06% VDD, 1.99% VSS |
+| Clock-tree slew | at most 60 ps at every pin of the tree, every corner and mode | 33.9 ps at TT on the register clock pins; memory clock nets up to 103.8 ps at SS, open (`signoff/pending`) | same | 27.3 ps at TT on the register clock pins; every tree pin at most 51.9 ps at SS, 42.7 at TT, 39.4 at FF, memory pins 37.4 ps at SS (own check `clock_slew`) | 35.4 ps at TT on the register clock pins; every tree pin at most 57.4 ps at SS, 49.8 at TT, 47.7 at FF, memory pins 36.7 ps at SS (own check `clock_slew`) |
+| Port registers against the mean clock arrival | within 5% or 30 ps | 24.4 ps at SS (bound 44.4 ps) | 24.4 ps | 32.6 ps at SS (bound 40.0 ps) | 36.8 ps at SS (bound 44.4 ps) |
+| Static IR drop, each SRAM at 3 mW | at most 3% per rail | 1.44% VDD (10.1 mV), 1.00% VSS | 1.44%, 1.00% | 2.17% VDD, 1.34% VSS, each SRAM at 3.34 mW | 1.10% VDD, 2.52% VSS |
 | DRC, LVS, routing | clean | clean, 0 router violations; DRC on 47 of the die's 234 windows | clean; 47 windows | clean; 47 windows | clean; 47 windows |
 | Port buffers | every digital port buffered | met (`electrical`) | met | met | met |
-| SLVT share of cells | at most 6% (release 1.1) | 3.2% (own check `vt`) | 3.2% | 4.7% (limit 28%) | 3.2% (limit 28%) |
+| SLVT share of cells | at most 6% (release 1.1) | 3.2% (own check `vt`) | 3.2% | 4.7% (limit 28%) | 2.8% (limit 28%) |
 | Flops behind clock gates | at least 90% | 95.3% (own check `gating`) | 95.3% | 95.3% | 95.3% |
-| Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.50 mW (own check `power`) | 25.50 mW (-0.3%) | **29.96 mW**, over release 1.3's 29.05 mW | **26.27 mW**, over release 1.4's 25.04 mW |
-| Idle standard-cell power | within 15% of the sustained run at TT | 4.6%, 1.17 mW | 4.6%, 1.17 mW | 4.3%, 1.29 mW | 4.9%, 1.28 mW |
+| Standard-cell power, sustained run at TT | release 1.1: 3% under 26.38 mW; release 1.2: within 1% of 25.58 mW | 25.50 mW (own check `power`) | 25.50 mW (-0.3%) | **29.96 mW**, over release 1.3's 29.05 mW | **25.52 mW**, over release 1.4's 25.04 mW |
+| Idle standard-cell power | within 15% of the sustained run at TT | 4.6%, 1.17 mW | 4.6%, 1.17 mW | 4.3%, 1.29 mW | 5.0%, 1.28 mW |
 | Scan shift through 16 chains | every chain passes | 16 chains, 9,326 flops (own check `scan`) | same | 16 chains | 16 chains |
 | Control outputs after reset | never unknown | none unknown on RTL and both netlists (own check `xcheck`) | same | none unknown | none unknown |
 | Column registers on their sites | within 1 um | 0.000 um (own check `columns`) | 0.000 um | 0.000 um | 0.000 um |
-| Hold buffers | at most 1,000 | **1,042**, of them 824 on inputs (`make layout-hold-report`) | 1,042 | **2,557**, of them 1,530 on inputs | **3,305**, of them 868 on inputs |
-| Hold at the pins with ideal inputs | at least 0 at SS and FF (hand-off views) | views not built | **-13.10 ps SS, -8.58 ps FF** (`make handoff`) | +10.59 ps SS, +4.71 ps FF (`make grade-handoff`) | +4.85 ps SS, +4.11 ps FF |
+| Hold buffers | at most 1,000 | **1,042**, of them 824 on inputs (`make layout-hold-report`) | 1,042 | **2,557**, of them 1,530 on inputs | **1,886**, of them 947 on inputs |
+| Hold at the pins with ideal inputs | at least 0 at SS and FF (hand-off views) | views not built | **-13.10 ps SS, -8.58 ps FF** (`make handoff`) | +10.59 ps SS, +4.71 ps FF (`make grade-handoff`) | +9.73 ps SS, +3.66 ps FF (`make wide-handoff`) |
 | Spare cells | about 1% of cells, within 15 um of every register | 480 in 48 groups, farthest register 14.35 um (`make layout-spares`) | 24 in use, 456 tied (`make eco-spares`) | 480 in 48 groups, 14.36 um | 480 in 48 groups, 14.83 um |
-| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) | 76.0 mW | 85.9 mW, 57.1 mW in the macros (estimate) | 76.7 mW (estimate) |
-| Clock skew and insertion (clk, SS) | reported | 45.7 ps on timed pairs; mean insertion 277 ps | 45.9 ps; 277 ps | 73.0 ps; mean insertion 291 ps | 125.3 ps; mean insertion 299 ps |
+| Power at TT, sustained run | reported | 76.0 mW, 51.4 mW of it in the macros (estimate) | 76.0 mW | 85.9 mW, 57.1 mW in the macros (estimate) | 76.0 mW (estimate) |
+| Clock skew and insertion (clk, SS) | reported | 45.7 ps on timed pairs; mean insertion 277 ps | 45.9 ps; 277 ps | 73.0 ps; mean insertion 291 ps | 79.6 ps; mean insertion 288 ps |
 
 Bold marks a missed target. Each figure is the sign-off command's unless the
 row names an own check or a report of the flow. The figures come from the
-record runs signoff-22, signoff-23 and signoff-25 on commit d3c8d7a and
-signoff-26 of the grade on commit bde1cc9 (`runs/repair-01-release-1.6.rst`),
-the own checks and flow reports of the same layouts and `make handoff` and
-`make grade-handoff` after them; `runs/signoff.csv` holds the recorded rows
-of each configuration. Commit bde1cc9 rebuilds release 1.1's layout byte for
-byte, so signoff-22 and signoff-23 hold for it. The derivative's column is
-its layout of commit d3c8d7a; the flow of commit bde1cc9 builds it anew. The
-earlier releases' runs and figures are in the [release notes](doc/release.rst),
-one section for each release.
+record runs signoff-22 and signoff-23 on commit d3c8d7a, signoff-26 of the
+grade on commit bde1cc9 and signoff-27 of the derivative on commit a184e68
+(`runs/repair-01-release-1.6.rst`), the own checks and flow reports of the
+same layouts and `make handoff`, `make grade-handoff` and `make
+wide-handoff` after them; `runs/signoff.csv` holds the recorded rows of each
+configuration. Commit bde1cc9 rebuilds release 1.1's layout byte for byte.
+On commit a184e68 the tree stage gives release 1.1 and the grade the same
+DEF byte for byte and no later stage's inputs change, so signoff-22,
+signoff-23 and signoff-26 hold for it. The earlier releases' runs and figures are in the
+[release notes](doc/release.rst), one section for each release.
 
 ## What is closed and what is open
 
-Release 1.1, its ECO release 1.2 and the grade are signed off in release
-1.6. The derivative is not: its layout of the repaired RTL misses the targets
-marked above, and its last signed-off layout (release 1.5, signoff-17)
-carries the RTL before the repairs.
+Release 1.1, its ECO release 1.2, the grade and the derivative are signed
+off in release 1.6, each by a record run in the working build. No release
+run from a clean checkout has been made for release 1.6.
 
 Closed:
 
@@ -105,6 +105,13 @@ Closed:
   PASS with 28 checks, every own check passing on the same layout, every pin
   of the tree at most 51.9 ps at SS, and `make grade-handoff` with its
   abstract equal to release 1.2's
+- the derivative in release 1.6: record run signoff-27 on commit a184e68,
+  SIGNOFF PASS with 28 checks, every own check passing on the same layout,
+  every pin of the tree at most 57.4 ps at SS, port registers 36.8 ps from
+  the mean at SS, and `make wide-handoff` with its pins on their edges
+  (6 of 6); the tree stage puts a buffer after a clock gate that misses the
+  slew target at the top of its sizing ladder, and the derivative sizes its
+  tree before the gates hang
 - the hand-off views of release 1.2, the grade and the derivative of release
   1.6, their read-back, the comparison of the grade's abstract with release
   1.2's and the pin edges of the derivative's (`make handoff`)
@@ -116,19 +123,10 @@ each, under the open items of their release. The misses of release 1.1's own
 targets are also rows of `signoff/pending`, which `--release` does not count
 as open.
 
-- The derivative's record run signoff-25 (commit d3c8d7a) fails on
-  `clocks`: its port registers read up to 74.5 ps from the mean clock arrival
-  at SS against 44.4 ps (281 of 1,077, the worst `llr.pick_llr[193]`). Its
-  own check `clock_slew` reads 108.3 ps at SS at a capture buffer's input.
-  The tree fix of commit bde1cc9, which signed the grade off, brings its
-  worst pin to 66.4 ps at SS, ten pins on two ICGx5 gates at the top of the
-  sizing ladder still over the bar; its sign-off checks were not run on that
-  layout (`runs/repair-01-release-1.6.rst`).
-- No release run of release 1.6 from a clean checkout has been made, and
-  `make signoff SIGNOFF_ARGS=--release` would fail on the derivative.
+- No release run of release 1.6 from a clean checkout has been made.
 - Hold buffers: release 1.1 and 1.2 place 1,042 (824 on inputs), the grade
-  2,557 (1,530) and the derivative 3,305 (868), against at most 1,000 and 400.
-- The sustained standard-cell power is 29.96 mW on the grade and 26.27 mW on
+  2,557 (1,530) and the derivative 1,886 (947), against at most 1,000 and 400.
+- The sustained standard-cell power is 29.96 mW on the grade and 25.52 mW on
   the derivative, over the releases' own 29.05 and 25.04 mW.
 - The grade's setup at SS is +7.9 ps, against +22.2 ps in release 1.5, on
   `s_harq_tvalid` into the HARQ port gate.
@@ -143,6 +141,11 @@ as open.
   commit bde1cc9 and was not repeated.
 - Release 1.1's hold at FF is +0.8 ps in sign-off, on `s_harq_tdata[8]` into
   its port register, against +4.9 ps in release 1.1's earlier layout.
+- The derivative's worst tree pin is 57.4 ps at SS, 2.6 ps under the bar, at
+  the input of an LLR memory's clock buffer on the LLR unit's root net. The
+  tap allowance that put the unit on its early tap lets a tap net end over
+  the 50 ps target of the placement estimate, which holds margin for
+  routing.
 - DRC drew 47 of the die's 234 windows in each record run of release 1.6,
   none with a judged marker. The seeded window runs of the earlier releases
   were not repeated on the new layouts.
@@ -152,7 +155,7 @@ as open.
   change of the RTL.
 - The macros' Liberty views are typical only, so paths through them, the
   macro power and the static drop are estimates.
-- Sign-off's `rtl` check passes on every configuration, but notes that 630
+- Sign-off's `rtl` check passes on every configuration, but notes that 629
   to 634 of its 29,376 compare points (`cov.pair_imag[0][10]` and kin) rest
   on 20,000 random cycles rather than a proof. The project's own proofs
   (`make equivalence`, `make equivalence-placed`) cover release 1.1's
