@@ -80,8 +80,14 @@ tree before the gates hang and lets a tap net end up to 4 ps over its own
 slew. Release 1.1 and the grade come out byte for byte. The derivative's
 record run signoff-27 on commit a184e68 gave SIGNOFF PASS with 28 checks,
 every own check passed on the same layout, and ``make wide-handoff`` passed
-with the pins on their edges. The README's table holds the figures of the
-four layouts.
+with the pins on their edges.
+
+The release run signoff-28 of commit 7fa72a0, from a clean checkout with an
+empty build folder, gave SIGNOFF PASS under the release bars on all four
+configurations (29, 31, 29 and 29 checks, ``lock`` and ``record`` passing),
+every own check passed, and each final DEF equals its record run's. ``make
+handoff`` passed after it (``runs/signoff-28-release.rst``). The README's
+table holds the figures of the four layouts.
 
 .. figure:: clid_1250_release_1.6.png
    :width: 300px
@@ -117,9 +123,11 @@ What stays open in release 1.6
   the input of an LLR memory's clock buffer on the unit's root net. Its tap
   allowance lets a tap net end over the 50 ps target of the placement
   estimate, which holds margin for routing.
-* DRC drew 47 of the die's 234 windows in each record run. The seeded runs
-  of the earlier releases were not repeated.
-* No release run from a clean checkout has been made for release 1.6.
+* DRC draws 47 of the die's 234 windows in a run. The derivative's record
+  run and seeds 1 to 10 drew 120 of the 139 windows that hold its column
+  registers, spares, SLVT paths and changed clock cells, and the grade's
+  record run and seeds 1 to 8 drew 123 of its 146, none with a judged
+  marker. Release 1.1's layout was drawn on 47 windows only.
 * ``rtl/clid_llr.sv`` reads ``llr_skid_enter`` ahead of its declaration,
   which synthesis reports as a warning.
 

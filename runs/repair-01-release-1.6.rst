@@ -268,7 +268,7 @@ The worst tree pin of the record layout is ``memory_clock_buffer_4/A`` at
 57.4 ps at SS: with the unit on the early tap the LLR memories hang on its
 root net ``clknet_0__09973_`` to keep their lead. The layout, rebuilt in the
 working build from the floorplan, gave every stage's DEF byte for byte
-against the scratch build (final DEF ``c97fc775``).
+against the scratch build (final DEF ``75c9e6bb``).
 
 Record run of the derivative on commit a184e68
 ----------------------------------------------
@@ -294,12 +294,37 @@ and the grade the tree-stage DEFs of their record layouts byte for byte, and
 no later stage's inputs change, so signoff-22, signoff-23 and signoff-26
 hold for it.
 
+DRC windows
+-----------
+
+Each sign-off run draws 47 of the die's 234 DRC windows. Seeded runs of the
+``drc`` check alone, at three or four jobs in the working build, drew more
+windows of the record layouts, and ``scripts/drc_windows.py`` counted those
+that hold column registers, spare cells, SLVT cells of the worst paths or
+clock cells that the tree stage hung or sized:
+
+=====================  ===================  ==============  ===================
+Layout                 Runs                 Windows drawn   Needed windows
+                                                            drawn
+=====================  ===================  ==============  ===================
+Derivative             signoff-27, seeds    154 of 234      120 of 139
+                       1 to 10
+Grade                  signoff-26, seeds    154 of 234      123 of 146
+                       1 to 8
+=====================  ===================  ==============  ===================
+
+Every seeded run passed ``drc``: all of its 29,000 to 30,000 markers lie in
+the 18 rules that stock blocks break too, which sign-off does not judge. The
+windows still not drawn are listed by ``make wide-drc-windows
+WIDE_DRC_SEEDS="1 2 3 4 5 6 7 8 9 10"`` and ``make grade-drc-windows
+GRADE_DRC_SEEDS="1 2 3 4 5 6 7 8"``, which fail on them as they should.
+
 What was not run
 ----------------
 
-No release run from a clean checkout was made before signoff-27. The
-derivative's layouts of commit bde1cc9 and of the gate buffers alone were
-not signed off, only checked as the table above says. The seeded DRC window runs
-were not repeated on the new layouts. A release run of commit 45b4890,
+The derivative's layouts of commit bde1cc9 and of the gate buffers alone
+were not signed off, only checked as the table above says. No seeded DRC
+run was made on release 1.1's layout. A release run of commit 45b4890,
 started before this work on release 1.5's layouts, was lost with its machine
-and is not counted.
+and is not counted. The release run of release 1.6 is
+``runs/signoff-28-release.rst``.

@@ -70,14 +70,17 @@ wide-handoff` after them; `runs/signoff.csv` holds the recorded rows of each
 configuration. Commit bde1cc9 rebuilds release 1.1's layout byte for byte.
 On commit a184e68 the tree stage gives release 1.1 and the grade the same
 DEF byte for byte and no later stage's inputs change, so signoff-22,
-signoff-23 and signoff-26 hold for it. The earlier releases' runs and figures are in the
+signoff-23 and signoff-26 hold for it. The release run signoff-28 of commit
+7fa72a0 from a clean checkout rebuilt all four layouts to the same final
+DEFs and passed under the release bars. The earlier releases' runs and figures are in the
 [release notes](doc/release.rst), one section for each release.
 
 ## What is closed and what is open
 
 Release 1.1, its ECO release 1.2, the grade and the derivative are signed
-off in release 1.6, each by a record run in the working build. No release
-run from a clean checkout has been made for release 1.6.
+off in release 1.6: each by a record run in the working build, and all four
+again by the release run signoff-28 from a clean checkout of commit
+7fa72a0.
 
 Closed:
 
@@ -115,6 +118,11 @@ Closed:
 - the hand-off views of release 1.2, the grade and the derivative of release
   1.6, their read-back, the comparison of the grade's abstract with release
   1.2's and the pin edges of the derivative's (`make handoff`)
+- the release run signoff-28 of commit 7fa72a0 from a clean checkout with
+  an empty build folder: SIGNOFF PASS under the release bars on all four
+  configurations (29, 31, 29 and 29 checks, `lock` and `record` passing),
+  every own check passing, each final DEF equal to its record run's, and
+  `make handoff` passing after it (`runs/signoff-28-release.rst`)
 - the recorded figures of each configuration (`runs/signoff.csv`)
 - the integration notes
 
@@ -123,7 +131,6 @@ each, under the open items of their release. The misses of release 1.1's own
 targets are also rows of `signoff/pending`, which `--release` does not count
 as open.
 
-- No release run of release 1.6 from a clean checkout has been made.
 - Hold buffers: release 1.1 and 1.2 place 1,042 (824 on inputs), the grade
   2,557 (1,530) and the derivative 1,886 (947), against at most 1,000 and 400.
 - The sustained standard-cell power is 29.96 mW on the grade and 25.52 mW on
@@ -146,9 +153,12 @@ as open.
   tap allowance that put the unit on its early tap lets a tap net end over
   the 50 ps target of the placement estimate, which holds margin for
   routing.
-- DRC drew 47 of the die's 234 windows in each record run of release 1.6,
-  none with a judged marker. The seeded window runs of the earlier releases
-  were not repeated on the new layouts.
+- DRC draws 47 of the die's 234 windows in a run. On the derivative, its
+  record run and seeds 1 to 10 drew 154 windows, 120 of the 139 that hold
+  its column registers, spares, SLVT paths and changed clock cells; on the
+  grade, its record run and seeds 1 to 8 drew 154, 123 of its 146 (`make
+  wide-drc-windows`, `make grade-drc-windows`). None had a judged marker.
+  Release 1.1's layout was drawn on its record runs' 47 windows only.
 - `rtl/clid_llr.sv` reads `llr_skid_enter` in the discard logic ahead of its
   declaration, which synthesis reports as a warning. The netlists
   are proved equal to the RTL, and the order is to be mended with the next
