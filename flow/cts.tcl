@@ -122,8 +122,7 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_f
 
         # Allow the tap net a small rise over its own slew, where a layout asks for it
         # A tree net at the top of its ladder can stand over the target by the placement estimate
-        # already, and the target then bars every gate from it: on the derivative the tap near the root
-        # that the LLR unit needs read 55 ps by the estimate, and no pin of the routed tree passed 49.6 ps.
+        # already, and the target would then bar every gate from it.
         set tap_limit $slew_target
         if {$slew_target ne "" && [info exists ::env(CLOCK_TAP_SLEW_RISE)] && $::env(CLOCK_TAP_SLEW_RISE) ne ""} {
             estimate_parasitics -placement
@@ -274,9 +273,8 @@ proc size_for_slew {gates pattern} {
 }
 
 # Size the tree builder's buffers before any gate hangs, where a layout asks for it
-# A gate hangs only on a tap whose net meets the slew target, so a tap that the sizing below would
-# mend was passed over: on the derivative the LLR unit then took a later tap, and its port registers
-# came 48 ps late at SS.
+# A gate hangs only on a tap whose net meets the slew target, so sizing first keeps open the taps that
+# the sizing below would mend.
 if {[clock_slew_target] ne "" && [info exists ::env(CLOCK_SIZE_FIRST)] && $::env(CLOCK_SIZE_FIRST) ne ""} {
     size_for_slew 0 {^clkbuf}
 }
@@ -422,8 +420,8 @@ if {[clock_slew_target] ne ""} {
 
     # Drive the loads of a clock gate that still misses the target at the top of its ladder from a
     # buffer beside it, of the smallest tree size that meets the target
-    # The tree builder can leave a gate driving leaf buffers in clusters far apart: on the derivative,
-    # two gates drove nets spanning 95 and 112 um, which the largest gate brings only to 56 and 65 ps.
+    # The tree builder can leave a gate driving leaf buffers in clusters far apart, beyond what the
+    # largest gate drives within the target.
     set top_gate [lindex $::clock_ladders 0 end]
     set index 0
     foreach inst [$block getInsts] {
