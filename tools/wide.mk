@@ -15,8 +15,8 @@ WIDE_BASELINE_CENTER = 0.5
 WIDE_GATE_CLOCK_BUFFERS =
 
 # The tree's buffers are sized for slew before the gates hang, and a tap net may rise 4 ps over its own
-# slew, so that the LLR unit hangs on the early tap near the root that it needs: its port registers read
-# 48 ps late at SS on a later tap
+# slew, so that the LLR unit can hang on the early tap near the root that keeps its port registers within
+# their bound at SS
 WIDE_CLOCK_SETTINGS = CLOCK_SIZE_FIRST=1 CLOCK_TAP_SLEW_RISE=4
 
 # Settings of the derivative's flow, beside those of flow/config.mk
