@@ -55,3 +55,8 @@ and was stopped during the grade; it is not counted.
 The machine also ran the seeded DRC window runs of the derivative and the
 grade at three or four jobs beside the sign-off runs, so the times are those
 of a shared machine.
+
+Commit df2039d, after this run, changes only comments of ``flow/cts.tcl``.
+The tree stage, rebuilt on it in the working build, gave release 1.1, the
+grade and the derivative the same DEFs byte for byte, and no later stage ran
+again.
