@@ -124,9 +124,9 @@ What stays open in release 1.6
   allowance lets a tap net end over the 50 ps target of the placement
   estimate, which holds margin for routing.
 * DRC draws 47 of the die's 234 windows in a run. The derivative's record
-  run and seeds 1 to 10 drew 120 of the 139 windows that hold its column
+  run and seeds 1 to 16 drew 127 of the 139 windows that hold its column
   registers, spares, SLVT paths and changed clock cells, and the grade's
-  record run and seeds 1 to 8 drew 123 of its 146, none with a judged
+  record run and seeds 1 to 14 drew 129 of its 146, none with a judged
   marker. Release 1.1's layout was drawn on 47 windows only.
 * ``rtl/clid_llr.sv`` reads ``llr_skid_enter`` ahead of its declaration,
   which synthesis reports as a warning.

@@ -77,8 +77,8 @@ signoff-26, in repair-01 (bde1cc9)      sign-off     +8     0      +5    0      
 repair-01, clid_wide (bde1cc9 flow)      route        +32    0      +6    0         0    n/a
 repair-01, clid_wide (gate buffers)     sign-off     +23    0      +3    n/a       n/a  n/a
 signoff-27, in repair-01 (a184e68)      sign-off     +25    0      +4    0         0    7,152
-repair-01, clid_wide DRC seeds 1-10     DRC          n/a    n/a    n/a   n/a       0    n/a
-repair-01, clid_1250 DRC seeds 1-8      DRC          n/a    n/a    n/a   n/a       0    n/a
+repair-01, clid_wide DRC seeds 1-16     DRC          n/a    n/a    n/a   n/a       0    n/a
+repair-01, clid_1250 DRC seeds 1-14     DRC          n/a    n/a    n/a   n/a       0    n/a
 signoff-28-release, first, stopped      sign-off     n/a    n/a    n/a   n/a       n/a  n/a
 signoff-28-release, clid (7fa72a0)      sign-off     +36    0      +1    0         0    7,076
 signoff-28-release, clid_eco1           sign-off     +36    0      +2    0         0    7,076

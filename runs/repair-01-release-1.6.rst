@@ -298,7 +298,7 @@ DRC windows
 -----------
 
 Each sign-off run draws 47 of the die's 234 DRC windows. Seeded runs of the
-``drc`` check alone, at three or four jobs in the working build, drew more
+``drc`` check alone, at three to seven jobs in the working build, drew more
 windows of the record layouts, and ``scripts/drc_windows.py`` counted those
 that hold column registers, spare cells, SLVT cells of the worst paths or
 clock cells that the tree stage hung or sized:
@@ -307,17 +307,17 @@ clock cells that the tree stage hung or sized:
 Layout                 Runs                 Windows drawn   Needed windows
                                                             drawn
 =====================  ===================  ==============  ===================
-Derivative             signoff-27, seeds    154 of 234      120 of 139
-                       1 to 10
-Grade                  signoff-26, seeds    154 of 234      123 of 146
-                       1 to 8
+Derivative             signoff-27, seeds    171 of 234      127 of 139
+                       1 to 16
+Grade                  signoff-26, seeds    170 of 234      129 of 146
+                       1 to 14
 =====================  ===================  ==============  ===================
 
-Every seeded run passed ``drc``: all of its 29,000 to 30,000 markers lie in
+Every seeded run passed ``drc``: all of its 26,500 to 30,500 markers lie in
 the 18 rules that stock blocks break too, which sign-off does not judge. The
 windows still not drawn are listed by ``make wide-drc-windows
-WIDE_DRC_SEEDS="1 2 3 4 5 6 7 8 9 10"`` and ``make grade-drc-windows
-GRADE_DRC_SEEDS="1 2 3 4 5 6 7 8"``, which fail on them as they should.
+WIDE_DRC_SEEDS="$(seq -s ' ' 1 16)"`` and ``make grade-drc-windows
+GRADE_DRC_SEEDS="$(seq -s ' ' 1 14)"``, which fail on them as they should.
 
 What was not run
 ----------------

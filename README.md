@@ -156,9 +156,9 @@ as open.
   the 50 ps target of the placement estimate, which holds margin for
   routing.
 - DRC draws 47 of the die's 234 windows in a run. On the derivative, its
-  record run and seeds 1 to 10 drew 154 windows, 120 of the 139 that hold
+  record run and seeds 1 to 16 drew 171 windows, 127 of the 139 that hold
   its column registers, spares, SLVT paths and changed clock cells; on the
-  grade, its record run and seeds 1 to 8 drew 154, 123 of its 146 (`make
+  grade, its record run and seeds 1 to 14 drew 170, 129 of its 146 (`make
   wide-drc-windows`, `make grade-drc-windows`). None had a judged marker.
   Release 1.1's layout was drawn on its record runs' 47 windows only.
 - `rtl/clid_llr.sv` reads `llr_skid_enter` in the discard logic ahead of its
