@@ -67,6 +67,16 @@ proc driver_pin {net} {
     error "clock net [$net getName] has no driver"
 }
 
+# Name the pins of a net, its loads alone where loads_only is 1
+proc net_pins {net {loads_only 0}} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {$loads_only && [$iterm isOutputSignal]} continue
+        lappend pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+    }
+    return $pins
+}
+
 # Find the top net of the buffered branch that drives a net, at its clock gate or port
 proc branch_top {net} {
     while 1 {
@@ -126,9 +136,7 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_f
         set tap_limit $slew_target
         if {$slew_target ne "" && [info exists ::env(CLOCK_TAP_SLEW_RISE)] && $::env(CLOCK_TAP_SLEW_RISE) ne ""} {
             estimate_parasitics -placement
-            set tap_pins [lmap iterm [[$block findNet $net] getITerms] {
-                string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-            }]
+            set tap_pins [net_pins [$block findNet $net]]
             set tap_limit [expr {max($slew_target, [worst_slow_slew $tap_pins] + $::env(CLOCK_TAP_SLEW_RISE))}]
         }
         connect_pin $net $buffer_name/A
@@ -142,9 +150,7 @@ proc hang_clock_pins {pins branch target beside_pin buffer_name net_name {slow_f
                 set slow [expr {$slow_floor eq "" ? 0 : [clock_arrival [lindex $pins 0] func_slow] - $slow_floor}]
                 set score [expr {$slow < 0 ? 1e6 - $slow : abs($arrival - $target)}]
                 if {$slew_target ne ""} {
-                    set tap_pins [lmap iterm [[$block findNet $net] getITerms] {
-                        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-                    }]
+                    set tap_pins [net_pins [$block findNet $net]]
                     set own_slew [worst_slow_slew [concat $buffer_name/A $buffer_name/Y $pins]]
                     set tap_slew [worst_slow_slew $tap_pins]
                     set slew [expr {max($own_slew, $tap_slew)}]
@@ -258,7 +264,7 @@ proc size_for_slew {gates pattern} {
             if {$step < 0} continue
             set net [[$inst findITerm $output] getNet]
             if {$net eq "NULL"} continue
-            set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+            set pins [net_pins $net]
             while {$step < [llength $ladder] - 1 && [worst_slow_slew $pins] > [clock_slew_target]} {
                 incr step
                 set held [$inst isDoNotTouch]
@@ -429,12 +435,7 @@ if {[clock_slew_target] ne ""} {
         set gate [$inst getName]
         set net [[$inst findITerm GCLK] getNet]
         if {$net eq "NULL"} continue
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lappend loads [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
-            }
-        }
+        set loads [net_pins $net 1]
         if {[worst_slow_slew [concat $gate/GCLK $loads]] <= [clock_slew_target]} continue
         set buffer_name gate_clock_buffer_$index
         set net_name gate_clock_$index
