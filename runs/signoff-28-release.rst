@@ -56,7 +56,8 @@ The machine also ran the seeded DRC window runs of the derivative and the
 grade at three or four jobs beside the sign-off runs, so the times are those
 of a shared machine.
 
-Commit df2039d, after this run, changes only comments of ``flow/cts.tcl``.
-The tree stage, rebuilt on it in the working build, gave release 1.1, the
+Commit df2039d, after this run, changes only comments of ``flow/cts.tcl``,
+and commit b686fdc puts the naming of a net's pins into one procedure there.
+The tree stage, rebuilt on each in the working build, gave release 1.1, the
 grade and the derivative the same DEFs byte for byte, and no later stage ran
 again.

@@ -73,8 +73,9 @@ DEF byte for byte and no later stage's inputs change, so signoff-22,
 signoff-23 and signoff-26 hold for it. The release run signoff-28 of commit
 7fa72a0 from a clean checkout rebuilt all four layouts to the same final
 DEFs and passed under the release bars. Later commits change comments and
-documents only; on commit df2039d the tree stage gave release 1.1, the grade
-and the derivative the same DEFs byte for byte. The earlier releases' runs and figures are in the
+documents or restructure the tree stage's code; on commits df2039d and
+b686fdc the tree stage gave release 1.1, the grade and the derivative the same
+DEFs byte for byte, and no later stage ran again. The earlier releases' runs and figures are in the
 [release notes](doc/release.rst), one section for each release.
 
 ## What is closed and what is open
