@@ -1107,10 +1107,12 @@ requirements and the specification alone, before the layouts of the release.
        group with its tag. Its remaining beats are kept and pair with old
        LLRs that the reset shifted.
      - Moderate
-     - The Resets section now states this case and that the sources should
-       restart at a group boundary after a core reset. No change to the
-       block.
-     - ``harqsync`` (the source restarts at the next group)
+     - Adopted: a core reset notes the tags of the LLR and old-LLR beats
+       that it loses, and after the clear every beat of a noted tag is
+       discarded up to the first kept beat. The rest of a cut group is
+       discarded whether the sources resume it or restart it, and the next
+       group leaves with its weights and its own old LLRs.
+     - ``resets`` (sources going on through a core reset)
    * - 78
      - The specification's wait rule for configuration writes left out the
        core reset, where the interface lets them complete.

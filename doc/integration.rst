@@ -156,7 +156,7 @@ Resets
 You bring an instance up as follows, with both clocks running:
 
 1. Hold ``rst_n`` and ``hresetn`` low, each for at least its minimum length
-   below.
+   below, and both together for at least 2 ``hclk`` cycles.
 2. Release both. The order does not matter.
 3. Wait for ``s_iq_tready`` and ``s_llr_tready`` to rise, which takes at
    most 270 ``clk`` cycles after ``rst_n`` rises while the core clears its
@@ -172,9 +172,12 @@ Reset        Assertion               Release                              Minimu
 ===========  ======================  ===================================  =================
 
 Either reset can be asserted alone. A core reset loses the groups and LLR
-beats in flight, and the sources should then restart at the next group
-boundary, since old-LLR beats lost in the reset would otherwise shift the
-pairing of a resumed group. A fabric reset returns the registers to their
+beats in flight. The sources can go on through it, resuming the groups that
+it cut or restarting at the next group boundary. The block discards the
+remaining LLR and old-LLR beats of every group whose beats it had taken, and
+goes on with the next group. The fabric reset at bring-up clears the core's
+record of the lost beats, so a fabric reset that overlaps a core reset makes
+the block take it as a reset with nothing in flight. A fabric reset returns the registers to their
 reset values and commits them to the core, and a commit that it ends reaches
 the core whole or not at all. With ``test_mode`` high, ``rst_n``
 passes straight to the core, and the synchronizer is bypassed.

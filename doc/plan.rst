@@ -417,8 +417,10 @@ Resets
 ``rst_n`` resets the core. It is asserted asynchronously and released through
 a two-stage synchronizer, followed by one stage without reset on the free
 ``clk``, so that the internal reset changes only after a clock edge. Every
-functional flip-flop of the core takes this reset synchronously, and every
-clock gate of the core is forced open while it is asserted. ``rst_n`` must
+functional flip-flop of the core takes this reset synchronously, except the
+notes of lost beats described below and the synchronizer that brings
+``hresetn`` to them, and every clock gate of the core is forced open while it
+is asserted. ``rst_n`` must
 stay low for at least 8 ``clk`` cycles, which covers the synchronizer, the
 distribution stage, the clock gates and the handshake.
 
@@ -434,22 +436,44 @@ A reset of the core alone:
   fabric's automatic commit,
 * clears the status counters,
 * after the clear, discards the LLR beats of the groups that the reset cut
-  and counts them in ``COUNT_LLR_DISCARD``. Each beat taken after the clear
-  is discarded while no group with its tag has started at the IQ input since
-  the clear. The first beat of a group that has started since then, with its
-  first RE-vector taken in the same cycle as the beat or earlier, ends the
-  discard, and no later beat is discarded. After a reset with nothing in
-  flight, as at bring-up, no beat is discarded. Old-LLR beats of the lost
-  groups are then discarded by the release rule, because their tags differ
-  from that of the next group.
+  and counts them in ``COUNT_LLR_DISCARD``, as described below.
 
-The group in progress at the reset is lost at the IQ input too. If the
-sources resume it after the clear, its remaining RE-vectors start a new
-group, which is malformed, and its remaining LLR beats are kept and released
-with weight 0, each with the next old-LLR beat of its tag. The old-LLR beats
-that the reset lost then shift this pairing, so after a core reset the
-sources should restart at a group boundary, with a tag other than those of
-the cut groups.
+A core reset notes the tags of the beats that it loses, in registers that
+it leaves as they are: the tag of the newest LLR beat that was taken and not
+released, and the tags of the old-LLR beats that were taken and not
+released. A beat that either port takes at the clock edge at which the reset
+takes effect, before its ready output falls, is lost and noted too. After
+the clear, each LLR beat is discarded while its tag is noted or no group
+with its tag has started at the IQ input since the clear. A group counts as
+started when its first RE-vector was taken in the same cycle as the beat or
+earlier. The first beat that is kept ends the discard, and no later beat is
+discarded. Old-LLR beats of the cut groups are then discarded by the release
+rule, because their tags differ from that of the oldest held beat. The
+sources can therefore go on through a core reset:
+
+* A group whose LLR beats or old-LLR beats were taken before the reset loses
+  the rest of its beats, whether the sources resume it or restart it at its
+  first RE-vector. The LLR path goes on with the next group, whose beats
+  leave with their weights and their own old LLRs.
+* A group that the reset cut only in its RE-vectors is kept if the sources
+  resume it. Its remaining RE-vectors start a new group, which is malformed,
+  and its beats are released with weight 0, each with its own old LLR.
+* After a reset with nothing in flight, as at bring-up, nothing is noted.
+  A beat is then discarded only while no group with its tag has started
+  since the clear, so the first group is kept whole. A beat whose tag
+  matches no group is discarded ahead of the first kept beat, and released
+  with weight 0 under rule 3 after it.
+* A new group whose tag equals a noted one loses its LLR beats up to the
+  first kept beat, as a cut group would.
+* A core reset that comes before the first kept beat after the previous one
+  adds its notes to those of the previous reset. The notes of two such
+  resets are kept, and a third drops those of the oldest.
+
+``hresetn`` clears the notes while the core is in reset. At bring-up the two
+resets must therefore be low together for at least 2 ``hclk`` cycles. A
+fabric reset that overlaps a core reset makes it a reset with nothing in
+flight, and a core reset from power-up without ``hresetn`` can discard the
+LLR beats of any group up to the first kept beat.
 
 AHB accesses during a core reset complete as usual. ``STATUS.CORE_READY`` is
 0, a commit waits until the core leaves reset, and a snapshot waits until

@@ -55,6 +55,7 @@ module clid #(
 
   logic         rst;
   logic         hrst;
+  logic         fabric_reset;
   logic         core_ready;
 
   logic         front_clk;
@@ -313,6 +314,7 @@ module clid #(
     .clk                (clk),
     .gclk               (llr_clk),
     .rst                (rst),
+    .fabric_reset       (fabric_reset),
     .scan_en            (scan_en),
     .core_ready         (core_ready),
     .s_llr_tvalid       (s_llr_tvalid),
@@ -376,7 +378,8 @@ module clid #(
     .snapshot_acknowledge (snapshot_acknowledge),
     .snapshot_counts      (snapshot_counts),
     .fabric_core_active   (fabric_core_active),
-    .fabric_core_ready    (fabric_core_ready)
+    .fabric_core_ready    (fabric_core_ready),
+    .fabric_reset_core    (fabric_reset)
   );
 
   // Serve the fabric

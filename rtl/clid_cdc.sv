@@ -37,7 +37,8 @@ module clid_cdc (
   output logic [127:0] snapshot_counts,
 
   output logic         fabric_core_active,
-  output logic         fabric_core_ready
+  output logic         fabric_core_ready,
+  output logic         fabric_reset_core
 );
 
   localparam int NUM_COUNTERS = 8;
@@ -52,6 +53,20 @@ module clid_cdc (
   logic                    core_ready_core;
   logic [NUM_COUNTERS-1:0] count_pulse;
   logic [15:0]             counter [NUM_COUNTERS];
+  logic                    fabric_reset_flag;
+  logic [1:0]              fabric_reset_stage;
+
+  // Bring the fabric reset to clk
+  // Neither stage takes the core reset, since the core reads it while in reset.
+  always_ff @(posedge hclk) begin
+    fabric_reset_flag <= hrst;
+  end
+
+  always_ff @(posedge clk) begin
+    fabric_reset_stage <= {fabric_reset_stage[0], fabric_reset_flag};
+  end
+
+  assign fabric_reset_core = fabric_reset_stage[1];
 
   // Bring requests to clk
   clid_sync commit_request_sync (

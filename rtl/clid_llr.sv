@@ -4,6 +4,7 @@ module clid_llr (
     input  logic         clk,
     input  logic         gclk,
     input  logic         rst,
+    input  logic         fabric_reset,
     input  logic         scan_en,
     input  logic         core_ready,
     input  logic         s_llr_tvalid,
@@ -38,6 +39,7 @@ module clid_llr (
     localparam int WEIGHTS = 8;
     localparam int INFLIGHT = 16;
     localparam int RECENT = 4;
+    localparam int NOTES = 4;
 
     // Multiply one LLR by its weight
     function automatic logic [9:0] multiply_lane(input logic signed [7:0] llr, input logic [3:0] weight);
@@ -78,6 +80,8 @@ module clid_llr (
     logic harq_discard;
     logic weight_drop;
     logic llr_discard;
+    logic llr_skid_enter;
+    logic llr_noted;
     logic [11:0] head_tag;
     logic head_valid;
 
@@ -109,8 +113,9 @@ module clid_llr (
     assign llr_take = s_llr_tvalid & s_llr_tready;
     assign llr_port_valid_next = llr_take | (llr_port_valid & ~llr_port_leave);
 
+    // Keep a beat taken at the edge at which the reset takes effect, for its note
     always_ff @(posedge llr_port_clock) begin
-        if (rst) begin
+        if (rst & ~llr_take) begin
             llr_port_valid <= 1'b0;
         end else begin
             llr_port_valid <= llr_port_valid_next;
@@ -160,8 +165,8 @@ module clid_llr (
         end
     end
 
-    // Drop beats of groups cut by the reset until the first beat of a group started since
-    assign llr_discard = llr_port_valid & discard_armed & ~llr_started;
+    // Drop beats of noted or unstarted groups until the first kept beat
+    assign llr_discard = llr_port_valid & discard_armed & (llr_noted | ~llr_started);
 
     always_ff @(posedge gclk) begin
         if (rst) begin
@@ -178,7 +183,6 @@ module clid_llr (
     logic [1:0] llr_skid_valid_next;
     logic [255:0] llr_skid_data0;
     logic [255:0] llr_skid_data1;
-    logic llr_skid_enter;
     logic hold_write;
     logic hold_full;
     logic hold_empty;
@@ -547,7 +551,7 @@ module clid_llr (
     assign harq_port_valid_next = harq_take | (harq_port_valid & ~harq_enter);
 
     always_ff @(posedge harq_port_clock) begin
-        if (rst) begin
+        if (rst & ~harq_take) begin
             harq_port_valid <= 1'b0;
         end else begin
             harq_port_valid <= harq_port_valid_next;
@@ -593,6 +597,87 @@ module clid_llr (
         if (harq_enter & harq_kept[0]) begin
             harq_data1 <= harq_port_data;
             harq_tag1 <= harq_port_tag;
+        end
+    end
+
+    // Note the beats that a core reset loses
+    // The notes take no reset. They tell the discard after the clear which
+    // groups the reset cut, and hresetn clears them during a core reset, as
+    // at bring-up. A reset before the first kept beat keeps the old-LLR notes
+    // of the reset before it in a second bank.
+
+    logic reset_delayed;
+    logic reset_first;
+    logic llr_lost;
+    logic [11:0] llr_lost_tag;
+    logic [NOTES-1:0] harq_lost;
+    logic [11:0] harq_lost_tag [NOTES];
+    logic harq_may_take;
+    logic llr_note_valid;
+    logic [11:0] llr_note_tag;
+    logic [2*NOTES-1:0] harq_note_valid;
+    logic [11:0] harq_note_tag [2*NOTES];
+
+    // Find the first cycle of the reset on the free clock
+    always_ff @(posedge clk) begin
+        reset_delayed <= rst;
+    end
+
+    assign reset_first = rst & ~reset_delayed;
+
+    // Newest held LLR beat, and every held old-LLR beat
+    assign llr_lost = llr_port_valid | segment_valid[0];
+    assign llr_lost_tag = llr_port_valid ? llr_port_tag : tail_tag;
+    assign harq_lost = {1'b0, harq_valid[1], harq_valid[0], harq_port_valid};
+    assign harq_lost_tag[0] = harq_port_tag;
+    assign harq_lost_tag[1] = harq_tag0;
+    assign harq_lost_tag[2] = harq_tag1;
+    assign harq_lost_tag[3] = harq_port_tag;
+
+    // A beat may still be taken at the first reset edge
+    assign harq_may_take = harq_ready | (|harq_lost);
+
+    always_ff @(posedge gclk) begin
+        if (rst & fabric_reset) begin
+            llr_note_valid <= 1'b0;
+            harq_note_valid <= '0;
+        end else if (reset_first) begin
+            if (llr_lost | ~discard_armed) begin
+                llr_note_valid <= llr_lost;
+                llr_note_tag <= llr_lost_tag;
+            end
+            if (~discard_armed | harq_may_take) begin
+                harq_note_valid[NOTES-1:0] <= harq_lost;
+                for (int i = 0; i < NOTES; i++) begin
+                    harq_note_tag[i] <= harq_lost_tag[i];
+                end
+            end
+            if (~discard_armed) begin
+                harq_note_valid[2*NOTES-1:NOTES] <= '0;
+            end else if (harq_may_take & (|harq_note_valid[NOTES-1:0])) begin
+                harq_note_valid[2*NOTES-1:NOTES] <= harq_note_valid[NOTES-1:0];
+                for (int i = 0; i < NOTES; i++) begin
+                    harq_note_tag[NOTES + i] <= harq_note_tag[i];
+                end
+            end
+        end else if (rst) begin
+
+            // Add the beats taken at the first reset edge
+            if (llr_port_valid) begin
+                llr_note_valid <= 1'b1;
+                llr_note_tag <= llr_port_tag;
+            end
+            if (harq_port_valid) begin
+                harq_note_valid[NOTES-1] <= 1'b1;
+                harq_note_tag[NOTES-1] <= harq_port_tag;
+            end
+        end
+    end
+
+    always_comb begin
+        llr_noted = llr_note_valid & llr_note_tag == llr_port_tag;
+        for (int i = 0; i < 2 * NOTES; i++) begin
+            llr_noted = llr_noted | (harq_note_valid[i] & harq_note_tag[i] == llr_port_tag);
         end
     end
 

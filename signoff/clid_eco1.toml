@@ -89,8 +89,8 @@ reason = "the core reset is asserted asynchronously and released through its two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["regs.commit_request", "regs.snapshot_request", "cdc.commit_acknowledge_core", "cdc.snapshot_acknowledge_core", "cdc.core_active", "cdc.core_ready_core"]
-reason = "the levels of the two four-phase handshakes and the core's status, each registered before a two-stage synchronizer"
+from = ["regs.commit_request", "regs.snapshot_request", "cdc.commit_acknowledge_core", "cdc.snapshot_acknowledge_core", "cdc.core_active", "cdc.core_ready_core", "cdc.fabric_reset_flag"]
+reason = "the levels of the two four-phase handshakes, the core's status and the fabric reset, each registered before a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
