@@ -82,9 +82,11 @@ puts [format "%d of %d group places clear of the macros, %.2f x %.2f um apart" \
 if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne ""} {
     set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
     set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+    # Sample every row, since a grid four rows apart missed the row just above the hold-buffer macros'
+    # halo, where a register then sat 15.12 um from its nearest group.
     set step [expr {4 * $row_height}]
     set sites {}
-    for {set y [expr {[$core yMin] + $row_height / 2}]} {$y < [$core yMax]} {incr y $step} {
+    for {set y [expr {[$core yMin] + $row_height / 2}]} {$y < [$core yMax]} {incr y $row_height} {
         for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
             set free 1
             foreach box $macros {
