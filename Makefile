@@ -29,7 +29,7 @@ content_sum = mkdir -p $(@D) && { sha256sum $(1); printf '%s\n' '$(2)'; } >$@.ne
 # Steps that make check runs; each include adds its own
 CHECK_TARGETS = bench
 
-.PHONY: synth floorplan place equivalence equivalence-placed bench model-test early check clean force
+.PHONY: synth floorplan place equivalence equivalence-placed bench model-test rtl-standard early check clean force
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -40,6 +40,19 @@ place: layout-place
 CHECK_TARGETS += model-test
 model-test:
 	python3 model/test_clid_model.py
+
+# Read the RTL with a front end that holds to IEEE 1800-2017, which stops on a name used ahead of its declaration
+# (section 6.5), and see it stop on a file that does so
+STANDARD_CASES = tests/cases/standard
+CHECK_TARGETS += rtl-standard
+rtl-standard:
+	yosys -q -l $(BUILD)/rtl-standard.log -p "read_slang --top clid $(RTL_FILES) $(STANDARD_CASES)/stubs.sv" >/dev/null \
+		|| { echo "rtl-standard: FAIL, see $(BUILD)/rtl-standard.log"; exit 1; }
+	! yosys -q -l $(BUILD)/rtl-standard-bad.log -p "read_slang --top bad_order $(STANDARD_CASES)/bad_order.sv" >/dev/null 2>&1 \
+		|| { echo "rtl-standard: FAIL, the bad case passed"; exit 1; }
+	grep -q "used before its declaration" $(BUILD)/rtl-standard-bad.log \
+		|| { echo "rtl-standard: FAIL, the bad case stopped for another reason"; exit 1; }
+	@echo "rtl-standard: PASS, $(words $(RTL_FILES)) files"
 
 # Bench of the RTL against the model, with coverage and mutants
 bench:
