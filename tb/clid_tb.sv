@@ -47,6 +47,8 @@ module clid_tb;
   localparam int OP_PHASE = 'h16;
   localparam int OP_WAIT_IDLE = 'h17;
   localparam int OP_COMMIT_RESET = 'h18;
+  localparam int OP_WAIT_HARQ = 'h19;
+  localparam int OP_RESET_AT_TAKE = 'h1A;
 
   // Modes
   localparam int MODE_HARQ_READY = 1;
@@ -60,6 +62,9 @@ module clid_tb;
   localparam int MODE_LATENCY = 9;
   localparam int MODE_IDLE_NOISE = 10;
   localparam int MODE_HARQ_EARLY = 11;
+  localparam int MODE_HARQ_RESTART = 12;
+  localparam int MODE_NOTES_FROM_PORTS = 13;
+  localparam int MODE_SOURCE_HOLD = 14;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -373,6 +378,15 @@ module clid_tb;
   bit discard_armed = 1'b1;
   bit tag_started [4096];
   bit llr_never_falls = 1'b1;
+  bit llr_held = 1'b0;
+
+  // Tags of the beats lost at the last two core resets
+  bit tag_noted [4096];
+  logic [11:0] notes_latest [$];
+  logic [11:0] notes_previous [$];
+  logic [11:0] notes_given [$];
+  bit notes_from_ports = 1'b0;
+  bit hresetn_in_reset = 1'b0;
 
   // HARQ source
   int harq_kind = SOURCE_FOLLOW;
@@ -382,6 +396,10 @@ module clid_tb;
   int harq_offer = 0;
   bit harq_offering = 1'b0;
   int harq_early_end = 0;
+  int harq_taken_total = 0;
+  bit harq_held = 1'b0;
+  int harq_taken_last = -1;
+  longint harq_taken_cycle = -1;
 
   // Sinks
   int harq_ready_kind = READY_HIGH;
@@ -536,8 +554,54 @@ module clid_tb;
            || (core_state == CORE_RESET && core_has_run && core_edges < RESET_REACH);
   endfunction
 
+  function automatic string tag_list(input logic [11:0] tags [$]);
+    string text;
+    text = "";
+    foreach (tags[position])
+      text = {text, position > 0 ? " " : "", $sformatf("%03h", tags[position])};
+    return text.len() > 0 ? text : "none";
+  endfunction
+
+  // Note the tags that the vectors give for this reset, or in one mode
+  // those of the beats taken at the ports and not returned. A reset before
+  // the first kept beat keeps the notes of the one before it.
+  task automatic take_notes();
+    if (notes_from_ports) begin
+      notes_given.delete();
+      if (expected_queue.size() > 0) notes_given.push_back(llr_tag(expected_queue[$]));
+      foreach (harq_accepted[position])
+        if (!(harq_tag(harq_accepted[position]) inside {notes_given}))
+          notes_given.push_back(harq_tag(harq_accepted[position]));
+    end
+    if (discard_armed) notes_previous = notes_latest;
+    else notes_previous.delete();
+    notes_latest = notes_given;
+    notes_given.delete();
+    foreach (tag_noted[tag]) tag_noted[tag] = 1'b0;
+    foreach (notes_previous[position]) tag_noted[notes_previous[position]] = 1'b1;
+    foreach (notes_latest[position]) tag_noted[notes_latest[position]] = 1'b1;
+    if (notes_latest.size() > 0 || notes_previous.size() > 0)
+      $display("%s tags noted at this reset: %s, kept from the reset before: %s",
+               now(), tag_list(notes_latest), tag_list(notes_previous));
+  endtask
+
+  // Unpack the tags that an operation gives for its reset
+  task automatic give_notes(input logic [31:0] first, input logic [31:0] second);
+    notes_given.delete();
+    for (int position = 0; position < int'(first[27:24]); position++)
+      notes_given.push_back(position < 2 ? first[12 * position +: 12]
+                                         : second[12 * (position - 2) +: 12]);
+  endtask
+
+  task automatic clear_notes();
+    notes_latest.delete();
+    notes_previous.delete();
+    foreach (tag_noted[tag]) tag_noted[tag] = 1'b0;
+  endtask
+
   // Drop what a core reset loses
   task automatic core_reset_flush();
+    take_notes();
     expected_queue.delete();
     harq_accepted.delete();
     if (harq_kind != SOURCE_INDEPENDENT) harq_queue.delete();
@@ -559,13 +623,20 @@ module clid_tb;
         core_edges = 0;
       end
       core_edges++;
+      if (hresetn !== 1'b1) hresetn_in_reset = 1'b1;
 
       // Let beats leave until the synchronized reset reaches the outputs
       if (core_edges == RESET_REACH) core_reset_flush();
-      if (core_edges >= RESET_REACH) check_outputs_low("in core reset");
+      if (core_edges >= RESET_REACH) begin
+        check_outputs_low("in core reset");
+
+        // hresetn clears the notes while the core is in reset
+        if (hresetn_in_reset) clear_notes();
+      end
       return;
     end
     if (core_state == CORE_RESET) begin
+      hresetn_in_reset = 1'b0;
       core_state = CORE_CLEAR;
       core_edges = 0;
       clear_late_reported = 1'b0;
@@ -661,9 +732,9 @@ module clid_tb;
                results_checked);
   endtask
 
-  // Take LLR beats, discarding after reset those of groups that have not
-  // started since the clear. take_iq runs first, so a group whose first
-  // RE-vector is taken in this cycle counts as started.
+  // Take LLR beats, discarding after reset those of noted tags and of groups
+  // that have not started since the clear. take_iq runs first, so a group
+  // whose first RE-vector is taken in this cycle counts as started.
   task automatic take_llr();
     int index;
     logic [11:0] tag;
@@ -676,7 +747,7 @@ module clid_tb;
     llr_offering = 1'b0;
     early = index < harq_early_end;
     if (harq_kind == SOURCE_INDEPENDENT && !early) harq_queue.push_back(index);
-    if (discard_armed && tag_started[tag]) discard_armed = 1'b0;
+    if (discard_armed && tag_started[tag] && !tag_noted[tag]) discard_armed = 1'b0;
     if (discard_armed) begin
       llr_discard_count++;
       llr_discards_in_phase++;
@@ -690,6 +761,9 @@ module clid_tb;
     if (!(harq_offering && s_harq_tready === 1'b1)) return;
     harq_accepted.push_back(harq_offer);
     harq_offering = 1'b0;
+    harq_taken_total++;
+    harq_taken_last = harq_offer;
+    harq_taken_cycle = cycle;
   endtask
 
   // Check results in order
@@ -701,6 +775,7 @@ module clid_tb;
     logic [295:0] expected;
     logic [255:0] old_llr;
     bit nomatch;
+    bit zero_allowed;
     if (!(m_harq_tvalid === 1'b1 && m_harq_tready === 1'b1) || !outputs_trusted())
       return;
     if (expected_queue.size() == 0) begin
@@ -708,9 +783,16 @@ module clid_tb;
       return;
     end
     skip_missing_results();
+    if (!tag_in_flight(m_harq_tuser)) begin
+      fail($sformatf("result with tag %03h tlast %b lane 0 %02h, but no kept LLR beat in flight has that tag; the next is LLR beat %0d tag %03h",
+                     m_harq_tuser, m_harq_tlast, m_harq_tdata[7:0], expected_queue[0],
+                     llr_tag(expected_queue[0])));
+      return;
+    end
     index = expected_queue.pop_front();
     expected = expected_mem[index + 1];
     nomatch = expected[269];
+    zero_allowed = expected[270];
     ordinal = expected_group(index);
 
     // Pair the old LLR as the release rule does
@@ -746,6 +828,8 @@ module clid_tb;
         fail($sformatf("LLR beat %0d weighted after a weight-0 beat of its group %0d",
                        index, ordinal));
       end
+    end else if (zero_allowed && m_harq_tdata === old_llr) begin
+      // Weight 0 of a group that the reset cut in its RE-vectors alone
     end else if (either_mode && !nomatch && m_harq_tdata === old_llr) begin
       late_count++;
       late_in_phase++;
@@ -776,6 +860,12 @@ module clid_tb;
       group_last_result[ordinal] = cycle;
     end
   endtask
+
+  function automatic bit tag_in_flight(input logic [11:0] tag);
+    foreach (expected_queue[position])
+      if (llr_tag(expected_queue[position]) === tag) return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Report beats that the block never returned, when the result carries
   // the tag of a later held beat, and go on from that beat
@@ -858,11 +948,19 @@ module clid_tb;
   endtask
 
   // Plan the next cycle
+  function automatic bit llr_due();
+    int link;
+    int ordinal;
+    if (llr_next >= llr_count) return 1'b0;
+    link = llr_link(llr_next);
+    ordinal = expected_group(llr_next);
+    if (llr_peak && ordinal != NO_GROUP) link = group_first(ordinal);
+    return link < iq_next || (link == iq_next && iq_offering);
+  endfunction
+
   task automatic plan_next();
     logic [159:0] word;
     longint earliest;
-    int link;
-    int ordinal;
     bit start;
 
     // Offer the next RE-vector
@@ -883,15 +981,10 @@ module clid_tb;
     end
 
     // Offer LLR beats in step or at peak rate
-    if (!llr_offering && llr_next < llr_count) begin
-      link = llr_link(llr_next);
-      ordinal = expected_group(llr_next);
-      if (llr_peak && ordinal != NO_GROUP) link = group_first(ordinal);
-      if (link < iq_next || (link == iq_next && iq_offering)) llr_offering = 1'b1;
-    end
+    if (!llr_offering && !llr_held && llr_due()) llr_offering = 1'b1;
 
     // Offer old LLRs
-    if (!harq_offering && harq_queue.size() > 0) begin
+    if (!harq_offering && !harq_held && harq_queue.size() > 0) begin
       case (harq_kind)
         SOURCE_DELAYED: start = cycle + 1 >= llr_cycle_of[harq_queue[0]] + harq_param;
         SOURCE_RANDOM: start = random_byte() < harq_param;
@@ -1105,6 +1198,28 @@ module clid_tb;
     end
   endtask
 
+  // Wait until the block has taken a number of old-LLR beats, then check
+  // that it takes no more for a while, as it must with three waiting
+  task automatic wait_harq(input int count, input int settle);
+    int start;
+    int guard;
+    start = harq_taken_total;
+    guard = 0;
+    while (harq_taken_total - start < count) begin
+      @(engine_edge);
+      guard++;
+      if (guard > WAIT_CYCLES) begin
+        fail($sformatf("only %0d of %0d old-LLR beats taken", harq_taken_total - start, count));
+        finish_run("old-LLR hang");
+      end
+    end
+    repeat (settle) @(engine_edge);
+    $display("%s %0d old-LLR beats taken", now(), harq_taken_total - start);
+    if (harq_taken_total - start != count)
+      fail($sformatf("%0d old-LLR beats taken, expected %0d, so s_harq_tready did not stay low with three waiting",
+                     harq_taken_total - start, count));
+  endtask
+
   task automatic wait_edges(input int count);
     repeat (count) @(engine_edge);
   endtask
@@ -1253,6 +1368,55 @@ module clid_tb;
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  // Assert rst_n so that the beat held back at one port is taken at the
+  // edge at which the reset takes effect. That is the second clk edge after
+  // the fall, while the registered ready is still high.
+  task automatic reset_at_take(input int cycles, input bit harq_port);
+    string port;
+    int beat;
+    longint effect_cycle;
+    longint taken_cycle;
+    port = harq_port ? "s_harq" : "s_llr";
+
+    // Check that the block holds nothing else and the beat is due
+    if (expected_queue.size() > 0 || harq_accepted.size() > 0)
+      fail($sformatf("%0d LLR and %0d old-LLR beats held before the reset, expected none",
+                     expected_queue.size(), harq_accepted.size()));
+    if (harq_port ? !(harq_held && !harq_offering && harq_queue.size() > 0)
+                  : !(llr_held && !llr_offering && llr_due())) begin
+      fail($sformatf("no beat held back at %s for the reset", port));
+      llr_held = 1'b0;
+      harq_held = 1'b0;
+      core_reset(cycles);
+      return;
+    end
+    beat = harq_port ? harq_queue[0] : llr_next;
+
+    // Release the beat for the edge after the first reset edge
+    @(negedge clk);
+    rst_n = 1'b0;
+    effect_cycle = cycle + 2;
+    if (harq_port) harq_held = 1'b0;
+    else llr_held = 1'b0;
+    $display("%s rst_n low for %0d cycles, %s beat %0d offered at the edge at which it takes effect",
+             now(), cycles, port, beat);
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+
+    // Check the handshake at that edge
+    if (harq_port) taken_cycle = harq_taken_last == beat ? harq_taken_cycle : -1;
+    else taken_cycle = llr_cycle_of[beat];
+    if (taken_cycle < 0)
+      fail($sformatf("%s beat %0d still not taken when rst_n rose, expected at cycle %0d, the edge at which the reset takes effect",
+                     port, beat, effect_cycle));
+    else if (taken_cycle != effect_cycle)
+      fail($sformatf("%s beat %0d taken at cycle %0d, expected at cycle %0d, the edge at which the reset takes effect",
+                     port, beat, taken_cycle, effect_cycle));
+    else
+      $display("%s %s beat %0d taken at the edge at which the reset takes effect", now(),
+               port, beat);
   endtask
 
   task automatic fabric_reset(input int cycles);
@@ -1416,6 +1580,18 @@ module clid_tb;
           harq_queue.push_back(index);
         harq_early_end = llr_next + int'(value);
       end
+
+      // Drop the old LLRs not yet taken, with the one on the bus
+      MODE_HARQ_RESTART: begin
+        harq_queue.delete();
+        harq_offering = 1'b0;
+        harq_early_end = llr_next;
+      end
+      MODE_NOTES_FROM_PORTS: notes_from_ports = value[0];
+      MODE_SOURCE_HOLD: begin
+        llr_held = value[0];
+        harq_held = value[1];
+      end
       default: fail($sformatf("unknown mode %0d", selector));
     endcase
   endtask
@@ -1519,8 +1695,13 @@ module clid_tb;
         OP_DRAIN: drain();
         OP_SNAPSHOT: snapshot(a);
         OP_CORE_RESET: begin
+          give_notes(b, c);
           $display("%s rst_n low for %0d cycles", now(), a);
           core_reset(a);
+        end
+        OP_RESET_AT_TAKE: begin
+          give_notes(b, c);
+          reset_at_take(a[15:0], a[16]);
         end
         OP_FABRIC_RESET: begin
           $display("%s hresetn low for %0d cycles", now(), a);
@@ -1564,6 +1745,7 @@ module clid_tb;
           $display("%s %s", now(), phase_now);
         end
         OP_WAIT_IDLE: wait_not_busy(32'h3, 1'b0);
+        OP_WAIT_HARQ: wait_harq(a, int'(b));
         default: fail($sformatf("unknown operation %02h at %0d", code, index));
       endcase
     end

@@ -63,6 +63,8 @@ OP_IDLE_TRANSFER = 0x15
 OP_PHASE = 0x16
 OP_WAIT_IDLE = 0x17
 OP_COMMIT_RESET = 0x18
+OP_WAIT_HARQ = 0x19
+OP_RESET_AT_TAKE = 0x1A
 
 # Bench modes
 MODE_HARQ_READY = 1
@@ -76,6 +78,15 @@ MODE_PHASE_STATS = 8
 MODE_LATENCY = 9
 MODE_IDLE_NOISE = 10
 MODE_HARQ_EARLY = 11
+MODE_HARQ_RESTART = 12
+MODE_NOTES_FROM_PORTS = 13
+MODE_SOURCE_HOLD = 14
+
+# Sources that MODE_SOURCE_HOLD holds back, and ports of OP_RESET_AT_TAKE
+HOLD_LLR = 1
+HOLD_HARQ = 2
+PORT_LLR = 0
+PORT_HARQ = 1
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -114,6 +125,7 @@ NO_GROUP = 0xFFFF
 LEADER_TAG = 0xFFF
 FULL = -1
 BIG = 64 * 256
+NOTES_PER_RESET = 4
 
 # Array limits of the bench
 LIMITS = {"iq": 16384, "llr": 16384, "groups": 1024, "masks": 512,
@@ -194,6 +206,7 @@ class Beat:
         self.nomatch = nomatch
         self.last = False
         self.discarded = False
+        self.zero_allowed = False
 
 
 class Run:
@@ -222,11 +235,15 @@ class Run:
         self.commit_log = []
         self.foreign_tags = {LEADER_TAG}
         self.iq_tags = set()
+        self.notes = []
+        self.quiet = True
 
     # Operations
     def op(self, code, a=0, b=0, c=0, note=None):
         if note:
             self.comments[len(self.ops)] = note
+        if code == OP_DRAIN:
+            self.quiet = True
         self.ops.append((code, a, b, c))
 
     def phase(self, number, note):
@@ -331,9 +348,12 @@ class Run:
         # Mirror the discard after a core reset. A beat is taken with its
         # linked RE-vector or later, so its group counts as started when
         # that RE-vector or an earlier one since the clear carries its tag.
-        # Beats are discarded until the first beat of a started group.
+        # Beats are discarded until the first beat of a started group whose
+        # tag no reset has noted.
+        self.quiet = False
         if self.discard_armed:
-            if self.started.get(tag, link + 1) <= link:
+            noted = any(tag in notes for notes in self.notes)
+            if self.started.get(tag, link + 1) <= link and not noted:
                 self.discard_armed = False
             else:
                 beat.discarded = True
@@ -482,7 +502,12 @@ class Run:
         self.deferred = Config()
 
     # Resets
-    def model_core_reset(self):
+    def model_core_reset(self, lost=(), fabric=False):
+        """Reset the core, noting the tags of the beats that it loses.
+
+        A reset before the first kept beat keeps the notes of the reset
+        before it, and an overlapping fabric reset clears them all.
+        """
         if self.open is not None:
             self.open.lost = True
             self.open = None
@@ -492,15 +517,53 @@ class Run:
         self.model.reset_core()
         self.model.commit(self.take_commit())
         self.decisions = []
+        if fabric:
+            self.notes = []
+        elif self.discard_armed:
+            self.notes = self.notes[-1:] + [frozenset(lost)]
+        else:
+            self.notes = [frozenset(lost)]
         self.discard_armed = True
         self.started = {}
 
-    def core_reset(self, cycles=8, during=()):
-        """Reset the core at a stop, with reads while it is held."""
-        self.op(OP_CORE_RESET, cycles)
+    def core_reset(self, cycles=8, during=(), lost=None):
+        """Reset the core, with reads while it is held.
+
+        lost lists the tags of the beats that the block holds at the reset.
+        By default that is the newest LLR beat unless the bench has drained
+        since it was sent. The bench gets the tags with the operation.
+        """
+        if lost is None:
+            lost = () if self.quiet else (self.beats[-1].tag,)
+        tags, first, second = self.pack_notes(lost)
+        self.op(OP_CORE_RESET, cycles, first, second)
         for address, expected, mask in during:
             self.read(address, expected, mask)
-        self.model_core_reset()
+        self.model_core_reset(tags)
+
+    def reset_at_take(self, port, lost, cycles=8):
+        """Reset the core as the held source's next beat is taken.
+
+        The bench releases the beat so that the port takes it at the edge
+        at which the reset takes effect, and fails unless it does.
+        """
+        tags, first, second = self.pack_notes(lost)
+        self.op(OP_RESET_AT_TAKE, cycles | (port << 16), first, second)
+        self.model_core_reset(tags)
+
+    def pack_notes(self, lost):
+        tags = sorted(set(lost))
+        assert len(tags) <= NOTES_PER_RESET, (self.name, tags)
+        padded = tags + [0] * (NOTES_PER_RESET - len(tags))
+        return (tags, padded[0] | (padded[1] << 12) | (len(tags) << 24),
+                padded[2] | (padded[3] << 12))
+
+    def wait_harq(self, count, settle=16):
+        """Wait until the block takes count old-LLR beats and then no more.
+
+        The bench fails if another one is taken in the next settle cycles.
+        """
+        self.op(OP_WAIT_HARQ, count, settle)
 
     def fabric_registers_reset(self):
         self.fabric = dict(Config().registers())
@@ -552,19 +615,21 @@ class Run:
                 decision = beat.group.decision
                 weight = 0 if decision is None else decision.weight
             result = weight_llr_beat(weight, beat.data, beat.harq)
-            if self.either_mode and not beat.nomatch and not beat.discarded:
+            if ((self.either_mode or beat.zero_allowed) and not beat.nomatch
+                    and not beat.discarded):
                 assert result != beat.harq, (self.name, "ambiguous weight 0")
             expected_lines.append(result | (beat.tag << 256)
                                   | (int(beat.last) << 268)
                                   | (int(beat.nomatch) << 269)
+                                  | (int(beat.zero_allowed) << 270)
                                   | (weight << 272) | (ordinal << 280))
         self.write_hex(folder, "llr", 296, llr_lines,
                        "link[295:272] tlast[268] tuser[267:256] tdata[255:0]")
         self.write_hex(folder, "harq", 272, harq_lines,
                        "tuser[267:256] tdata[255:0]")
         self.write_hex(folder, "expected", 296, expected_lines,
-                       "group[295:280] weight[275:272] nomatch[269] "
-                       "tlast[268] tuser[267:256] result[255:0]")
+                       "group[295:280] weight[275:272] zero_allowed[270] "
+                       "nomatch[269] tlast[268] tuser[267:256] result[255:0]")
 
         group_lines = []
         for group in self.groups:
@@ -680,6 +745,11 @@ def idle():
     return run
 
 
+# Configuration of the discard cases: no group is flagged, every weight is 5
+UNFLAGGED = {"DIST_THRESHOLD": 0xFFFFFFFF, "ENERGY_THRESHOLD": 0xFFFFFFFF,
+             "WEIGHT_TABLE": 0x55555555}
+
+
 def resets():
     run = Run("resets", 3)
     run.begin({"SHIFT": 0x7987, "ENERGY_THRESHOLD": 0x28282828,
@@ -744,7 +814,7 @@ def resets():
         run.op(OP_BOTH_RESET, 8, 2)
         run.read(STATUS, 0x0, 0x4)
         run.fabric_registers_reset()
-        run.model_core_reset()
+        run.model_core_reset(fabric=True)
         run.resume()
         run.nomatch(1)
 
@@ -782,10 +852,9 @@ def resets():
     run.phase(6, "bring-up, then a burst with no beat of a lost group")
     run.op(OP_BOTH_RESET, 8, 2)
     run.fabric_registers_reset()
-    run.model_core_reset()
+    run.model_core_reset(fabric=True)
     run.op(OP_WAIT_READY)
-    run.program({"DIST_THRESHOLD": 0xFFFFFFFF,
-                 "ENERGY_THRESHOLD": 0xFFFFFFFF, "WEIGHT_TABLE": 0x55555555})
+    run.program(UNFLAGGED)
     run.commit()
     run.resume()
     burst_after_clear(3, 1)
@@ -819,8 +888,222 @@ def resets():
     run.pause()
     run.checkpoint()
     run.read(COUNT_DISCARDS, 0x00050005)
+
+    old_llrs_ahead(run, 10)
+    old_llrs_of_two_groups(run, 11)
+    second_reset_before_kept_beat(run, 12, 9, 4)
+    second_reset_before_kept_beat(run, 13, 10, 3)
+    both_resets_clear_notes(run, 14)
+    old_llr_at_reset_edge(run, 15)
     run.op(OP_END)
     return run
+
+
+def expect_after_reset(run, discarded, kept, counts=None, mask=0xFFFFFFFF):
+    """Check the mirror of the discard and close the phase with a snapshot.
+
+    discarded and kept are tags. Every beat of a kept tag must leave with
+    weight 5, and counts is the expected COUNT_DISCARDS under mask, where
+    the case fixes it.
+    """
+    for group in run.groups:
+        if group.tag in kept and not group.lost:
+            assert group.decision.weight == 5, (run.name, group.tag)
+    for beat in run.beats:
+        if beat.tag in discarded:
+            assert beat.discarded or beat.group.lost, (run.name, beat.tag)
+        if beat.tag in kept:
+            assert not beat.discarded, (run.name, beat.tag)
+    run.pause()
+    run.checkpoint()
+    if counts is not None:
+        run.read(COUNT_DISCARDS, counts, mask)
+
+
+def old_llrs_ahead(run, number):
+    """Reset while three old LLRs of a group wait and five more follow."""
+    run.phase(number, "old-LLR source ahead at a core reset, restart at a "
+              "group boundary")
+    ahead = tag_of(1, 9, 0)
+    run.mode(MODE_HARQ_EARLY, 8)
+    run.wait_harq(3)
+    run.core_reset(8, lost=(ahead,))
+    run.op(OP_WAIT_READY)
+    run.resume()
+    run.group(1, 9, 0, llr=8, llr_start=1)
+    run.group(1, 9, 1, LAST_LENGTH, True, 8)
+    expect_after_reset(run, {ahead}, {tag_of(1, 9, 1)}, 0x00050008)
+
+
+def group_resumed(run, number, symbol, offset):
+    """Reset the core in mid-group with all three sources running.
+
+    The generator splits the group at offset RE-vectors. The block can take
+    a few more before its readies fall, which changes neither the decisions
+    nor the masks, because the rest of the group is malformed either way.
+    It changes the LLR discards too, so only the old-LLR discards are read.
+    Three old LLRs wait at the reset, and the other 69 are discarded.
+    """
+    run.phase(number, f"core reset {offset} cycles into a group, the "
+              "sources resume it")
+    cut = tag_of(1, symbol, 0)
+
+    def reset():
+        run.op(OP_WAIT_IQ, len(run.iq) - offset)
+        run.op(OP_DELAY, offset)
+        run.core_reset(8, lost=(cut,))
+
+    run.resume()
+    run.group(1, symbol, 0, llr=GROUP_LENGTH, hook=(offset, reset))
+    run.group(1, symbol, 1, LAST_LENGTH, True, LAST_LENGTH)
+    expect_after_reset(run, {cut}, {tag_of(1, symbol, 1)},
+                       (GROUP_LENGTH - 3) << 16, 0xFFFF0000)
+
+
+def old_llrs_of_two_groups(run, number):
+    """Reset while old LLRs of two groups wait, then restart both."""
+    run.phase(number, "old LLRs of two groups held at a core reset")
+    first, second = tag_of(2, 9, 0), tag_of(2, 9, 1)
+    run.resume()
+    run.group(2, 9, 0, 20, llr=0)
+    run.pause()
+    run.mode(MODE_HARQ_EARLY, 3)
+    run.wait_harq(3)
+    run.core_reset(8, lost=(first, second))
+    run.op(OP_WAIT_READY)
+    run.resume()
+    run.group(2, 9, 0, llr=1, llr_start=1)
+    run.group(2, 9, 1, llr=4, llr_start=1)
+    run.group(2, 9, 2, LAST_LENGTH, True, 8)
+    expect_after_reset(run, {first, second}, {tag_of(2, 9, 2)}, 0x00020005)
+
+
+def second_reset_before_kept_beat(run, number, symbol, ahead_beats):
+    """Reset twice while only old LLRs arrive, then send their groups.
+
+    With three old LLRs of the first group the second reset notes only the
+    next group, so the first group's beats are discarded by the notes that
+    the first reset left.
+    """
+    run.phase(number, f"second core reset before a kept beat, {ahead_beats} "
+              "old LLRs of the first group")
+    ahead, behind = tag_of(3, symbol, 0), tag_of(3, symbol, 1)
+    run.mode(MODE_HARQ_EARLY, ahead_beats + 4)
+    run.wait_harq(3)
+    run.core_reset(8, lost=(ahead,))
+    run.wait_harq(3)
+    run.core_reset(8, lost=(ahead, behind) if ahead_beats > 3 else (behind,))
+    run.op(OP_WAIT_READY)
+    run.resume()
+    run.group(3, symbol, 0, llr=ahead_beats, llr_start=1)
+    run.group(3, symbol, 1, llr=4, llr_start=1)
+    run.group(3, symbol, 2, LAST_LENGTH, True, 8)
+    # Six old LLRs are lost in the two resets
+    harq_discards = ahead_beats + 4 - 6
+    expect_after_reset(run, {ahead, behind}, {tag_of(3, symbol, 2)},
+                       (harq_discards << 16) | (ahead_beats + 4))
+
+
+def both_resets_clear_notes(run, number):
+    """Reset both sides while old LLRs wait, then restart the group."""
+    run.phase(number, "rst_n and hresetn together while old LLRs wait")
+    run.mode(MODE_HARQ_EARLY, 8)
+    run.wait_harq(3)
+    run.op(OP_BOTH_RESET, 8, 2)
+    run.fabric_registers_reset()
+    run.model_core_reset(fabric=True)
+    run.mode(MODE_HARQ_RESTART, 0)
+    run.op(OP_WAIT_READY)
+    run.program(UNFLAGGED)
+    run.commit()
+    run.mode(MODE_HARQ_EARLY, 8)
+    run.resume()
+    run.group(0, 9, 0, llr=8, llr_start=1)
+    run.group(0, 9, 1, LAST_LENGTH, True, 8)
+    expect_after_reset(run, set(), {tag_of(0, 9, 0), tag_of(0, 9, 1)}, 0)
+
+
+def old_llr_at_reset_edge(run, number):
+    """Take the first old LLR of a group at the edge at which rst_n acts.
+
+    Without a note of that beat the group's LLR beats would be kept after
+    the clear, each paired with the old LLR of the beat after it.
+    """
+    run.phase(number, "old-LLR beat taken at the edge at which rst_n takes "
+              "effect")
+    cut, after = tag_of(1, 11, 0), tag_of(1, 11, 1)
+    run.mode(MODE_SOURCE_HOLD, HOLD_HARQ)
+    run.mode(MODE_HARQ_EARLY, 8)
+    run.reset_at_take(PORT_HARQ, (cut,))
+    run.op(OP_WAIT_READY)
+    run.resume()
+    run.group(1, 11, 0, llr=8, llr_start=1)
+    run.group(1, 11, 1, LAST_LENGTH, True, 8)
+    expect_after_reset(run, {cut}, {after}, 0x00070008)
+
+
+def llr_at_reset_edge(run, number, split=4):
+    """Take a group's first LLR beat at the edge at which rst_n acts.
+
+    The group has sent split RE-vectors and no old LLR. After the clear the
+    sources resume it, and its other beats come with its first RE-vector
+    there, so that only the note of the first beat discards them.
+    """
+    run.phase(number, "LLR beat taken at the edge at which rst_n takes "
+              "effect")
+    cut, after = tag_of(3, 11, 0), tag_of(3, 11, 1)
+    run.mode(MODE_SOURCE_HOLD, HOLD_LLR)
+    run.resume()
+    for _ in range(split):
+        group = run.re(cut, run.vector(3))
+    run.beat(cut, len(run.iq) - 1, group)
+
+    # Stop the IQ source ahead of the rest of the group
+    run.stop_pending = True
+    run.op(OP_WAIT_IQ, len(run.iq) - 1)
+    run.reset_at_take(PORT_LLR, (cut,))
+    run.op(OP_WAIT_READY)
+    run.resume()
+    run.group(3, 11, 0, GROUP_LENGTH - split, llr=7)
+    run.group(3, 11, 1, LAST_LENGTH, True, 8)
+    expect_after_reset(run, {cut}, {after}, 0x00080007)
+
+
+def reset_sweep(run, number):
+    """Assert rst_n at eight consecutive cycles around a burst boundary.
+
+    All three sources run at full rate and go on through each reset, so
+    that some reset takes effect at an edge at which the ports take a beat.
+    Which beats the block then holds depends on that edge, so the bench
+    notes the tags of the beats taken and not returned at its own ports.
+    The group after the boundary can be cut in its RE-vectors alone, so
+    its beats may leave with weight 0. The groups after it must leave
+    whole with weight 5.
+    """
+    run.phase(number, "rst_n swept over a burst boundary at full rate")
+    run.mode(MODE_NOTES_FROM_PORTS, 1)
+    for delay in range(8):
+        ending = tag_of(2, 12, delay)
+
+        # Count the delay from the ending group's 30th RE-vector, which puts
+        # the boundary in mid-sweep
+        def reset():
+            run.op(OP_WAIT_IQ, len(run.iq) - 7)
+            run.op(OP_DELAY, delay)
+            run.core_reset(8, lost=(ending,))
+
+        run.resume()
+        run.group(2, 12, delay, LAST_LENGTH, True, LAST_LENGTH)
+        run.group(2, 13, 3 * delay, llr=GROUP_LENGTH, hook=(0, reset))
+        for index in run.groups[-1].beats:
+            run.beats[index].zero_allowed = True
+        run.group(2, 13, 3 * delay + 1, llr=GROUP_LENGTH)
+        run.group(2, 13, 3 * delay + 2, LAST_LENGTH, True, LAST_LENGTH)
+        for group in run.groups[-3:]:
+            assert group.decision.weight == 5, (run.name, group.tag)
+        run.pause()
+        run.op(OP_DRAIN)
+    run.mode(MODE_NOTES_FROM_PORTS, 0)
 
 
 def crossings():
@@ -1266,7 +1549,9 @@ def harqsync():
         run.phase(1, "rst_n with about 90 LLR beats held")
         run.check(CHECK_HELD, 85)
         run.mode(MODE_PHASE_STATS, 0)
-        run.core_reset(8)
+
+        # The block holds beats of two groups and old LLRs of the first
+        run.core_reset(8, lost=(tag_of(1, 0, 1), tag_of(1, 0, 2)))
         run.mode(MODE_HARQ_READY, READY_HIGH << 24)
         run.resume()
 
@@ -1281,7 +1566,20 @@ def harqsync():
     run.group(1, 0, 5, LAST_LENGTH, True, LAST_LENGTH)
     run.burst(1, 1, SIX, llr=FULL)
     run.burst(0, 1, SIX, llr=FULL, interfered=(3,))
-    run.finish([(CHECK_LLR_DISCARDS, 1), (CHECK_HARQ_DISCARDS, 1)])
+    run.pause()
+    run.checkpoint()
+    run.check(CHECK_LLR_DISCARDS, 1)
+    run.check(CHECK_HARQ_DISCARDS, 1)
+
+    # Resets with all three sources going on, at weight 5
+    run.program(UNFLAGGED)
+    run.commit()
+    for number, (symbol, offset) in enumerate(((10, 20), (11, 35),
+                                               (12, 50))):
+        group_resumed(run, 2 + number, symbol, offset)
+    reset_sweep(run, 5)
+    llr_at_reset_edge(run, 6)
+    run.op(OP_END)
     return run
 
 
