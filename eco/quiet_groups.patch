@@ -4,10 +4,9 @@ the ECO is built and signed off from; make applies it with patch -p1 to a copy i
 build folder.
 
 diff --git a/model/clid_model.py b/model/clid_model.py
-index 49112c5..6a4c2c5 100644
 --- a/model/clid_model.py
 +++ b/model/clid_model.py
-@@ -11,6 +11,7 @@ ELEMENTS = 16
+@@ -11,6 +11,7 @@
  COUNTER_LIMIT = 65535
  WEIGHT_UNITY = 8
  LANES = 32
@@ -15,7 +14,7 @@ index 49112c5..6a4c2c5 100644
  
  # Pair antennas for e4 to e9 and e10 to e15
  PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
-@@ -109,6 +110,7 @@ class Decision:
+@@ -109,6 +110,7 @@
      counter: int | None
      length: int = 0
      relearning: bool = False
@@ -23,7 +22,7 @@ index 49112c5..6a4c2c5 100644
  
  
  @dataclass
-@@ -149,11 +151,16 @@ class Group:
+@@ -149,11 +151,16 @@
  
  
  class ClidModel:
@@ -41,7 +40,7 @@ index 49112c5..6a4c2c5 100644
          self.reset_core()
  
      # Clear as after a core reset
-@@ -262,18 +269,20 @@ class ClidModel:
+@@ -262,18 +269,20 @@
          baseline_trace = sum(base[:4])
          dist_threshold = config.dist_threshold[group.carrier]
          energy_threshold = config.energy_threshold[group.carrier]
@@ -70,7 +69,7 @@ index 49112c5..6a4c2c5 100644
  
          # Step the counter
          index = ((group.carrier * SYMBOLS + group.symbol) * SUBBANDS
-@@ -290,4 +299,5 @@ class ClidModel:
+@@ -290,4 +299,5 @@
              self.mask |= 1 << group.subband
          return Decision(group.tag, group.carrier, group.symbol, group.subband,
                          True, flagged, weight, trace, baseline_trace,
@@ -78,10 +77,9 @@ index 49112c5..6a4c2c5 100644
 +                        distance, level, group.length, group.relearning,
 +                        quiet)
 diff --git a/model/test_clid_model.py b/model/test_clid_model.py
-index 7194c36..888f759 100755
 --- a/model/test_clid_model.py
 +++ b/model/test_clid_model.py
-@@ -6,8 +6,8 @@ from pathlib import Path
+@@ -6,8 +6,8 @@
  
  sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
  
@@ -92,7 +90,7 @@ index 7194c36..888f759 100755
  
  
  def tag(carrier, symbol, subband):
-@@ -42,8 +42,8 @@ def masks(events):
+@@ -42,8 +42,8 @@
      return [event for event in events if isinstance(event, Mask)]
  
  
@@ -103,7 +101,7 @@ index 7194c36..888f759 100755
      model.commit(Config(shift=[0] * 4))
      return model
  
-@@ -205,7 +205,7 @@ def test_flag_by_energy():
+@@ -205,7 +205,7 @@
  def test_hysteresis_walk():
      model = zero_shift_model()
      learn_rank_one(model, subband=4)
@@ -112,7 +110,7 @@ index 7194c36..888f759 100755
      clean = [rank_one(64)] * 72
  
      # Flag five groups, then pass eight
-@@ -284,7 +284,7 @@ def test_mask():
+@@ -284,7 +284,7 @@
      # Merge a clean, a malformed and a flagged group
      events = send(model, tag(3, 7, 0), [rank_one(64)] * 72, last=False)
      events += send(model, tag(3, 7, 3), [rank_one(64)] * 20, last=False)
@@ -121,7 +119,7 @@ index 7194c36..888f759 100755
      events += send(model, tag(2, 9, 40), [rank_one(64)] * 36)
      assert [type(event) for event in events] == [Decision] * 4 + [Mask]
      assert [d.weight for d in decisions(events)] == [8, 0, 6, 8]
-@@ -394,15 +394,15 @@ def test_commit_timing():
+@@ -394,15 +394,15 @@
      assert model.baseline(0, 1) == [9072] * 10 + [0] * 6
  
      # Leave a burst in progress alone
@@ -141,7 +139,7 @@ index 7194c36..888f759 100755
  
  
  def test_repeated_tag_reads_stale_entry():
-@@ -438,7 +438,7 @@ def test_registers():
+@@ -438,7 +438,7 @@
  def test_reset_core():
      model = zero_shift_model()
      learn_rank_one(model)
@@ -150,7 +148,7 @@ index 7194c36..888f759 100755
      send(model, tag(0, 0, 1), [rank_one(0)] * 20, last=False)
      model.commit(Config(shift=[0] * 4, relearn=0b1111))
      model.reset_core()
-@@ -453,6 +453,178 @@ def test_reset_core():
+@@ -453,6 +453,178 @@
      assert events[-1] == Mask(0, 0, 0)
  
  
@@ -330,10 +328,9 @@ index 7194c36..888f759 100755
      tests = [(name, function) for name, function in globals().items()
               if name.startswith("test_") and callable(function)]
 diff --git a/rtl/clid_detect.sv b/rtl/clid_detect.sv
-index 1dbfc27..61543fc 100644
 --- a/rtl/clid_detect.sv
 +++ b/rtl/clid_detect.sv
-@@ -424,10 +424,14 @@ module clid_detect (
+@@ -427,10 +427,14 @@
    logic signed [25:0] energy_left;
    logic               dist_test;
    logic               energy_test;
@@ -348,7 +345,7 @@ index 1dbfc27..61543fc 100644
    assign dist_test = {distance, 8'd0} >= 45'(current_dist_product);
    assign energy_test = energy_left >= current_energy_product;
  
-@@ -435,12 +439,12 @@ module clid_detect (
+@@ -438,12 +442,12 @@
      if (rst)
        decision_flagged <= 1'b0;
      else if (stage_valid[DELAY - 2])
@@ -364,10 +361,9 @@ index 1dbfc27..61543fc 100644
    always_ff @(posedge gclk) begin
      if (rst)
 diff --git a/rtl/clid_regs.sv b/rtl/clid_regs.sv
-index db3f780..c62b790 100644
 --- a/rtl/clid_regs.sv
 +++ b/rtl/clid_regs.sv
-@@ -52,7 +52,7 @@ module clid_regs #(
+@@ -52,7 +52,7 @@
    localparam logic [4:0] WORD_COUNT_DROPS = 5'h12;
    localparam logic [4:0] WORD_COUNT_DISCARDS = 5'h13;
  
@@ -377,10 +373,9 @@ index db3f780..c62b790 100644
  
    logic         address_enable;
 diff --git a/tb/clid_tb.sv b/tb/clid_tb.sv
-index 47230f8..2f46476 100644
 --- a/tb/clid_tb.sv
 +++ b/tb/clid_tb.sv
-@@ -1496,11 +1496,13 @@ module clid_tb;
+@@ -1770,11 +1770,13 @@
      rst_n = 1'b1;
  
      // Read the identity and pace
@@ -396,10 +391,9 @@ index 47230f8..2f46476 100644
      if (num_cmul < 5 || num_cmul > 10) begin
        fail($sformatf("NUM_CMUL %0d outside 5 to 10", num_cmul));
 diff --git a/tests/gen_vectors.py b/tests/gen_vectors.py
-index 982609c..6a30a84 100644
 --- a/tests/gen_vectors.py
 +++ b/tests/gen_vectors.py
-@@ -9,8 +9,8 @@ import sys
+@@ -9,8 +9,8 @@
  ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
  sys.path.insert(0, ROOT)
  
@@ -410,15 +404,15 @@ index 982609c..6a30a84 100644
  
  CASES = os.path.join(ROOT, "tests", "cases")
  GENERATED = "// generated by tests/gen_vectors.py, do not edit"
-@@ -217,6 +217,7 @@ class Run:
+@@ -235,6 +235,7 @@
          self.commit_log = []
          self.foreign_tags = {LEADER_TAG}
          self.iq_tags = set()
 +        self.replay_start = (0, 0, 0)
+         self.notes = []
+         self.quiet = True
  
-     # Operations
-     def op(self, code, a=0, b=0, c=0, note=None):
-@@ -824,7 +825,7 @@ def config():
+@@ -1227,7 +1228,7 @@
                      (WEIGHT_TABLE, 0x01234688), (LEARN, 0x3)]
      for address, value in reset_values:
          run.read(address, value)
@@ -427,7 +421,7 @@ index 982609c..6a30a84 100644
      for address in COUNTER_ADDRESSES:
          run.read(address, 0)
  
-@@ -847,7 +848,7 @@ def config():
+@@ -1250,7 +1251,7 @@
      for address in (ID, VERSION, STATUS) + COUNTER_ADDRESSES:
          run.op(OP_WRITE, address, 0xFFFFFFFF)
      run.read(ID, 0x434C4944)
@@ -436,7 +430,7 @@ index 982609c..6a30a84 100644
      run.read(STATUS, 0x4)
      for address in COUNTER_ADDRESSES:
          run.read(address, 0)
-@@ -908,6 +909,8 @@ def config():
+@@ -1311,6 +1312,8 @@
      run.checkpoint()
      run.resume()
      run.burst(1, 2, SIX, llr=8)
@@ -445,7 +439,7 @@ index 982609c..6a30a84 100644
      run.finish()
      return run
  
-@@ -1453,6 +1456,322 @@ def check_sensitivity(run):
+@@ -1955,6 +1958,322 @@
      print(f"detector: each tested field changes {min(report.values())} to "
            f"{max(report.values())} weights", flush=True)
  
@@ -768,7 +762,7 @@ index 982609c..6a30a84 100644
  RUNS = [sustained, idle, resets, crossings, config, stalls, no_llr, gaps,
          relearn, harqsync, framing, detector]
  
-@@ -1466,6 +1785,8 @@ def main():
+@@ -1968,6 +2287,8 @@
          run.write_files()
          if run.name == "detector":
              check_sensitivity(run)
