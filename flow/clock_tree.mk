@@ -5,6 +5,12 @@
 # port registers move up their branch to just ahead of them, and hold is repaired for ideal inputs too.
 CLOCK_REVISION ?=
 UNIT_CLOCK_LEAD ?= 0
+
+# Release 1.1's tree takes the slew target alone, so that the tree stage sizes its cells and buffers a
+# gate that misses the target at the top of its ladder
+ifeq ($(CLOCK_REVISION),)
+export CLOCK_SLEW_TARGET = 50
+endif
 ifneq ($(CLOCK_REVISION),)
 export CLOCK_REVISION
 export CLOCK_SLEW_TARGET = 50
