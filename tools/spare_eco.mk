@@ -132,15 +132,11 @@ eco-signoff-run:
 	mkdir -p $(BUILD)/signoff
 	$(call signoff_config,$(ECO_NAME),$(ECO_FAILED))
 
-# The metal-only ECO keeps release 1.1's memory clock buffers, and so the slew of their nets, under a row
-# of its own in signoff/pending
-ECO_CLOCK_SLEW_OPEN = clock_slew_clid_eco1 slow=163 typical=108 fast=78
 eco-own-checks:
 	mkdir -p $(BUILD)/signoff
 	+$(call own_checks_config,own-checks BUILD=$(BUILD) LAYOUT_DIR=$(ECO_LAYOUT_DIR) DESIGN_DIR=$(ECO_DIR) \
 		SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv \
-		OWN_WORK=$(BUILD)/own/$(ECO_NAME) OWN_FLOORPLAN=$(ECO_LAYOUT_DIR)/1_floorplan.def \
-		OWN_CLOCK_SLEW_OPEN="$(ECO_CLOCK_SLEW_OPEN)",$(ECO_FAILED))
+		OWN_WORK=$(BUILD)/own/$(ECO_NAME) OWN_FLOORPLAN=$(ECO_LAYOUT_DIR)/1_floorplan.def,$(ECO_FAILED))
 
 # Setup and hold of the paths through the changed nets, with their routed lengths
 # ECO_PATHS_SPEF may name sign-off's parasitics of a run.
