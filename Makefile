@@ -118,10 +118,6 @@ clid-signoff-run:
 	mkdir -p $(BUILD)/signoff
 	$(call signoff_config,clid,$(BUILD)/signoff/clid.failed)
 
-# Release 1.1 keeps the slew of its memories' clock nets over the bar, up to these ceilings in ps, as long as
-# its row stays in signoff/pending
-CLID_CLOCK_SLEW_OPEN = clock_slew_clid slow=163 typical=108 fast=78
 clid-own-checks:
 	mkdir -p $(BUILD)/signoff
-	+$(call own_checks_config,own-checks BUILD=$(BUILD) \
-		OWN_CLOCK_SLEW_OPEN="$(CLID_CLOCK_SLEW_OPEN)",$(BUILD)/signoff/clid.failed)
+	+$(call own_checks_config,own-checks BUILD=$(BUILD),$(BUILD)/signoff/clid.failed)
