@@ -11,6 +11,16 @@ import sys
 PLAN_UTILIZATION_PCT = 52.0
 TOLERANCE_PCT = 1.0
 CORNERS = ("slow", "typical", "fast")
+PENDING = pathlib.Path("signoff/pending")
+
+
+def pending_keys(path):
+    """Return the row keys of a pending list, the first word of each line, or None without the file."""
+    path = pathlib.Path(path)
+    if not path.is_file():
+        return None
+    return {line.split()[0] for line in path.read_text().splitlines()
+            if line.strip() and not line.startswith("#")}
 
 
 def run(tool, environment, log, out):
@@ -44,10 +54,24 @@ def main():
     parser.add_argument("--tool", required=True, help="command that runs a Tcl script of the layout tools")
     parser.add_argument("--work", required=True)
     parser.add_argument("--figures", required=True)
+    parser.add_argument("--open", nargs=2, metavar=("KEY", "PCT"),
+                        help="row of the pending list under which the floorplan may start over the plan, up to PCT")
+    parser.add_argument("--pending", default=str(PENDING), help="pending list that must hold the --open row")
     options = parser.parse_args()
     work = pathlib.Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
     failures = []
+
+    # A layout in a frozen outline may start over the plan, under a row of the pending list
+    ceiling = None
+    if options.open:
+        key, ceiling = options.open[0], float(options.open[1])
+        keys = pending_keys(options.pending)
+        if keys is None:
+            failures.append(f"no pending list {options.pending}")
+        elif key not in keys:
+            failures.append(f"the open row {key} is not in {options.pending}")
+        print(f"layout: the floorplan may start up to {ceiling:.2f}% under {key}")
 
     # Utilization at the floorplan against the plan
     print(f"layout: utilization of {options.floorplan}, planned {PLAN_UTILIZATION_PCT:.0f}% "
@@ -56,9 +80,12 @@ def main():
                     work / "floorplan.log", work / "floorplan.tsv")
     if floorplan is None or "utilization_pct" not in floorplan:
         failures.append(f"no utilization from {options.floorplan}")
-    elif abs(float(floorplan["utilization_pct"]) - PLAN_UTILIZATION_PCT) > TOLERANCE_PCT:
-        failures.append(f"floorplan utilization {float(floorplan['utilization_pct']):.2f}%, planned "
-                        f"{PLAN_UTILIZATION_PCT:.0f}%")
+    else:
+        utilization = float(floorplan["utilization_pct"])
+        if ceiling is not None and PLAN_UTILIZATION_PCT + TOLERANCE_PCT < utilization <= ceiling:
+            print(f"layout: floorplan utilization {utilization:.2f}%, over the plan, open under {options.open[0]}")
+        elif abs(utilization - PLAN_UTILIZATION_PCT) > TOLERANCE_PCT:
+            failures.append(f"floorplan utilization {utilization:.2f}%, planned {PLAN_UTILIZATION_PCT:.0f}%")
 
     # Stage figures at each corner
     stage = {}
