@@ -47,8 +47,11 @@ grade-early: grade-place $(GRADE_SOURCE)/design.json
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(BUILD) --early $(GRADE_LAYOUT_DIR)/5_placed.def
 
 # Sign-off of the grade, then every own check on its layout
+# The grade's netlist is larger than release 1.1's, and keeps release 1.1's outline, so it starts over the
+# planned utilization, under its row of signoff/pending
 GRADE_OWN_SETTINGS = BUILD=$(BUILD) $(GRADE_SETTINGS) OWN_TB=$(ECO_SOURCE)/tb/clid_tb.sv \
-	OWN_WORK=$(BUILD)/own/$(GRADE_NAME) OWN_FUNC_SDC=$(GRADE_SDC) OWN_BENCH_ARGS=+period_ns=0.800
+	OWN_WORK=$(BUILD)/own/$(GRADE_NAME) OWN_FUNC_SDC=$(GRADE_SDC) OWN_BENCH_ARGS=+period_ns=0.800 \
+	OWN_LAYOUT_OPEN="utilization_grade 53.5"
 .PHONY: signoff-grade grade-own-checks grade-signoff-run grade-own-checks-run
 signoff-grade: grade-layout $(GRADE_SOURCE)/design.json
 	rm -f $(BUILD)/signoff/$(GRADE_NAME).failed

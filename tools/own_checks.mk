@@ -142,9 +142,13 @@ own-clock-slew:
 		$(if $(OWN_CLOCK_SLEW_OPEN),--open $(OWN_CLOCK_SLEW_OPEN) --pending signoff/pending)
 
 # Utilization, skew and insertion delay
+# A layout in a frozen outline may start over the planned utilization: OWN_LAYOUT_OPEN then names its row of
+# signoff/pending and the ceiling in percent (KEY PCT).
+OWN_LAYOUT_OPEN ?=
 own-layout:
 	@python3 scripts/layout_figures.py --floorplan $(OWN_FLOORPLAN) --stage $(OWN_DEF) --sdc $(OWN_FUNC_SDC) \
-		--tool "$(OWN_OPENROAD)" --work $(OWN_WORK)/layout --figures $(OWN_FIGURES)/layout.txt
+		--tool "$(OWN_OPENROAD)" --work $(OWN_WORK)/layout --figures $(OWN_FIGURES)/layout.txt \
+		$(if $(OWN_LAYOUT_OPEN),--open $(OWN_LAYOUT_OPEN) --pending signoff/pending)
 
 # Run a bad case (1: case, 2: command) and require a failure that prints every expected line
 own_expect_failure = status=0; { $(2); } >$(OWN_SELFTEST)/$(1).log 2>&1 || status=$$?; \
@@ -213,6 +217,10 @@ own-checks-selftest: $(OWN_CELL_MODELS)
 	@$(call own_expect_failure,utilization_low,python3 scripts/layout_figures.py \
 		--floorplan $(OWN_CASES)/tiny/clid.def --stage $(OWN_CASES)/tiny/clid.def --sdc $(OWN_CASES)/tiny/clock.sdc \
 		--tool "$(OWN_OPENROAD)" --work $(OWN_SELFTEST)/utilization_low --figures $(OWN_SELFTEST)/utilization_low.txt)
+	@$(call own_expect_failure,utilization_unlisted,python3 scripts/layout_figures.py \
+		--floorplan $(OWN_CASES)/tiny/clid.def --stage $(OWN_CASES)/tiny/clid.def --sdc $(OWN_CASES)/tiny/clock.sdc \
+		--open utilization_tiny 60 --pending $(OWN_CASES)/utilization_unlisted/pending \
+		--tool "$(OWN_OPENROAD)" --work $(OWN_SELFTEST)/utilization_unlisted --figures $(OWN_SELFTEST)/utilization_unlisted.txt)
 	@echo "own-checks-selftest: PASS every check fails on its bad case"
 
 # Every own check on the stage, with a summary of results and times
