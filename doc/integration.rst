@@ -172,15 +172,15 @@ Reset        Assertion               Release                              Minimu
 ===========  ======================  ===================================  =================
 
 Either reset can be asserted alone. A core reset loses the groups and LLR
-beats in flight. The sources can go on through it, resuming the groups that
-it cut or restarting at the next group boundary. The block discards the
-remaining LLR and old-LLR beats of every group whose beats it had taken, and
+beats in flight. The sources can go on through it, resuming the groups that it
+cut or restarting at the next group boundary. The block discards the remaining
+LLR and old-LLR beats of every group of which it held beats at the reset, and
 goes on with the next group. The fabric reset at bring-up clears the core's
 record of the lost beats, so a fabric reset that overlaps a core reset makes
-the block take it as a reset with nothing in flight. A fabric reset returns the registers to their
-reset values and commits them to the core, and a commit that it ends reaches
-the core whole or not at all. With ``test_mode`` high, ``rst_n``
-passes straight to the core, and the synchronizer is bypassed.
+the block take it as a reset with nothing in flight. A fabric reset returns
+the registers to their reset values and commits them to the core, and a commit
+that it ends reaches the core whole or not at all. With ``test_mode`` high,
+``rst_n`` passes straight to the core, and the synchronizer is bypassed.
 
 Port budgets
 ------------

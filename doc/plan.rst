@@ -451,13 +451,14 @@ discarded. Old-LLR beats of the cut groups are then discarded by the release
 rule, because their tags differ from that of the oldest held beat. The
 sources can therefore go on through a core reset:
 
-* A group whose LLR beats or old-LLR beats were taken before the reset loses
-  the rest of its beats, whether the sources resume it or restart it at its
-  first RE-vector. The LLR path goes on with the next group, whose beats
-  leave with their weights and their own old LLRs.
-* A group that the reset cut only in its RE-vectors is kept if the sources
-  resume it. Its remaining RE-vectors start a new group, which is malformed,
-  and its beats are released with weight 0, each with its own old LLR.
+* A group of which the core held LLR beats or old-LLR beats at the reset
+  loses the rest of its beats, whether the sources resume it or restart it
+  at its first RE-vector. The LLR path goes on with the next group, whose
+  beats leave with their weights and their own old LLRs.
+* A group that the reset cut while the core held none of its beats is kept
+  if the sources resume it. Its remaining RE-vectors start a new group,
+  which is malformed, and its remaining beats are released with weight 0,
+  each with its own old LLR.
 * After a reset with nothing in flight, as at bring-up, nothing is noted.
   A beat is then discarded only while no group with its tag has started
   since the clear, so the first group is kept whole. A beat whose tag
@@ -466,8 +467,9 @@ sources can therefore go on through a core reset:
 * A new group whose tag equals a noted one loses its LLR beats up to the
   first kept beat, as a cut group would.
 * A core reset that comes before the first kept beat after the previous one
-  adds its notes to those of the previous reset. The notes of two such
-  resets are kept, and a third drops those of the oldest.
+  adds its notes to those of the previous reset. The old-LLR notes of two
+  such resets are kept, and a third drops those of the oldest. The LLR note
+  is replaced only by that of a newer lost LLR beat.
 
 ``hresetn`` clears the notes while the core is in reset. At bring-up the two
 resets must therefore be low together for at least 2 ``hclk`` cycles. A

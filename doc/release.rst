@@ -1,6 +1,128 @@
 Huancayo-CLID releases
 ======================
 
+Release 1.7
+-----------
+
+Release 1.7 repairs the discard after a core reset in every configuration:
+release 1.1 ``clid``, its metal-only ECO release 1.2 ``clid_eco1``, the
+grade ``clid_1250`` and the derivative ``clid_wide``. The outlines, pins,
+floorplans and flows are those of release 1.6, and each layout is built anew
+from the repaired RTL. Release 1.2 is again the metal-only ECO of release
+1.1's new layout on its spare cells. The rule is in the specification
+(Resets), and the builds in ``runs/repair-02-release-1.7.rst``.
+
+What changes
+~~~~~~~~~~~~
+
+* The sources can go on through a core reset. A core reset notes the tags of
+  the LLR and old-LLR beats that it loses, and after the clear every LLR beat
+  of a noted tag is discarded up to the first kept beat. The rest of a group
+  that the reset cut in its LLR or old-LLR beats is discarded, whether the
+  sources resume it or restart it, and the next group leaves with its
+  weights and its own old LLRs. Before, such a group's beats were kept and
+  paired with old LLRs of other beats, and its last beats could wait for ever
+  for an old-LLR beat that the reset had lost, which stopped the LLR path.
+* ``hresetn`` clears the notes while the core is in reset, so that bring-up
+  notes nothing. At bring-up the two resets must be low together for at
+  least 2 ``hclk`` cycles.
+* ``rtl/clid_llr.sv`` declares every name ahead of its first use, so the
+  RTL reads in front ends that follow IEEE 1800-2017, section 6.5, and
+  ``make check`` reads it that way (``make rtl-standard``).
+
+The registers, ports, latency and throughput are unchanged. The core has
+121 more flip-flops: the notes, the flop that finds the reset's first cycle,
+and the synchronizer that brings ``hresetn`` to ``clk``. The synchronizer is
+listed as a crossing in each sign-off configuration. The testbench has cases
+for a reset with old-LLR beats taken ahead, a reset in mid-group with the
+sources resuming, held old-LLR beats of two groups, a second reset before the
+first kept beat, both resets together, a beat taken at the edge at which the
+reset takes effect, and a sweep of the reset over a burst boundary.
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+The flows are those of release 1.6, with three changes that the new layouts
+needed (``runs/repair-02-release-1.7.rst``):
+
+* Release 1.1's tree takes the slew target of the revised tree and keeps its
+  own structure. Its first layout of the repaired RTL left the detector
+  branch's gate at 76.8 ps and a memory clock buffer at 162.6 ps at SS. With
+  the target, every pin of its tree meets the 60 ps bar, the memory clock
+  nets included, so releases 1.1 and 1.2 no longer keep those nets open.
+* The derivative takes 50 spare groups in place of 48, and the flow samples
+  every row when it adds groups, because a register of the new netlist sat
+  15.12 um from its nearest group.
+* The grade starts at 53.08% utilization in its frozen outline, over the
+  plan of 52% within 1 point, and its own layout check takes the open row
+  ``utilization_grade``.
+
+The release 1.2 patch is rebased on the new vector generator, with the same
+changes. Sign-off refuses ``--record`` with ``--release``, so the record
+runs of each layout come first, in their own runs, and the release run
+follows from a clean checkout.
+
+The record runs on the layouts of commit c047307 wrote the rows of
+``runs/signoff.csv``: the grade (signoff-29), the derivative (signoff-30),
+release 1.1 (signoff-31) and release 1.2 (signoff-32) gave SIGNOFF PASS with
+28, 28, 28 and 30 checks, and every own check passed on the same layouts.
+The ECO of release 1.2 uses 23 spare cells and a tie cell, adds, removes,
+moves and resizes no cell, and reroutes 57 nets, and no worst slack outside
+it moves by more than 1.90 ps against release 1.1.
+
+The release run signoff-33 of commit e2f972f, from a clean checkout with an
+empty build folder, gave SIGNOFF PASS under the release bars on all four
+configurations (29, 31, 29 and 29 checks, ``lock`` and ``record`` passing), every own
+check passed, and each final DEF equals its record run's. A full disk
+stopped the grade's sign-off run, and the grade's and the derivative's runs
+and own checks ran again in the same checkout. ``make handoff`` passed after
+them (``runs/signoff-33-release.rst``).
+
+.. figure:: clid_release_1.7.png
+   :width: 300px
+   :alt: Routed layout of release 1.1, release 1.7
+
+   Release 1.1's routed layout of signoff-31, drawn by ``flow/picture.tcl``.
+
+.. figure:: clid_1250_release_1.7.png
+   :width: 300px
+   :alt: Routed layout of the grade, release 1.7
+
+   The grade's routed layout of signoff-29, drawn by ``flow/picture.tcl``.
+
+.. figure:: clid_wide_release_1.7.png
+   :width: 360px
+   :alt: Routed layout of the derivative, release 1.7
+
+   The derivative's routed layout of signoff-30, drawn by ``flow/picture.tcl``.
+
+What stays open in release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sustained standard-cell power: 25.85 mW on releases 1.1 and 1.2, against
+  at most 25.59 mW and within 1% of 25.58 mW (+1.1%), 29.98 mW on the grade
+  and 25.45 mW on the derivative, against 29.05 and 25.04 mW. Against
+  release 1.6, release 1.1's flops read 0.19 mW more, its logic 0.10 mW and
+  its clock 0.07 mW. The causes were not traced further.
+* Hold buffers: 1,537 on releases 1.1 and 1.2 (1,041 on inputs), 1,640 on
+  the grade (920) and 1,389 on the derivative (735), against 1,000 and 400.
+* Placed cells without the spares: 45,907 on release 1.1, 47,302 on the
+  grade and 45,755 on the derivative, against 44,500.
+* The grade starts at 53.08% utilization in release 1.1's outline, over the
+  plan of 52% within 1 point.
+* With ideal inputs, flat hold at the pins of release 1.2 reads -14.51 ps at
+  SS and -4.02 ps at FF (release 1.6: -13.10 and -8.58 ps), because release
+  1.1's tree has no hold repair for ideal inputs. The grade reads +12.55 and
+  +5.92 ps and the derivative +5.36 and +3.61 ps.
+* Release 1.1's hold at FF is +2.8 ps, on ``s_llr_tdata[247]`` into its
+  port register.
+* DRC draws 47 of the die's 234 windows in a run, and the layouts of release
+  1.7 were drawn on their record runs' windows only.
+* The notes of lost beats hold the old-LLR tags of two resets that come
+  before the first kept beat, and a third drops the oldest. A fabric reset
+  that overlaps a core reset clears them, and a new group whose tag equals a
+  noted one loses its LLR beats up to the first kept beat.
+
 Release 1.6
 -----------
 

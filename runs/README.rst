@@ -84,4 +84,16 @@ signoff-28-release, clid (7fa72a0)      sign-off     +36    0      +1    0      
 signoff-28-release, clid_eco1           sign-off     +36    0      +2    0         0    7,076
 signoff-28-release, clid_1250           sign-off     +8     0      +5    0         0    7,338
 signoff-28-release, clid_wide           sign-off     +25    0      +4    0         0    7,152
+repair-02, clid_wide (48 spare groups)  route        +33    0      +6    0         0    n/a
+repair-02, clid (tree of release 1.1)   route        +33    0      +6    0         0    n/a
+repair-02, clid (slew target)           route        +33    0      +6    0         0    n/a
+repair-02, release build, refused       make         n/a    n/a    n/a   n/a       n/a  n/a
+signoff-29, in repair-02 (c047307)      sign-off     +16    0      +6    0         0    7,326
+signoff-30, in repair-02 (c047307)      sign-off     +33    0      +4    0         0    7,188
+signoff-31, in repair-02 (c047307)      sign-off     +36    0      +3    0         0    7,196
+signoff-32, in repair-02 (c047307)      sign-off     +35    0      +3    0         0    7,196
+signoff-33-release, clid (e2f972f)      sign-off     +36    0      +3    0         0    7,196
+signoff-33-release, clid_eco1           sign-off     +35    0      +3    0         0    7,196
+signoff-33-release, clid_1250           sign-off     +16    0      +6    0         0    7,326
+signoff-33-release, clid_wide           sign-off     +33    0      +4    0         0    7,188
 ======================================  ===========  =====  =====  ====  ========  ===  ==========
