@@ -9,6 +9,8 @@ import shlex
 import subprocess
 import sys
 
+from pending_list import pending_keys
+
 CORNERS = ("slow", "typical", "fast")
 CLASSES = {"tree": "tree cell pin", "register": "register clock pin", "memory": "memory clock pin"}
 PENDING = pathlib.Path(__file__).resolve().parent.parent / "signoff" / "pending"
@@ -93,15 +95,6 @@ def read_allowance(words, bar):
     if "=" in key or set(ceilings) != set(CORNERS):
         fail(f"--open needs a pending key and a ceiling at each of {', '.join(CORNERS)}")
     return key, ceilings
-
-
-def pending_keys(path):
-    """Return the row keys of a pending list, the first word of each line."""
-    path = pathlib.Path(path)
-    if not path.is_file():
-        fail(f"no pending list {path}")
-    return {line.split()[0] for line in path.read_text().splitlines()
-            if line.strip() and not line.startswith("#")}
 
 
 def main():
@@ -235,7 +228,10 @@ def main():
     open_pins = sorted(name for name, worst in memory_nets.items()
                        if key and max(worst.get(corner, 0.0) for corner in CORNERS) > options.limit_ps)
     if key:
-        if key not in pending_keys(options.pending):
+        keys = pending_keys(options.pending)
+        if keys is None:
+            fail(f"no pending list {options.pending}")
+        if key not in keys:
             failures.append(f"the row {key} is missing from {options.pending}, so the memories' clock nets "
                             "have no allowance")
         elif not open_pins:

@@ -8,19 +8,12 @@ import shlex
 import subprocess
 import sys
 
+from pending_list import pending_keys
+
 PLAN_UTILIZATION_PCT = 52.0
 TOLERANCE_PCT = 1.0
 CORNERS = ("slow", "typical", "fast")
 PENDING = pathlib.Path("signoff/pending")
-
-
-def pending_keys(path):
-    """Return the row keys of a pending list, the first word of each line, or None without the file."""
-    path = pathlib.Path(path)
-    if not path.is_file():
-        return None
-    return {line.split()[0] for line in path.read_text().splitlines()
-            if line.strip() and not line.startswith("#")}
 
 
 def run(tool, environment, log, out):
