@@ -6,14 +6,11 @@
 CLOCK_REVISION ?=
 UNIT_CLOCK_LEAD ?= 0
 
-# Release 1.1's tree takes the slew target alone, so that the tree stage sizes its cells and buffers a
-# gate that misses the target at the top of its ladder
-ifeq ($(CLOCK_REVISION),)
+# Every tree takes the slew target, so that the tree stage sizes its cells and buffers a gate that misses
+# the target at the top of its ladder; release 1.1's tree takes it alone
 export CLOCK_SLEW_TARGET = 50
-endif
 ifneq ($(CLOCK_REVISION),)
 export CLOCK_REVISION
-export CLOCK_SLEW_TARGET = 50
 export CTS_MAX_SLEW = 40
 export UNIT_CLOCK_GATES = ^llr_gate[./]gate:$(UNIT_CLOCK_LEAD)
 export GATE_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
