@@ -69,9 +69,13 @@ record runs signoff-29 (grade), signoff-30 (derivative), signoff-31 (release
 same layouts, and `make handoff` in the release run; `runs/signoff.csv`
 holds the recorded rows of each configuration. The release run signoff-33 of
 commit e2f972f from a clean checkout rebuilt all four layouts to the same
-final DEFs and passed under the release bars. Later commits change documents
-only. The earlier releases' runs and figures are in the [release
-notes](doc/release.rst), one section for each release.
+final DEFs and passed under the release bars. Later commits change
+documents, give the own clock-slew check and layout figures one reader of
+the pending list (commit bdbb385, own-checks-selftest passing), and set the
+tree's slew target once in the settings (commit 4600106), which leaves every
+layout's settings, and so its content sums, unchanged. The earlier releases'
+runs and figures are in the [release notes](doc/release.rst), one section
+for each release.
 
 ## What is closed and what is open
 
