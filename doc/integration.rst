@@ -175,12 +175,19 @@ Either reset can be asserted alone. A core reset loses the groups and LLR
 beats in flight. The sources can go on through it, resuming the groups that it
 cut or restarting at the next group boundary. The block discards the remaining
 LLR and old-LLR beats of every group of which it held beats at the reset, and
-goes on with the next group. The fabric reset at bring-up clears the core's
-record of the lost beats, so a fabric reset that overlaps a core reset makes
-the block take it as a reset with nothing in flight. A fabric reset returns
-the registers to their reset values and commits them to the core, and a commit
-that it ends reaches the core whole or not at all. With ``test_mode`` high,
-``rst_n`` passes straight to the core, and the synchronizer is bypassed.
+goes on with the next group. A cut group of which it held no beat is released
+with weight 0 if its remaining RE-vectors arrive no later than its first LLR
+beat after the clear, and is otherwise discarded from that beat on. Every
+result that leaves adds its own old LLR.
+
+The fabric reset at bring-up clears the core's record of the lost beats, so a
+fabric reset that overlaps a core reset makes the block take it as a reset
+with nothing in flight. The sources must then start afresh at a group
+boundary, as at bring-up, because a group that they resume would pair its LLR
+beats with the old LLRs of other beats. A fabric reset returns the registers
+to their reset values and commits them to the core, and a commit that it ends
+reaches the core whole or not at all. With ``test_mode`` high, ``rst_n``
+passes straight to the core, and the synchronizer is bypassed.
 
 Port budgets
 ------------

@@ -418,7 +418,7 @@ Resets
 a two-stage synchronizer, followed by one stage without reset on the free
 ``clk``, so that the internal reset changes only after a clock edge. Every
 functional flip-flop of the core takes this reset synchronously, except the
-notes of lost beats described below and the synchronizer that brings
+notes of the discard described below and the synchronizer that brings
 ``hresetn`` to them, and every clock gate of the core is forced open while it
 is asserted. ``rst_n`` must
 stay low for at least 8 ``clk`` cycles, which covers the synchronizer, the
@@ -443,25 +443,29 @@ it leaves as they are: the tag of the newest LLR beat that was taken and not
 released, and the tags of the old-LLR beats that were taken and not
 released. A beat that either port takes at the clock edge at which the reset
 takes effect, before its ready output falls, is lost and noted too. After
-the clear, each LLR beat is discarded while its tag is noted or no group
-with its tag has started at the IQ input since the clear. A group counts as
-started when its first RE-vector was taken in the same cycle as the beat or
-earlier. The first beat that is kept ends the discard, and no later beat is
-discarded. Old-LLR beats of the cut groups are then discarded by the release
-rule, because their tags differ from that of the oldest held beat. The
-sources can therefore go on through a core reset:
+the clear, each LLR beat is discarded while its tag is noted, while no group
+with its tag has started at the IQ input since the clear, or while its tag
+equals that of the latest discarded beat. A group counts as started when its
+first RE-vector was taken in the same cycle as the beat or earlier. The first
+beat that is kept ends the discard, and no later beat is discarded. Old-LLR
+beats of the cut groups are then discarded by the release rule, because their
+tags differ from that of the oldest held beat. The sources can therefore go
+on through a core reset:
 
 * A group of which the core held LLR beats or old-LLR beats at the reset
   loses the rest of its beats, whether the sources resume it or restart it
   at its first RE-vector. The LLR path goes on with the next group, whose
   beats leave with their weights and their own old LLRs.
-* A group that the reset cut while the core held none of its beats is kept
-  if the sources resume it. Its remaining RE-vectors start a new group,
-  which is malformed, and its remaining beats are released with weight 0,
-  each with its own old LLR.
+* A group that the reset cut while the core held none of its beats starts
+  again with its remaining RE-vectors, as a malformed group. If the first of
+  them is taken no later than the group's first LLR beat after the clear, its
+  remaining beats are released with weight 0, each with its own old LLR.
+  Otherwise that LLR beat is discarded, and with it every later beat of the
+  group, whose old-LLR beats are then discarded by the release rule.
 * After a reset with nothing in flight, as at bring-up, nothing is noted.
   A beat is then discarded only while no group with its tag has started
-  since the clear, so the first group is kept whole. A beat whose tag
+  since the clear, or after a discarded beat of its tag, so the first group
+  is kept whole. A beat whose tag
   matches no group is discarded ahead of the first kept beat, and released
   with weight 0 under rule 3 after it.
 * A new group whose tag equals a noted one loses its LLR beats up to the
@@ -469,13 +473,16 @@ sources can therefore go on through a core reset:
 * A core reset that comes before the first kept beat after the previous one
   adds its notes to those of the previous reset. The old-LLR notes of two
   such resets are kept, and a third drops those of the oldest. The LLR note
-  is replaced only by that of a newer lost LLR beat.
+  is replaced only by that of a newer lost LLR beat, and the tag of the
+  latest discarded beat is kept.
 
 ``hresetn`` clears the notes while the core is in reset. At bring-up the two
 resets must therefore be low together for at least 2 ``hclk`` cycles. A
 fabric reset that overlaps a core reset makes it a reset with nothing in
-flight, and a core reset from power-up without ``hresetn`` can discard the
-LLR beats of any group up to the first kept beat.
+flight, so the sources must then start afresh at a group boundary, as at
+bring-up. A group that they resume would pair its LLR beats with the old
+LLRs of other beats. A core reset from power-up without ``hresetn`` can
+discard the LLR beats of any group up to the first kept beat.
 
 AHB accesses during a core reset complete as usual. ``STATUS.CORE_READY`` is
 0, a commit waits until the core leaves reset, and a snapshot waits until

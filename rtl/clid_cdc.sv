@@ -54,19 +54,19 @@ module clid_cdc (
   logic [NUM_COUNTERS-1:0] count_pulse;
   logic [15:0]             counter [NUM_COUNTERS];
   logic                    fabric_reset_flag;
-  logic [1:0]              fabric_reset_stage;
 
   // Bring the fabric reset to clk
-  // Neither stage takes the core reset, since the core reads it while in reset.
   always_ff @(posedge hclk) begin
     fabric_reset_flag <= hrst;
   end
 
-  always_ff @(posedge clk) begin
-    fabric_reset_stage <= {fabric_reset_stage[0], fabric_reset_flag};
-  end
-
-  assign fabric_reset_core = fabric_reset_stage[1];
+  // Keep the synchronizer out of the core reset, since the core reads it while in reset.
+  clid_sync fabric_reset_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (fabric_reset_flag),
+    .q   (fabric_reset_core)
+  );
 
   // Bring requests to clk
   clid_sync commit_request_sync (

@@ -137,6 +137,8 @@ module clid_llr (
     logic [RECENT-1:0] recent_valid;
     logic llr_started;
     logic discard_armed;
+    logic discard_note_valid;
+    logic [11:0] discard_note_tag;
 
     // Note the latest group starts at the IQ port
     // A beat arrives at most three groups after its own, so four starts and
@@ -173,6 +175,21 @@ module clid_llr (
             discard_armed <= 1'b1;
         end else if (llr_skid_enter) begin
             discard_armed <= 1'b0;
+        end
+    end
+
+    // Note the latest discarded beat until the first kept beat
+    // A group whose first beats after the clear came ahead of its restart
+    // would otherwise pair its later beats with the old LLRs of those. The note
+    // takes no reset, so that it outlasts a further reset before a kept beat.
+    always_ff @(posedge gclk) begin
+        if (rst & fabric_reset) begin
+            discard_note_valid <= 1'b0;
+        end else if (llr_discard) begin
+            discard_note_valid <= 1'b1;
+            discard_note_tag <= llr_port_tag;
+        end else if (llr_skid_enter) begin
+            discard_note_valid <= 1'b0;
         end
     end
 
@@ -675,7 +692,8 @@ module clid_llr (
     end
 
     always_comb begin
-        llr_noted = llr_note_valid & llr_note_tag == llr_port_tag;
+        llr_noted = (llr_note_valid & llr_note_tag == llr_port_tag)
+                  | (discard_note_valid & discard_note_tag == llr_port_tag);
         for (int i = 0; i < 2 * NOTES; i++) begin
             llr_noted = llr_noted | (harq_note_valid[i] & harq_note_tag[i] == llr_port_tag);
         end
