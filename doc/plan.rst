@@ -473,8 +473,10 @@ on through a core reset:
 * A core reset that comes before the first kept beat after the previous one
   adds its notes to those of the previous reset. The old-LLR notes of two
   such resets are kept, and a third drops those of the oldest. The LLR note
-  is replaced only by that of a newer lost LLR beat, and the tag of the
-  latest discarded beat is kept.
+  is replaced only by that of a newer lost LLR beat. The tag of the latest
+  discarded beat is kept, so a group whose beats were being discarded at
+  the reset loses the rest of them, even if its remaining RE-vectors come
+  first.
 
 ``hresetn`` clears the notes while the core is in reset. At bring-up the two
 resets must therefore be low together for at least 2 ``hclk`` cycles. A

@@ -49,6 +49,7 @@ module clid_tb;
   localparam int OP_COMMIT_RESET = 'h18;
   localparam int OP_WAIT_HARQ = 'h19;
   localparam int OP_RESET_AT_TAKE = 'h1A;
+  localparam int OP_GO_AT_READY = 'h1B;
 
   // Modes
   localparam int MODE_HARQ_READY = 1;
@@ -376,6 +377,8 @@ module clid_tb;
   bit llr_peak = 1'b0;
   longint llr_cycle_of [MAX_LLR];
   bit discard_armed = 1'b1;
+  bit discard_tag_valid = 1'b0;
+  logic [11:0] discard_tag = '0;
   bit tag_started [4096];
   bit llr_never_falls = 1'b1;
   bit llr_held = 1'b0;
@@ -564,7 +567,8 @@ module clid_tb;
 
   // Note the tags that the vectors give for this reset, or in one mode
   // those of the beats taken at the ports and not returned. A reset before
-  // the first kept beat keeps the notes of the one before it.
+  // the first kept beat keeps the notes of the one before it and the tag of
+  // the latest discarded beat.
   task automatic take_notes();
     if (notes_from_ports) begin
       notes_given.delete();
@@ -573,8 +577,12 @@ module clid_tb;
         if (!(harq_tag(harq_accepted[position]) inside {notes_given}))
           notes_given.push_back(harq_tag(harq_accepted[position]));
     end
-    if (discard_armed) notes_previous = notes_latest;
-    else notes_previous.delete();
+    if (discard_armed) begin
+      notes_previous = notes_latest;
+    end else begin
+      notes_previous.delete();
+      discard_tag_valid = 1'b0;
+    end
     notes_latest = notes_given;
     notes_given.delete();
     foreach (tag_noted[tag]) tag_noted[tag] = 1'b0;
@@ -583,6 +591,8 @@ module clid_tb;
     if (notes_latest.size() > 0 || notes_previous.size() > 0)
       $display("%s tags noted at this reset: %s, kept from the reset before: %s",
                now(), tag_list(notes_latest), tag_list(notes_previous));
+    if (discard_tag_valid && !hresetn_in_reset)
+      $display("%s tag of the latest discarded beat kept: %03h", now(), discard_tag);
   endtask
 
   // Unpack the tags that an operation gives for its reset
@@ -596,6 +606,7 @@ module clid_tb;
   task automatic clear_notes();
     notes_latest.delete();
     notes_previous.delete();
+    discard_tag_valid = 1'b0;
     foreach (tag_noted[tag]) tag_noted[tag] = 1'b0;
   endtask
 
@@ -732,9 +743,10 @@ module clid_tb;
                results_checked);
   endtask
 
-  // Take LLR beats, discarding after reset those of noted tags and of groups
-  // that have not started since the clear. take_iq runs first, so a group
-  // whose first RE-vector is taken in this cycle counts as started.
+  // Take LLR beats, discarding after reset those of noted tags, of groups
+  // that have not started since the clear and of the tag of the latest
+  // discarded beat. take_iq runs first, so a group whose first RE-vector is
+  // taken in this cycle counts as started.
   task automatic take_llr();
     int index;
     logic [11:0] tag;
@@ -747,8 +759,12 @@ module clid_tb;
     llr_offering = 1'b0;
     early = index < harq_early_end;
     if (harq_kind == SOURCE_INDEPENDENT && !early) harq_queue.push_back(index);
-    if (discard_armed && tag_started[tag] && !tag_noted[tag]) discard_armed = 1'b0;
+    if (discard_armed && tag_started[tag] && !tag_noted[tag]
+        && !(discard_tag_valid && discard_tag == tag))
+      discard_armed = 1'b0;
     if (discard_armed) begin
+      discard_tag_valid = 1'b1;
+      discard_tag = tag;
       llr_discard_count++;
       llr_discards_in_phase++;
       return;
@@ -1419,6 +1435,48 @@ module clid_tb;
                port, beat);
   endtask
 
+  // Let the stopped IQ source go so that its next RE-vector is taken in the
+  // given cycle after the memory clear, counting the cycle in which the
+  // readies rise as 1, and check that cycle. With check_beat, that LLR beat
+  // must be taken in the same cycle.
+  task automatic go_at_ready(input int ready_edge, input int beat, input bit check_beat);
+    int index;
+    int guard;
+    longint expected_cycle;
+    if (ready_edge < 3) fail($sformatf("resume at ready cycle %0d, before the third", ready_edge));
+    if (core_state == CORE_RUN) fail("resume at a ready cycle requested with the core running");
+    guard = 0;
+    while (core_state != CORE_RUN) begin
+      @(engine_edge);
+      guard++;
+      if (guard > 20 * CLEAR_MAX) finish_run("core never ready");
+    end
+
+    // Release after the edge two before, since the source offers in the
+    // cycle after the release
+    repeat (ready_edge - 3) @(engine_edge);
+    if (!iq_stopped) fail("IQ source told to go at a ready cycle while not stopped");
+    index = iq_next;
+    iq_release = iq_next;
+    expected_cycle = ready_cycle + ready_edge - 1;
+    guard = 0;
+    while (iq_cycle_of[index] < 0) begin
+      @(engine_edge);
+      guard++;
+      if (guard > WAIT_CYCLES) finish_run("IQ never resumed");
+    end
+    if (iq_cycle_of[index] != expected_cycle)
+      fail($sformatf("RE-vector %0d taken in ready cycle %0d, expected %0d", index,
+                     iq_cycle_of[index] - ready_cycle + 1, ready_edge));
+    else if (check_beat && llr_cycle_of[beat] != expected_cycle)
+      fail($sformatf("LLR beat %0d taken in ready cycle %0d, expected %0d with RE-vector %0d",
+                     beat, llr_cycle_of[beat] < 0 ? -1 : llr_cycle_of[beat] - ready_cycle + 1,
+                     ready_edge, index));
+    else
+      $display("%s RE-vector %0d taken in ready cycle %0d%s", now(), index, ready_edge,
+               check_beat ? $sformatf(" with LLR beat %0d", beat) : "");
+  endtask
+
   task automatic fabric_reset(input int cycles);
     @(negedge hclk);
     hresetn = 1'b0;
@@ -1692,6 +1750,7 @@ module clid_tb;
           if (!iq_stopped) fail("IQ source told to go while not stopped");
           iq_release = iq_next;
         end
+        OP_GO_AT_READY: go_at_ready(a, int'(b), c[0]);
         OP_DRAIN: drain();
         OP_SNAPSHOT: snapshot(a);
         OP_CORE_RESET: begin

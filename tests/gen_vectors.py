@@ -65,6 +65,7 @@ OP_WAIT_IDLE = 0x17
 OP_COMMIT_RESET = 0x18
 OP_WAIT_HARQ = 0x19
 OP_RESET_AT_TAKE = 0x1A
+OP_GO_AT_READY = 0x1B
 
 # Bench modes
 MODE_HARQ_READY = 1
@@ -229,6 +230,7 @@ class Run:
         self.decisions = []
         self.drops_bounded = False
         self.discard_armed = True
+        self.discard_tag = None
         self.started = {}
         self.either_mode = False
         self.deferred = None
@@ -349,14 +351,17 @@ class Run:
         # linked RE-vector or later, so its group counts as started when
         # that RE-vector or an earlier one since the clear carries its tag.
         # Beats are discarded until the first beat of a started group whose
-        # tag no reset has noted.
+        # tag no reset has noted and that differs from the tag of the latest
+        # discarded beat.
         self.quiet = False
         if self.discard_armed:
             noted = any(tag in notes for notes in self.notes)
-            if self.started.get(tag, link + 1) <= link and not noted:
+            started = self.started.get(tag, link + 1) <= link
+            if started and not noted and tag != self.discard_tag:
                 self.discard_armed = False
             else:
                 beat.discarded = True
+                self.discard_tag = tag
         if self.beats:
             assert link >= self.beats[-1].link
         self.beats.append(beat)
@@ -452,6 +457,16 @@ class Run:
     def resume(self):
         self.op(OP_GO)
 
+    def resume_at_ready(self, ready_edge, beat=None):
+        """Let the IQ source go in the clear, for the given ready cycle.
+
+        The bench counts the cycle in which the readies rise as 1 and fails
+        unless the next RE-vector, and the given LLR beat with it, are taken
+        in that cycle.
+        """
+        self.op(OP_GO_AT_READY, ready_edge, 0 if beat is None else beat,
+                int(beat is not None))
+
     def begin(self, values=None, harq_source=SOURCE_FOLLOW, note="start"):
         self.phase(0, note)
         self.op(OP_WAIT_READY)
@@ -506,7 +521,8 @@ class Run:
         """Reset the core, noting the tags of the beats that it loses.
 
         A reset before the first kept beat keeps the notes of the reset
-        before it, and an overlapping fabric reset clears them all.
+        before it and the tag of the latest discarded beat, and an
+        overlapping fabric reset clears them all.
         """
         if self.open is not None:
             self.open.lost = True
@@ -519,10 +535,12 @@ class Run:
         self.decisions = []
         if fabric:
             self.notes = []
+            self.discard_tag = None
         elif self.discard_armed:
             self.notes = self.notes[-1:] + [frozenset(lost)]
         else:
             self.notes = [frozenset(lost)]
+            self.discard_tag = None
         self.discard_armed = True
         self.started = {}
 
@@ -895,6 +913,10 @@ def resets():
     second_reset_before_kept_beat(run, 13, 10, 3)
     both_resets_clear_notes(run, 14)
     old_llr_at_reset_edge(run, 15)
+    for number, ready_edge in ((16, 4), (17, 7), (18, 12)):
+        beats_ahead_of_cut_group(run, number, 2 * (number - 16), ready_edge)
+    second_reset_after_discards(run, 19, 6)
+    both_resets_after_discards(run, 20, 8)
     run.op(OP_END)
     return run
 
@@ -1067,6 +1089,131 @@ def llr_at_reset_edge(run, number, split=4):
     run.group(3, 11, 0, GROUP_LENGTH - split, llr=7)
     run.group(3, 11, 1, LAST_LENGTH, True, 8)
     expect_after_reset(run, {cut}, {after}, 0x00080007)
+
+
+CUT_TAKEN = 35
+
+
+def cut_at_iq_input(run, carrier, symbol, subband):
+    """Start a group and stop the IQ source after CUT_TAKEN RE-vectors.
+
+    The caller holds the LLR source, so that the block takes no beat of the
+    group and a reset now cuts it while the block holds none of its beats.
+    """
+    tag = tag_of(carrier, symbol, subband)
+    run.iq_tags.add(tag)
+    run.resume()
+    for _ in range(CUT_TAKEN):
+        group = run.re(tag, run.vector(carrier))
+    run.stop_pending = True
+    run.op(OP_WAIT_IQ, len(run.iq) - 1)
+    return group
+
+
+def beats_ahead_of_cut_group(run, number, subband, ready_edge):
+    """Resume a group cut at the IQ input after its LLR beats came back.
+
+    Through the clear the sources offer the group's eight LLR and old-LLR
+    beats, and its remaining RE-vectors come from the given ready cycle.
+    The first beat is discarded because the group has not started again,
+    and every later one because it carries the tag of a discarded beat,
+    even those taken with or after the group's new start.
+    """
+    run.phase(number, f"group cut at the IQ input, its beats from ready "
+              f"cycle 1 and its remaining RE-vectors from ready cycle "
+              f"{ready_edge}")
+    cut, after = tag_of(2, 12, subband), tag_of(2, 12, subband + 1)
+    run.mode(MODE_SOURCE_HOLD, HOLD_LLR)
+    group = cut_at_iq_input(run, 2, 12, subband)
+    link = len(run.iq) - 1
+    run.core_reset(8, lost=())
+
+    # Offer every old LLR and LLR beat of the cut group in the clear
+    run.mode(MODE_HARQ_EARLY, 8)
+    run.mode(MODE_SOURCE_HOLD, 0)
+    first = len(run.beats)
+    for index in range(8):
+        beat = run.beat(cut, link, group)
+        beat.last = index == 7
+    with_beat = first + ready_edge - 1 if ready_edge <= 8 else None
+    run.resume_at_ready(ready_edge, with_beat)
+
+    run.group(2, 12, subband, GROUP_LENGTH - CUT_TAKEN, llr=0)
+    run.group(2, 12, subband + 1, LAST_LENGTH, True, 8)
+    expect_after_reset(run, {cut}, {after}, 0x00080008)
+
+
+def discard_three_beats(run, subband):
+    """Cut a group at the IQ input, and after the clear send three beats.
+
+    The beats are discarded, since the group has not started again. The
+    old-LLR source is held, so that the block holds no beat afterwards.
+    """
+    cut = tag_of(2, 12, subband)
+    run.mode(MODE_SOURCE_HOLD, HOLD_LLR | HOLD_HARQ)
+    group = cut_at_iq_input(run, 2, 12, subband)
+    link = len(run.iq) - 1
+    run.core_reset(8, lost=())
+    run.mode(MODE_SOURCE_HOLD, HOLD_HARQ)
+    for _ in range(3):
+        beat = run.beat(cut, link, group)
+        assert beat.discarded, run.name
+
+    # Wait until the three beats are taken
+    run.op(OP_WAIT_READY)
+    run.op(OP_DELAY, 16)
+    return cut, tag_of(2, 12, subband + 1)
+
+
+def second_reset_after_discards(run, number, subband):
+    """Reset the core again after three beats of a cut group are discarded.
+
+    The old-LLR source is held through both resets. After the second clear
+    the group's remaining RE-vectors and its fourth LLR beat are taken in
+    the first ready cycle, so the group has started. Its last five beats are
+    still discarded, because the tag of the discarded ones outlasts a reset
+    that comes before a kept beat.
+    """
+    run.phase(number, "second core reset after beats of a cut group were "
+              "discarded")
+    cut, after = discard_three_beats(run, subband)
+    run.core_reset(8, lost=())
+    run.mode(MODE_SOURCE_HOLD, 0)
+    run.resume()
+    run.group(2, 12, subband, GROUP_LENGTH - CUT_TAKEN, llr=5)
+    run.group(2, 12, subband + 1, LAST_LENGTH, True, 8)
+
+    # Count only from the second reset, which clears the counters
+    expect_after_reset(run, {cut}, {after}, 0x00080005)
+
+
+def both_resets_after_discards(run, number, subband):
+    """Reset both sides after three beats of a cut group are discarded.
+
+    hresetn clears the tag of the discarded beats with the notes. The
+    sources then start afresh at a group boundary, with a new group of the
+    cut group's tag, which must be kept whole.
+    """
+    run.phase(number, "rst_n and hresetn together after beats of a cut "
+              "group were discarded")
+    cut, after = discard_three_beats(run, subband)
+    run.op(OP_BOTH_RESET, 8, 2)
+    run.fabric_registers_reset()
+    run.model_core_reset(fabric=True)
+
+    # Drop the cut group's old LLRs, as a restarting HARQ controller does
+    run.mode(MODE_HARQ_RESTART, 0)
+    run.mode(MODE_SOURCE_HOLD, 0)
+    run.op(OP_WAIT_READY)
+    run.program(UNFLAGGED)
+    run.commit()
+    run.resume()
+    first = len(run.beats)
+    run.group(2, 12, subband, llr=8, llr_start=1)
+    run.group(2, 12, subband + 1, LAST_LENGTH, True, 8)
+    assert not any(beat.discarded for beat in run.beats[first:]), run.name
+    expect_after_reset(run, set(), {after}, 0)
+    assert run.groups[-2].decision.weight == 5, run.name
 
 
 def reset_sweep(run, number):
