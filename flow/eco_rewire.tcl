@@ -257,7 +257,12 @@ set decision_data [pin [register detect.decision_flagged] D]
 set write_data [pin [register detect.write_pending] D]
 set phase_inverted [pin_net [register "detect.phase\[7\]"] QN]
 set phase [inverter_output $phase_inverted]
-if {$phase eq ""} { error "eco: phase 7 has no inverter" }
+
+# Invert phase 7 on a spare where the netlist uses its inverted output alone
+if {$phase eq ""} {
+    set phase [take_spare INVx1 [middle [list $phase_inverted]] [list A $phase_inverted] eco_quiet_phase_true]
+    puts "eco: phase 7 has no inverter, so [$phase getName] inverts it on a spare"
+}
 set decision_loads {}
 set write_loads {}
 foreach net [list $phase_inverted $phase] sense {inverted true} {
