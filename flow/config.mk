@@ -114,6 +114,8 @@ export FILL_CELLS = $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t
 # The ECO repairs hold to 6 ps, since sign-off's extraction has read hold up to 5.1 ps below the flow's.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 6
+# The ECO sizes up clock buffers whose loads slew over 55 ps at SS, which leaves 5 ps under the bar
+export ECO_CLOCK_SLEW_LIMIT = 55
 
 # Vt recovery after the ECO, SLVT to LVT where setup keeps its margin in the flow's extraction
 export VT_SWAPS = SL:L

@@ -54,11 +54,32 @@ proc leading_port_registers {} {
     return $leading
 }
 
+# Find the clock buffers whose loads slew over the ECO's limit at the slow corner
+# The tree stage holds its nets to the slew target by the placement estimate, which read one routed
+# tap net of the grade 13 ps low.
+proc slow_clock_buffers {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+            foreach edge {rise fall} { set worst [expr {max($worst, [get_property $pin slew_max_$edge])}] }
+        }
+        if {$worst > $::env(ECO_CLOCK_SLEW_LIMIT)} { lappend found [list $inst $worst] }
+    }
+    return $found
+}
+
 # Time the wires as the fill stage extracted them
 # Extraction here would drop the router's patches from the database that is saved.
-read_spef $::env(LAYOUT_DIR)/10_fill.spef
+read_wires $::env(LAYOUT_DIR)/10_fill.spef
 set leading [leading_port_registers]
-if {![count_misses] && ![llength $leading]} {
+set slow_clocks [slow_clock_buffers]
+if {![count_misses] && ![llength $leading] && ![llength $slow_clocks]} {
     puts "11_eco: nothing to repair"
     save_stage 11_eco
     report_scenes 11_eco
@@ -77,6 +98,26 @@ foreach inst [$block getInsts] {
 foreach name $leading {
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [get_pins $name/CLK] -buffer_name port_lead \
         -net_name port_lead
+}
+
+# Size the slow clock buffers up the tree's list, one step at a time, until their loads meet the limit
+for {set round 0} {$round < 3 && [llength $slow_clocks]} {incr round} {
+    foreach entry $slow_clocks {
+        lassign $entry inst worst
+        set master [[$inst getMaster] getName]
+        set next [lindex $::env(CTS_BUFFERS) [expr {[lsearch $::env(CTS_BUFFERS) $master] + 1}]]
+        if {[lsearch $::env(CTS_BUFFERS) $master] < 0 || $next eq ""} {
+            puts [format "11_eco: clock buffer %s (%s) leaves its loads at %.1f ps, with no larger buffer" \
+                [$inst getName] $master $worst]
+            continue
+        }
+        set keep [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell [$inst getName] $next
+        $inst setDoNotTouch $keep
+        puts [format "11_eco: clock buffer %s from %s to %s, its loads at %.1f ps" [$inst getName] $master $next $worst]
+    }
+    set slow_clocks [slow_clock_buffers]
 }
 
 # Repair the limits, then setup and hold, on the extracted wires
@@ -119,5 +160,8 @@ save_stage 11_eco
 # Time the new wires
 extract_wires 11_eco
 count_misses
+foreach entry [slow_clock_buffers] {
+    puts [format "11_eco: clock buffer %s still leaves its loads at %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+}
 report_scenes 11_eco
 check_constraints [unloaded_inputs]

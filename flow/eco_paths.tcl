@@ -4,7 +4,7 @@ source flow/stage.tcl
 source flow/spare_ties.tcl
 load_stage final
 set spef [expr {[info exists ::env(ECO_PATHS_SPEF)] && $::env(ECO_PATHS_SPEF) ne "" ? $::env(ECO_PATHS_SPEF) : "$::env(LAYOUT_DIR)/final.spef"}]
-read_spef $spef
+read_wires $spef
 puts "eco_paths: paths through the changed nets on $spef"
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -3,7 +3,7 @@
 source flow/stage.tcl
 set stage $::env(HOLD_REPORT_STAGE)
 load_stage $stage
-read_spef $::env(LAYOUT_DIR)/$stage.spef
+read_wires $::env(LAYOUT_DIR)/$stage.spef
 set block [ord::get_db_block]
 
 # Class each hold buffer by its worst hold path in each scene

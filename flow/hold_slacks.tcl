@@ -16,10 +16,10 @@ switch $source {
         estimate_parasitics -global_routing
     }
     flow {
-        read_spef $::env(LAYOUT_DIR)/final.spef
+        read_wires $::env(LAYOUT_DIR)/final.spef
     }
     signoff {
-        read_spef $::env(HOLD_SLACKS_SPEF)
+        read_wires $::env(HOLD_SLACKS_SPEF)
     }
     default {
         error "unknown parasitics source $source"

@@ -3,7 +3,7 @@
 source flow/stage.tcl
 set stage $::env(SHIFT_REPORT_STAGE)
 load_stage $stage
-read_spef $::env(LAYOUT_DIR)/$stage.spef
+read_wires $::env(LAYOUT_DIR)/$stage.spef
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 

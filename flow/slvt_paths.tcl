@@ -3,7 +3,7 @@
 source flow/stage.tcl
 set stage $::env(SLVT_PATHS_STAGE)
 load_stage $stage
-read_spef $::env(LAYOUT_DIR)/$stage.spef
+read_wires $::env(LAYOUT_DIR)/$stage.spef
 set count $::env(SLVT_PATHS_COUNT)
 set block [ord::get_db_block]
 

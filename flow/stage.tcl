@@ -105,7 +105,16 @@ proc extract_wires {stage} {
     set spef $::env(LAYOUT_DIR)/$stage.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
+    read_wires $spef
+}
+
+# Time extracted wires, with the port budgets counted from them
+# The constraints take the register nearest the mean clock arrival as the budgets' reference when they
+# are read. Read before the wires, the grade's reference came out 10.7 ps ahead of the mean that
+# sign-off finds on its own extraction, so the modes are read again.
+proc read_wires {spef} {
     read_spef $spef
+    read_modes
 }
 
 # Read the rising clock arrival at a pin, midway between early and late

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # Time the wires as the ECO extracted them
 # A twin has the same pins and size, so the wires and their parasitics stay as they are.
-read_spef $::env(LAYOUT_DIR)/11_eco.spef
+read_wires $::env(LAYOUT_DIR)/11_eco.spef
 
 # Report the cells by Vt and the worst slacks, keeping the lines for the report file
 set recovery_lines {}
@@ -251,7 +251,7 @@ foreach step $::env(VT_SWAPS) {
 
 # Read the parasitics again, so that the figures and checks below come from a full timing update
 # and not from the incremental ones after each group
-read_spef $::env(LAYOUT_DIR)/11_eco.spef
+read_wires $::env(LAYOUT_DIR)/11_eco.spef
 report_recovery after
 lappend recovery_lines "swaps took [expr {[clock seconds] - $start}] s"
 puts "12_vt: [lindex $recovery_lines end]"

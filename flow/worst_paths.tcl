@@ -4,7 +4,7 @@ source flow/stage.tcl
 set stage $::env(WORST_PATHS_STAGE)
 load_stage $stage
 set spef [expr {[info exists ::env(WORST_PATHS_SPEF)] && $::env(WORST_PATHS_SPEF) ne "" ? $::env(WORST_PATHS_SPEF) : "$::env(LAYOUT_DIR)/$stage.spef"}]
-read_spef $spef
+read_wires $spef
 puts "worst paths of $stage on $spef"
 set block [ord::get_db_block]
 
