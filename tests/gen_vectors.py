@@ -917,6 +917,8 @@ def resets():
         beats_ahead_of_cut_group(run, number, 2 * (number - 16), ready_edge)
     second_reset_after_discards(run, 19, 6)
     both_resets_after_discards(run, 20, 8)
+    cut_llr_at_reset_edge(run, 21, 0)
+    cut_old_llr_at_reset_edge(run, 22, 2)
     run.op(OP_END)
     return run
 
@@ -1214,6 +1216,61 @@ def both_resets_after_discards(run, number, subband):
     assert not any(beat.discarded for beat in run.beats[first:]), run.name
     expect_after_reset(run, set(), {after}, 0)
     assert run.groups[-2].decision.weight == 5, run.name
+
+
+def cut_llr_at_reset_edge(run, number, subband):
+    """Take the first LLR beat of a group cut at the IQ input as rst_n acts.
+
+    The block also takes that beat for the latest discarded one, which by
+    itself would discard the group's later beats. A beat of a foreign tag
+    is therefore taken with the group's first RE-vector after the clear, to
+    replace it. The group's other beats follow its restart, and only the
+    note of the beat at the reset edge then discards them. The old-LLR
+    source is held until the group's RE-vectors are taken, so that no old
+    LLR of the group is taken ahead of its LLR beats.
+    """
+    run.phase(number, "LLR beat of a group cut at the IQ input taken at the "
+              "edge at which rst_n takes effect")
+    cut, after = tag_of(1, 12, subband), tag_of(1, 12, subband + 1)
+    run.mode(MODE_SOURCE_HOLD, HOLD_LLR | HOLD_HARQ)
+    group = cut_at_iq_input(run, 1, 12, subband)
+    run.beat(cut, len(run.iq) - 1, group)
+    run.reset_at_take(PORT_LLR, (cut,))
+
+    # Restart the group in ready cycle 3, with the foreign beat
+    foreign = len(run.beats)
+    run.nomatch(1)
+    run.resume_at_ready(3, foreign)
+    run.group(1, 12, subband, GROUP_LENGTH - CUT_TAKEN, llr=7, llr_start=1)
+
+    # Let the old LLRs go
+    run.op(OP_WAIT_IQ, len(run.iq) - 1)
+    run.mode(MODE_SOURCE_HOLD, 0)
+    run.group(1, 12, subband + 1, LAST_LENGTH, True, 8)
+
+    # The foreign beat adds one discard of each kind
+    expect_after_reset(run, {cut}, {after}, 0x00090008)
+
+
+def cut_old_llr_at_reset_edge(run, number, subband):
+    """Take the first old LLR of a group cut at the IQ input as rst_n acts.
+
+    No LLR beat of the group is taken before the reset. After the clear the
+    group restarts in ready cycle 3 ahead of its eight LLR beats, and the
+    source offers each of the other seven old LLRs after its LLR beat, so
+    that the note of the beat at the reset edge alone discards the group.
+    """
+    run.phase(number, "old-LLR beat of a group cut at the IQ input taken at "
+              "the edge at which rst_n takes effect")
+    cut, after = tag_of(1, 12, subband), tag_of(1, 12, subband + 1)
+    run.mode(MODE_SOURCE_HOLD, HOLD_HARQ)
+    run.mode(MODE_HARQ_EARLY, 1)
+    cut_at_iq_input(run, 1, 12, subband)
+    run.reset_at_take(PORT_HARQ, (cut,))
+    run.resume_at_ready(3)
+    run.group(1, 12, subband, GROUP_LENGTH - CUT_TAKEN, llr=8, llr_start=1)
+    run.group(1, 12, subband + 1, LAST_LENGTH, True, 8)
+    expect_after_reset(run, {cut}, {after}, 0x00070008)
 
 
 def reset_sweep(run, number):
