@@ -112,7 +112,9 @@ export FILL_CELLS = $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t
 
 # ECO on the routed database
 # The ECO repairs hold to 6 ps, since sign-off's extraction has read hold up to 5.1 ps below the flow's.
-export ECO_SETUP_MARGIN = 0
+# It repairs setup to 6 ps, since sign-off times each corner alone and so counts the port budgets at SS
+# from a register that the grade clocked 5.7 ps after the flow's, which serves both corners at once.
+export ECO_SETUP_MARGIN = 6
 export ECO_HOLD_MARGIN = 6
 # The ECO sizes up clock buffers whose loads slew over 55 ps at SS, which leaves 5 ps under the bar
 export ECO_CLOCK_SLEW_LIMIT = 55
