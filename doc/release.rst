@@ -1,6 +1,129 @@
 Huancayo-CLID releases
 ======================
 
+Release 1.8
+-----------
+
+Release 1.8 repairs one more case of the discard after a core reset in every
+configuration: release 1.1 ``clid``, its metal-only ECO release 1.2
+``clid_eco1``, the grade ``clid_1250`` and the derivative ``clid_wide``. The
+outlines, pins and floorplans are those of release 1.7, and each layout is
+built anew from the repaired RTL. Release 1.2 is again the metal-only ECO of
+release 1.1's new layout on its spare cells. The rule is in the
+specification (Resets), and the builds in ``runs/repair-03-release-1.8.rst``.
+
+What changes
+~~~~~~~~~~~~
+
+* A group that a core reset cut at the IQ input, while the core held none
+  of its beats, is discarded from its first LLR beat after the clear if that
+  beat comes before the group's remaining RE-vectors. The core notes the tag
+  of the latest discarded beat until the first kept beat and discards every
+  beat of that tag. Before, the group's later beats were kept and each added
+  the old LLR of an earlier beat. A group whose remaining RE-vectors come no
+  later than its first LLR beat is still released with weight 0, each beat
+  with its own old LLR.
+* After a fabric reset that overlaps a core reset, the sources must start
+  afresh at a group boundary, as at bring-up, since the notes are cleared.
+* The synchronizer that brings ``hresetn`` to ``clk`` is the synchronizer
+  wrapper with its reset tied low.
+
+The registers, ports, latency and throughput are unchanged. The core has 13
+more flip-flops, the tag and the flag of the latest discarded beat. The
+testbench has cases for a group cut at the IQ input that resumes behind its
+beats at three points, a second core reset while such a group is being
+discarded, both resets in that state, and a beat of either port taken at
+the edge at which the reset takes effect with only its own note to discard
+the group.
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+The flows are those of release 1.7, with four changes that the new layouts
+needed (``runs/repair-03-release-1.8.rst``):
+
+* The release 1.2 ECO makes the true sense of phase 7 on a spare inverter
+  where the netlist has none, as in the new layout of release 1.1.
+* The flow reads the modes again whenever it times extracted wires, so that
+  the port budgets count from the register at the mean clock arrival on
+  those wires. The grade's reference register had stood 10.7 ps ahead of
+  sign-off's, and its first sign-off run missed setup by 7.0 ps on
+  ``m_harq_tready`` where the flow had read +1.2 ps.
+* The ECO on the routed database repairs setup to 6 ps, and a clock gate
+  whose enable still misses that takes its SLVT twin. On the grade two gates
+  took it.
+* The ECO sizes up a clock buffer whose loads slew over 55 ps at SS on the
+  extracted wires. The grade's tree had left one leaf net at 63.0 ps.
+
+The record runs on the layouts of commit 73f04c1 wrote the rows of
+``runs/signoff.csv``: the grade (signoff-34), release 1.1 (signoff-35),
+release 1.2 (signoff-36) and the derivative (signoff-37) gave SIGNOFF PASS
+with 28, 28, 30 and 28 checks, and every own check passed on the same
+layouts. The ECO of release 1.2 uses 24 spare cells and a tie cell, adds,
+removes, moves and resizes no cell, and reroutes 56 nets, and no worst slack
+of sign-off's slack items moves by more than 0.90 ps against release 1.1.
+
+The release run signoff-38 of commit 94b56fb, from a clean checkout with an
+empty build folder, gave SIGNOFF PASS under the release bars on all four
+configurations (29, 31, 29 and 29 checks, ``lock`` and ``record`` passing),
+every own check passed, and each final DEF equals its record run's. ``make
+handoff`` passed after it (``runs/signoff-38-release.rst``).
+
+.. figure:: clid_release_1.8.png
+   :width: 300px
+   :alt: Routed layout of release 1.1, release 1.8
+
+   Release 1.1's routed layout of signoff-35, drawn by ``flow/picture.tcl``.
+
+.. figure:: clid_eco1_changes_release_1.8.png
+   :width: 300px
+   :alt: Spares and nets of the release 1.2 ECO, release 1.8
+
+   The ECO of release 1.2 on that layout, drawn by ``flow/eco_picture.tcl``
+   from signoff-36.
+
+.. figure:: clid_1250_release_1.8.png
+   :width: 300px
+   :alt: Routed layout of the grade, release 1.8
+
+   The grade's routed layout of signoff-34, drawn by ``flow/picture.tcl``.
+
+.. figure:: clid_wide_release_1.8.png
+   :width: 360px
+   :alt: Routed layout of the derivative, release 1.8
+
+   The derivative's routed layout of signoff-37, drawn by ``flow/picture.tcl``.
+
+What stays open in release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sustained standard-cell power: 26.64 mW on releases 1.1 and 1.2, against
+  at most 25.59 mW and within 1% of 25.58 mW (+4.2%), 30.21 mW on the grade
+  and 25.36 mW on the derivative, against 29.05 and 25.04 mW. Release 1.1's
+  clock network reads 7.13 mW against 6.44 mW in release 1.7, and its tree
+  has 615 buffers against 489. The tree builder made them from the new
+  placement with the same settings, and the cause was not traced further.
+* Hold buffers: 1,408 on releases 1.1 and 1.2 (911 on inputs), 1,963 on the
+  grade (839) and 1,121 on the derivative (539), against 1,000 and 400.
+* Placed cells without the spares: 46,135 on release 1.1, 48,003 on the
+  grade and 45,443 on the derivative, against 44,500.
+* The grade starts at 53.23% utilization in release 1.1's outline, over the
+  plan of 52% within 1 point.
+* With ideal inputs, flat hold at the pins of release 1.2 reads -10.19 ps at
+  SS and -3.38 ps at FF (release 1.7: -14.51 and -4.02 ps), because release
+  1.1's tree has no hold repair for ideal inputs. The grade reads +6.44 and
+  +3.19 ps and the derivative +0.43 and +3.40 ps.
+* The grade's setup at SS is +7.3 ps, on ``m_harq_tready`` into the enable
+  of a clock gate that the ECO gave its SLVT twin.
+* DRC draws 47 of the die's 234 windows in a run, and the layouts of release
+  1.8 were drawn on their record runs' windows only.
+* The notes of lost beats hold the old-LLR tags of two resets that come
+  before the first kept beat, and a third drops the oldest. A fabric reset
+  that overlaps a core reset clears them, so the sources must then start
+  afresh at a group boundary. A new group whose tag equals a noted one, or
+  that of the latest discarded beat, loses its LLR beats up to the first
+  kept beat.
+
 Release 1.7
 -----------
 
