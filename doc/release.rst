@@ -114,7 +114,8 @@ What stays open in release 1.8
   1.1's tree has no hold repair for ideal inputs. The grade reads +6.44 and
   +3.19 ps and the derivative +0.43 and +3.40 ps.
 * The grade's setup at SS is +7.3 ps, on ``m_harq_tready`` into the enable
-  of a clock gate that the ECO gave its SLVT twin.
+  of a clock gate that the ECO gave its SLVT twin, and the derivative's hold
+  at the pins with ideal inputs is +0.43 ps at SS.
 * DRC draws 47 of the die's 234 windows in a run, and the layouts of release
   1.8 were drawn on their record runs' windows only.
 * The notes of lost beats hold the old-LLR tags of two resets that come

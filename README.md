@@ -145,7 +145,8 @@ as open.
   -3.38 ps at FF (`make handoff`, flat timing). Release 1.1's tree keeps its own structure, whose
   hold repair has no mode with ideal inputs.
 - The grade's setup at SS is +7.3 ps, on `m_harq_tready` into a clock gate's
-  enable, which the ECO gave the gate's SLVT twin.
+  enable, which the ECO gave the gate's SLVT twin. The derivative's hold at
+  the pins with ideal inputs is +0.43 ps at SS (`make wide-handoff`).
 - DRC draws 47 of the die's 234 windows in a run, and the layouts of release
   1.8 were drawn on their record runs' 47 windows only.
 - The discard after a core reset keeps the old-LLR notes of two resets that
