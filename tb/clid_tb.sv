@@ -1240,8 +1240,7 @@ module clid_tb;
     repeat (count) @(engine_edge);
   endtask
 
-  task automatic wait_ready();
-    logic [31:0] status;
+  task automatic wait_core_run();
     int guard;
     guard = 0;
     while (core_state != CORE_RUN) begin
@@ -1249,6 +1248,12 @@ module clid_tb;
       guard++;
       if (guard > 20 * CLEAR_MAX) finish_run("core never ready");
     end
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    int guard;
+    wait_core_run();
     guard = 0;
     forever begin
       ahb_read(REG_STATUS, status);
@@ -1445,12 +1450,7 @@ module clid_tb;
     longint expected_cycle;
     if (ready_edge < 3) fail($sformatf("resume at ready cycle %0d, before the third", ready_edge));
     if (core_state == CORE_RUN) fail("resume at a ready cycle requested with the core running");
-    guard = 0;
-    while (core_state != CORE_RUN) begin
-      @(engine_edge);
-      guard++;
-      if (guard > 20 * CLEAR_MAX) finish_run("core never ready");
-    end
+    wait_core_run();
 
     // Release after the edge two before, since the source offers in the
     // cycle after the release
