@@ -96,8 +96,10 @@ signoff-33-release, clid (e2f972f)      sign-off     +36    0      +3    0      
 signoff-33-release, clid_eco1           sign-off     +35    0      +3    0         0    7,196
 signoff-33-release, clid_1250           sign-off     +16    0      +6    0         0    7,326
 signoff-33-release, clid_wide           sign-off     +33    0      +4    0         0    7,188
+repair-03, clid_eco1 rewire stopped     ECO          n/a    n/a    n/a   n/a       n/a  n/a
 repair-03, clid_1250 first sign-off     sign-off     -7     -8     +6    0         0    7,395
 repair-03, clid_1250 (budgets read)     sign-off     -3     -3     +7    n/a       n/a  n/a
+repair-03, clid_1250 (setup margin 6)   route        +0.5   0      +8    0         0    n/a
 signoff-34, in repair-03 (73f04c1)      sign-off     +7     0      +6    0         0    7,394
 signoff-35, in repair-03 (73f04c1)      sign-off     +35    0      +5    0         0    7,217
 signoff-36, in repair-03 (73f04c1)      sign-off     +35    0      +4    0         0    7,217

@@ -71,8 +71,9 @@ record runs signoff-34 (grade), signoff-35 (release 1.1), signoff-36 (release
 same layouts, and `make handoff` in the release run; `runs/signoff.csv` holds
 the recorded rows of each configuration. The release run signoff-38 of commit
 94b56fb from a clean checkout rebuilt all four layouts to the same final DEFs
-and passed under the release bars. Later commits change documents only. The
-earlier releases' runs and figures are in the [release
+and passed under the release bars. Later commits change documents and give two
+waits of the testbench one task (commit f01d222), with every run passing as
+before. The earlier releases' runs and figures are in the [release
 notes](doc/release.rst), one section for each release.
 
 ## What is closed and what is open
